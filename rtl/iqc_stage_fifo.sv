@@ -1,0 +1,118 @@
+// Staging FIFO of one branch
+//
+// Eight 64-bit words in flip-flops, written from bo_* at one word a cycle and read at the
+// head and the word after it. bo_ready is registered, so it is raised only when a free
+// word remains after this cycle's push and pop. The framer selects a branch for a whole
+// message, and the selected FIFO alone drives its head words onto the framer's OR bus.
+module iqc_stage_fifo (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        bo_valid,
+  output logic        bo_ready,
+  input  logic        bo_last,
+  input  logic [3:0]  bo_carrier,
+  input  logic [63:0] bo_data,
+
+  output logic        block_ready,
+  input  logic        claim,
+  input  logic        load_current,
+  input  logic        next_select,
+  input  logic        issue,
+  input  logic        pop_two,
+  output logic [63:0] first_word,
+  output logic [63:0] second_word,
+  output logic [7:0]  block_sequence,
+  output logic [3:0]  block_carrier
+);
+
+  logic [7:0][63:0] entry;
+  logic [7:0]       write_pointer;
+  logic [7:0]       read_pointer;
+  logic [3:0]       count;
+  logic [3:0]       count_next;
+  logic             selected;
+  logic             push;
+  logic             pop;
+  logic [3:0]       pop_words;
+  logic [7:0]       first_select;
+  logic [7:0]       second_select;
+  logic [7:0]       table_sequence;
+  logic [3:0]       table_carrier;
+
+  assign push = bo_valid & bo_ready;
+  assign pop  = issue & selected;
+
+  always_comb begin
+    pop_words = 4'd0;
+    if (pop) begin
+      pop_words = pop_two ? 4'd2 : 4'd1;
+    end
+  end
+
+  assign count_next = count + {3'd0, push} - pop_words;
+
+  // Storage
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (push && write_pointer[i]) begin
+        entry[i] <= bo_data;
+      end
+    end
+  end
+
+  // Pointers and ready
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= 8'b0000_0001;
+      read_pointer  <= 8'b0000_0001;
+      count         <= 4'd0;
+      bo_ready      <= 1'b0;
+      selected      <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= {write_pointer[6:0], write_pointer[7]};
+      end
+      if (pop && pop_two) begin
+        read_pointer <= {read_pointer[5:0], read_pointer[7:6]};
+      end else if (pop) begin
+        read_pointer <= {read_pointer[6:0], read_pointer[7]};
+      end
+      count    <= count_next;
+      bo_ready <= ~count_next[3];
+      if (load_current) begin
+        selected <= next_select;
+      end
+    end
+  end
+
+  // Head words for the framer
+  assign first_select  = read_pointer & {8{selected}};
+  assign second_select = {read_pointer[6:0], read_pointer[7]} & {8{selected}};
+
+  always_comb begin
+    first_word  = '0;
+    second_word = '0;
+    for (int i = 0; i < 8; i++) begin
+      first_word  = first_word | (entry[i] & {64{first_select[i]}});
+      second_word = second_word | (entry[i] & {64{second_select[i]}});
+    end
+  end
+
+  // Sequence number of the waiting block
+  iqc_seq_table u_seq_table (
+    .clk            (clk),
+    .rst            (rst),
+    .block_end      (push & bo_last),
+    .end_carrier    (bo_carrier),
+    .end_drops      (bo_data[47:40]),
+    .claim          (claim),
+    .block_ready    (block_ready),
+    .block_sequence (table_sequence),
+    .block_carrier  (table_carrier)
+  );
+
+  assign block_sequence = table_sequence & {8{selected}};
+  assign block_carrier  = table_carrier & {4{selected}};
+
+endmodule
