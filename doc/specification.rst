@@ -11,11 +11,78 @@ AXI4-Stream. A register ring on its own 100 MHz clock sets carrier enables and n
 profiles.
 
 The kit is ASAP7. The core clock ``core_clk`` runs at 800 MHz (1.25 ns), the ring clock
-``ring_clk`` at 100 MHz, and the two are asynchronous. Cycle counts below are core cycles
-unless they say otherwise.
+``ring_clk`` at 100 MHz, and the two are asynchronous. Cycle counts in this document are core
+cycles unless they say otherwise.
 
-This file holds the arithmetic and the unit contracts that the RTL, the reference model and
-the testbench share. Ports and registers are in the interface document.
+The RTL, the reference model and the testbench share the arithmetic and the unit contracts
+given here. The ports, the register ring and the outcome of requests that meet on one resource
+are specified in *Kushiro-IQC interface*. The physical plan is in *Kushiro-IQC floorplan* and
+*Kushiro-IQC clocking*.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Levels (module and sign-off name)
+     - ``iqc_branch``, ``iqc_top``
+   * - Partition instances in the top
+     - ``u_branch0`` to ``u_branch7``, branch 0 at the west
+   * - Clocks (port and SDC clock)
+     - ``core_clk`` at 800 MHz and ``ring_clk`` at 100 MHz, asynchronous to each other
+   * - Resets
+     - ``core_rst_n`` and ``ring_rst_n``, asynchronous active-low inputs
+   * - Modes
+     - ``func``, and ``shift`` (both clocks at 100 MHz on the same ports)
+   * - Sizing parameter
+     - ``TAPS``, the length of the halfband filter
+
+Targets
+-------
+
+These are the block's limits. Other documents refer to them as the specification's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Limit
+   * - Core clock
+     - 800 MHz at SS, 0.63 V, 100 C with OCV, hold also met at FF
+   * - Clock uncertainty
+     - 35 ps for setup and 8 ps for hold, in every mode
+   * - Ring clock
+     - 100 MHz, asynchronous to the core clock
+   * - Modes
+     - functional, and scan shift at 100 MHz, with full scan and clock gating
+   * - Throughput
+     - 400 Msps after decimation on every branch at once, 59.2 Gb/s of compressed payload at the top
+   * - Block latency
+     - 40 cycles from the last input sample to the last word out of the partition, without contention
+   * - Port budgets
+     - 500 ps input delay on the branch inputs, 625 ps each way on the stream, 4 ns on the ring ports
+   * - Partition floorplan
+     - 53% utilization, twice as tall as wide, branch input on the south edge, output and ring on the north edge
+   * - Top floorplan
+     - one row of eight partitions, channels of at most 12 um, branch inputs in branch order on the south edge, stream on the north edge, ring on the west edge
+   * - Routing layers
+     - signals on M1 to M5 in a partition and M1 to M7 at the top, power on M8 and M9
+   * - IR drop
+     - static, at most 2.5% per rail over both levels, with each SRAM taken as 2 mW
+   * - Threshold voltage mix
+     - SLVT at most 35% of the cells at each level
+   * - Clock tree
+     - skew at most 100 ps and insertion delay at most 595 ps from the top clock pin
+   * - Idle power
+     - standard-cell power with every branch idle at most 15% of the power at full load
+
+The port budgets are applied per level in *Kushiro-IQC clocking*, and the IR-drop limit is
+shared between the levels in *Kushiro-IQC floorplan*.
 
 Input samples and bursts
 ------------------------
@@ -28,38 +95,62 @@ all of its bursts, and the first sample of every burst has an even index.
 
 A burst is accepted when its first sample is seen with the carrier enabled in the enable table
 (the enable in force in the cycle that the input stage registers the first sample). A burst of
-a disabled carrier is dropped whole and not counted.
+a disabled carrier is dropped whole and not counted. It is still framed like any other burst,
+so its later samples are not strays, and it is not counted even when it is malformed.
 
-A burst is malformed, dropped whole and counted once in ``STATUS_MALFORMED`` when, before its
-32nd sample, one of these happens: ``bi_valid`` is low (a gap), ``bi_carrier`` changes, or
-``bi_first`` is high again. In the last case the new ``bi_first`` starts a new burst in the
-same cycle. A valid sample outside a burst (no ``bi_first`` and no burst open, including a
-33rd sample) is a stray. Strays are dropped and not counted. A malformed burst's partial block
-is discarded and its carrier's history is marked invalid, so that its next accepted burst uses
-a zero history.
+A burst is malformed when, before its 32nd sample, one of these happens:
+
+* ``bi_valid`` is low (a gap), which includes traffic that stops in the middle of a burst,
+* ``bi_carrier`` changes,
+* ``bi_first`` is high again.
+
+A malformed burst is dropped whole and counted once in ``STATUS_MALFORMED``. In the last case
+the new ``bi_first`` starts a new burst in the same cycle. After a gap or a tag change the burst
+is closed, so the valid samples that follow without ``bi_first`` are strays, and that includes
+the sample whose tag changed. A valid sample outside a burst (no ``bi_first`` and no burst open,
+including a 33rd sample) is a stray. Strays are dropped and not counted.
+
+A malformed burst's partial block is discarded and its carrier's history is marked invalid, so
+that its next accepted burst uses a zero history. No block of a malformed burst reaches the
+quantizer, so the carrier's quantizer errors and stored exponent stay as they were.
+
+Configuration in force
+~~~~~~~~~~~~~~~~~~~~~~
+
+The enable and the profile that apply to a burst are those in force at its first sample. A rising
+enable clears the history and the quantizer errors for the next burst of that carrier.
+
+A block stays inside the partition for up to 40 cycles after its last sample, and the RTL reads
+the profile only when the block reaches the quantizer. A change to a carrier's enable or profile
+is therefore defined only for bursts that start at least 40 cycles after that carrier's last
+sample before the change. Such a burst gets the new setting when the change was in force at its
+first sample. When a change comes sooner, the outcome for the carrier's next block is not
+defined, and a testbench leaves that gap.
 
 Halfband decimator
 ------------------
 
-``TAPS`` is 19, 23, 27 or 31 (a length of 4m+3). The integer coefficients h[0..TAPS-1] are
-generated by ``model/halfband.py`` into ``rtl/iqc_halfband_pkg.sv`` and
-``model/halfband_coeffs.json``. They are symmetric, scaled by 2^15, the centre tap is 16384,
-the taps at even offsets from the centre are zero, and they sum to exactly 32768.
+``TAPS`` is 19, 23, 27 or 31 (a length of 4m+3). The design uses ``TAPS`` = 23. The integer
+coefficients h[0..TAPS-1] are generated by ``model/halfband.py`` into
+``rtl/iqc_halfband_pkg.sv`` and ``model/halfband_coeffs.json``. They are symmetric and scaled by
+2^15. The centre tap is 16384, the taps at even offsets from the centre are zero, and the
+coefficients sum to 32768.
 
 For output m of a carrier, on each rail separately::
 
     acc = sum over k = 0 .. TAPS-1 of h[k] * x[2m + 1 - k]
     y[m] = saturate16((acc + 16384) >> 15)        (arithmetic shift, so round half up)
 
-where saturate16 clamps to -32768 .. 32767. One burst gives exactly the 16 outputs
-y[m0] .. y[m0+15], where x[2*m0] is the burst's first sample. A sample with a negative index,
-or one from before a history invalidation, reads as zero.
+where saturate16 clamps to -32768 .. 32767. One burst gives the 16 outputs y[m0] .. y[m0+15],
+where x[2*m0] is the burst's first sample. A sample with a negative index, or one from before a
+history invalidation, reads as zero.
 
 A carrier's history is its last TAPS-1 input samples. It is kept in the delay-line SRAM between
-bursts ((TAPS-1)/2 words of two samples, 16 words reserved per carrier). A valid bit per
+bursts, in (TAPS-1)/2 words of two samples, with 16 words reserved per carrier. A valid bit per
 carrier, in flip-flops, says whether the SRAM copy is usable. It is cleared by reset, by
-enabling the carrier (a rising enable), and by a malformed burst of that carrier. A history
-write-back that is pending or running when its carrier is enabled or invalidated still
+enabling the carrier (a rising enable), and by a malformed burst of that carrier.
+
+A history write-back that is pending or running when its carrier is enabled or invalidated still
 completes, but leaves the valid bit clear. Only a write-back that started and completed with no
 such event in between sets the bit. Enabling a carrier also clears the filter's live state and
 any pending write-back when that carrier is the one held in the filter.
@@ -85,9 +176,28 @@ exponent differs from the carrier's stored exponent, or when the carrier has bee
 its last block (and after reset). The stored exponent is then updated.
 
 A coefficient code is 4 bits. Bit 3 is the sign (1 for negative), and bits 2:0 give the
-magnitude: 1 for 2^-2, 2 for 2^-1, 3 for 2^0, 4 for 2^1; 0, 5, 6 and 7 give a coefficient of
-zero. For an error e, the term c*e is e shifted left by k for k >= 0 and shifted right
-arithmetically (floor) by -k for k < 0, then negated when the sign is set.
+magnitude.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bits 2:0
+     - Coefficient magnitude
+   * - 1
+     - 2^-2
+   * - 2
+     - 2^-1
+   * - 3
+     - 2^0
+   * - 4
+     - 2^1
+   * - 0, 5, 6, 7
+     - zero
+
+For an error e and a coefficient of magnitude 2^k, the term c*e is e shifted left by k for
+k >= 0 and shifted right arithmetically (floor) by -k for k < 0, then negated when the sign is
+set.
 
 For each sample x (16-bit) of the block, in order, on each rail::
 
@@ -104,6 +214,10 @@ For each sample x (16-bit) of the block, in order, on each rail::
 q is the 9-bit mantissa. The carrier's profile register gives c1 in bits 3:0 and c2 in bits
 7:4. Errors carry over to the carrier's next block, and the quantizer runs on every block,
 whether or not the packer later drops it.
+
+As an example, profile 0x3C gives c1 = -2 (code 0xC) and c2 = +1 (code 0x3). Then
+q = xs + e[n] - 2e[n-1] + e[n-2], so the quantization error is shaped by (1 - z^-1)^2 and moves
+away from the centre of the band. Profile 0x00 turns noise shaping off.
 
 Compressed block and partition output
 -------------------------------------
@@ -139,21 +253,233 @@ The top sends each block as one 45-byte message: an 8-byte eCPRI header and the 
 of its beat. Beat 0 carries bytes 0 to 15, beat 1 bytes 16 to 31 and beat 2 bytes 32 to 44 with
 ``st_tkeep`` = 16'h1FFF and ``st_tlast`` high. Beats 0 and 1 have ``st_tkeep`` = 16'hFFFF.
 
-| byte | value |
-|---|---|
-| 0 | 0x10 (revision 1, C = 0) |
-| 1 | 0x00 (IQ data) |
-| 2, 3 | payload size 41, big-endian (0x00, 0x29) |
-| 4 | PC_ID high byte: branch 0..7 |
-| 5 | PC_ID low byte: carrier 0..15 |
-| 6 | SEQ_ID sequence |
-| 7 | 0x80 (E = 1, subsequence 0) |
-| 8 .. 44 | block bytes 0 .. 36 |
+The header is the eCPRI common header followed by the two fields of an IQ data message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Byte
+     - Field
+     - Value
+   * - 0
+     - revision and C
+     - 0x10 (revision 1, C = 0)
+   * - 1
+     - message type
+     - 0x00 (IQ data)
+   * - 2, 3
+     - payload size
+     - 41, big-endian (0x00, 0x29)
+   * - 4
+     - PC_ID high byte
+     - branch 0 .. 7
+   * - 5
+     - PC_ID low byte
+     - carrier 0 .. 15
+   * - 6
+     - SEQ_ID sequence
+     - the sequence number below
+   * - 7
+     - SEQ_ID E bit and subsequence
+     - 0x80 (E = 1, subsequence 0)
+   * - 8 .. 44
+     - payload
+     - block bytes 0 .. 36
+
+The payload size counts the 4 bytes of PC_ID and SEQ_ID and the 37 block bytes.
 
 Each branch and carrier has an 8-bit next-sequence counter, zero after core reset. A message
 with drop count d is sent with sequence next + d (mod 256), and next becomes that plus one.
 The order of messages of different branches is free. The messages of one branch keep that
 branch's block order.
+
+For example, if carrier 5 of branch 2 has just sent sequence 0x40 and its next three blocks are
+dropped, the following message carries d = 3 and goes out as 0x44, so the receiver sees a gap of
+three. Its next message is 0x45 when nothing more is lost.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+A branch input carries one sample on every core cycle, 800 Msps at twice the carrier rate, so a
+branch gives 400 Msps after decimation. Three 100 MHz NR carriers at 122.88 Msps each take
+368.64 Msps of that. Every burst of 32 input cycles gives one block, so a branch gives 25 million
+blocks a second and the eight branches give 200 million.
+
+At the top each block carries 37 bytes of payload (296 bits), which makes 59.2 Gb/s. Each
+message takes three beats, so full load needs 600 million beats a second, 75% of the 800 million
+that the stream can take at one beat a cycle. The remaining quarter is what lets the framer
+catch up after ``st_tready`` has been low. Inside a partition a block is five words per 32
+cycles, so ``bo_*`` is busy on 16% of the cycles, and the staging FIFO gives the framer two words
+a cycle.
+
+The round robin reaches every branch at least once in eight messages (24 beats), which is less
+than the 32 cycles in which a branch makes its next block. With ``st_tready`` high the output
+queue of a partition therefore holds only one or two blocks.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The 40-cycle limit is spent as follows. The figures are the plan's. The testbench measures the
+RTL's own count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Stage
+     - Cycles
+   * - Input stage
+     - 2
+   * - Burst FIFO
+     - 1
+   * - Halfband filter
+     - 6
+   * - Exponent
+     - 1
+   * - Block buffer read
+     - 2
+   * - Sample issue to the quantizer
+     - 16
+   * - Quantizer
+     - 3
+   * - Packer
+     - 2
+   * - Output queue
+     - 2
+   * - Output register
+     - 1
+   * - Total
+     - 36
+
+This leaves 4 cycles against the limit. The 16 cycles of sample issue are set by the one-cycle
+error feedback of the quantizer and cannot be shortened.
+
+Memories and port occupancy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition holds three ASAP7 platform macros behind the project's wrappers
+(``iqc_sram_256x64`` and ``iqc_rf_128x64``). Their Liberty is typical-only, so every figure that
+depends on their timing or power is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Memory
+     - Macro
+     - Organization
+     - Accesses per 32-cycle burst at full rate
+   * - delay line
+     - ``fakeram_256x64``, one port
+     - 16 words per carrier, two samples a word
+     - (TAPS-1)/2 reads and as many writes when the carrier changes, none when it repeats
+   * - block buffer
+     - ``fakeram_256x64``, one port
+     - address {carrier, ping-pong bit, word 0 to 7}
+     - 8 writes and 8 reads
+   * - output queue
+     - ``fakeregfile_128x64``, one read and one write port
+     - 25 blocks of five words (125 of 128 words)
+     - 5 writes and 5 reads
+
+The delay line is the busy port. When a burst follows a burst of another carrier, the port
+reads the new carrier's history and writes back the old one, both within the 32 cycles of the
+burst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - TAPS
+     - Words per carrier (of 16 reserved)
+     - Delay-line accesses per burst
+     - Free delay-line cycles per burst
+   * - 19
+     - 9
+     - 18
+     - 14
+   * - 23
+     - 11
+     - 22
+     - 10
+   * - 27
+     - 13
+     - 26
+     - 6
+   * - 31
+     - 15
+     - 30
+     - 2
+
+Because the reads and the write-back of one carrier change fit in one burst at every allowed
+length, a late start does not carry over into the next burst. The block buffer uses 16 of 32
+cycles at every length. Its writes always win the port, and since they come at most every other
+cycle, the reads of a finished block keep ahead of the quantizer.
+
+Burst FIFO depth
+~~~~~~~~~~~~~~~~
+
+The burst FIFO holds the samples that arrive before the burst's first pair can enter the filter.
+Normally that is the time of the history load, about (TAPS-1)/2 + 1 samples. The worst case is a
+load that has to wait behind a full write-back, which happens when a short malformed burst lets
+the next burst start while the port is still writing back the carrier before it. That load
+starts up to (TAPS-1)/2 cycles late, so the FIFO peaks at about TAPS samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - TAPS
+     - Normal peak (samples)
+     - Peak behind a write-back (samples)
+   * - 19
+     - 10
+     - 19
+   * - 23
+     - 12
+     - 23
+   * - 27
+     - 14
+     - 27
+   * - 31
+     - 16
+     - 31
+
+A depth of 32 covers every case, with the least room at TAPS 31. After the first pair enters,
+the filter takes a pair a cycle while one sample arrives, so the FIFO empties within the burst. A
+16-entry FIFO would overflow on the late load at TAPS 23 and be full on ordinary bursts at
+TAPS 31. The counts above follow the plan's schedule to within a cycle or two, and the malformed
+run of the testbench checks them.
+
+Output queue and drop count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output queue takes 25 whole blocks (125 words of the 128-word macro). At full load with
+``st_tready`` held low, one branch fills its queue and its staging FIFO in about 830 cycles
+(26 blocks at one per 32 cycles), or about 1 us. From then on blocks are dropped, because the
+front end cannot be stalled.
+
+The drop count saturates at 126 so that a receiver can read every step in SEQ_ID as a forward
+gap. A receiver compares consecutive sequence numbers modulo 256 and takes a difference of 1 to
+127 as new messages with a gap. A step of 128 would be ambiguous, and with a count of 255 the
+step would be 256, which repeats the previous number and looks like a duplicate. With the count
+at most 126, the step is at most 127. The count fits in 7 bits, so bit 7 of byte 37 is zero.
+``STATUS_DROPPED`` keeps counting past the saturation.
+
+Cell count
+~~~~~~~~~~
+
+The estimates are 26,000 cells per partition and 14,000 for the top's own logic. The cell
+limits of the sign-off configuration are ceilings at twice these figures, because synthesis
+settings alone move the count by about half. The filter length moves the size most. The filter
+has (TAPS+1)/4 constant multipliers per rail, fed by symmetric pre-adds, so each step of TAPS by
+4 adds one multiplier per rail and two words of delay line per carrier. Throughput is the same
+at every allowed length. ``TAPS`` is chosen after the first synthesis from its cell count, and
+the outline of *Kushiro-IQC floorplan* follows from that synthesis.
 
 Unit contracts inside the partition
 -----------------------------------
@@ -161,59 +487,144 @@ Unit contracts inside the partition
 These are the signals between the units of ``iqc_branch``. ``core_clk`` is the free-running
 clock and ``gated_clk`` the output of the branch clock gate.
 
-Decimated samples, from the halfband filter to the block writer (``gated_clk``)
+The halfband filter sends decimated samples to the block writer on ``gated_clk``.
 
-| signal | width | meaning |
-|---|---|---|
-| ``dec_valid`` | 1 | one decimated sample |
-| ``dec_carrier`` | 4 | its carrier |
-| ``dec_index`` | 4 | 0 .. 15 within the block, in order |
-| ``dec_i``, ``dec_q`` | 16 each | y[m], two's complement |
-| ``dec_abort`` | 1 | discard the partial block of ``dec_carrier``; never with ``dec_valid`` |
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
 
-Configuration, from the core end of the configuration crossing
+   * - Signal
+     - Width
+     - Meaning
+   * - ``dec_valid``
+     - 1
+     - one decimated sample
+   * - ``dec_carrier``
+     - 4
+     - its carrier
+   * - ``dec_index``
+     - 4
+     - 0 .. 15 within the block, in order
+   * - ``dec_i``, ``dec_q``
+     - 16 each
+     - y[m], two's complement
+   * - ``dec_abort``
+     - 1
+     - discard the partial block of ``dec_carrier``, never together with ``dec_valid``
 
-| signal | clock | meaning |
-|---|---|---|
-| ``cfg_enable[15:0]`` | ``core_clk`` | carrier enable table |
-| ``cfg_profile[127:0]`` | ``core_clk`` | carrier c's profile in bits 8c+7:8c (c1 in 3:0, c2 in 7:4) |
-| ``cfg_enabled_pulse[15:0]`` | one cycle | carriers that went from disabled to enabled; the gate is open in that cycle |
+The core end of the configuration crossing drives these signals.
 
-Status, into the core end of the status crossing: ``stat_malformed`` (one-cycle pulse per
-malformed burst, from the input stage) and ``stat_dropped`` (one-cycle pulse per block dropped,
-from the packer).
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
 
-Branch clock gate: the gate controller opens the gate on ``in_wake`` (a registered valid
-sample in the first input register), on a configuration transfer, and during core reset, and
-closes it 8 cycles after ``in_busy``, ``hb_busy`` and ``bk_busy`` are all low. ``in_busy`` is
-from the input stage and burst FIFO, ``hb_busy`` from the history control and filter (a
-write-back or filter pipeline in flight; a carrier held live in the filter is not busy), and
-``bk_busy`` from the block writer, quantizer, packer and output queue (including a queue that
-still holds words). The input stage is two registers deep on ``core_clk``, so a sample that
-arrives while the gate is closed is held until the gate has opened.
+   * - Signal
+     - Clock
+     - Meaning
+   * - ``cfg_enable[15:0]``
+     - ``core_clk``
+     - carrier enable table
+   * - ``cfg_profile[127:0]``
+     - ``core_clk``
+     - carrier c's profile in bits 8c+7:8c (c1 in 3:0, c2 in 7:4)
+   * - ``cfg_enabled_pulse[15:0]``
+     - one cycle
+     - carriers that went from disabled to enabled, with the gate open in that cycle
+
+Two one-cycle pulses go into the core end of the status crossing. ``stat_malformed`` comes from
+the input stage once per malformed burst, and ``stat_dropped`` from the packer once per dropped
+block.
+
+Branch clock gate
+~~~~~~~~~~~~~~~~~
+
+The gate controller opens the gate on ``in_wake`` (a registered valid sample in the first input
+register), on a configuration transfer, and during core reset. It closes the gate 8 cycles after
+``in_busy``, ``hb_busy`` and ``bk_busy`` are all low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Signal
+     - Source
+     - High while
+   * - ``in_busy``
+     - input stage and burst FIFO
+     - a sample is offered or held
+   * - ``hb_busy``
+     - history control and filter
+     - a write-back or a filter pipeline is in flight (a carrier held live in the filter is not busy)
+   * - ``bk_busy``
+     - block writer, quantizer, packer and output queue
+     - a block is in flight, including a queue that still holds words
+
+The input stage is two registers deep on ``core_clk``, so a sample that arrives while the gate is
+closed is held until the gate has opened.
 
 Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous active-low inputs. Each is synchronized by two
-flip-flops in every partition and in the top, and every flip-flop uses a synchronous reset.
+flip-flops in every partition and in the top, and every flip-flop uses a synchronous reset, so
+both clocks must run while a reset is low.
+
 Take edge 1 as the first rising edge of a clock at which its reset input is sampled high. The
 logic of that domain leaves reset after edge 2, and a port of that domain accepts a transfer
 sampled at edge 3 or later. A transfer sampled earlier, or while the reset is low, is ignored.
 
+Minimum length
+~~~~~~~~~~~~~~
+
 Each reset must be held low for at least 40 ns (32 core cycles and 4 ring cycles), which covers
 the two-stage synchronizers of both clocks, the branch gate's opening and one cycle of
-synchronous reset.
+synchronous reset. In ring cycles the count is tight. The synchronizer takes two edges, the
+domain then needs one edge in reset, and the pin can fall just after an edge, which costs up to
+one more cycle. The same 40 ns are 32 core cycles, far more than the core's own synchronizer,
+the gate (which opens on the edge after the synchronized reset) and one edge of reset need.
+
+The core reset must also be seen on the ring clock. The ring node of a branch learns of the core reset through its own two-stage synchronizer on ``ring_clk``, and
+40 ns leave it at least one ring edge that sees the reset. That edge is what makes the node
+refuse accesses. A shorter core reset can fall between two ring edges, and the
+configuration-loaded flag described below makes the node send the registers again even then. Both four-phase crossings need no extra length, because their ends reset to idle
+and each end waits for the other side's level to fall before it starts again.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
 
 A core reset alone clears the core logic: the pipelines, the burst FIFO, the output queue's
 pointers, the history valid bits, the quantizer's stored errors, the drop counts, the sequence
 counters, the status counters, the core copy of the configuration (all carriers disabled) and
-the core ends of both crossings. SRAM contents are not cleared. The ring registers keep their
-values, and the ring node sends all of them to the core again once the core has left reset, so
-the core's copy never depends on how many writes came before. While a branch's core is in reset,
-an access addressed to that branch's node is not performed. The node passes the flit on with done
-clear and hop count 15, so no later node can perform it.
+the core ends of both crossings. SRAM contents are not cleared.
+
+The ring registers keep their values, and the ring node sends all of them to the core again once
+the core has left reset, so the core's copy never depends on how many writes came before. The
+core keeps a configuration-loaded flag, cleared by core reset and set when a transfer completes,
+and the ring node starts a transfer whenever the flag is clear. Until that transfer completes,
+every carrier is disabled, so a burst that starts at edge 3 is accepted by the input stage and
+then dropped as a burst of a disabled carrier. ``CONFIG_BUSY`` reads low again once the core
+holds the ring registers.
+
+While a branch's core is in reset, an access addressed to that branch's node is not performed.
+The node passes the flit on with done clear and hop count 15, so no later node can perform it.
+The node sees the core reset through its synchronizer, so the refusal starts and ends up to two
+ring cycles after the core's own reset. An access near either end may be performed or refused,
+and the done bit of the returning flit says which.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
 
 A ring reset alone clears the ring nodes (registers to their defaults, flits in flight dropped)
 and the ring ends of both crossings. After it ends, each node sends its default registers to the
-core (all carriers disabled), and the core keeps running.
+core (all carriers disabled), and the core keeps running. Blocks already in a partition are
+finished and sent, and the carriers must be configured again before new bursts are accepted.
+
+Modes
+-----
+
+In ``func`` both clocks run at their own rates. In ``shift`` both clocks run at 100 MHz on the
+same ports and ``scan_en`` is high. Scan is full mux-D scan, and the clock gates take ``scan_en``
+on their test enable, so every gated register shifts. A partition has eight core chains and one
+ring chain, and the top joins the matching chains of the eight partitions in branch order and
+adds chains of its own. Chains stay within one clock domain, and no chain ends on the first
+stage of a synchronizer. The chain ports are listed in *Kushiro-IQC interface*.

@@ -1,0 +1,232 @@
+Kushiro-IQC clocking
+====================
+
+The block has two clocks. ``core_clk`` runs the data path at 800 MHz, and ``ring_clk`` runs the
+register ring at 100 MHz. They are asynchronous, and the only signals that cross between them are
+the configuration and status handshakes of each ring node. Both clocks enter the top once and
+reach each partition at one pin, so the eight partitions see the same clock structure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 15 40
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Top pin
+     - Registers
+   * - ``core_clk``
+     - 1.25 ns
+     - 10 ns
+     - north, centre
+     - every core register of the partitions and the top, and the SRAM clock pins
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - west
+     - the ring nodes, the ring ends of the crossings and the ring reset synchronizers
+
+The uncertainty is 35 ps for setup and 8 ps for hold in both modes. No clock is divided or
+generated inside the block.
+
+Core clock tree
+---------------
+
+The core clock enters at the centre of the top's north edge, and a trunk along the north strip
+drops into the ``core_clk`` pin at the middle of each partition's north edge. Right behind that
+pin sits the branch clock gate, an integrated clock gate cell of the kit behind the
+``iqc_clock_gate`` wrapper. The gated clock feeds all registers of the partition except a few
+that stay on the free-running branch:
+
+* the pin registers, burst framing and offer registers of the input stage,
+* the gate controller,
+* the core reset synchronizer,
+* the core end of the configuration crossing, which holds the enable table and the profiles,
+* the core end of the status crossing with the status counters.
+
+These stay free-running so that a setting written while the branch is idle is in force for the
+first burst that wakes it, and so that the first samples of a burst are caught while the gate
+opens. The SRAM clock pins and the output register of ``bo_*`` are on the gated clock.
+
+A sample at the pins is taken by the pin register at edge n. The gate controller sees it and
+raises its enable at edge n+1, when the offer register also takes the sample, and the gate passes
+edge n+2, at which the burst FIFO writes it. This is why the input stage is two registers deep.
+The gate closes 8 cycles after the whole branch has gone quiet, and a core reset forces it open.
+
+Synthesis adds clock gates on enabled register banks of 16 bits or more, below the branch gate
+and at the top. At the top this stops the staging entries and the stream registers, which load
+only when a word or beat moves.
+
+When all branches are idle, the branch gates are closed and only the free-running registers listed
+above, the top's control registers and the trunk keep toggling on ``core_clk``. This is our plan
+for the idle limit of the specification, since the kit has no power switch.
+
+Insertion delay and skew
+------------------------
+
+The limits are 595 ps of insertion delay from the top clock pin and 100 ps of skew over every
+core register of the block, top and partitions together. The budget is split as follows, at the
+slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Segment
+     - Latency
+     - Spread
+   * - top pin to the partition clock pins (trunk)
+     - 180 to 200 ps
+     - 20 ps between partitions
+   * - partition clock pin to its registers, gate included
+     - 270 to 330 ps
+     - 60 ps inside a partition
+   * - top pin to partition registers
+     - 450 to 530 ps
+     - 80 ps
+   * - top pin to the top's own registers
+     - 470 to 530 ps
+     - 60 ps
+   * - every core register
+     - 450 to 530 ps
+     - 80 ps, against 100 ps
+
+This leaves 65 ps of insertion delay and 20 ps of skew. The top's own registers (about 5,500
+flip-flops in staging, framer and stream port) would sit at 200 to 250 ps if they hung straight
+on the trunk, 220 to 330 ps ahead of the partition registers that launch into them. Their leaves
+are therefore delayed to the partitions' mean register latency, about 500 +/- 30 ps. The figures
+are estimates until the first clock tree, and the SRAM clock pins count as leaves like any
+register.
+
+Each level's own sign-off counts only the registers of that level. The partition is built to
+330 ps and 60 ps from its own pin, and the top's tree to place its own registers at 470 to 530 ps.
+Skew and insertion delay over every core register of the routed hierarchy are measured by a flat
+clock-arrival script, and timing across the boundaries by flat timing at the slow and fast
+corners.
+
+Ring clock tree
+---------------
+
+The ring clock enters on the west edge and runs along the north strip to the ``ring_clk`` pin of
+each partition, near the west end of its north edge. Each partition has a small tree of its own
+for the ring node, about 380 flip-flops in the RTL, and the top node has about 50 more. The same
+insertion and skew limits apply. At 10 ns setup is easy, and the concern is hold between
+neighbouring nodes, since each hop is a register-to-register path from one partition to the next.
+The ring trunk is balanced so that the eight ring pins see the same latency, and hold across the
+hops is judged on flat timing.
+
+Port budgets
+------------
+
+At the top the budgets of the specification apply at the pins, in ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 20 25
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Neighbour
+   * - ``bi*``
+     - 500 ps
+     -
+     - front end, abutting the block
+   * - ``st_*``
+     - 625 ps
+     - 625 ps
+     - transport block, across the die
+   * - ``ring_in_*``, ``ring_out_*``
+     - 4 ns
+     - 4 ns
+     - ring master
+
+In ``shift`` each port has 4 ns of the 10 ns period.
+
+The partition's budgets are derived from the top's. Because the top's registers are balanced to
+the partitions' registers, both levels count port budgets from the same mean clock arrival, so a
+budget at a top pin reaches the partition with only the top's own buffer and wire added. The
+input stage registers ``bi_*`` right at the partition pins, and ``bo_*`` is registered at both
+ends, in the partition's output register and in the staging FIFO directly above it. The top's
+side of ``bo_*`` is short, so the partition gets most of the cycle for its late ``bo_ready``
+logic and its output paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Partition ports
+     - Budget
+     - Derivation
+   * - ``bi_*`` (input)
+     - 540 ps
+     - the top's 500 ps, 30 ps for the top's port buffer and 10 ps for the wire across the south strip
+   * - ``bo_valid``, ``bo_last``, ``bo_carrier``, ``bo_data`` (output)
+     - 150 ps
+     - 60 ps of wire and repeater over the north strip, a 30 ps write select and 30 ps of setup in the staging FIFO
+   * - ``bo_ready`` (input)
+     - 150 ps
+     - 70 ps from clock to output of the staging FIFO's ready register and 80 ps of gate and wire
+   * - ``ring_in_*`` (input), ``ring_out_*`` (output)
+     - 4 ns
+     - as at the top, since the neighbours are ring registers one partition away
+   * - all ports in ``shift``
+     - 4 ns
+     - as at the top
+
+The minimum delays are zero at both levels. Hold on ``bi_*`` and ``bo_*`` is judged on flat timing
+of the whole hierarchy, because the real hold paths depend on both sides of the boundary. The
+top-side figures above are estimates from the floorplan, and flat timing checks the real paths.
+
+Timing uses 5% OCV derates, and twice that on the SRAM macros, whose Liberty is typical-only. In
+``func`` the scan ports are not timed, because the chains carry nothing while ``scan_en`` is low,
+and ``shift`` times them.
+
+Clock-domain crossings
+----------------------
+
+Each crossing is a level through a two-stage synchronizer (``iqc_sync``) or a bus that is held
+stable while its request is up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Direction
+     - Signals
+     - How it crosses
+   * - ring to core
+     - ``cfg_request``
+     - synchronizer in the configuration receiver, not reset by the core reset
+   * - ring to core
+     - ``cfg_enable_shadow``, ``cfg_profile_shadow`` (144 bits)
+     - held from the request until the acknowledge falls, and taken at least two core cycles after the request
+   * - core to ring
+     - ``cfg_acknowledge``, ``cfg_loaded``, the core reset
+     - synchronizers in the ring node, not reset by the ring reset
+   * - core to ring
+     - ``status_request``
+     - synchronizer in the ring node
+   * - core to ring
+     - ``status_malformed_shadow``, ``status_dropped_shadow`` (32 bits)
+     - held from the request until the acknowledge falls
+   * - ring to core
+     - ``status_acknowledge``
+     - synchronizer in the status sender, not reset by the core reset
+   * - pin to either
+     - ``core_rst_n``, ``ring_rst_n``
+     - reset synchronizer of two flip-flops in each partition and in the top
+
+All paths between the two clocks and from a reset pin to its synchronizer are held to a maximum
+delay of 1.25 ns, one core cycle, instead of being cut. A held bus is loaded at the same edge that
+raises its request, and the far end takes it at least two of its own cycles later, so a bound of
+one core cycle keeps the bus settled before it is used. The same bound keeps a synchronizer's
+first stage from seeing a long wire.
+
+Scan shift
+----------
+
+In ``shift`` both clocks run at 100 MHz on their own ports and ``scan_en`` is high. The clock
+gates take ``scan_en`` on their test enable, so the gated trees run during shift. The chains
+stay within one clock domain, so the two clocks need no relation in shift either. ``scan_en``
+gets a buffer tree of its own, because it reaches all scan flip-flops of the block.

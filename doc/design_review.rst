@@ -1,0 +1,99 @@
+Kushiro-IQC design review
+=========================
+
+The plan of the block was reviewed before design work, and the findings R1 to R10 are those of
+*Design review of the architecture plan*. Rows S1 to S5 come from a second reading of the plan.
+Every finding held except R8, and the fixes are part of *Kushiro-IQC specification*,
+*Kushiro-IQC interface* and *Kushiro-IQC clocking*.
+
+The last column names the run that covers each case. Runs of the top-level testbench
+``tb/iqc_top_tb.sv`` are named by their ``+test=`` plusarg, and unit benches in ``tb/unit/`` by
+their test task or phase. Results are kept with the runs, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - A write to branch 2 (hop 3) is performed by branch 2 and then by branches 3 to 7, because the performing node passed the flit on at hop 0. A read of branch 2 returns branch 7's value.
+     - serious
+     - A node acts only on a flit with done clear. At hop 0 it performs the access and sets done, and a flit with done set passes unchanged.
+     - ``+test=ring`` (a write to each node in turn, every node read back, hop counts 9 to 15). ``iqc_control_unit_tb``: ``test_each_node_alone``, ``test_hop_counts``, ``test_done_flits``.
+   * - R2
+     - The core copy of the enables sat behind the branch gate. Enabling carrier 2 while the branch is idle left it stale, so the first carrier-2 burst was dropped before the gate opened and the setting arrived.
+     - serious
+     - The core ends of the configuration and status crossings and the enable table stay on the free-running clock.
+     - ``+test=gate`` (a carrier enabled, and one disabled, while the gate is closed, then its burst as the first traffic). ``iqc_control_unit_tb``: ``test_idle_enable``, ``test_gate_catches_samples``.
+   * - R3
+     - With a toggle handshake, a core reset alone after an even number of ring writes leaves the core at its defaults (all carriers off) while a ring read shows them enabled. A ring reset alone is the mirror case.
+     - serious
+     - A four-phase level handshake whose ends both reset to idle. After either reset the ring node sends all registers again, and an access to a branch whose core is in reset is not performed.
+     - ``+test=resets`` (each reset alone after an odd and an even number of transfers, in mid-traffic, and both together at 40 ns). ``+test=transfer`` (each reset at 28 offsets through a transfer). ``iqc_control_unit_tb``: ``test_even_odd_writes``, ``test_reset_in_each_cycle``.
+   * - R4
+     - With ``st_tready`` registered and the output advancing on the registered value, ready = 1,1,0,0,1,1 loses beat C and sends D twice, so ``st_tlast`` lands on the wrong beat. Waiting for the registered ready instead halves the port, below the 75% that full load needs.
+     - serious
+     - A register slice. ``st_tready`` enables the output register directly, and a two-entry skid buffer keeps the framer's own ready registered.
+     - ``+test=random`` (full load with random ``st_tready``, then runs of it low, every beat checked once and in order). ``iqc_top_unit_tb`` (saturated stream at 70% ready and with the pattern 1,1,0,0,1,1).
+   * - R5
+     - At TAPS 23 a short burst of carrier k lets carrier m arrive while the port still writes back carrier j. The history load of m starts late and 5 of its samples overflow a 16-entry FIFO. If the reads of m cut into the write-back, the delay line of j stays stale with its valid bit set. At TAPS 31 a 16-entry FIFO is full even on ordinary bursts.
+     - serious
+     - A 32-entry burst FIFO. A started write-back is never cut short. A malformed burst is dropped whole, its carrier's history is marked invalid and the event is counted.
+     - ``+test=malformed`` (each kind of malformed burst cut after 1, 7, 16 and 31 samples, followed at once by back-to-back bursts of other carriers). ``iqc_front_unit_tb`` phase 3 (each kind at every position), built at TAPS 23 and 31 by ``run_front_unit.sh``. The top-level run at TAPS 31 is not yet tested.
+   * - R6
+     - With ``st_tready`` low, a branch fills its staging FIFO and 25-block queue in about 832 cycles and then drops blocks. The top counted SEQ_ID per message, so the receiver saw consecutive numbers across the lost blocks.
+     - serious
+     - The fifth word carries the blocks of that carrier dropped since the last one sent, the top advances SEQ_ID by one plus that count, and ``STATUS_DROPPED`` counts drops.
+     - ``+test=drops`` (``st_tready`` low past the queue's capacity at full load, then released, with the gaps and counters checked). ``iqc_back_unit_tb`` (queue full).
+   * - R7
+     - Partition registers sit at about 470 to 530 ps, but the top's 5,500 flip-flops hang on the trunk at 200 to 250 ps, so a staging register captures ``bo_*`` 220 to 330 ps before the register that launches it. The top's sign-off counts only its own registers, and its port budgets are 130 ps off the partitions' reference for hold on ``bi_*`` at FF.
+     - serious
+     - The top's leaves are delayed to the partitions' mean register latency (about 500 +/- 30 ps), skew is stated over every core register, and the partition budgets are derived from that common reference.
+     - A flat clock-arrival script over every core register of the routed hierarchy, and flat timing at SS and FF. Not yet tested.
+   * - R8
+     - The cell limits of 52,000 and 28,000 are twice the estimates of 26,000 and 14,000, so the size check passes a design far above its plan.
+     - serious (rejected)
+     - No change. The figure is a ceiling, twice the estimate on purpose, because synthesis settings alone move the count by about half. The planned size is reached by setting TAPS after the first synthesis, and the outline joins the limits as a die-area goal at RTL freeze.
+     - The first synthesis's cell count per level, with the TAPS choice and its reason, in the run records. Not yet tested.
+   * - R9
+     - An outline of 68 by 136 um at 53% leaves 3,216 um2 for about 26,000 cells after the macros, NAND2-sized cells on average before the growth from the scan netlist to routing.
+     - minor
+     - The outline is set from the first synthesis with that growth allowed. The first estimate is 74 by 148 um, and the top about 650 um wide.
+     - Utilization of the final layout by the floorplan check script. Not yet tested.
+   * - R10
+     - Carrier 3's last burst before a downlink slot stays live in the filter. Disabling and re-enabling carrier 3 clears its valid bit, but its next burst is again carrier 3 and is filtered against the old samples.
+     - minor
+     - Enabling a carrier also clears the filter's live state and any pending write-back of that carrier.
+     - ``+test=gate`` (the carrier last in the filter disabled and enabled again). ``iqc_front_unit_tb`` phase 4 (re-enable of the carrier held in the filter).
+   * - S1
+     - A ring access refused during a core reset is passed on at hop 0 with done clear, so a later branch performs it once its own node sees the flit.
+     - serious
+     - A refusing node passes the flit on with done clear and hop count 15.
+     - ``+test=ring`` (writes and reads to every branch during a core reset come back with done clear and hop 8 + b). ``iqc_control_unit_tb``: ``test_refusal``, ``test_reset_ends_in_flight``.
+   * - S2
+     - Enabling a carrier while its branch is idle does not clear the gated state, because the enable pulse reaches the history valid bits and the filter while their clock is stopped.
+     - serious
+     - Each configuration transfer wakes the branch gate, and the core end acknowledges only after the enable pulse has reached the gated units.
+     - ``iqc_control_unit_tb``: ``test_idle_enable`` (one enable pulse seen behind the closed gate, history bit cleared). ``+test=gate``.
+   * - S3
+     - A short core reset, between two ring edges, leaves every carrier disabled while the ring registers read enabled, because the ring node never sees the reset.
+     - serious
+     - Minimum reset lengths, and a configuration-loaded flag in the core, cleared by core reset, that makes the ring node send the registers again.
+     - ``iqc_control_unit_tb``: ``test_short_core_reset`` (core resets of one to six core cycles, also between two ring edges while idle).
+   * - S4
+     - After a long stall, a drop count saturated at 255 makes SEQ_ID advance by 256 and repeat the previous number.
+     - serious
+     - The count saturates at 126, so the step is at most 127 and always reads as a forward gap.
+     - ``+test=drops`` (one carrier loses at least 126 blocks). ``iqc_back_unit_tb`` (a drop count that reaches and holds its limit). ``iqc_top_unit_tb`` (random run with drop counts up to 126).
+   * - S5
+     - A write-back in progress when its carrier is enabled sets the valid bit again at its last word, so the next burst is filtered against the old history.
+     - serious
+     - A write-back that is pending or running when its carrier is enabled or invalidated still completes, but leaves the valid bit clear.
+     - ``iqc_front_unit_tb`` phase 5 (enable pulses swept across the next burst's load and the write-back that follows). ``+test=gate`` (an enable swept across the first burst of another carrier).
+
+Later findings, and any later change to the architecture, are reviewed in the same way and
+added as new rows.

@@ -1,0 +1,223 @@
+Kushiro-IQC floorplan
+=====================
+
+The block is one row of eight identical branch partitions with a strip of top logic along each
+long edge. Samples enter each partition at its south edge, flow north through the filter,
+block buffer and quantizer, and leave at its north edge into a staging FIFO in the north strip.
+The framer in the middle of the north strip collects the blocks and drives the stream pins at the
+centre of the north edge. The register ring enters at the west end of the north strip and runs
+east through the partitions.
+
+Partition outline
+-----------------
+
+The specification's limits ask for 53% utilization (standard cells, taps and macros over the
+core area, on the final layout) and a core twice as tall as it is wide. The outline is set from
+the first synthesis, with room for the 10 to 25% that scan flip-flops, timing repair, hold
+buffers and the clock tree add between synthesis and routing. Tap cells are counted in that
+growth, and the layout settings take it as 18%.
+
+The three macros take a fixed area, from their LEF views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Macro
+     - Use
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram_256x64``
+     - delay line
+     - 16.72 x 42.00
+     - 702.2
+   * - ``fakeram_256x64``
+     - block buffer
+     - 16.72 x 42.00
+     - 702.2
+   * - ``fakeregfile_128x64``
+     - output queue
+     - 8.36 x 33.60
+     - 280.9
+   * - Total
+     -
+     -
+     - 1,685.4
+
+With A_synth the standard-cell area of the first synthesis and a growth g, the width W and
+height H of the core follow from::
+
+    2 * W^2 * 0.53 = 1,685.4 + (1 + g) * A_synth
+    H = 2 * W
+
+The first estimate is 74 by 148 um. Its core area is 10,952 um2, of which 53% is 5,805 um2.
+After the macros, 4,119 um2 are left for standard cells in the final layout. At g = 18% the
+synthesized area may then be up to 3,491 um2, or 0.134 um2 per cell at 26,000 cells (about 1.5
+times a NAND2x1 of the kit's RVT library). At the top of the range, g = 25%, it is 3,295 um2. An outline of 68 by 136 um, sized without growth, would leave only
+3,216 um2 after the macros. The outline is rounded to whole rows and sites, and it is fixed once
+the first synthesis gives the real area. Both figures rest on the cell estimate until then.
+
+Macro placement
+---------------
+
+The macros stand flush against the side edges with their pin side facing the logic. Their pins
+are on M4 along the macro's west side, so a macro on the east edge keeps its own orientation and
+the one on the west edge is mirrored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 25 15 25
+
+   * - Macro
+     - Edge
+     - Position
+     - Orientation
+     - Next to
+   * - delay line
+     - east
+     - south half
+     - R0
+     - history control and filter
+   * - block buffer
+     - west
+     - middle
+     - MY
+     - block writer and exponent
+   * - output queue
+     - east
+     - near the north edge
+     - R0
+     - packer and the ``bo_*`` pins
+
+The logic between them follows the data from south to north. The input stage and the burst FIFO
+sit at the south edge behind the ``bi_*`` pins. The history control and the filter fill the south
+half beside the delay line, the block writer sits in the middle beside the block buffer, and the
+quantizer and packer sit above it, below the output queue. The ring node and the two crossings
+sit near the north edge at the west, next to the ring pins. Each macro has a keep-out on its pin
+side, set in the floorplan settings, so that its pins can be reached.
+
+Partition pins
+--------------
+
+The south edge holds the 38 pins of ``bi_*``, spread under the input stage. The north edge holds
+160 pins, which need only a small part of its 74 um. From west to east they are placed in this
+order, so that the ring and the scan chains run west to east through the row. Pins are on M5 on
+these edges, and the shares of the edge that each group takes are in the layout settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Group
+     - Pins
+     - Place on the north edge
+   * - ``ring_in_valid``, ``ring_in_data``
+     - 33
+     - west end
+   * - ``scan_en``, ``scan_in``, ``ring_clk``, ``ring_rst_n``, ``core_rst_n``
+     - 13
+     - west of the middle
+   * - ``core_clk``
+     - 1
+     - centre
+   * - ``bo_*``
+     - 71
+     - east half, above the output queue
+   * - ``scan_out``, ``ring_out_valid``, ``ring_out_data``
+     - 42
+     - east end
+
+Partitions route signals on M1 to M5. Their power grid has rails on M1 and M2 along the rows and
+straps on M5, M6 and M7, and the supply pins are the M7 straps, which the top's M8 reaches.
+
+Top outline
+-----------
+
+The top is one row of the eight partitions, ``u_branch0`` at the west, with channels of 8 um
+between them. The limit on channels is 12 um. The channels hold no standard cells, because no
+signal needs them: each branch input drops straight into its partition from the south strip,
+each output goes straight up into the north strip, and the ring passes from partition to
+partition along the north strip. The partition pitch is about 82 um, rounded so that the
+partitions' M5 pins land on the top's tracks.
+
+A south strip of about 4 um holds the input port buffers under each partition. A north strip of
+about 20 um holds the eight staging FIFOs above their partitions, the arbiter, framer, sequence
+tables and stream register slice in the middle under the stream pins, and the top ring node at
+the west end. Side strips of 2 um close the row at the west and east ends. The strip's height is set by the routing of the staging buses, which run along it
+to the framer, rather than by cell area. At the partition's 0.127 um2 per cell, the top's 14,000
+estimated cells take about 2,200 um2 with growth, against about 13,000 um2 of strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Dimension
+     - Derivation
+   * - width
+     - 8 x 74 um of partitions, 7 x 8 um of channels and two 2 um side strips give 652 um, about 650 um
+   * - height
+     - 148 um of partition, 4 um of south strip and 20 um of north strip give 172 um, about 175 um with the core margin
+
+The outline moves with the partition outline and is fixed with it after the first synthesis.
+
+Top pins
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Group
+     - Pins
+     - Place
+   * - ``bi0_*`` to ``bi7_*``
+     - 304
+     - south edge, in branch order, each group of 38 under its partition's ``bi_*`` pins
+   * - ``st_*``
+     - 147
+     - north edge, the middle third, over the framer
+   * - ``core_clk``
+     - 1
+     - north edge, centre
+   * - ``core_rst_n``
+     - 1
+     - north edge, west of the stream pins
+   * - ``ring_*``, ``ring_clk``, ``ring_rst_n``
+     - 68
+     - west edge, upper half, with the clock and reset at the north end
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 29
+     - east edge
+
+The top routes signals on M1 to M7 in its strips. Over the partitions it places only its power
+grid on M8 and M9, which covers the whole die. Its supply pins are the M9 straps.
+
+Power and IR drop
+-----------------
+
+Power enters through a bump array with each rail's bumps 50 um apart. The top's IR analysis
+models the bumps as feed points on the M9 straps. M9 and M8 carry the current across the die,
+and M8 connects to the M7 supply pins of all partitions and to the top's own straps in the
+strips.
+
+The static drop of 2.5% per rail is shared between the levels, because a cell in a partition sees
+the drop of the top's grid down to the partition's pins plus the drop of the partition's own
+grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Level
+     - Share per rail
+     - Reason
+   * - ``iqc_branch``
+     - 0.8%
+     - carries only its own current from its M7 pins, over short distances
+   * - ``iqc_top``
+     - 1.7%
+     - carries the current of all eight partitions and its own logic from bumps 50 um apart
+
+Each SRAM is taken as 2 mW, so the macros account for 6 mW per partition and 48 mW for the die.
+That figure is an estimate, because the SRAM Liberty is typical-only, and so are the IR-drop results
+that depend on it.
