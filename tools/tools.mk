@@ -1,0 +1,68 @@
+# Tool commands, and the rules that run synthesis and equivalence checks for each level
+
+THREADS ?= 4
+BUILD_DIR ?= build
+
+SYNTH := gatesyn
+PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
+SIM := poppy
+EQUIV := eqcheck
+
+# Levels
+# The partition takes every RTL file but those that only the top uses. The top reads all of them
+# and keeps iqc_branch as a black box, to be replaced by the views of the placed partition.
+TOP_ONLY_RTL := rtl/iqc_top.sv rtl/iqc_stage_fifo.sv rtl/iqc_arbiter.sv rtl/iqc_framer.sv \
+	rtl/iqc_seq_table.sv rtl/iqc_stream_slice.sv rtl/iqc_top_ring_node.sv $(wildcard rtl/iqc_top_*.sv)
+RTL_PACKAGES := $(wildcard rtl/*_pkg.sv)
+iqc_branch_RTL ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES) $(TOP_ONLY_RTL),$(sort $(wildcard rtl/*.sv)))
+iqc_top_RTL ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+iqc_branch_BLACKBOXES :=
+iqc_top_BLACKBOXES := iqc_branch
+iqc_branch_CLOCKS := core_clk ring_clk
+iqc_top_CLOCKS := core_clk ring_clk
+EQUIV_CONSTANTS := scan_en=0
+EQUIV_BUDGET_S ?= 3600
+
+# Optional parameter overrides for a trial synthesis, as NAME=VALUE words
+SYNTH_PARAMETERS ?=
+
+SYNTH_LIBS = $(KIT_LIBS_SS_RVT) $(KIT_LIBS_SS_LVT) $(KIT_LIBS_SS_SLVT) $(KIT_MACRO_LIBS)
+
+# Synthesis
+.SECONDEXPANSION:
+
+# Each level is synthesized at the slow corner against its functional constraints.
+$(BUILD_DIR)/%/synth/synth.v: tools/synth.tcl constraints/%.func.sdc $(KIT_DIR)/kit.tcl $$($$*_RTL)
+	mkdir -p $(@D)
+	TMPDIR=/tmp KIT_TCL=$(KIT_DIR)/kit.tcl SYNTH_TOP=$* SYNTH_DIR=$(@D) SYNTH_THREADS=$(THREADS) \
+	SYNTH_SDC=constraints/$*.func.sdc SYNTH_FILES="$($*_RTL)" SYNTH_BLACKBOXES="$($*_BLACKBOXES)" \
+	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(@D)/synth.log
+
+.PRECIOUS: $(BUILD_DIR)/%/synth/synth.v $(BUILD_DIR)/%/equiv/summary.txt
+
+synth-%: $(BUILD_DIR)/%/synth/synth.v
+	@:
+
+# Equivalence
+# eqcheck refuses paths through the build link and inputs in its own folder, so it runs in the
+# real folder with its inputs copied one folder below.
+$(BUILD_DIR)/%/equiv/summary.txt: $(BUILD_DIR)/%/synth/synth.v tools/eqcheck_job.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(SYNTH) ref --top $* $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$($*_BLACKBOXES)) \
+	$(addprefix -G ,$(SYNTH_PARAMETERS)) --threads $(THREADS) \
+	--findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $($*_RTL) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+	cp $(BUILD_DIR)/$*/synth/synth.v $(@D)/in/synth.v
+	cp -r $(BUILD_DIR)/$*/synth/hints $(@D)/in/hints
+	cd $(@D) && tclsh $(CURDIR)/tools/eqcheck_job.tcl -top $* -reference in/ref.v -boxes in/ref.v.boxes \
+	-netlist in/synth.v -findings in/ref.findings -hints in/hints -libs "$(SYNTH_LIBS)" -clocks "$($*_CLOCKS)" \
+	-constants "$(EQUIV_CONSTANTS)" -budget $(EQUIV_BUDGET_S) -threads $(THREADS) > job.yaml
+	cd "$$(realpath $(@D))" && start=$$(date +%s) && { $(EQUIV) --config job.yaml > run.log 2>&1; code=$$?; } ; \
+	echo "eqcheck exit $$code after $$(( $$(date +%s) - start )) s" > summary.tmp; tail -3 run.log; \
+	cat summary.tmp; test $$code -eq 0 && mv summary.tmp summary.txt
+
+equiv-%: $(BUILD_DIR)/%/equiv/summary.txt
+	@:
+
