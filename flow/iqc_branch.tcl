@@ -1,0 +1,68 @@
+# Layout settings of the branch partition
+
+# Floorplan
+# The core is sized from the synthesized cell area. Growth covers the scan swap, repair and the
+# clock tree that come after it, so that the final layout lands at the target utilization. A
+# quarter of the cells are flops, and their scan twins alone add about 13% of the cell area.
+set layout(kind) partition
+set layout(utilization) 0.53
+set layout(growth) 0.25
+set layout(aspect) 2.0
+set layout(core_margin) 0.540
+set layout(macro_halo) {2.0 1.08}
+set layout(tap_distance) 25
+
+# Macros, found by master and instance name
+# role, master, name pattern, edge, centre height as a share of the core, orientation.
+# Every macro's pins lie on its west side (M4), so those on the east edge stay R0 and the one
+# on the west edge is mirrored (MY) to face the logic.
+set layout(macros) {
+    delay_line   fakeram_256x64     *delay_line*  east 0.25 R0
+    block_buffer fakeram_256x64     *buffer*      west 0.50 MY
+    output_queue fakeregfile_128x64 *queue*       east 0.86 R0
+}
+
+# Pins
+# edge, first and last share of the edge (west to east), ports.
+# The ring and the scan chains run from branch 0 at the west to branch 7 at the east, so their
+# inputs sit at the west end of the north edge and their outputs at the east end.
+set layout(pin_groups) {
+    bottom 0.10 0.90 {bi_valid bi_first bi_carrier* bi_data*}
+    top    0.02 0.22 {ring_in_valid ring_in_data*}
+    top    0.24 0.44 {scan_en scan_in* ring_clk ring_rst_n core_rst_n}
+    top    0.49 0.51 {core_clk}
+    top    0.53 0.86 {bo_valid bo_ready bo_last bo_carrier* bo_data*}
+    top    0.87 0.98 {scan_out* ring_out_valid ring_out_data*}
+}
+set layout(pin_layers_horizontal) {M4}
+set layout(pin_layers_vertical) {M5}
+
+# Routing
+set layout(signal_layers) M2-M5
+set layout(clock_layers) M4-M5
+
+# Power grid
+# layer, width, spacing, pitch, offset. M7 carries the supply pins that the top joins from M8.
+set layout(grid_rails) {M1 M2}
+set layout(grid_straps) {
+    M5 0.120 0.072  5.40 0.300
+    M6 0.288 0.096  5.40 0.513
+    M7 0.544 0.256 10.80 1.000
+}
+set layout(grid_pins) M7
+set layout(grid_macro_layers) {M4 M5}
+set layout(grid_macro_halo) 0.5
+
+# Scan
+# Port bits of each domain's chains. core_clk and its gated branch are one domain.
+set layout(scan_chains) {
+    core_clk {0 1 2 3 4 5 6 7}
+    ring_clk {8}
+}
+
+# Placement
+# Placement times ideal clocks over estimated wires, so repair keeps 30 ps in hand, half the
+# skew that the tree may add inside a partition. Times are in ps, as in the kit's Liberty.
+set layout(place_density) 0.60
+set layout(place_setup_margin) 30
+set layout(max_fanout) 24

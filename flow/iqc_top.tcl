@@ -1,0 +1,65 @@
+# Layout settings of the top
+
+# Floorplan
+# One row of the eight partitions, branch 0 at the west. Strips hold the top's own cells: the
+# input buffers in the south, the staging FIFOs, arbiter, framer and ring in the north.
+set layout(kind) top
+set layout(partition) iqc_branch
+set layout(partition_count) 8
+set layout(channel) 8.0
+set layout(south_strip) 4.0
+set layout(north_strip) 20.0
+set layout(side_strip) 2.0
+set layout(core_margin) 0.540
+set layout(tap_distance) 25
+
+# The partitions' M5 pins must land on the top's tracks, so each partition starts on a
+# multiple of the M5 pitch and the site width.
+set layout(partition_step) 0.432
+
+# Pins
+# edge, first and last share of the edge (west to east, or south to north), ports.
+# bi<b>_* are placed under partition b (see floorplan.tcl), so only the other groups stand here.
+set layout(pin_groups) {
+    top    0.35 0.65 {st_tvalid st_tready st_tlast st_tkeep* st_tdata*}
+    top    0.495 0.505 {core_clk}
+    top    0.30 0.34 {core_rst_n}
+    left   0.40 0.90 {ring_in_valid ring_in_data* ring_out_valid ring_out_data*}
+    left   0.92 0.98 {ring_clk ring_rst_n}
+    right  0.40 0.98 {scan_en scan_in* scan_out*}
+}
+set layout(pin_layers_horizontal) {M4 M6}
+set layout(pin_layers_vertical) {M5 M7}
+
+# Routing
+set layout(signal_layers) M2-M7
+set layout(clock_layers) M4-M7
+
+# Power grid
+# M8 and M9 cover the whole die and join the partitions' M7 pins. The first M8 pair sits in the
+# south strip, which is too low for any other strap to reach its rails.
+set layout(grid_rails) {M1 M2}
+set layout(grid_straps) {
+    M5 0.120 0.072  5.40 0.300
+    M6 0.288 0.096  4.32 1.500
+    M7 0.544 0.256 10.80 1.000
+    M8 1.600 1.000 24.00 0.200
+    M9 1.600 1.000 25.00 2.000
+}
+set layout(grid_pins) M9
+set layout(grid_macro_layers) {M7 M8}
+set layout(grid_macro_halo) 0.27
+
+# Scan
+# The RTL joins the partitions' chains 0 to 8. The top's own registers get chains 9 to 13.
+set layout(scan_chains) {
+    core_clk {9 10 11 12}
+    ring_clk {13}
+}
+
+# Placement
+# Placement times ideal clocks over estimated wires, so repair keeps 30 ps in hand, half the
+# skew that the tree may add inside a partition. Times are in ps, as in the kit's Liberty.
+set layout(place_density) 0.60
+set layout(place_setup_margin) 30
+set layout(max_fanout) 24

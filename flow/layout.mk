@@ -1,0 +1,80 @@
+# Layout stages through placement, for each level
+# PNR, THREADS and BUILD_DIR come from the tools include.
+
+KIT_DIR ?= $(BUILD_DIR)/kit
+LAYOUT_RC ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
+OPENROAD ?= openroad -exit -no_init
+
+LAYOUT_ENV = LEVEL=$* KIT_TCL=$(KIT_DIR)/kit.tcl THREADS=$(THREADS) SDC=constraints/$*.func.sdc RC_TCL=$(LAYOUT_RC)
+
+# The top reads the placed partition as a macro
+PARTITION_VIEWS := $(BUILD_DIR)/iqc_branch/views
+iqc_top_LAYOUT_INPUTS = $(PARTITION_VIEWS)/iqc_branch.lef $(PARTITION_VIEWS)/iqc_branch_ss.lib
+iqc_top_LAYOUT_ENV = PARTITION_LEF=$(PARTITION_VIEWS)/iqc_branch.lef PARTITION_LIB=$(PARTITION_VIEWS)/iqc_branch_ss.lib
+
+.SECONDEXPANSION:
+
+# Floorplan, with the scan swap
+$(BUILD_DIR)/%/floorplan/floorplan.odb: flow/floorplan.tcl flow/scan_insert.tcl flow/%.tcl \
+		$(BUILD_DIR)/%/synth/synth.v constraints/%.func.sdc $(KIT_DIR)/kit.tcl $$($$*_LAYOUT_INPUTS)
+	mkdir -p $(@D)
+	$(LAYOUT_ENV) $($*_LAYOUT_ENV) OUT_DIR=$(@D) NETLIST=$(BUILD_DIR)/$*/synth/synth.v \
+	$(PNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+
+# Power grid
+$(BUILD_DIR)/%/pdn/pdn.odb: flow/pdn.tcl flow/%.tcl $(BUILD_DIR)/%/floorplan/floorplan.odb
+	mkdir -p $(@D)
+	$(LAYOUT_ENV) $($*_LAYOUT_ENV) OUT_DIR=$(@D) DB_IN=$(BUILD_DIR)/$*/floorplan/floorplan.odb \
+	$(PNR) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -20 $(@D)/pdn.log; exit 1; }
+
+# Placement, with the scan stitch
+$(BUILD_DIR)/%/place/place.odb: flow/place.tcl flow/scan_stitch.tcl flow/%.tcl $(BUILD_DIR)/%/pdn/pdn.odb
+	mkdir -p $(@D)
+	$(LAYOUT_ENV) $($*_LAYOUT_ENV) OUT_DIR=$(@D) DB_IN=$(BUILD_DIR)/$*/pdn/pdn.odb \
+	$(PNR) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+	grep -h -e '^worst slack' -e '^tns' -e '^Design area' $(@D)/place.log
+
+# Partition views: abstract LEF and one timing model per corner, each in a session of its own
+$(PARTITION_VIEWS)/iqc_branch.lef: flow/views.tcl $(BUILD_DIR)/iqc_branch/place/place.odb
+	mkdir -p $(@D)
+	KIT_TCL=$(KIT_DIR)/kit.tcl VIEW=lef VIEW_FILE=$@ DB_IN=$(BUILD_DIR)/iqc_branch/place/place.odb \
+	$(PNR) flow/views.tcl > $(@D)/lef.log 2>&1 || { tail -20 $(@D)/lef.log; exit 1; }
+
+$(PARTITION_VIEWS)/iqc_branch_%.lib: flow/views.tcl constraints/iqc_branch.func.sdc $(BUILD_DIR)/iqc_branch/place/place.odb
+	mkdir -p $(@D)
+	KIT_TCL=$(KIT_DIR)/kit.tcl VIEW=$* VIEW_FILE=$@ DB_IN=$(BUILD_DIR)/iqc_branch/place/place.odb \
+	SDC=constraints/iqc_branch.func.sdc RC_TCL=$(LAYOUT_RC) \
+	$(PNR) flow/views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+.PRECIOUS: $(BUILD_DIR)/%/floorplan/floorplan.odb $(BUILD_DIR)/%/pdn/pdn.odb $(BUILD_DIR)/%/place/place.odb \
+	$(BUILD_DIR)/%/place/layout.png $(PARTITION_VIEWS)/iqc_branch_%.lib
+
+floorplan-%: $(BUILD_DIR)/%/floorplan/floorplan.odb
+	@:
+
+pdn-%: $(BUILD_DIR)/%/pdn/pdn.odb
+	@:
+
+place-%: $(BUILD_DIR)/%/place/place.odb
+	@:
+
+views-iqc_branch: $(PARTITION_VIEWS)/iqc_branch.lef $(PARTITION_VIEWS)/iqc_branch_ss.lib $(PARTITION_VIEWS)/iqc_branch_ff.lib
+	@:
+
+# Floorplan and scan check of a placed level
+check-floorplan-%: $(BUILD_DIR)/%/place/place.odb scripts/check_floorplan.tcl
+	LEVEL=$* KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(BUILD_DIR)/$*/place/place.def STAGE=place $($*_LAYOUT_ENV) \
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# Picture of a placed level
+$(BUILD_DIR)/%/place/layout.png: $(BUILD_DIR)/%/place/place.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(BUILD_DIR)/$*/place/place.def IMAGE=$@ \
+	$($*_LAYOUT_ENV) $(OPENROAD) scripts/layout_picture.tcl > $(@D)/picture.log 2>&1
+
+picture-%: $(BUILD_DIR)/%/place/layout.png
+	@:
+
+.PHONY: views-iqc_branch
+
+# Synthesized netlists are inputs of their own and are never removed as intermediate files.
+.SECONDARY: $(BUILD_DIR)/iqc_branch/synth/synth.v $(BUILD_DIR)/iqc_top/synth/synth.v
