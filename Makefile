@@ -1,0 +1,59 @@
+# Kushiro-IQC build: model checks, simulation, synthesis, layout and sign-off for both levels
+
+BUILD_DIR ?= build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+LEVELS := iqc_branch iqc_top
+
+.DEFAULT_GOAL := all
+
+include flow/kit/kit.mk
+include tools/tools.mk
+include flow/layout.mk
+
+all: place-iqc_branch place-iqc_top
+
+# Reference model and its vectors
+model-test:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/make_cases.py --check
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# Unit benches
+UNIT_BENCHES := $(wildcard tb/unit/run_*.sh)
+
+unit:
+	for script in $(UNIT_BENCHES); do bash $$script || exit 1; done
+
+# Sign-off of the function: lock, design.json and the testbench on the RTL
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/$*.function
+
+mutants-%:
+	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/$*.mutants
+
+coverage-%:
+	$(SIGNOFF) run signoff/$*.toml --only coverage -j $(THREADS) --out $(BUILD_DIR)/signoff/$*.coverage
+
+# Early sign-off: constraints and taps on the placed partition, constraints on the top's netlist
+early-iqc_branch: $(BUILD_DIR)/iqc_branch/place/place.odb
+	$(SIGNOFF) run signoff/iqc_branch.toml --early $(BUILD_DIR)/iqc_branch/place/place.def
+
+early-iqc_top: $(BUILD_DIR)/iqc_top/synth/synth.v
+	$(SIGNOFF) run signoff/iqc_top.toml --early $(BUILD_DIR)/iqc_top/synth/synth.v
+
+# Whole sign-off of each level
+signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+
+# Continuous integration: function at both levels, the partition through global placement,
+# equivalence of its netlist, early sign-off of both levels and the floorplan check
+ci: model-test function-iqc_branch function-iqc_top place-iqc_branch check-floorplan-iqc_branch \
+	equiv-iqc_branch equiv-iqc_top early-iqc_branch early-iqc_top
+
+clean:
+	rm -rf $(BUILD_DIR)/*
+
+.PHONY: all model-test cases unit ci clean early-iqc_branch early-iqc_top
