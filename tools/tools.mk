@@ -40,7 +40,7 @@ $(BUILD_DIR)/%/synth/synth.v: tools/synth.tcl constraints/%.func.sdc $(KIT_DIR)/
 	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h 'FLOW-040' $(@D)/synth.log
 
-.PRECIOUS: $(BUILD_DIR)/%/synth/synth.v $(BUILD_DIR)/%/equiv/summary.txt
+.PRECIOUS: $(BUILD_DIR)/%/synth/synth.v $(BUILD_DIR)/%/equiv/summary.txt $(BUILD_DIR)/%/equiv_place/summary.txt
 
 synth-%: $(BUILD_DIR)/%/synth/synth.v
 	@:
@@ -66,3 +66,23 @@ $(BUILD_DIR)/%/equiv/summary.txt: $(BUILD_DIR)/%/synth/synth.v tools/eqcheck_job
 equiv-%: $(BUILD_DIR)/%/equiv/summary.txt
 	@:
 
+
+# Equivalence of the placed netlist, with scan stitched
+# The chains drive scan_out in the layout and the RTL ties it low, so scan_out leaves both sides
+# and scan_en is held at 0. The hints of synthesis no longer fit this netlist and are not used.
+$(BUILD_DIR)/%/equiv_place/summary.txt: $(BUILD_DIR)/%/place/place.odb tools/eqcheck_job.tcl tools/strip_ports.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(SYNTH) ref --top $* $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$($*_BLACKBOXES)) \
+	--remove-port scan_out --threads $(THREADS) \
+	--findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $($*_RTL) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+	tclsh tools/strip_ports.tcl $(BUILD_DIR)/$*/place/place.v $(@D)/in/place.v scan_out
+	cd $(@D) && tclsh $(CURDIR)/tools/eqcheck_job.tcl -top $* -reference in/ref.v -boxes in/ref.v.boxes \
+	-netlist in/place.v -findings in/ref.findings -libs "$(SYNTH_LIBS)" -clocks "$($*_CLOCKS)" \
+	-constants "$(EQUIV_CONSTANTS)" -budget $(EQUIV_BUDGET_S) -threads $(THREADS) > job.yaml
+	cd "$$(realpath $(@D))" && start=$$(date +%s) && { $(EQUIV) --config job.yaml > run.log 2>&1; code=$$?; } ; \
+	echo "eqcheck exit $$code after $$(( $$(date +%s) - start )) s" > summary.tmp; tail -3 run.log; \
+	cat summary.tmp; test $$code -eq 0 && mv summary.tmp summary.txt
+
+equiv-place-%: $(BUILD_DIR)/%/equiv_place/summary.txt
+	@:
