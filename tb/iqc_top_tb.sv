@@ -1,0 +1,1471 @@
+// Self-checking testbench of iqc_top
+module iqc_top_tb;
+
+  import iqc_tb_pkg::*;
+
+  localparam int BRANCHES = 8;
+  localparam int NODES = BRANCHES + 1;
+  localparam int FIRST_BRANCH_HOP = 1;
+  localparam int ERROR_LIMIT = 20;
+
+  // Ports
+  logic core_clk;
+  logic ring_clk;
+  logic core_rst_n;
+  logic ring_rst_n;
+  logic bi_valid [BRANCHES];
+  logic bi_first [BRANCHES];
+  logic [3:0] bi_carrier [BRANCHES];
+  logic [31:0] bi_data [BRANCHES];
+  logic st_tvalid;
+  logic st_tready;
+  logic [127:0] st_tdata;
+  logic [15:0] st_tkeep;
+  logic st_tlast;
+  logic ring_in_valid;
+  logic [31:0] ring_in_data;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic scan_en;
+  logic [13:0] scan_in;
+  logic [13:0] scan_out;
+
+  iqc_top dut (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .bi0_valid      (bi_valid[0]),
+    .bi0_first      (bi_first[0]),
+    .bi0_carrier    (bi_carrier[0]),
+    .bi0_data       (bi_data[0]),
+    .bi1_valid      (bi_valid[1]),
+    .bi1_first      (bi_first[1]),
+    .bi1_carrier    (bi_carrier[1]),
+    .bi1_data       (bi_data[1]),
+    .bi2_valid      (bi_valid[2]),
+    .bi2_first      (bi_first[2]),
+    .bi2_carrier    (bi_carrier[2]),
+    .bi2_data       (bi_data[2]),
+    .bi3_valid      (bi_valid[3]),
+    .bi3_first      (bi_first[3]),
+    .bi3_carrier    (bi_carrier[3]),
+    .bi3_data       (bi_data[3]),
+    .bi4_valid      (bi_valid[4]),
+    .bi4_first      (bi_first[4]),
+    .bi4_carrier    (bi_carrier[4]),
+    .bi4_data       (bi_data[4]),
+    .bi5_valid      (bi_valid[5]),
+    .bi5_first      (bi_first[5]),
+    .bi5_carrier    (bi_carrier[5]),
+    .bi5_data       (bi_data[5]),
+    .bi6_valid      (bi_valid[6]),
+    .bi6_first      (bi_first[6]),
+    .bi6_carrier    (bi_carrier[6]),
+    .bi6_data       (bi_data[6]),
+    .bi7_valid      (bi_valid[7]),
+    .bi7_first      (bi_first[7]),
+    .bi7_carrier    (bi_carrier[7]),
+    .bi7_data       (bi_data[7]),
+    .st_tvalid      (st_tvalid),
+    .st_tready      (st_tready),
+    .st_tdata       (st_tdata),
+    .st_tkeep       (st_tkeep),
+    .st_tlast       (st_tlast),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Run control
+  string test_name;
+  string cases_folder;
+  int seed;
+  real period_ns;
+  real ring_phase_ns;
+  int error_count;
+  longint watchdog_cycles;
+  iqc_random rng;
+
+  logic started = 1'b0;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+  logic [2:0] core_seen = 3'b000;
+  logic [2:0] ring_seen = 3'b000;
+
+  // Models, one per branch
+  iqc_scoreboard board [BRANCHES];
+  iqc_branch_model model [BRANCHES];
+
+  // Branch input drivers
+  sample_t stimulus [BRANCHES][$];
+  sample_t driven [BRANCHES];
+
+  // Stream monitor
+  int ready_percent;
+  logic ready_hold_low;
+  int beat_index;
+  logic [383:0] message_bytes;
+  logic offered;
+  logic [127:0] offered_data;
+  logic [15:0] offered_keep;
+  logic offered_last;
+  longint messages_seen;
+  longint last_message_cycle;
+
+  // Throughput window
+  logic window_armed;
+  int window_first_serial [BRANCHES];
+  int window_last_serial [BRANCHES];
+  int window_received [BRANCHES];
+  longint window_last_cycle;
+
+  // Expected messages from the reference vectors
+  localparam int INPUT_LINES = 32768;
+  localparam int MESSAGE_LINES = 65536;
+  logic file_compare;
+  logic [151:0] file_beats [BRANCHES][$];
+  logic [15:0] config_lines [0:BRANCHES * 17 - 1];
+  logic [319:0] input_lines [0:INPUT_LINES - 1];
+  logic [151:0] message_lines [0:MESSAGE_LINES - 1];
+
+  // Ring driver and monitor
+  logic [32:0] ring_send [$];
+  logic [31:0] ring_received [$];
+  int ring_outstanding;
+  logic ring_driven;
+
+  // Ring registers as the bench wrote them
+  logic [15:0] scratch [NODES];
+  logic [15:0] enable_register [BRANCHES];
+  logic [7:0] profile_register [BRANCHES][CARRIERS];
+
+  // Carriers that the traffic generators use
+  int carriers [BRANCHES][$];
+
+  // Test procedures. They live in a class so that the simulator keeps each one a
+  // separate routine instead of inlining every call.
+  class iqc_top_sequences;
+
+    function void fail(input string message);
+      error_count++;
+      if (error_count <= ERROR_LIMIT) begin
+        $display("ERROR cycle %0d: %s", cycle, message);
+      end
+      if (error_count == ERROR_LIMIT) begin
+        $display("BENCH FAIL (%0d errors, stopped)", error_count);
+        $finish;
+      end
+    endfunction
+
+    function void note(input string message);
+      $display("cycle %0d: %s", cycle, message);
+    endfunction
+
+    task core_cycles(input int count);
+      repeat (count) @(posedge core_clk);
+    endtask
+
+    task ring_cycles(input int count);
+      repeat (count) @(posedge ring_clk);
+    endtask
+
+    // A beat once offered is held until it moves
+    function void stream_rules();
+      if (offered) begin
+        if (!st_tvalid) begin
+          fail("st_tvalid fell before the beat moved");
+        end else if (st_tdata != offered_data || st_tkeep != offered_keep || st_tlast != offered_last) begin
+          fail("stream beat changed while st_tready was low");
+        end
+      end
+    endfunction
+
+    function void take_beat();
+      logic [15:0] keep_expected;
+      keep_expected = (beat_index == 2) ? 16'h1FFF : 16'hFFFF;
+      if (st_tkeep != keep_expected || st_tlast != (beat_index == 2)) begin
+        fail($sformatf("beat %0d of a message has tkeep %h tlast %b", beat_index, st_tkeep, st_tlast));
+      end
+      message_bytes[128 * beat_index +: 128] = st_tdata;
+      if (beat_index == 2) begin
+        beat_index = 0;
+        take_message();
+      end else begin
+        beat_index++;
+      end
+    endfunction
+
+    function void take_message();
+      int branch;
+      int carrier;
+      logic [7:0] sequence_number;
+      block_t block;
+      messages_seen++;
+      last_message_cycle = cycle + 1;
+      if (message_bytes[31:0] != 32'h2900_0010 || message_bytes[63:56] != 8'h80) begin
+        fail($sformatf("eCPRI header %h not 10 00 00 29 .. .. .. 80", message_bytes[63:0]));
+        return;
+      end
+      branch = int'(message_bytes[39:32]);
+      carrier = int'(message_bytes[47:40]);
+      sequence_number = message_bytes[55:48];
+      if (branch >= BRANCHES || carrier >= CARRIERS) begin
+        fail($sformatf("PC_ID %h names no branch and carrier", message_bytes[47:32]));
+        return;
+      end
+      if (file_compare) begin
+        compare_file(branch);
+      end
+      block = '0;
+      block[8 * BLOCK_BYTES - 1:0] = message_bytes[64 +: 8 * BLOCK_BYTES];
+      if (!board[branch].check_message(carrier, block, sequence_number)) begin
+        fail(board[branch].last_error);
+        return;
+      end
+      if (window_armed && board[branch].matched_serial >= window_first_serial[branch] &&
+          board[branch].matched_serial <= window_last_serial[branch]) begin
+        window_received[branch]++;
+        window_last_cycle = cycle + 1;
+      end
+    endfunction
+
+    // Reference messages: kept bytes, tkeep and tlast of each beat
+    function void compare_file(input int branch);
+      logic [151:0] line;
+      logic [127:0] mask;
+      for (int beat = 0; beat < 3; beat++) begin
+        if (file_beats[branch].size() == 0) begin
+          fail($sformatf("branch %0d sent more messages than the reference vectors hold", branch));
+          return;
+        end
+        line = file_beats[branch].pop_front();
+        for (int i = 0; i < 16; i++) begin
+          mask[8 * i +: 8] = line[128 + i] ? 8'hFF : 8'h00;
+        end
+        if (line[151:148] != 4'(branch) || line[144] != (beat == 2) || line[143:128] != ((beat == 2) ? 16'h1FFF : 16'hFFFF) ||
+            (line[127:0] & mask) != (message_bytes[128 * beat +: 128] & mask)) begin
+          fail($sformatf("branch %0d beat %0d: stream %h, reference vectors %h", branch, beat,
+                         message_bytes[128 * beat +: 128] & mask, line[127:0] & mask));
+        end
+      end
+    endfunction
+
+    // Send flits back to back and collect one reply for each
+    task ring_batch(input logic [31:0] flits [$], output logic [31:0] replies [$]);
+      int guard;
+      ring_received.delete();
+      foreach (flits[i]) begin
+        ring_send.push_back({1'b1, flits[i]});
+      end
+      guard = 0;
+      while (ring_received.size() < flits.size() && guard < 40 + 2 * flits.size()) begin
+        @(posedge ring_clk);
+        guard++;
+      end
+      if (ring_received.size() < flits.size()) begin
+        fail($sformatf("ring returned %0d of %0d flits", ring_received.size(), flits.size()));
+      end
+      replies = ring_received;
+      ring_received.delete();
+      while (replies.size() < flits.size()) begin
+        replies.push_back(32'd0);
+      end
+    endtask
+
+    task ring_access(input logic write, input int hop, input logic [9:0] address, input logic [15:0] data,
+                     output logic [31:0] reply);
+      logic [31:0] flits [$];
+      logic [31:0] replies [$];
+      flits.push_back(make_flit(write, hop, address, data));
+      ring_batch(flits, replies);
+      reply = replies[0];
+    endtask
+
+    // A performed access comes back with done set, hop zero and the same write, register and data
+    function logic reply_ok(input logic [31:0] request, input logic [31:0] reply, input logic check_data);
+      if (!reply[30] || reply[29:26] != 4'd0 || reply[31] != request[31] || reply[25:16] != request[25:16]) begin
+        return 1'b0;
+      end
+      if (check_data && reply[15:0] != request[15:0]) begin
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // Configuration
+    task write_config();
+      logic [31:0] flits [$];
+      logic [31:0] replies [$];
+      for (int b = 0; b < BRANCHES; b++) begin
+        flits.push_back(make_flit(1'b1, b + FIRST_BRANCH_HOP, REG_CARRIER_ENABLE, enable_register[b]));
+        for (int c = 0; c < CARRIERS; c++) begin
+          flits.push_back(make_flit(1'b1, b + FIRST_BRANCH_HOP, REG_PROFILE + 10'(c), {8'd0, profile_register[b][c]}));
+        end
+      end
+      ring_batch(flits, replies);
+      foreach (flits[i]) begin
+        if (!reply_ok(flits[i], replies[i], 1'b1)) begin
+          fail($sformatf("configuration write %h came back as %h", flits[i], replies[i]));
+        end
+      end
+    endtask
+
+    // CARRIER_ENABLE of every branch in one batch
+    task write_enables();
+      logic [31:0] flits [$];
+      logic [31:0] replies [$];
+      for (int b = 0; b < BRANCHES; b++) begin
+        flits.push_back(make_flit(1'b1, b + FIRST_BRANCH_HOP, REG_CARRIER_ENABLE, enable_register[b]));
+      end
+      ring_batch(flits, replies);
+      foreach (flits[i]) begin
+        if (!reply_ok(flits[i], replies[i], 1'b1)) begin
+          fail($sformatf("CARRIER_ENABLE write %h came back as %h", flits[i], replies[i]));
+        end
+      end
+    endtask
+
+    task check_enables();
+      logic [31:0] flits [$];
+      logic [31:0] replies [$];
+      for (int b = 0; b < BRANCHES; b++) begin
+        flits.push_back(make_flit(1'b0, b + FIRST_BRANCH_HOP, REG_CARRIER_ENABLE, 16'd0));
+      end
+      ring_batch(flits, replies);
+      for (int b = 0; b < BRANCHES; b++) begin
+        if (!reply_ok(flits[b], replies[b], 1'b0) || replies[b][15:0] != enable_register[b]) begin
+          fail($sformatf("branch %0d CARRIER_ENABLE reads %h, expected %h", b, replies[b], enable_register[b]));
+        end
+      end
+    endtask
+
+    // Poll CONFIG_BUSY of every branch until each read is performed and reads zero
+    task wait_config_idle();
+      logic [31:0] flits [$];
+      logic [31:0] replies [$];
+      logic idle;
+      int attempts;
+      for (int b = 0; b < BRANCHES; b++) begin
+        flits.push_back(make_flit(1'b0, b + FIRST_BRANCH_HOP, REG_CONFIG_BUSY, 16'd0));
+      end
+      attempts = 0;
+      idle = 1'b0;
+      while (!idle && attempts < 40) begin
+        ring_batch(flits, replies);
+        idle = 1'b1;
+        for (int b = 0; b < BRANCHES; b++) begin
+          if (!replies[b][30] || replies[b][0]) begin
+            idle = 1'b0;
+          end
+        end
+        attempts++;
+      end
+      if (!idle) begin
+        fail("CONFIG_BUSY did not return to zero on every branch");
+      end
+    endtask
+
+    task apply_config_to_models();
+      for (int b = 0; b < BRANCHES; b++) begin
+        model[b].configure(enable_register[b], profile_register[b]);
+      end
+    endtask
+
+    task configure_all();
+      write_config();
+      wait_config_idle();
+      apply_config_to_models();
+    endtask
+
+    // Carrier sets: branch b uses 2b, 2b+1 and 2b+7, so every carrier is used somewhere
+    task choose_carriers(input int per_branch);
+      for (int b = 0; b < BRANCHES; b++) begin
+        carriers[b].delete();
+        enable_register[b] = 16'd0;
+        for (int i = 0; i < per_branch; i++) begin
+          int c;
+          c = (i == 0) ? 2 * b : (i == 1) ? 2 * b + 1 : (2 * b + 5 * i - 3) % CARRIERS;
+          if (enable_register[b][c]) begin
+            c = (c + 1) % CARRIERS;
+          end
+          carriers[b].push_back(c);
+          enable_register[b][c] = 1'b1;
+        end
+        for (int c = 0; c < CARRIERS; c++) begin
+          profile_register[b][c] = 8'(rng.below(256));
+        end
+      end
+    endtask
+
+    // Stimulus
+    function logic [15:0] draw_rail(input int style, input int amplitude);
+      int value;
+      if (style == 1) begin
+        value = rng.chance(50) ? 32767 : -32768;
+      end else begin
+        value = rng.range(-(1 << amplitude), (1 << amplitude) - 1);
+      end
+      return 16'(saturate(longint'(value), -32768, 32767));
+    endfunction
+
+    function void push_samples(input int branch, input int carrier, input int length, input logic first);
+      sample_t sample;
+      int style;
+      int amplitude;
+      style = (rng.below(8) == 0) ? 1 : 0;
+      amplitude = rng.range(0, 15);
+      for (int n = 0; n < length; n++) begin
+        sample.valid = 1'b1;
+        sample.first = first && (n == 0);
+        sample.carrier = 4'(carrier);
+        sample.data = {draw_rail(style, amplitude), draw_rail(style, amplitude)};
+        stimulus[branch].push_back(sample);
+      end
+    endfunction
+
+    function void push_burst(input int branch, input int carrier);
+      push_samples(branch, carrier, BURST, 1'b1);
+    endfunction
+
+    function void push_idle(input int branch, input int length);
+      for (int n = 0; n < length; n++) begin
+        stimulus[branch].push_back(IDLE_SAMPLE);
+      end
+    endfunction
+
+    function int any_carrier(input int branch);
+      return carriers[branch][rng.below(carriers[branch].size())];
+    endfunction
+
+    // Back-to-back bursts of the branch's carriers on every branch
+    function void push_full_load(input int periods);
+      for (int b = 0; b < BRANCHES; b++) begin
+        for (int p = 0; p < periods; p++) begin
+          push_burst(b, any_carrier(b));
+        end
+      end
+    endfunction
+
+    task wait_inputs_sent();
+      for (int b = 0; b < BRANCHES; b++) begin
+        while (stimulus[b].size() > 0) begin
+          @(posedge core_clk);
+        end
+      end
+      core_cycles(2);
+    endtask
+
+    // Wait until every block the models expect has come out, then check that nothing else does
+    task drain(input int limit);
+      int guard;
+      int pending;
+      wait_inputs_sent();
+      guard = 0;
+      pending = 1;
+      while (pending > 0 && guard < limit) begin
+        core_cycles(8);
+        guard += 8;
+        pending = 0;
+        for (int b = 0; b < BRANCHES; b++) begin
+          pending += board[b].pending();
+        end
+      end
+      if (pending > 0) begin
+        for (int b = 0; b < BRANCHES; b++) begin
+          for (int c = 0; c < CARRIERS; c++) begin
+            if (board[b].expected[c].size() > 0) begin
+              fail($sformatf("branch %0d carrier %0d: %0d blocks never came out (first serial %0d)", b, c,
+                             board[b].expected[c].size(), board[b].expected[c][0].serial));
+            end
+          end
+        end
+      end
+      core_cycles(64);
+    endtask
+
+    // Read STATUS_MALFORMED and STATUS_DROPPED of every branch
+    task check_status();
+      logic [31:0] flits [$];
+      logic [31:0] replies [$];
+      ring_cycles(8);
+      for (int b = 0; b < BRANCHES; b++) begin
+        flits.push_back(make_flit(1'b0, b + FIRST_BRANCH_HOP, REG_STATUS_MALFORMED, 16'd0));
+        flits.push_back(make_flit(1'b0, b + FIRST_BRANCH_HOP, REG_STATUS_DROPPED, 16'd0));
+      end
+      ring_batch(flits, replies);
+      for (int b = 0; b < BRANCHES; b++) begin
+        if (!replies[2 * b][30] || replies[2 * b][15:0] != 16'(model[b].malformed)) begin
+          fail($sformatf("branch %0d STATUS_MALFORMED reply %h, expected %0d", b, replies[2 * b], model[b].malformed));
+        end
+        if (!replies[2 * b + 1][30] || replies[2 * b + 1][15:0] != 16'(board[b].skipped_total)) begin
+          fail($sformatf("branch %0d STATUS_DROPPED reply %h, expected %0d", b, replies[2 * b + 1],
+                         board[b].skipped_total));
+        end
+      end
+    endtask
+
+    // Resets
+    task core_reset(input real length_ns);
+      @(posedge core_clk);
+      #(period_ns * 0.25 * 1ns);
+      core_rst_n = 1'b0;
+      #(length_ns * 1ns);
+      core_rst_n = 1'b1;
+    endtask
+
+    task ring_reset(input real length_ns);
+      @(posedge ring_clk);
+      #(2.5 * 1ns);
+      ring_rst_n = 1'b0;
+      clear_ring_shadow();
+      #(length_ns * 1ns);
+      ring_rst_n = 1'b1;
+    endtask
+
+    task both_resets(input real length_ns);
+      @(posedge core_clk);
+      #(period_ns * 0.25 * 1ns);
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      clear_ring_shadow();
+      #(length_ns * 1ns);
+      core_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+    endtask
+
+    function void clear_ring_shadow();
+      for (int n = 0; n < NODES; n++) begin
+        scratch[n] = 16'd0;
+      end
+      for (int b = 0; b < BRANCHES; b++) begin
+        enable_register[b] = 16'd0;
+        for (int c = 0; c < CARRIERS; c++) begin
+          profile_register[b][c] = 8'd0;
+        end
+      end
+    endfunction
+
+    // Read back every configuration register of every branch
+    task check_ring_registers();
+      logic [31:0] flits [$];
+      logic [31:0] replies [$];
+      for (int b = 0; b < BRANCHES; b++) begin
+        flits.delete();
+        flits.push_back(make_flit(1'b0, b + FIRST_BRANCH_HOP, REG_CARRIER_ENABLE, 16'd0));
+        for (int c = 0; c < CARRIERS; c++) begin
+          flits.push_back(make_flit(1'b0, b + FIRST_BRANCH_HOP, REG_PROFILE + 10'(c), 16'd0));
+        end
+        ring_batch(flits, replies);
+        if (!reply_ok(flits[0], replies[0], 1'b0) || replies[0][15:0] != enable_register[b]) begin
+          fail($sformatf("branch %0d CARRIER_ENABLE reads %h, written %h", b, replies[0], enable_register[b]));
+        end
+        for (int c = 0; c < CARRIERS; c++) begin
+          if (!reply_ok(flits[c + 1], replies[c + 1], 1'b0) || replies[c + 1][15:0] != {8'd0, profile_register[b][c]}) begin
+            fail($sformatf("branch %0d PROFILE%0d reads %h, written %h", b, c, replies[c + 1], profile_register[b][c]));
+          end
+        end
+      end
+    endtask
+
+    // Power-on: both resets together at the minimum length, from whatever state the simulator starts in
+    task power_on();
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      clear_ring_shadow();
+      core_cycles(1);
+      #(period_ns * 0.25 * 1ns);
+      #(40.0 * 1ns);
+      core_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      core_cycles(4);
+      ring_cycles(4);
+    endtask
+
+    // One round of traffic on the enabled carriers, then a drain
+    task traffic_check(input int periods);
+      push_full_load(periods);
+      drain(4000);
+    endtask
+
+    // Tests
+
+    task test_workload();
+      int periods;
+      int lead;
+      longint window_start;
+      longint window_end;
+      real window_ns;
+      real effective_ns;
+      real gbps;
+      real slowest;
+
+      power_on();
+      run_reference_vectors("workload");
+
+      choose_carriers(3);
+      configure_all();
+
+      // The window is whole 32-cycle periods in which every branch input is valid on every
+      // cycle. We count the messages of the bursts whose first sample falls inside it, check
+      // that each came out exactly once (scoreboard) and that the last of them left within
+      // 200 cycles of the window's end, and divide their payload bits by the window. A slower
+      // stream shows as a later finish, which lengthens the time that we divide by.
+      periods = 96;
+      lead = 4;
+      for (int b = 0; b < BRANCHES; b++) begin
+        window_first_serial[b] = model[b].serial + lead;
+        window_last_serial[b] = model[b].serial + lead + periods - 1;
+        window_received[b] = 0;
+      end
+      window_armed = 1'b1;
+      window_last_cycle = 0;
+      push_full_load(lead + periods + lead);
+      drain(4000);
+      window_start = model[0].edge_of_serial[window_first_serial[0]] - (BURST - 1);
+      window_end = window_start + 32 * periods;
+      window_armed = 1'b0;
+
+      window_ns = real'(32 * periods) * period_ns;
+      effective_ns = window_ns;
+      if (window_last_cycle > window_end + 200) begin
+        fail($sformatf("last window message left %0d cycles after the window", window_last_cycle - window_end));
+        effective_ns = real'(window_last_cycle - 200 - window_start) * period_ns;
+      end
+      gbps = 0.0;
+      slowest = 1.0e9;
+      for (int b = 0; b < BRANCHES; b++) begin
+        real msps;
+        gbps += real'(window_received[b] * PAYLOAD_BITS) / effective_ns;
+        msps = real'(window_received[b] * BLOCK) / effective_ns * 1000.0;
+        if (msps < slowest) begin
+          slowest = msps;
+        end
+        if (window_received[b] != periods) begin
+          fail($sformatf("branch %0d: %0d of %0d window blocks came out", b, window_received[b], periods));
+        end
+      end
+      $display("FIGURE stream_gbps %0.3f", gbps);
+      $display("FIGURE branch_msps %0.3f", slowest);
+      check_status();
+    endtask
+
+    // Reference vectors from the reference model, when they are present
+    task run_reference_vectors(input string name);
+      int handle;
+      int count;
+      string prefix;
+      logic [31:0] status_lines [0:BRANCHES - 1];
+
+      prefix = {cases_folder, "/", name};
+      handle = $fopen({prefix, "_input.hex"}, "r");
+      if (handle == 0) begin
+        note($sformatf("no reference vectors %s_input.hex, generated stimulus only", prefix));
+        return;
+      end
+      $fclose(handle);
+
+      for (int i = 0; i < BRANCHES * 17; i++) begin
+        config_lines[i] = 16'hFFFF;
+      end
+      $readmemh({prefix, "_config.hex"}, config_lines);
+      for (int b = 0; b < BRANCHES; b++) begin
+        enable_register[b] = config_lines[17 * b];
+        for (int c = 0; c < CARRIERS; c++) begin
+          profile_register[b][c] = config_lines[17 * b + 1 + c][7:0];
+        end
+      end
+      configure_all();
+
+      for (int i = 0; i < INPUT_LINES; i++) begin
+        input_lines[i] = {320{1'b1}};
+      end
+      $readmemh({prefix, "_input.hex"}, input_lines);
+      // Two zero bits head every branch's field, so a line of ones marks the end
+      count = 0;
+      while (count < INPUT_LINES && input_lines[count] != {320{1'b1}}) begin
+        for (int b = 0; b < 8; b++) begin
+          if (input_lines[count][40 * b + 38 +: 2] != 2'b00) begin
+            fail($sformatf("%s_input.hex line %0d: branch %0d field %h is not {2'b0, valid, first, carrier, data}",
+                           prefix, count + 2, b, input_lines[count][40 * b +: 40]));
+            return;
+          end
+        end
+        count++;
+      end
+
+      for (int i = 0; i < MESSAGE_LINES; i++) begin
+        message_lines[i] = {152{1'b1}};
+      end
+      $readmemh({prefix, "_messages.hex"}, message_lines);
+      for (int i = 0; i < MESSAGE_LINES && message_lines[i][151:148] != 4'hF; i++) begin
+        file_beats[int'(message_lines[i][151:148])].push_back(message_lines[i]);
+      end
+      note($sformatf("reference vectors %s: %0d input cycles", name, count));
+
+      file_compare = 1'b1;
+      for (int i = 0; i < count; i++) begin
+        for (int b = 0; b < BRANCHES; b++) begin
+          sample_t sample;
+          sample.valid = input_lines[i][40 * b + 37];
+          sample.first = input_lines[i][40 * b + 36];
+          sample.carrier = input_lines[i][40 * b + 32 +: 4];
+          sample.data = input_lines[i][40 * b +: 32];
+          stimulus[b].push_back(sample);
+        end
+      end
+      drain(8000);
+      file_compare = 1'b0;
+      for (int b = 0; b < BRANCHES; b++) begin
+        if (file_beats[b].size() > 0) begin
+          fail($sformatf("branch %0d: %0d beats of the reference vectors never came out", b, file_beats[b].size()));
+        end
+      end
+
+      // Status counters after the last block
+      for (int b = 0; b < BRANCHES; b++) begin
+        status_lines[b] = '1;
+      end
+      $readmemh({prefix, "_status.hex"}, status_lines);
+      check_status();
+      for (int b = 0; b < BRANCHES; b++) begin
+        if (status_lines[b] != {16'(model[b].malformed), 16'(board[b].skipped_total)}) begin
+          fail($sformatf("branch %0d: reference vectors give status %h, the bench's model %0d malformed and %0d dropped",
+                         b, status_lines[b], model[b].malformed, board[b].skipped_total));
+        end
+      end
+    endtask
+
+    task test_idle();
+      power_on();
+      choose_carriers(2);
+      configure_all();
+      traffic_check(4);
+      $display("FIGURE idle_from_ns %0.1f", real'(cycle + 200) * period_ns);
+      core_cycles(3000);
+      $display("FIGURE idle_to_ns %0.1f", real'(cycle) * period_ns);
+      if (messages_seen != 0 && last_message_cycle > cycle - 2900) begin
+        fail("a message left during the idle time");
+      end
+    endtask
+
+    task test_random();
+      power_on();
+      choose_carriers(2 + seed % 3);
+      configure_all();
+
+      // Full load with random st_tready
+      ready_percent = 85;
+      push_full_load(40);
+      wait_inputs_sent();
+
+      // Mixed traffic: gaps, disabled carriers, strays, runs of st_tready low
+      for (int b = 0; b < BRANCHES; b++) begin
+        for (int n = 0; n < 30; n++) begin
+          int pick;
+          pick = rng.below(10);
+          if (pick < 6) begin
+            push_burst(b, any_carrier(b));
+          end else if (pick == 6) begin
+            push_burst(b, rng.below(CARRIERS));
+          end else if (pick == 7) begin
+            push_samples(b, any_carrier(b), rng.range(1, 3), 1'b0);
+          end else begin
+            push_idle(b, rng.range(1, 40));
+          end
+        end
+      end
+      for (int phase = 0; phase < 12; phase++) begin
+        ready_percent = rng.range(20, 100);
+        core_cycles(rng.range(20, 200));
+      end
+      wait_inputs_sent();
+      ready_percent = 100;
+      core_cycles(1500);
+
+      // A closing round makes every carrier report the blocks it lost
+      for (int b = 0; b < BRANCHES; b++) begin
+        foreach (carriers[b][i]) begin
+          push_burst(b, carriers[b][i]);
+        end
+      end
+      drain(4000);
+      check_status();
+    endtask
+
+    task test_resets();
+      logic [31:0] flits [$];
+      logic [31:0] replies [$];
+      power_on();
+      choose_carriers(3);
+      configure_all();
+      traffic_check(6);
+
+      // Core reset alone in mid-traffic, and a burst sampled at the third edge after it. That
+      // burst finds the core's configuration still cleared, so it is dropped.
+      push_full_load(12);
+      core_cycles(150);
+      core_reset(40.0);
+      for (int b = 0; b < BRANCHES; b++) begin
+        stimulus[b].delete();
+        push_idle(b, 2);
+        push_burst(b, carriers[b][0]);
+      end
+      core_cycles(40);
+      wait_config_idle();
+      apply_config_to_models();
+      check_ring_registers();
+      traffic_check(6);
+      check_status();
+
+      // Ring reset alone in mid-traffic. The core keeps its configuration until the defaults
+      // arrive, so we stop starting bursts when the reset ends. A flit sampled at the second
+      // edge after the reset is ignored and one at the third is performed.
+      push_full_load(12);
+      core_cycles(150);
+      @(posedge ring_clk);
+      #(2.5 * 1ns);
+      ring_rst_n = 1'b0;
+      clear_ring_shadow();
+      #(40.0 * 1ns);
+      ring_rst_n = 1'b1;
+      for (int b = 0; b < BRANCHES; b++) begin
+        stimulus[b].delete();
+      end
+      ring_received.delete();
+      ring_send.push_back(33'd0);
+      ring_send.push_back({1'b1, make_flit(1'b1, 0, REG_SCRATCH, 16'h1111)});
+      ring_send.push_back({1'b1, make_flit(1'b1, NODES - 1, REG_SCRATCH, 16'h2222)});
+      ring_cycles(30);
+      if (ring_received.size() != 1 || !reply_ok(make_flit(1'b1, NODES - 1, REG_SCRATCH, 16'h2222), ring_received[0], 1'b1)) begin
+        fail($sformatf("after a ring reset %0d flits came back (expected only the one at the third edge)",
+                       ring_received.size()));
+      end
+      ring_received.delete();
+      scratch[NODES - 1] = 16'h2222;
+      check_scratch();
+      drain(4000);
+      wait_config_idle();
+      apply_config_to_models();
+      for (int b = 0; b < BRANCHES; b++) begin
+        push_burst(b, carriers[b][0]);
+      end
+      drain(400);
+      choose_carriers(2);
+      configure_all();
+      traffic_check(4);
+
+      // R3: each reset alone after an odd and an even number of configuration transfers
+      for (int round = 0; round < 4; round++) begin
+        for (int w = 0; w <= round % 2; w++) begin
+          for (int b = 0; b < BRANCHES; b++) begin
+            enable_register[b] = enable_register[b] ^ (16'd1 << ((2 * b + 7) % CARRIERS));
+          end
+          write_enables();
+          wait_config_idle();
+          apply_config_to_models();
+        end
+        if (round < 2) begin
+          core_reset(40.0);
+          core_cycles(4);
+          wait_config_idle();
+          apply_config_to_models();
+          check_ring_registers();
+        end else begin
+          ring_reset(40.0);
+          ring_cycles(4);
+          wait_config_idle();
+          apply_config_to_models();
+          check_ring_registers();
+          // The defaults are in force: a burst of a formerly enabled carrier is dropped
+          for (int b = 0; b < BRANCHES; b++) begin
+            push_burst(b, carriers[b][0]);
+          end
+          drain(400);
+          choose_carriers(2);
+          configure_all();
+        end
+        for (int b = 0; b < BRANCHES; b++) begin
+          for (int c = 0; c < CARRIERS; c++) begin
+            if (enable_register[b][c]) begin
+              push_burst(b, c);
+            end
+          end
+        end
+        drain(2000);
+      end
+
+      // Both resets together at the minimum length in mid-traffic
+      push_full_load(10);
+      core_cycles(120);
+      both_resets(40.0);
+      for (int b = 0; b < BRANCHES; b++) begin
+        stimulus[b].delete();
+      end
+      core_cycles(8);
+      ring_cycles(3);
+      wait_config_idle();
+      apply_config_to_models();
+      choose_carriers(3);
+      configure_all();
+      traffic_check(6);
+      check_status();
+      flits.delete();
+      replies.delete();
+    endtask
+
+    // Resets at every offset through a configuration transfer
+    task test_transfer();
+      int offsets;
+      power_on();
+      choose_carriers(2);
+      configure_all();
+      traffic_check(2);
+      // One reset per core cycle over about ten ring cycles from the write, which covers the
+      // whole four-phase transfer on both sides
+      offsets = 84;
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int k = 0; k < offsets; k++) begin
+          int branch;
+          int carrier;
+          logic [31:0] flits [$];
+          branch = (k + 3 * kind) % BRANCHES;
+          carrier = (2 * branch + 7) % CARRIERS;
+          enable_register[branch] = enable_register[branch] ^ (16'd1 << carrier);
+          flits.push_back(make_flit(1'b1, branch + FIRST_BRANCH_HOP, REG_CARRIER_ENABLE, enable_register[branch]));
+          ring_received.delete();
+          @(negedge ring_clk);
+          ring_send.push_back({1'b1, flits[0]});
+          #((real'(branch + FIRST_BRANCH_HOP + 1) * 10.0 + real'(k) * 1.25 + 0.1) * 1ns);
+          if (kind == 0) begin
+            core_rst_n = 1'b0;
+            #(40.0 * 1ns);
+            core_rst_n = 1'b1;
+          end else begin
+            ring_rst_n = 1'b0;
+            clear_ring_shadow();
+            #(40.0 * 1ns);
+            ring_rst_n = 1'b1;
+          end
+          ring_cycles(24);
+          // A write refused during a core reset leaves the register as it was
+          if (kind == 0 && (ring_received.size() != 1 || !ring_received[0][30])) begin
+            enable_register[branch] = enable_register[branch] ^ (16'd1 << carrier);
+          end
+          ring_received.delete();
+          core_cycles(4);
+          wait_config_idle();
+          apply_config_to_models();
+          check_enables();
+          if (kind == 1) begin
+            for (int b = 0; b < BRANCHES; b++) begin
+              push_burst(b, 2 * b);
+            end
+            drain(400);
+            choose_carriers(2);
+            enable_register[branch][carrier] = 1'b1;
+            configure_all();
+          end
+          for (int b = 0; b < BRANCHES; b++) begin
+            push_burst(b, 2 * b);
+            push_burst(b, (2 * b + 7) % CARRIERS);
+          end
+          drain(1000);
+        end
+      end
+      check_status();
+    endtask
+
+    // R5: each kind of malformed burst, followed at once by back-to-back bursts of other carriers
+    task test_malformed();
+      int lengths [4] = '{1, 7, 16, 31};
+      power_on();
+      run_reference_vectors("directed");
+      choose_carriers(3);
+      configure_all();
+      traffic_check(3);
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int l = 0; l < 4; l++) begin
+          for (int b = 0; b < BRANCHES; b++) begin
+            int bad;
+            int other;
+            int third;
+            bad = carriers[b][0];
+            other = carriers[b][1];
+            third = carriers[b][2];
+            push_burst(b, other);
+            push_burst(b, bad);
+            case (kind)
+              0: begin
+                push_samples(b, bad, lengths[l], 1'b1);
+                push_idle(b, 1);
+              end
+              1: begin
+                push_samples(b, bad, lengths[l], 1'b1);
+              end
+              2: begin
+                push_samples(b, bad, lengths[l], 1'b1);
+                push_samples(b, other, 1, 1'b0);
+              end
+              default: begin
+                push_burst(b, bad);
+                push_samples(b, bad, lengths[l] % 3 + 1, 1'b0);
+              end
+            endcase
+            push_burst(b, other);
+            push_burst(b, third);
+            push_burst(b, other);
+            push_burst(b, bad);
+            push_burst(b, third);
+          end
+        end
+        drain(4000);
+      end
+      check_status();
+    endtask
+
+    // R1: one write to each node in turn, reads of every node, hop counts past the last node
+    task check_scratch();
+      logic [31:0] flits [$];
+      logic [31:0] replies [$];
+      for (int n = 0; n < NODES; n++) begin
+        flits.push_back(make_flit(1'b0, n, REG_SCRATCH, 16'd0));
+      end
+      ring_batch(flits, replies);
+      for (int n = 0; n < NODES; n++) begin
+        if (!reply_ok(flits[n], replies[n], 1'b0) || replies[n][15:0] != scratch[n]) begin
+          fail($sformatf("SCRATCH of node %0d reads %h, expected %h", n, replies[n], scratch[n]));
+        end
+      end
+    endtask
+
+    task test_ring();
+      logic [31:0] flits [$];
+      logic [31:0] replies [$];
+      logic [31:0] reply;
+      power_on();
+
+      for (int n = 0; n < NODES; n++) begin
+        flits.push_back(make_flit(1'b0, n, REG_NODE_ID, 16'd0));
+      end
+      ring_batch(flits, replies);
+      for (int n = 0; n < NODES; n++) begin
+        if (!reply_ok(flits[n], replies[n], 1'b0) || replies[n][15:0] != ((n < FIRST_BRANCH_HOP) ? TOP_NODE_ID : BRANCH_NODE_ID)) begin
+          fail($sformatf("NODE_ID of node %0d reads %h", n, replies[n]));
+        end
+      end
+      check_scratch();
+
+      for (int n = 0; n < NODES; n++) begin
+        logic [15:0] value;
+        value = 16'hA000 ^ 16'(n * 16'h0111) ^ 16'(seed);
+        ring_access(1'b1, n, REG_SCRATCH, value, reply);
+        if (!reply_ok(make_flit(1'b1, n, REG_SCRATCH, value), reply, 1'b1)) begin
+          fail($sformatf("SCRATCH write to node %0d came back as %h", n, reply));
+        end
+        scratch[n] = value;
+        check_scratch();
+      end
+
+      // Hop counts 9 to 15 address no node and come back less nine, done clear
+      flits.delete();
+      for (int hop = NODES; hop < 16; hop++) begin
+        flits.push_back(make_flit(1'(hop % 2), hop, REG_SCRATCH, 16'(16'h5A00 + hop)));
+      end
+      ring_batch(flits, replies);
+      foreach (flits[i]) begin
+        if (replies[i] != {flits[i][31], 1'b0, 4'(flit_hop(flits[i]) - NODES), flits[i][25:0]}) begin
+          fail($sformatf("flit %h to no node came back as %h", flits[i], replies[i]));
+        end
+      end
+      check_scratch();
+
+      // Unknown registers read zero and ignore writes; NODE_ID ignores writes
+      flits.delete();
+      flits.push_back(make_flit(1'b1, NODES / 2, 10'h3A5, 16'hFFFF));
+      flits.push_back(make_flit(1'b0, NODES / 2, 10'h3A5, 16'h1234));
+      flits.push_back(make_flit(1'b1, NODES - 1, REG_NODE_ID, 16'h0000));
+      flits.push_back(make_flit(1'b0, NODES - 1, REG_NODE_ID, 16'h0000));
+      flits.push_back(make_flit(1'b0, 0, 10'h005, 16'h0000));
+      ring_batch(flits, replies);
+      if (!reply_ok(flits[0], replies[0], 1'b1) || !reply_ok(flits[1], replies[1], 1'b0) || replies[1][15:0] != 16'd0) begin
+        fail($sformatf("unknown register: write came back %h, read %h", replies[0], replies[1]));
+      end
+      if (!reply_ok(flits[3], replies[3], 1'b0) || replies[3][15:0] != BRANCH_NODE_ID) begin
+        fail($sformatf("NODE_ID after a write reads %h", replies[3]));
+      end
+      if (!reply_ok(flits[4], replies[4], 1'b0) || replies[4][15:0] != 16'd0) begin
+        fail($sformatf("unknown top register reads %h", replies[4]));
+      end
+
+      // While the core is in reset every branch refuses: done clear, hop 15 at the refusing
+      // node, then one less at each later node. The top node still performs.
+      @(posedge core_clk);
+      #(period_ns * 0.25 * 1ns);
+      core_rst_n = 1'b0;
+      ring_cycles(30);
+      flits.delete();
+      for (int b = 0; b < BRANCHES; b++) begin
+        flits.push_back(make_flit(1'b1, b + FIRST_BRANCH_HOP, REG_SCRATCH, 16'hDEAD));
+        flits.push_back(make_flit(1'b0, b + FIRST_BRANCH_HOP, REG_CONFIG_BUSY, 16'h0000));
+      end
+      flits.push_back(make_flit(1'b0, 0, REG_SCRATCH, 16'd0));
+      ring_batch(flits, replies);
+      for (int b = 0; b < BRANCHES; b++) begin
+        for (int i = 0; i < 2; i++) begin
+          logic [31:0] request;
+          request = flits[2 * b + i];
+          if (replies[2 * b + i] != {request[31], 1'b0, 4'(16 - BRANCHES + b), request[25:0]}) begin
+            fail($sformatf("flit %h to branch %0d in core reset came back as %h, expected hop %0d and done clear",
+                           request, b, replies[2 * b + i], 16 - BRANCHES + b));
+          end
+        end
+      end
+      if (!reply_ok(flits[16], replies[16], 1'b0) || replies[16][15:0] != scratch[0]) begin
+        fail($sformatf("top SCRATCH read during core reset came back as %h", replies[16]));
+      end
+      core_cycles(3);
+      #(period_ns * 0.25 * 1ns);
+      core_rst_n = 1'b1;
+      core_cycles(8);
+      wait_config_idle();
+      check_scratch();
+
+      // Traffic after all of it
+      choose_carriers(2);
+      configure_all();
+      traffic_check(4);
+    endtask
+
+    // R2, R10 and an enable while a write-back is pending
+    task test_gate();
+      power_on();
+      choose_carriers(3);
+      configure_all();
+      traffic_check(3);
+      core_cycles(300);
+
+      // R2: enable a carrier while the branch is idle, then its burst as the first traffic
+      for (int b = 0; b < BRANCHES; b++) begin
+        enable_register[b][(2 * b + 12) % CARRIERS] = 1'b1;
+      end
+      write_enables();
+      wait_config_idle();
+      apply_config_to_models();
+      core_cycles(300);
+      for (int b = 0; b < BRANCHES; b++) begin
+        push_burst(b, (2 * b + 12) % CARRIERS);
+      end
+      drain(1000);
+      core_cycles(300);
+
+      // R2: and disable one
+      for (int b = 0; b < BRANCHES; b++) begin
+        enable_register[b][carriers[b][1]] = 1'b0;
+      end
+      write_enables();
+      wait_config_idle();
+      apply_config_to_models();
+      core_cycles(300);
+      for (int b = 0; b < BRANCHES; b++) begin
+        push_burst(b, carriers[b][1]);
+        push_burst(b, carriers[b][0]);
+      end
+      drain(1000);
+      for (int b = 0; b < BRANCHES; b++) begin
+        enable_register[b][carriers[b][1]] = 1'b1;
+      end
+      write_enables();
+      wait_config_idle();
+      apply_config_to_models();
+
+      // R10 and the pending write-back: carrier A is last in the filter, is disabled, and is
+      // enabled again at a time that the sweep moves across the first burst of carrier B.
+      for (int d = 0; d < 32; d++) begin
+        for (int b = 0; b < BRANCHES; b++) begin
+          push_burst(b, carriers[b][2]);
+          push_burst(b, carriers[b][0]);
+        end
+        drain(1000);
+        core_cycles(100);
+        for (int b = 0; b < BRANCHES; b++) begin
+          enable_register[b][carriers[b][0]] = 1'b0;
+        end
+        write_enables();
+        wait_config_idle();
+        apply_config_to_models();
+        core_cycles(100);
+        for (int b = 0; b < BRANCHES; b++) begin
+          enable_register[b][carriers[b][0]] = 1'b1;
+        end
+        apply_config_to_models();
+        fork
+          begin
+            write_enables();
+          end
+          begin
+            core_cycles(4 * d);
+            for (int b = 0; b < BRANCHES; b++) begin
+              push_burst(b, carriers[b][1]);
+              push_burst(b, carriers[b][2]);
+            end
+          end
+        join
+        wait_config_idle();
+        core_cycles(100);
+        for (int b = 0; b < BRANCHES; b++) begin
+          push_burst(b, carriers[b][0]);
+        end
+        drain(1000);
+      end
+      check_status();
+    endtask
+
+    // R6: st_tready low past the queue's capacity at full load, then released
+    task test_drops();
+      power_on();
+      choose_carriers(3);
+      carriers[0].delete();
+      carriers[0].push_back(0);
+      configure_all();
+      traffic_check(2);
+
+      push_full_load(200);
+      ready_hold_low = 1'b1;
+      core_cycles(5200);
+      ready_hold_low = 1'b0;
+      wait_inputs_sent();
+      core_cycles(1000);
+      for (int b = 0; b < BRANCHES; b++) begin
+        foreach (carriers[b][i]) begin
+          push_burst(b, carriers[b][i]);
+        end
+      end
+      drain(4000);
+      if (board[0].skipped[0] < DROP_LIMIT) begin
+        fail($sformatf("branch 0 carrier 0 lost only %0d blocks, the test needs %0d or more", board[0].skipped[0],
+                       DROP_LIMIT));
+      end
+      for (int b = 0; b < BRANCHES; b++) begin
+        note($sformatf("branch %0d: %0d blocks dropped", b, board[b].skipped_total));
+      end
+      check_status();
+    endtask
+
+  endclass
+
+  iqc_top_sequences run = new;
+
+  // Clocks: the ring clock has an odd phase that the seed moves
+  initial begin
+    core_clk = 1'b0;
+    ring_clk = 1'b0;
+    period_ns = 1.25;
+    seed = 1;
+    test_name = "workload";
+    cases_folder = "tests/cases";
+    void'($value$plusargs("cases=%s", cases_folder));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
+    ring_phase_ns = 0.337 + 0.583 * real'(seed % 16);
+    fork
+      forever begin
+        #(period_ns * 0.5 * 1ns);
+        core_clk = ~core_clk;
+      end
+      begin
+        #(ring_phase_ns * 1ns);
+        forever begin
+          ring_clk = 1'b1;
+          #(5.0 * 1ns);
+          ring_clk = 1'b0;
+          #(5.0 * 1ns);
+        end
+      end
+    join_none
+  end
+
+  // Model update at the edge that samples the inputs. A port takes a transfer from the
+  // third edge at which its reset is seen released.
+  always @(posedge core_clk) begin
+    if (started) begin
+      update_models();
+    end
+  end
+
+  function automatic void update_models();
+    cycle = cycle + 1;
+    if (!core_rst_n && core_seen[0]) begin
+      for (int b = 0; b < BRANCHES; b++) begin
+        model[b].reset();
+      end
+    end
+    if (core_rst_n && (&core_seen[1:0])) begin
+      for (int b = 0; b < BRANCHES; b++) begin
+        model[b].now = cycle;
+        model[b].step(driven[b]);
+      end
+    end
+    core_seen = {core_seen[1:0], core_rst_n};
+  endfunction
+
+  // Branch inputs and st_tready change on the falling edge
+  always @(negedge core_clk) begin
+    if (started) begin
+      drive_inputs();
+    end
+  end
+
+  function automatic void drive_inputs();
+    logic ready;
+    for (int b = 0; b < BRANCHES; b++) begin
+      if (stimulus[b].size() > 0) begin
+        driven[b] = stimulus[b].pop_front();
+      end else begin
+        driven[b] = IDLE_SAMPLE;
+      end
+      bi_valid[b] = driven[b].valid;
+      bi_first[b] = driven[b].first;
+      bi_carrier[b] = driven[b].carrier;
+      bi_data[b] = driven[b].data;
+    end
+
+    ready = !ready_hold_low && (rng.below(100) < ready_percent);
+    st_tready = ready;
+
+    if (!core_rst_n || !(&core_seen)) begin
+      beat_index = 0;
+      offered = 1'b0;
+    end else begin
+      run.stream_rules();
+      if (st_tvalid && ready) begin
+        run.take_beat();
+      end
+      offered = st_tvalid && !ready;
+      offered_data = st_tdata;
+      offered_keep = st_tkeep;
+      offered_last = st_tlast;
+    end
+  endfunction
+
+  // Ring: flits change on the falling edge of ring_clk
+  always @(posedge ring_clk) begin
+    if (started) begin
+      count_flits();
+    end
+  end
+
+  function automatic void count_flits();
+    ring_cycle = ring_cycle + 1;
+    if (!ring_rst_n) begin
+      ring_outstanding = 0;
+    end else if (ring_driven && (&ring_seen[1:0])) begin
+      ring_outstanding = ring_outstanding + 1;
+    end
+    ring_seen = {ring_seen[1:0], ring_rst_n};
+  endfunction
+
+  always @(negedge ring_clk) begin
+    if (started) begin
+      drive_ring();
+    end
+  end
+
+  function automatic void drive_ring();
+    logic [32:0] entry;
+    if (ring_rst_n && ring_out_valid) begin
+      if (ring_outstanding == 0) begin
+        run.fail($sformatf("unexpected flit %h on ring_out", ring_out_data));
+      end else begin
+        ring_outstanding = ring_outstanding - 1;
+        ring_received.push_back(ring_out_data);
+      end
+    end
+    entry = '0;
+    if (ring_send.size() > 0) begin
+      entry = ring_send.pop_front();
+    end
+    ring_driven = entry[32];
+    ring_in_valid = entry[32];
+    ring_in_data = entry[31:0];
+  endfunction
+
+  // Watchdog
+  initial begin
+    watchdog_cycles = 600000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    #(1ns);
+    while (cycle < watchdog_cycles) begin
+      @(posedge core_clk);
+    end
+    $display("ERROR watchdog: %0d cycles", cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Main sequence
+  initial begin
+    error_count = 0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    st_tready = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = 32'd0;
+    ring_driven = 1'b0;
+    ring_outstanding = 0;
+    ready_percent = 100;
+    ready_hold_low = 1'b0;
+    beat_index = 0;
+    offered = 1'b0;
+    messages_seen = 0;
+    last_message_cycle = 0;
+    window_armed = 1'b0;
+    file_compare = 1'b0;
+    for (int b = 0; b < BRANCHES; b++) begin
+      driven[b] = IDLE_SAMPLE;
+      bi_valid[b] = 1'b0;
+      bi_first[b] = 1'b0;
+      bi_carrier[b] = 4'd0;
+      bi_data[b] = 32'd0;
+    end
+    #(0.001 * 1ns);
+    rng = new(seed);
+    for (int b = 0; b < BRANCHES; b++) begin
+      board[b] = new($sformatf("branch %0d", b));
+      model[b] = new(board[b]);
+    end
+    run.clear_ring_shadow();
+    started = 1'b1;
+
+    case (test_name)
+      "workload": run.test_workload();
+      "idle": run.test_idle();
+      "random": run.test_random();
+      "resets": run.test_resets();
+      "transfer": run.test_transfer();
+      "malformed": run.test_malformed();
+      "ring": run.test_ring();
+      "gate": run.test_gate();
+      "drops": run.test_drops();
+      default: run.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    run.core_cycles(50);
+    $display("test %s seed %0d: %0d cycles, %0d messages, %0d errors", test_name, seed, cycle, messages_seen,
+             error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
