@@ -73,14 +73,23 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=malformed",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=resets +seed=1",
+   "+test=resets +seed=2",
+   "+test=transfer",
+   "+test=ring",
+   "+test=gate",
+   "+test=drops",
+   "+test=idle"
   ]
  },
  "flow": {
   "config": "flow/iqc_branch.tcl",
   "sdc": [
-   "constraints/iqc_branch.func.sdc",
-   "constraints/iqc_branch.shift.sdc"
+   "constraints/iqc_branch.func.sdc"
   ]
  },
  "goal": {

@@ -59,6 +59,7 @@
  "spec": "doc/specification.rst",
  "model": "model/iqc_model.py",
  "macros": [
+  "iqc_branch",
   "fakeram_256x64",
   "fakeregfile_128x64"
  ],
@@ -83,19 +84,21 @@
    "+test=workload",
    "+test=idle",
    "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=random +seed=3",
+   "+test=resets +seed=1",
    "+test=resets +seed=2",
-   "+test=transfer +seed=3",
-   "+test=malformed +seed=4",
-   "+test=ring +seed=5",
-   "+test=gate +seed=6",
-   "+test=drops +seed=7"
+   "+test=transfer",
+   "+test=malformed",
+   "+test=ring",
+   "+test=gate",
+   "+test=drops"
   ]
  },
  "flow": {
   "config": "flow/iqc_top.tcl",
   "sdc": [
-   "constraints/iqc_top.func.sdc",
-   "constraints/iqc_top.shift.sdc"
+   "constraints/iqc_top.func.sdc"
   ]
  },
  "goal": {

@@ -13,7 +13,7 @@ from dataclasses import dataclass, field
 import halfband
 
 # Must match the RTL's default TAPS; regenerate the test cases after changing it.
-TAPS = 23
+TAPS = 31
 
 BRANCHES = 8
 CARRIERS = 16

@@ -232,7 +232,7 @@ def render(case, taps):
     for cycle in case.cycles:
         fields = []
         for valid, first, carrier, data in reversed(cycle):
-            fields.append(f"{(valid << 38) | (first << 37) | (carrier << 32) | data:010x}")
+            fields.append(f"{(valid << 37) | (first << 36) | (carrier << 32) | data:010x}")
         lines.append("".join(fields))
     text["input"] = lines
 

@@ -443,7 +443,10 @@ def test_case_file_formats():
         for b in range(model.BRANCHES):
             field = word >> (40 * b) & ((1 << 40) - 1)
             valid, first, carrier, data = cycle[b]
-            assert field == (valid << 38) | (first << 37) | (carrier << 32) | data
+            # {2'b0, valid, first, carrier[3:0], data[31:0]}
+            assert field >> 38 == 0
+            assert (field >> 37 & 1, field >> 36 & 1) == (valid, first)
+            assert (field >> 32 & 0xF, field & 0xFFFFFFFF) == (carrier, data)
 
     blocks = [int(line, 16) for line in files["blocks"].splitlines()[1:]]
     assert len(blocks) == 5 * len(branches[0].queued())

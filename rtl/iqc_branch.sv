@@ -1,6 +1,6 @@
 // Branch partition: one antenna branch of the compressor
 module iqc_branch #(
-  parameter int TAPS = 23
+  parameter int TAPS = 31
 ) (
   input  logic        core_clk,
   input  logic        ring_clk,

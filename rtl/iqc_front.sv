@@ -1,6 +1,6 @@
 // Front half of the branch: input stage, burst FIFO, history control and halfband filter
 module iqc_front #(
-  parameter int TAPS = 23
+  parameter int TAPS = 31
 ) (
   input  logic        core_clk,
   input  logic        gated_clk,

@@ -5,7 +5,7 @@
 // still reach the centre tap are kept. On the first pair of a swapped-in burst the line
 // is taken from the shadow (or as zero) instead of the live line.
 module iqc_halfband #(
-  parameter int TAPS = 23,
+  parameter int TAPS = 31,
   localparam int WORDS = (TAPS - 1) / 2,
   localparam int EVENS = (TAPS - 3) / 4,
   localparam int PAIRS = EVENS + 1

@@ -7,7 +7,7 @@
 // written back from the shadow in the cycles after the swap, the first one straight from
 // the live line, and that write-back always runs to its end.
 module iqc_history_ctrl #(
-  parameter int TAPS = 23,
+  parameter int TAPS = 31,
   localparam int WORDS = (TAPS - 1) / 2,
   localparam int EVENS = (TAPS - 3) / 4,
   localparam int EVEN_FIRST = WORDS - EVENS
