@@ -86,3 +86,10 @@ $(BUILD_DIR)/%/equiv_place/summary.txt: $(BUILD_DIR)/%/place/place.odb tools/eqc
 
 equiv-place-%: $(BUILD_DIR)/%/equiv_place/summary.txt
 	@:
+
+# Four-state reset check of the top: no control output unknown after reset
+xcheck:
+	$(SIM) sim -f tb/iqc_xcheck.f --top iqc_xcheck_tb --seed 1
+	$(SIM) sim -f tb/iqc_xcheck.f --top iqc_xcheck_tb --seed 2
+
+.PHONY: xcheck
