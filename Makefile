@@ -50,8 +50,8 @@ signoff-%:
 
 # Continuous integration: function at both levels, the partition through global placement,
 # equivalence of its netlist, early sign-off of both levels and the floorplan check
-ci: model-test function-iqc_branch function-iqc_top place-iqc_branch check-floorplan-iqc_branch \
-	equiv-iqc_branch equiv-iqc_top early-iqc_branch early-iqc_top
+ci: model-test function-iqc_branch function-iqc_top xcheck place-iqc_branch check-floorplan-iqc_branch \
+	equiv-place-iqc_branch synth-iqc_top equiv-iqc_top early-iqc_branch early-iqc_top
 
 clean:
 	rm -rf $(BUILD_DIR)/*
