@@ -58,7 +58,8 @@ pdn-%: $(BUILD_DIR)/%/pdn/pdn.odb
 place-%: $(BUILD_DIR)/%/place/place.odb
 	@:
 
-views-iqc_branch: $(PARTITION_VIEWS)/iqc_branch.lef $(PARTITION_VIEWS)/iqc_branch_ss.lib $(PARTITION_VIEWS)/iqc_branch_ff.lib
+views-iqc_branch: $(PARTITION_VIEWS)/iqc_branch.lef $(PARTITION_VIEWS)/iqc_branch_ss.lib $(PARTITION_VIEWS)/iqc_branch_tt.lib \
+	$(PARTITION_VIEWS)/iqc_branch_ff.lib
 	@:
 
 # Floorplan and scan check of a placed level

@@ -2,9 +2,13 @@
 include = "signoff/iqc_branch.limits.toml"
 design = "designs/iqc_branch.json"
 
+# The layout stage to judge: final by default, "place" for an early look at the placed database
+[vars]
+stage = "final"
+
 [files]
 synth = "build/iqc_branch/synth/synth.v"
-def = "build/iqc_branch/final/final.def"
+def = "build/iqc_branch/$stage/$stage.def"
 gds = "build/iqc_branch/final/final.gds"
 
 [[mode]]
@@ -73,3 +77,20 @@ name = "*"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin goes into its own two-stage synchronizer in every domain that uses it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.rst", "u_cfg_receiver.cfg_acknowledge", "u_cfg_receiver.cfg_loaded", "u_status_sender.status_request", "u_ring_node.cfg_request", "u_ring_node.status_acknowledge"]
+reason = "handshake levels of the configuration and status transfers, and the core's reset seen by the ring node"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cfg_enable_shadow", "u_ring_node.cfg_profile_shadow", "u_status_sender.status_malformed_shadow", "u_status_sender.status_dropped_shadow"]
+reason = "held shadow copies, captured at the far end only under the synchronized request"
