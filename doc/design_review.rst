@@ -43,7 +43,7 @@ their test task or phase. Results are kept with the runs, not here.
      - At TAPS 23 a short burst of carrier k lets carrier m arrive while the port still writes back carrier j. The history load of m starts late and 5 of its samples overflow a 16-entry FIFO. If the reads of m cut into the write-back, the delay line of j stays stale with its valid bit set. At TAPS 31 a 16-entry FIFO is full even on ordinary bursts.
      - serious
      - A 32-entry burst FIFO. A started write-back is never cut short. A malformed burst is dropped whole, its carrier's history is marked invalid and the event is counted.
-     - ``+test=malformed`` (each kind of malformed burst cut after 1, 7, 16 and 31 samples, followed at once by back-to-back bursts of other carriers). ``iqc_front_unit_tb`` phase 3 (each kind at every position), built at TAPS 23 and 31 by ``run_front_unit.sh``. The top-level run at TAPS 31 is not yet tested.
+     - ``+test=malformed`` (each kind of malformed burst cut after 1, 7, 16 and 31 samples, followed at once by back-to-back bursts of other carriers). ``iqc_front_unit_tb`` phase 3 (each kind at every position), built at TAPS 19 to 31 by ``run_front_unit.sh``. The design uses TAPS 31, so the top-level and partition runs are at TAPS 31 too.
    * - R6
      - With ``st_tready`` low, a branch fills its staging FIFO and 25-block queue in about 832 cycles and then drops blocks. The top counted SEQ_ID per message, so the receiver saw consecutive numbers across the lost blocks.
      - serious
@@ -58,12 +58,12 @@ their test task or phase. Results are kept with the runs, not here.
      - The cell limits of 52,000 and 28,000 are twice the estimates of 26,000 and 14,000, so the size check passes a design far above its plan.
      - serious (rejected)
      - No change. The figure is a ceiling, twice the estimate on purpose, because synthesis settings alone move the count by about half. The planned size is reached by setting TAPS after the first synthesis, and the outline joins the limits as a die-area goal at RTL freeze.
-     - The first synthesis's cell count per level, with the TAPS choice and its reason, in the run records. Not yet tested.
+     - The run record "Trial synthesis and the choice of TAPS" (15,948 to 18,775 cells per partition, TAPS 31 chosen).
    * - R9
      - An outline of 68 by 136 um at 53% leaves 3,216 um2 for about 26,000 cells after the macros, NAND2-sized cells on average before the growth from the scan netlist to routing.
      - minor
      - The outline is set from the first synthesis with that growth allowed. The first estimate is 74 by 148 um, and the top about 650 um wide.
-     - Utilization of the final layout by the floorplan check script. Not yet tested.
+     - Utilization by the floorplan check script: 51.1% after placement (run record "First placement of both levels"). The final layout is not yet measured.
    * - R10
      - Carrier 3's last burst before a downlink slot stays live in the filter. Disabling and re-enabling carrier 3 clears its valid bit, but its next burst is again carrier 3 and is filtered against the old samples.
      - minor
