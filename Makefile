@@ -10,6 +10,7 @@ LEVELS := iqc_branch iqc_top
 include flow/kit/kit.mk
 include tools/tools.mk
 include flow/layout.mk
+include flow/route.mk
 
 all: place-iqc_branch place-iqc_top
 

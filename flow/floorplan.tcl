@@ -233,7 +233,7 @@ place_pins \
     -hor_layers $layout(pin_layers_horizontal) \
     -ver_layers $layout(pin_layers_vertical) \
     -corner_avoidance 1.0 \
-    -min_distance 2 \
+    -min_distance 3 \
     -min_distance_in_tracks
 
 # Scan flops

@@ -51,7 +51,13 @@ set layout(grid_straps) {
 }
 set layout(grid_pins) M7
 set layout(grid_macro_layers) {M4 M5}
-set layout(grid_macro_halo) 0.5
+set layout(grid_macro_halo) 0.0
+
+# Extra M5 straps over each SRAM. Its supply pins run across it on M4, and the core's M5 pitch
+# of 5.4 um crossed the 8.4 um output queue only once or twice, which put the worst drop there.
+# They stay 1 um inside the macro, clear of its signal pins, so the router can still reach them.
+set layout(grid_macro_straps) {M5 0.120 0.072 1.08 1.000}
+set layout(grid_macro_up) {M5 M6}
 
 # Scan
 # Port bits of each domain's chains. core_clk and its gated branch are one domain.

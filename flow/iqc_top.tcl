@@ -63,3 +63,11 @@ set layout(scan_chains) {
 set layout(place_density) 0.60
 set layout(place_setup_margin) 30
 set layout(max_fanout) 24
+
+# Clock tree
+# The partitions' core clock pins hang on a trunk of their own, and the top's registers are
+# delayed to the mean latency of the routed partition's registers behind its own clock pin, at SS.
+set layout(trunk_clock) core_clk
+set layout(trunk_buffers) {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set layout(trunk_delay_cell) BUFx4_ASAP7_75t_L
+set layout(partition_clock_latency) 234

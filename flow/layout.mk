@@ -7,10 +7,15 @@ OPENROAD ?= openroad -exit -no_init
 
 LAYOUT_ENV = LEVEL=$* KIT_TCL=$(KIT_DIR)/kit.tcl THREADS=$(THREADS) SDC=constraints/$*.func.sdc RC_TCL=$(LAYOUT_RC)
 
-# The top reads the placed partition as a macro
+# Partition views: those of the placed partition, and those of its final layout
 PARTITION_VIEWS := $(BUILD_DIR)/iqc_branch/views
-iqc_top_LAYOUT_INPUTS = $(PARTITION_VIEWS)/iqc_branch.lef $(PARTITION_VIEWS)/iqc_branch_ss.lib
-iqc_top_LAYOUT_ENV = PARTITION_LEF=$(PARTITION_VIEWS)/iqc_branch.lef PARTITION_LIB=$(PARTITION_VIEWS)/iqc_branch_ss.lib
+FINAL_VIEWS := $(BUILD_DIR)/iqc_branch/final/views
+
+# The top reads the routed partition as a macro, with its slow and fast models. Every stage of the
+# top follows from its floorplan, so a new view of the partition rebuilds the whole top.
+iqc_top_LAYOUT_INPUTS = $(FINAL_VIEWS)/iqc_branch.lef $(FINAL_VIEWS)/iqc_branch_ss.lib $(FINAL_VIEWS)/iqc_branch_ff.lib
+iqc_top_LAYOUT_ENV = PARTITION_LEF=$(FINAL_VIEWS)/iqc_branch.lef PARTITION_LIB=$(FINAL_VIEWS)/iqc_branch_ss.lib \
+	PARTITION_LIB_SS=$(FINAL_VIEWS)/iqc_branch_ss.lib PARTITION_LIB_FF=$(FINAL_VIEWS)/iqc_branch_ff.lib
 
 .SECONDEXPANSION:
 

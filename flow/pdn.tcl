@@ -30,7 +30,11 @@ foreach layer $layout(grid_rails) {
     add_pdn_stripe -grid core -layer $layer -width 0.018 -followpins
 }
 foreach {layer width spacing pitch offset} $layout(grid_straps) {
-    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset -extend_to_boundary
+    if {$layer eq "M5"} {
+        add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+    } else {
+        add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset -extend_to_boundary
+    }
 }
 set layers [concat $layout(grid_rails) [lmap {layer width spacing pitch offset} $layout(grid_straps) { set layer }]]
 for {set index 1} {$index < [llength $layers]} {incr index} {
@@ -60,6 +64,11 @@ if {[dict exists $cut_pitches $macro_lower-$macro_upper]} {
     add_pdn_connect -grid macros -layers $layout(grid_macro_layers) -cut_pitch [dict get $cut_pitches $macro_lower-$macro_upper]
 } else {
     add_pdn_connect -grid macros -layers $layout(grid_macro_layers)
+}
+if {[info exists layout(grid_macro_straps)]} {
+    lassign $layout(grid_macro_straps) layer width spacing pitch offset
+    add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+    add_pdn_connect -grid macros -layers $layout(grid_macro_up)
 }
 
 pdngen

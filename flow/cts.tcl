@@ -1,0 +1,245 @@
+# Clock tree stage: root gate at the clock pin, trees, SRAM clocks on the register tree, repair at SS and FF
+
+set flow_dir [file dirname [file normalize [info script]]]
+set level $::env(LEVEL)
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+source $::env(KIT_TCL)
+source [file join $flow_dir $level.tcl]
+source [file join $flow_dir corners.tcl]
+set_thread_count $::env(THREADS)
+
+read_db $::env(DB_IN)
+read_corner_libraries
+read_flow_sdc $::env(SDC) [file join $out_dir flow.sdc]
+set_dont_use $kit(dont_use)
+source $::env(RC_TCL)
+set_routing_layers -signal $layout(signal_layers) -clock $layout(clock_layers)
+
+# The platform's clock wire estimate has over twice the resistance of M5, where the tree's long
+# runs go, so clock wires are estimated as M5.
+set_wire_rc -clock -layer [lindex [split $layout(clock_layers) -] end]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Root gates
+# A gate that stops a whole branch (u_gate in the partition) stands right behind the clock pin
+# that feeds it, so that the gated tree starts at the pin and the free-running stub stays short.
+set root_gates [setting clock_root_gates {u_gate.*}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $kit(clock_gates)} continue
+    set matched 0
+    foreach pattern $root_gates {
+        if {[string match $pattern [$inst getName]]} { set matched 1 }
+    }
+    if {!$matched} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    set port ""
+    foreach bterm [$clock_net getBTerms] { set port $bterm }
+    if {$port eq ""} continue
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+    set y [expr {[$core yMax] - 2 * $row_height}]
+    if {[$pin_box yMax] < [$core yMin]} { set y [expr {[$core yMin] + $row_height}] }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts "cts: root gate [$inst getName] placed at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] behind [$port getName]"
+}
+detailed_placement
+
+# SRAM clock pins
+# The tree builder would put the macros on a tree of their own, clocked well ahead of the
+# registers, so their clock pins leave the net for the build and join the register tree after.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq [setting partition ""]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "" || ![sta::is_clock $pin]} continue
+        lappend macro_clocks $iterm [$net getName]
+        $iterm disconnect
+    }
+}
+
+# Partition clock pins
+# At the top the partitions' core clock pins leave the clock net for the build. They get a trunk
+# of their own after it, and the top's tree is then delayed to the partitions' registers.
+set trunk_pins {}
+set trunk_clock [setting trunk_clock ""]
+if {$trunk_clock ne ""} {
+    set trunk_root_net [$block findNet $trunk_clock]
+    foreach iterm [$trunk_root_net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq [setting partition ""]} {
+            lappend trunk_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+
+# Trees
+# Both clocks get their own tree. The skew bound holds the tree inside the partition's share of
+# the block's skew, and clock pins are aimed at the slew limit with the slow corner's cells.
+set_cts_config -buf_list $kit(clock_buffers)
+clock_tree_synthesis \
+    -buf_list $kit(clock_buffers) \
+    -max_skew [setting clock_max_skew 40] \
+    -max_slew [setting clock_max_slew 60] \
+    -no_inverters
+
+# Macro clock pins onto the nearest leaf net behind their own clock source
+set clock_cells [concat $kit(clock_buffers) $kit(clock_inverters)]
+foreach {iterm net_name} $macro_clocks {
+    set root [$block findNet $net_name]
+    set pending [list $root]
+    set leaves {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set is_leaf 0
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set master [[$load getInst] getMaster]
+            if {[$master getName] in $clock_cells} {
+                foreach output [[$load getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+                }
+            } elseif {[$master isSequential]} {
+                set is_leaf 1
+            }
+        }
+        if {$is_leaf} { lappend leaves $net }
+    }
+    set inst [$iterm getInst]
+    set box [[$iterm getMTerm] getBBox]
+    lassign [$inst getOrigin] origin_x origin_y
+    set best $root
+    set best_distance inf
+    foreach net $leaves {
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            lassign [[$driver getInst] getOrigin] x y
+            set distance [expr {abs($x - ($origin_x + [$box xMin])) + abs($y - ($origin_y + [$box yMin]))}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    $iterm connect $best
+    puts "cts: [$inst getName]/[[$iterm getMTerm] getName] joins [$best getName]"
+}
+
+# Partition trunk
+# A binary tree of clock buffers in the north strip, each over the middle of the two branches
+# that it drives, so that every partition pin sees the same cells and nearly the same wire.
+if {[llength $trunk_pins]} {
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set trunk_y [expr {[[[lindex $trunk_pins 0] getBBox] yMax] + [setting trunk_rise 2] * $row_height}]
+    set nodes {}
+    foreach iterm $trunk_pins {
+        set box [$iterm getBBox]
+        lappend nodes [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
+    }
+    set nodes [lsort -integer -index 0 $nodes]
+    set level 0
+    set trunk_cells {}
+    while {[llength $nodes] > 1} {
+        set master [$db findMaster [lindex [setting trunk_buffers {BUFx12f_ASAP7_75t_L}] $level]]
+        set parents {}
+        set index 0
+        foreach {left right} $nodes {
+            set name "core_clk_trunk_${level}_$index"
+            set buffer [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block $name]
+            $net setSigType CLOCK
+            [$buffer findITerm Y] connect $net
+            [lindex $left 1] connect $net
+            [lindex $right 1] connect $net
+            set x [expr {([lindex $left 0] + [lindex $right 0]) / 2 - [$master getWidth] / 2}]
+            $buffer setLocation $x $trunk_y
+            $buffer setPlacementStatus PLACED
+            lappend parents [list [expr {$x + [$master getWidth] / 2}] [$buffer findITerm A]]
+            lappend trunk_cells $buffer
+            incr index
+        }
+        set nodes $parents
+        incr level
+    }
+    [lindex $nodes 0 1] connect $trunk_root_net
+    puts "cts: trunk of [llength $trunk_cells] buffers to [llength $trunk_pins] partition clock pins"
+}
+# Constraints behind the tree
+# Port budgets count from the registers' mean clock arrival once the tree stands.
+set ::clock_tree_built 1
+read_sdc [file join $out_dir flow.sdc]
+estimate_parasitics -placement
+
+# Top leaves
+# A chain of clock buffers goes in ahead of the top's own tree until the mean arrival at its
+# registers reaches the mean arrival at the partition pins plus the partitions' own mean
+# register latency, so that the top's registers and the partitions' registers share one mean.
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+if {[llength $trunk_pins]} {
+    set partition_pins [lmap iterm $trunk_pins { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    set top_pins {}
+    foreach pin [all_registers -rise_clock $trunk_clock -edge_triggered -clock_pins] {
+        if {[get_property [get_property $pin instance] ref_name] ne [setting partition ""]} { lappend top_pins $pin }
+    }
+    set delay_cell [setting trunk_delay_cell BUFx4_ASAP7_75t_L]
+    set step 0
+    set delay_cells {}
+    while {1} {
+        set target [expr {[mean_arrival $partition_pins] + [setting partition_clock_latency 0]}]
+        set top_mean [mean_arrival $top_pins]
+        if {$target - $top_mean <= $step / 2} break
+        set loads {}
+        foreach iterm [$trunk_root_net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni [lmap cell $trunk_cells { $cell getName }]} {
+                lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        set index [llength $delay_cells]
+        lappend delay_cells [insert_buffer -buffer_cell $delay_cell -load_pins $loads \
+            -buffer_name core_clk_delay_$index -net_name core_clk_delay_$index]
+        estimate_parasitics -placement
+        set step [expr {[mean_arrival $top_pins] - $top_mean}]
+    }
+    # Repair must leave the trunk and the chain as they were balanced.
+    set_dont_touch [get_cells {core_clk_trunk_* core_clk_delay_*}]
+    set_dont_touch [get_nets {core_clk_trunk_* core_clk_delay_*}]
+    puts [format "cts: partition pins at %.1f ps, top registers at %.1f ps behind %d delay cells, aim %.1f ps" \
+        [mean_arrival $partition_pins] $top_mean [llength $delay_cells] $target]
+}
+
+# Repair at SS and FF
+# Hold repair covers both corners at once. The hold margin covers the few picoseconds that flat
+# timing of the whole block reads worse than the partition alone.
+set_opt_config -default_max_fanout $layout(max_fanout)
+repair_design
+repair_timing -setup -setup_margin [setting cts_setup_margin 20]
+repair_timing -hold -hold_margin [setting cts_hold_margin 10]
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_corners
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > [file join $out_dir worst_paths.rpt]
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > [file join $out_dir worst_hold.rpt]
+
+write_db [file join $out_dir cts.odb]
+write_def [file join $out_dir cts.def]
