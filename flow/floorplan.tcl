@@ -172,6 +172,21 @@ if {$layout(kind) eq "partition"} {
         place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
         puts "floorplan: $role [$inst getName] at [microns $x] [microns $y] $orientation"
+
+        # No M5 over the pin edge. A via dropped there lands just inside the macro, and its M4
+        # enclosure then reaches the supply rail that runs beside each pin, so pins are reached
+        # on M4 from outside instead.
+        if {[info exists layout(macro_pin_strip)]} {
+            set strip $layout(macro_pin_strip)
+            if {$edge eq "east"} {
+                set strip_x0 $x
+            } else {
+                set strip_x0 [expr {$x + $width - $strip}]
+            }
+            odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+                [expr {round($strip_x0 * $dbu)}] [expr {round($y * $dbu)}] \
+                [expr {round(($strip_x0 + $strip) * $dbu)}] [expr {round(($y + $height) * $dbu)}]
+        }
     }
     set halo_x [lindex $layout(macro_halo) 0]
     set halo_y [lindex $layout(macro_halo) 1]

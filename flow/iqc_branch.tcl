@@ -10,6 +10,9 @@ set layout(growth) 0.25
 set layout(aspect) 2.0
 set layout(core_margin) 0.540
 set layout(macro_halo) {2.0 1.08}
+
+# Width of the strip along each macro's pin edge that carries no M5
+set layout(macro_pin_strip) 0.3
 set layout(tap_distance) 25
 
 # Macros, found by master and instance name
@@ -56,7 +59,7 @@ set layout(grid_macro_halo) 0.0
 # Extra M5 straps over each SRAM. Its supply pins run across it on M4, and the core's M5 pitch
 # of 5.4 um crossed the 8.4 um output queue only once or twice, which put the worst drop there.
 # They stay 1 um inside the macro, clear of its signal pins, so the router can still reach them.
-set layout(grid_macro_straps) {M5 0.120 0.072 1.08 1.000}
+set layout(grid_macro_straps) {M5 0.120 0.072 0.54 1.000}
 set layout(grid_macro_up) {M5 M6}
 
 # Scan
