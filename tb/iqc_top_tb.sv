@@ -432,6 +432,19 @@ module iqc_top_tb;
       push_samples(branch, carrier, BURST, 1'b1);
     endfunction
 
+    // A burst of constant I and Q, whose blocks keep one exponent once the filter has settled
+    function void push_level_burst(input int branch, input int carrier, input logic [15:0] level_i,
+                                   input logic [15:0] level_q);
+      sample_t sample;
+      for (int n = 0; n < BURST; n++) begin
+        sample.valid = 1'b1;
+        sample.first = (n == 0);
+        sample.carrier = 4'(carrier);
+        sample.data = {level_i, level_q};
+        stimulus[branch].push_back(sample);
+      end
+    endfunction
+
     function void push_idle(input int branch, input int length);
       for (int n = 0; n < length; n++) begin
         stimulus[branch].push_back(IDLE_SAMPLE);
@@ -988,15 +1001,24 @@ module iqc_top_tb;
       choose_carriers(3);
       configure_all();
       traffic_check(3);
+
+      // Every carrier enabled, and the malformed carrier moves through all sixteen, because
+      // the history valid bits and their clears are kept per carrier
+      for (int b = 0; b < BRANCHES; b++) begin
+        enable_register[b] = 16'hFFFF;
+      end
+      write_enables();
+      wait_config_idle();
+      apply_config_to_models();
       for (int kind = 0; kind < 4; kind++) begin
         for (int l = 0; l < 4; l++) begin
           for (int b = 0; b < BRANCHES; b++) begin
             int bad;
             int other;
             int third;
-            bad = carriers[b][0];
-            other = carriers[b][1];
-            third = carriers[b][2];
+            bad = (4 * kind + l + 2 * b) % CARRIERS;
+            other = (bad + 5) % CARRIERS;
+            third = (bad + 11) % CARRIERS;
             push_burst(b, other);
             push_burst(b, bad);
             case (kind)
@@ -1070,6 +1092,16 @@ module iqc_top_tb;
         scratch[n] = value;
         check_scratch();
       end
+
+      // The complement, so that every SCRATCH bit is seen both high and low
+      for (int n = 0; n < NODES; n++) begin
+        ring_access(1'b1, n, REG_SCRATCH, ~scratch[n], reply);
+        if (!reply_ok(make_flit(1'b1, n, REG_SCRATCH, ~scratch[n]), reply, 1'b1)) begin
+          fail($sformatf("SCRATCH write to node %0d came back as %h", n, reply));
+        end
+        scratch[n] = ~scratch[n];
+      end
+      check_scratch();
 
       // Hop counts 9 to 15 address no node and come back less nine, done clear
       flits.delete();
@@ -1183,6 +1215,47 @@ module iqc_top_tb;
       wait_config_idle();
       apply_config_to_models();
 
+      // R10 in the quantizer, for each carrier in turn: the carrier alone is enabled again while
+      // it is still the last one through the back half, and its next block has the exponent of
+      // the one before, so only the enable clears the errors that it carries over.
+      for (int b = 0; b < BRANCHES; b++) begin
+        for (int c = 0; c < CARRIERS; c++) begin
+          profile_register[b][c] = 8'h93;
+        end
+      end
+      configure_all();
+      for (int step = 0; step < CARRIERS; step++) begin
+        for (int b = 0; b < BRANCHES; b++) begin
+          enable_register[b] = 16'd1 << ((step + 2 * b) % CARRIERS);
+        end
+        write_enables();
+        wait_config_idle();
+        apply_config_to_models();
+        for (int b = 0; b < BRANCHES; b++) begin
+          push_level_burst(b, (step + 2 * b) % CARRIERS, 16'd3000, 16'hF63C);
+          push_level_burst(b, (step + 2 * b) % CARRIERS, 16'd3000, 16'hF63C);
+        end
+        drain(1000);
+        for (int b = 0; b < BRANCHES; b++) begin
+          enable_register[b] = 16'd0;
+        end
+        write_enables();
+        wait_config_idle();
+        apply_config_to_models();
+        for (int b = 0; b < BRANCHES; b++) begin
+          enable_register[b] = 16'd1 << ((step + 2 * b) % CARRIERS);
+        end
+        write_enables();
+        wait_config_idle();
+        apply_config_to_models();
+        for (int b = 0; b < BRANCHES; b++) begin
+          push_level_burst(b, (step + 2 * b) % CARRIERS, 16'd3000, 16'hF63C);
+        end
+        drain(1000);
+      end
+      choose_carriers(3);
+      configure_all();
+
       // R10 and the pending write-back: carrier A is last in the filter, is disabled, and is
       // enabled again at a time that the sweep moves across the first burst of carrier B.
       for (int d = 0; d < 32; d++) begin
@@ -1225,18 +1298,12 @@ module iqc_top_tb;
       check_status();
     endtask
 
-    // R6: st_tready low past the queue's capacity at full load, then released
-    task test_drops();
-      power_on();
-      choose_carriers(3);
-      carriers[0].delete();
-      carriers[0].push_back(0);
-      configure_all();
-      traffic_check(2);
-
-      push_full_load(200);
+    // Full load with st_tready held low for a while, then a closing round that makes every
+    // carrier report the blocks it lost
+    task stall_round(input int periods, input int low_cycles);
+      push_full_load(periods);
       ready_hold_low = 1'b1;
-      core_cycles(5200);
+      core_cycles(low_cycles);
       ready_hold_low = 1'b0;
       wait_inputs_sent();
       core_cycles(1000);
@@ -1246,6 +1313,26 @@ module iqc_top_tb;
         end
       end
       drain(4000);
+    endtask
+
+    // R6: st_tready low short of the queue's capacity and past it at full load, then released
+    task test_drops();
+      power_on();
+      choose_carriers(3);
+      carriers[0].delete();
+      carriers[0].push_back(0);
+      configure_all();
+      traffic_check(2);
+
+      // 600 cycles fill less than the 25-block queue, so no block may be lost
+      stall_round(24, 600);
+      for (int b = 0; b < BRANCHES; b++) begin
+        if (board[b].skipped_total != 0) begin
+          fail($sformatf("branch %0d dropped %0d blocks while its queue had room", b, board[b].skipped_total));
+        end
+      end
+
+      stall_round(200, 5200);
       if (board[0].skipped[0] < DROP_LIMIT) begin
         fail($sformatf("branch 0 carrier 0 lost only %0d blocks, the test needs %0d or more", board[0].skipped[0],
                        DROP_LIMIT));
@@ -1253,6 +1340,12 @@ module iqc_top_tb;
       for (int b = 0; b < BRANCHES; b++) begin
         note($sformatf("branch %0d: %0d blocks dropped", b, board[b].skipped_total));
       end
+      check_status();
+
+      // Two short stalls one block period apart, so that STATUS_DROPPED is odd after one of them
+      stall_round(40, 944);
+      check_status();
+      stall_round(40, 976);
       check_status();
     endtask
 
