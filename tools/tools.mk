@@ -6,6 +6,9 @@ BUILD_DIR ?= build
 SYNTH := gatesyn
 PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
 SIM := poppy
+# Gate-level runs of our own checks: no timing checks of the cell models, and a VCD for power
+SIM_GATES = $(SIM) sim -nospecify --threads $(THREADS)
+SIM_DUMP = -vcd
 EQUIV := eqcheck
 
 # Levels
