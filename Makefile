@@ -11,6 +11,7 @@ include flow/kit/kit.mk
 include tools/tools.mk
 include flow/layout.mk
 include flow/route.mk
+include scripts/checks.mk
 
 all: place-iqc_branch place-iqc_top
 

@@ -1,0 +1,186 @@
+# The project's own checks of the targets that sign-off does not measure
+# PNR, SIM_GATES, SIM_DUMP, THREADS and BUILD_DIR come from the tools include, KIT_DIR and
+# OPENROAD from the layout include.
+
+# Input stage: place until the routed databases exist, then final
+CHECK_STAGE ?= place
+CHECKS_DIR := $(BUILD_DIR)/checks/$(CHECK_STAGE)
+stage_file = $(BUILD_DIR)/$(1)/$(CHECK_STAGE)/$(CHECK_STAGE).$(2)
+
+PARTITION_LEF_FILE := $(BUILD_DIR)/iqc_branch/views/iqc_branch.lef
+PARTITION_LIB_SS := $(BUILD_DIR)/iqc_branch/views/iqc_branch_ss.lib
+CHECK_RC ?= $(LAYOUT_RC)
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# Parasitics
+# Extracted ones come from sign-off and belong to the final layout. Before that, or where a
+# level has none yet, the checks estimate them from the DEF and say so.
+SIGNOFF_CORNER_ss := SS
+SIGNOFF_CORNER_tt := TT
+SIGNOFF_CORNER_ff := FF
+SIGNOFF_SPEF = $(BUILD_DIR)/signoff/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+extracted_spef = $(if $(filter final,$(CHECK_STAGE)),$(wildcard $(call SIGNOFF_SPEF,$(1),$(2))))
+spef_source = $(if $(call extracted_spef,$(1),$(2)),extracted,estimated)
+spef_file = $(or $(call extracted_spef,$(1),$(2)),$(CHECKS_DIR)/$(1)/estimated.spef)
+
+$(CHECKS_DIR)/iqc_branch/estimated.spef: $(call stage_file,iqc_branch,def) scripts/estimate_spef.tcl
+	mkdir -p $(@D)
+	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$< RC_TCL=$(CHECK_RC) SPEF=$@ \
+	$(PNR) scripts/estimate_spef.tcl > $(@D)/estimate_spef.log 2>&1 || { tail -20 $(@D)/estimate_spef.log; exit 1; }
+
+$(CHECKS_DIR)/iqc_top/estimated.spef: $(call stage_file,iqc_top,def) scripts/estimate_spef.tcl $(PARTITION_LEF_FILE)
+	mkdir -p $(@D)
+	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$< RC_TCL=$(CHECK_RC) SPEF=$@ \
+	PARTITION_LEF=$(PARTITION_LEF_FILE) PARTITION_LIB=$(PARTITION_LIB_SS) \
+	$(PNR) scripts/estimate_spef.tcl > $(@D)/estimate_spef.log 2>&1 || { tail -20 $(@D)/estimate_spef.log; exit 1; }
+
+# Scan shift simulation
+# Chain lengths are traced in the DEF. The top's chains run through the partitions, so the
+# partition's chain file is read there.
+$(CHECKS_DIR)/cells.v: scripts/cell_models.tcl
+	mkdir -p $(@D)
+	tclsh scripts/cell_models.tcl $(CELL_MODELS) $@
+
+$(CHECKS_DIR)/iqc_branch/chains.txt: $(call stage_file,iqc_branch,def) scripts/scan_chains.tcl
+	mkdir -p $(@D)
+	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$< CHAINS=$@ WRAPPER=$(@D)/scan_shift_dut.sv \
+	$(OPENROAD) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1 || { tail -20 $(@D)/scan_chains.log; exit 1; }
+
+$(CHECKS_DIR)/iqc_top/chains.txt: $(call stage_file,iqc_top,def) scripts/scan_chains.tcl $(CHECKS_DIR)/iqc_branch/chains.txt
+	mkdir -p $(@D)
+	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$< CHAINS=$@ WRAPPER=$(@D)/scan_shift_dut.sv \
+	PARTITION_LEF=$(PARTITION_LEF_FILE) PARTITION_CHAINS=$(CHECKS_DIR)/iqc_branch/chains.txt \
+	$(OPENROAD) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1 || { tail -20 $(@D)/scan_chains.log; exit 1; }
+
+iqc_branch_SCAN_NETLISTS = $(call stage_file,iqc_branch,v)
+iqc_top_SCAN_NETLISTS = $(call stage_file,iqc_branch,v) $(call stage_file,iqc_top,v)
+
+.SECONDEXPANSION:
+
+check-scan-shift-%: $(CHECKS_DIR)/%/chains.txt $(CHECKS_DIR)/cells.v scripts/scan_shift_tb.sv $$($$*_SCAN_NETLISTS)
+	$(if $(SIM_GATES),,$(error SIM_GATES, the gate-level simulation command, is not set))
+	printf '%s\n' $(CHECKS_DIR)/cells.v sim/models/fakeram_256x64.sv sim/models/fakeregfile_128x64.sv \
+	$($*_SCAN_NETLISTS) $(CHECKS_DIR)/$*/scan_shift_dut.sv scripts/scan_shift_tb.sv > $(CHECKS_DIR)/$*/scan_shift.f
+	$(SIM_GATES) -f $(CHECKS_DIR)/$*/scan_shift.f --top scan_shift_tb +chains=$(CHECKS_DIR)/$*/chains.txt \
+	> $(CHECKS_DIR)/$*/scan_shift.log 2>&1; code=$$?; grep -E '^(PASS|FAIL|scan_shift)' $(CHECKS_DIR)/$*/scan_shift.log; \
+	test $$code -eq 0 && grep -q '^scan_shift: passed' $(CHECKS_DIR)/$*/scan_shift.log \
+	|| { tail -5 $(CHECKS_DIR)/$*/scan_shift.log; exit 1; }
+
+# Utilization and SLVT share
+check-utilization-%: $$(call stage_file,$$*,def) scripts/utilization_slvt.tcl
+	mkdir -p $(CHECKS_DIR)/$*
+	LEVEL=$* STAGE=$(CHECK_STAGE) KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$< $(if $(filter iqc_top,$*),PARTITION_LEF=$(PARTITION_LEF_FILE)) \
+	$(OPENROAD) scripts/utilization_slvt.tcl > $(CHECKS_DIR)/$*/utilization.log 2>&1; code=$$?; \
+	grep -E '^(PASS|FAIL|INFO|NOT MEASURED|utilization_slvt)' $(CHECKS_DIR)/$*/utilization.log; \
+	test $$code -eq 0 && grep -q '^utilization_slvt: .* passed' $(CHECKS_DIR)/$*/utilization.log
+
+# Timing sessions
+# One session per corner, or per mode and corner. The flat design is the top with the
+# partition's netlist and parasitics under each instance.
+CHECK_CORNERS := ss tt ff
+FLAT_CORNERS := ss ff
+FLAT_MODES := func shift
+
+timing_env = KIT_TCL=$(KIT_DIR)/kit.tcl STAGE=$(CHECK_STAGE) CORNER=$(2) \
+	$(if $(filter flat,$(1)),DESIGN=flat NETLIST=$(call stage_file,iqc_top,v) PARTITION_NETLIST=$(call stage_file,iqc_branch,v) \
+	SPEF=$(call spef_file,iqc_top,$(2)) PARTITION_SPEF=$(call spef_file,iqc_branch,$(2)) \
+	PARASITICS_SOURCE=$(if $(filter estimated,$(call spef_source,iqc_top,$(2)) $(call spef_source,iqc_branch,$(2))),estimated,extracted),\
+	DESIGN=$(1) NETLIST=$(call stage_file,$(1),v) SPEF=$(call spef_file,$(1),$(2)) \
+	PARASITICS_SOURCE=$(call spef_source,$(1),$(2)) PARTITION_LIB=$(BUILD_DIR)/iqc_branch/views/iqc_branch_$(2).lib)
+
+iqc_branch_TIMING_INPUTS = $(CHECKS_DIR)/iqc_branch/estimated.spef
+iqc_top_TIMING_INPUTS = $(CHECKS_DIR)/iqc_top/estimated.spef
+flat_TIMING_INPUTS = $(CHECKS_DIR)/iqc_branch/estimated.spef $(CHECKS_DIR)/iqc_top/estimated.spef
+iqc_branch_SDC_LEVEL = iqc_branch
+iqc_top_SDC_LEVEL = iqc_top
+flat_SDC_LEVEL = iqc_top
+
+# Clock arrival
+clock_arrival_run = $(call timing_env,$(1),$(2)) SDC=constraints/$($(1)_SDC_LEVEL).func.sdc \
+	$(PNR) scripts/clock_arrival.tcl > $(CHECKS_DIR)/$(1)/clock_arrival_$(2).log 2>&1; code=$$?; \
+	grep -E '^(PASS|FAIL|NOT MEASURED|clock_arrival)' $(CHECKS_DIR)/$(1)/clock_arrival_$(2).log; \
+	test $$code -eq 0 && grep -q '^clock_arrival: .* passed' $(CHECKS_DIR)/$(1)/clock_arrival_$(2).log || failed=1;
+
+check-clock-arrival-%: $$($$*_TIMING_INPUTS) scripts/clock_arrival.tcl scripts/load_timing.tcl
+	mkdir -p $(CHECKS_DIR)/$*
+	failed=0; $(foreach corner,$(CHECK_CORNERS),$(call clock_arrival_run,$*,$(corner))) test $$failed -eq 0
+
+# Flat timing
+flat_timing_run = $(call timing_env,flat,$(2)) MODE=$(1) SDC=constraints/iqc_top.$(1).sdc \
+	$(PNR) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/timing_$(1)_$(2).log 2>&1; code=$$?; \
+	grep -E '^(PASS|FAIL|INFO|NOTE|flat_timing)' $(CHECKS_DIR)/flat/timing_$(1)_$(2).log; \
+	test $$code -eq 0 && grep -q '^flat_timing: .* passed' $(CHECKS_DIR)/flat/timing_$(1)_$(2).log || failed=1;
+
+check-flat-timing: $(flat_TIMING_INPUTS) scripts/flat_timing.tcl scripts/load_timing.tcl
+	mkdir -p $(CHECKS_DIR)/flat
+	failed=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_timing_run,$(mode),$(corner)))) \
+	test $$failed -eq 0
+
+# IR drop of both levels together, from their sign-off reports
+check-ir-split:
+	tclsh scripts/ir_split.tcl $(BUILD_DIR)/signoff/iqc_branch/report.json $(BUILD_DIR)/signoff/iqc_top/report.json
+
+# Idle power
+# The top-level testbench runs on the flat netlists, with a dump of its idle and workload runs.
+# The dumps are large (about 0.7 GB for the idle run) and stay in the build folder.
+POWER_NETLISTS = $(call stage_file,iqc_branch,v) $(call stage_file,iqc_top,v)
+
+$(CHECKS_DIR)/power/%.vcd: $(CHECKS_DIR)/cells.v $(POWER_NETLISTS) tb/iqc_tb_pkg.sv tb/iqc_top_tb.sv
+	$(if $(SIM_GATES),,$(error SIM_GATES, the gate-level simulation command, is not set))
+	mkdir -p $(@D)
+	printf '%s\n' $(CHECKS_DIR)/cells.v sim/models/fakeram_256x64.sv sim/models/fakeregfile_128x64.sv \
+	$(POWER_NETLISTS) rtl/iqc_halfband_pkg.sv tb/iqc_tb_pkg.sv tb/iqc_top_tb.sv > $(@D)/bench.f
+	$(SIM_GATES) -f $(@D)/bench.f --top iqc_top_tb $(SIM_DUMP) $@ +test=$* +period_ns=1.25 > $(@D)/$*.log 2>&1 \
+	|| { tail -5 $(@D)/$*.log; rm -f $@; exit 1; }
+
+check-idle-power: $(CHECKS_DIR)/power/idle.vcd $(CHECKS_DIR)/power/workload.vcd $(flat_TIMING_INPUTS) scripts/idle_power.tcl
+	$(call timing_env,flat,tt) SDC=constraints/iqc_top.func.sdc VCD_SCOPE=iqc_top_tb/dut \
+	IDLE_LOG=$(CHECKS_DIR)/power/idle.log IDLE_VCD=$(CHECKS_DIR)/power/idle.vcd \
+	WORKLOAD_LOG=$(CHECKS_DIR)/power/workload.log WORKLOAD_VCD=$(CHECKS_DIR)/power/workload.vcd \
+	$(PNR) scripts/idle_power.tcl > $(CHECKS_DIR)/power/idle_power.log 2>&1; code=$$?; \
+	grep -E '^(PASS|FAIL|INFO|idle_power)' $(CHECKS_DIR)/power/idle_power.log; \
+	test $$code -eq 0 && grep -q '^idle_power: passed' $(CHECKS_DIR)/power/idle_power.log
+
+# Per-layer RC fit and its comparison
+# Both need a routed level with extracted parasitics. The comparison runs on the fitted values
+# and, for the record, on the values that the layout stages use.
+RC_SPEF = $(call SIGNOFF_SPEF,$(1),ss)
+
+$(CHECKS_DIR)/%/fitted_rc.tcl: $(BUILD_DIR)/%/final/final.def scripts/rc_fit.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/rc_fit.py $< $(call RC_SPEF,$*) $@
+
+check-rc-fit-%: $(CHECKS_DIR)/%/fitted_rc.tcl scripts/rc_compare.tcl
+	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(BUILD_DIR)/$*/final/final.def SDC=constraints/$*.func.sdc \
+	SPEF=$(call RC_SPEF,$*) RC_TCL=$< $(if $(filter iqc_top,$*),PARTITION_LEF=$(PARTITION_LEF_FILE) PARTITION_LIB=$(PARTITION_LIB_SS)) \
+	$(PNR) scripts/rc_compare.tcl > $(CHECKS_DIR)/$*/rc_compare.log 2>&1; code=$$?; \
+	grep -E '^(PASS|FAIL|rc_compare)' $(CHECKS_DIR)/$*/rc_compare.log; \
+	test $$code -eq 0 && grep -q '^rc_compare: passed' $(CHECKS_DIR)/$*/rc_compare.log
+
+# Stage setup margins
+# The layout stages write endpoints.rpt where they repair setup. After extraction every
+# endpoint's slack is reported on the final netlist at the slow corner.
+STAGE_REPORTS := place cts route
+
+$(CHECKS_DIR)/%/endpoints_extracted.rpt: $(BUILD_DIR)/%/final/final.v scripts/endpoint_slacks.tcl scripts/load_timing.tcl
+	mkdir -p $(@D)
+	KIT_TCL=$(KIT_DIR)/kit.tcl STAGE=final CORNER=ss DESIGN=$* NETLIST=$< SPEF=$(call RC_SPEF,$*) \
+	PARASITICS_SOURCE=extracted PARTITION_LIB=$(PARTITION_LIB_SS) SDC=constraints/$*.func.sdc ENDPOINTS=$@ \
+	$(PNR) scripts/endpoint_slacks.tcl > $(@D)/endpoint_slacks.log 2>&1 || { tail -5 $(@D)/endpoint_slacks.log; exit 1; }
+
+check-stage-margins-%: $(CHECKS_DIR)/%/endpoints_extracted.rpt scripts/stage_margins.tcl
+	tclsh scripts/stage_margins.tcl flow/$*.tcl \
+	$(foreach stage,$(STAGE_REPORTS),$(if $(wildcard $(BUILD_DIR)/$*/$(stage)/endpoints.rpt),$(stage):$(BUILD_DIR)/$*/$(stage)/endpoints.rpt)) \
+	extracted:$<
+
+# The top's own registers are part of the flat hierarchy, whose clock arrival is the target.
+CHECKS := check-scan-shift-iqc_branch check-scan-shift-iqc_top check-utilization-iqc_branch \
+	check-utilization-iqc_top check-clock-arrival-iqc_branch check-clock-arrival-flat \
+	check-flat-timing check-ir-split check-idle-power check-rc-fit-iqc_branch check-rc-fit-iqc_top \
+	check-stage-margins-iqc_branch check-stage-margins-iqc_top
+
+# Every check runs, and the target fails if one of them did.
+checks:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k $(CHECKS)
+
+.PHONY: checks check-flat-timing check-ir-split check-idle-power

@@ -1,0 +1,63 @@
+# Clock insertion delay and skew over every register of a level, or of the flat hierarchy
+
+set script_dir [file dirname [file normalize [info script]]]
+source [file join $script_dir load_timing.tcl]
+
+# The specification's clock tree limits, in ps as in the kit's Liberty
+set max_skew 100.0
+set max_insertion 595.0
+set failures 0
+
+if {!$tree_built} {
+    puts "NOT MEASURED  clock tree: no clock tree in $::env(NETLIST) ($::env(STAGE)), so the clocks are ideal"
+}
+set_propagated_clock [all_clocks]
+
+# Arrivals
+# Every rising-edge register and memory clock pin of each clock is a leaf, and clock gates are
+# not. Insertion delay is the latest arrival from the clock's port, skew the spread of late
+# arrivals over the leaves.
+foreach clock {core_clk ring_clk} {
+    set latest -1e9
+    set earliest 1e9
+    set leaves 0
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            continue
+        }
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_pin [get_full_name $pin]
+        }
+        if {$arrival < $earliest} {
+            set earliest $arrival
+            set earliest_pin [get_full_name $pin]
+        }
+        incr leaves
+    }
+    if {$leaves == 0} {
+        puts "FAIL  $clock: no register clock pin has an arrival"
+        incr failures
+        continue
+    }
+    set skew [expr {$latest - $earliest}]
+    set text "$leaves leaves, insertion [format %.1f $latest] ps at $latest_pin, earliest [format %.1f $earliest] ps at $earliest_pin, skew [format %.1f $skew] ps"
+    if {!$tree_built} {
+        puts "NOT MEASURED  $clock/$corner: $text on the unbuilt tree"
+        incr failures
+        continue
+    }
+    set passed [expr {$latest <= $max_insertion && $skew <= $max_skew}]
+    puts "[expr {$passed ? "PASS" : "FAIL"}]  $clock/$corner: $text (limits $max_insertion and $max_skew ps)"
+    if {!$passed} {
+        incr failures
+    }
+}
+
+if {$failures > 0} {
+    puts "clock_arrival: $design at $corner FAILED, $failures items"
+    exit 1
+}
+puts "clock_arrival: $design at $corner passed"
+exit 0
