@@ -75,3 +75,24 @@ set layout(scan_chains) {
 set layout(place_density) 0.60
 set layout(place_setup_margin) 30
 set layout(max_fanout) 24
+
+# Clock tree
+# The limit on clock-pin slew is 60 ps at the typical corner. The tree is built to 50 ps, because
+# the builder's estimate came out 2 ps short of extraction on 24 leaf pins behind synthesis's
+# clock gates when it was built to 60.
+set layout(clock_max_skew) 40
+set layout(clock_max_slew) 50
+
+# Stage margins, setup and hold at SS and FF (ps)
+# Placement repairs to 30 ps of setup because the clock tree then took 17 ps (+60 to +43 ps).
+# The tree stage repairs to 20 ps, which covers what the global routes moved (up to 12 ps either
+# way). Routing repairs to 10 ps ahead of detailed routing and extraction, which moved the worst
+# path by less than that, and the ECO round works on the extracted final routes, so it needs none.
+# Hold keeps 10 ps through the tree and routing and 5 ps in the ECO round, since sign-off's own
+# extraction read hold within 1 ps of the flow's.
+set layout(cts_setup_margin) 20
+set layout(cts_hold_margin) 10
+set layout(route_setup_margin) 10
+set layout(route_hold_margin) 10
+set layout(eco_setup_margin) 0
+set layout(eco_hold_margin) 5
