@@ -133,6 +133,15 @@ foreach {iterm net_name} $macro_clocks {
     }
     $iterm connect $best
     puts "cts: [$inst getName]/[[$iterm getMTerm] getName] joins [$best getName]"
+
+    # An SRAM clock pin loads its leaf about as much as fifty flops, so the leaf's buffer is
+    # swapped for the strongest of the tree; legalization follows with the repair below.
+    set strongest [$db findMaster [setting clock_macro_leaf_buffer BUFx12f_ASAP7_75t_L]]
+    foreach driver [$best getITerms] {
+        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in $kit(clock_buffers)} {
+            [$driver getInst] swapMaster $strongest
+        }
+    }
 }
 
 # Partition trunk
@@ -154,9 +163,8 @@ if {[llength $trunk_pins]} {
         set parents {}
         set index 0
         foreach {left right} $nodes {
-            set name "core_clk_trunk_${level}_$index"
-            set buffer [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block $name]
+            set buffer [odb::dbInst_create $block $master "${trunk_clock}_trunk_buffer_${level}_$index"]
+            set net [odb::dbNet_create $block "${trunk_clock}_trunk_${level}_$index"]
             $net setSigType CLOCK
             [$buffer findITerm Y] connect $net
             [lindex $left 1] connect $net
@@ -174,6 +182,7 @@ if {[llength $trunk_pins]} {
     [lindex $nodes 0 1] connect $trunk_root_net
     puts "cts: trunk of [llength $trunk_cells] buffers to [llength $trunk_pins] partition clock pins"
 }
+
 # Constraints behind the tree
 # Port budgets count from the registers' mean clock arrival once the tree stands.
 set ::clock_tree_built 1
@@ -213,13 +222,13 @@ if {[llength $trunk_pins]} {
         }
         set index [llength $delay_cells]
         lappend delay_cells [insert_buffer -buffer_cell $delay_cell -load_pins $loads \
-            -buffer_name core_clk_delay_$index -net_name core_clk_delay_$index]
+            -buffer_name ${trunk_clock}_delay_buffer_$index -net_name ${trunk_clock}_delay_$index]
         estimate_parasitics -placement
         set step [expr {[mean_arrival $top_pins] - $top_mean}]
     }
     # Repair must leave the trunk and the chain as they were balanced.
-    set_dont_touch [get_cells {core_clk_trunk_* core_clk_delay_*}]
-    set_dont_touch [get_nets {core_clk_trunk_* core_clk_delay_*}]
+    set_dont_touch [get_cells "${trunk_clock}_trunk_buffer_* ${trunk_clock}_delay_buffer_*"]
+    set_dont_touch [get_nets "${trunk_clock}_trunk_* ${trunk_clock}_delay_*"]
     puts [format "cts: partition pins at %.1f ps, top registers at %.1f ps behind %d delay cells, aim %.1f ps" \
         [mean_arrival $partition_pins] $top_mean [llength $delay_cells] $target]
 }

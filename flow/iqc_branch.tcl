@@ -77,9 +77,9 @@ set layout(place_setup_margin) 30
 set layout(max_fanout) 24
 
 # Clock tree
-# The limit on clock-pin slew is 60 ps at the typical corner. The tree is built to 50 ps, because
-# the builder's estimate came out 2 ps short of extraction on 24 leaf pins behind synthesis's
-# clock gates when it was built to 60.
+# The limit on clock-pin slew is 60 ps at the typical corner, and the tree is built to 50 ps at
+# the slow corner. The leaf that an SRAM's clock pins join gets the strongest buffer, because those
+# two pins had pushed its 24 flops to 62 ps and then 129 ps at typical.
 set layout(clock_max_skew) 40
 set layout(clock_max_slew) 50
 

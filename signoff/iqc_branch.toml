@@ -1,6 +1,7 @@
 # Branch partition, hardened and placed eight times in the top
 include = "signoff/iqc_branch.limits.toml"
 design = "designs/iqc_branch.json"
+patience = 3
 
 # The layout stage to judge: final by default, "place" for an early look at the placed database
 [vars]
