@@ -23,7 +23,8 @@ module iqc_stage_fifo (
   output logic [63:0] first_word,
   output logic [63:0] second_word,
   output logic [7:0]  block_sequence,
-  output logic [3:0]  block_carrier
+  output logic [3:0]  block_carrier,
+  output logic        busy
 );
 
   logic [7:0][63:0] entry;
@@ -51,6 +52,8 @@ module iqc_stage_fifo (
   end
 
   assign count_next = count + {3'd0, push} - pop_words;
+
+  assign busy = |count;
 
   // Storage
   always_ff @(posedge clk) begin

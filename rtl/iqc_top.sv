@@ -310,9 +310,26 @@ module iqc_top (
   logic [7:0][63:0] second_word;
   logic [7:0][7:0]  block_sequence;
   logic [7:0][3:0]  block_carrier;
+  logic [7:0]       stage_busy;
+  logic [7:0]       stage_clock_enable;
+  logic [7:0]       stage_clk;
+
+  // Staging clock gates
+  // Each branch's staging FIFO runs only while a word arrives, a word waits in it, or the framer
+  // moves its selection, so the top's largest bank of flops stops with the branches when they idle.
+  for (genvar b = 0; b < 8; b++) begin : g_stage_gate
+    assign stage_clock_enable[b] = core_rst | bo_valid[b] | stage_busy[b] | load_current;
+
+    iqc_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (stage_clock_enable[b]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[b])
+    );
+  end
 
   iqc_stage_fifo u_stage0 (
-    .clk            (core_clk),
+    .clk            (stage_clk[0]),
     .rst            (core_rst),
     .bo_valid       (bo_valid[0]),
     .bo_ready       (bo_ready[0]),
@@ -328,11 +345,12 @@ module iqc_top (
     .first_word     (first_word[0]),
     .second_word    (second_word[0]),
     .block_sequence (block_sequence[0]),
-    .block_carrier  (block_carrier[0])
+    .block_carrier  (block_carrier[0]),
+    .busy           (stage_busy[0])
   );
 
   iqc_stage_fifo u_stage1 (
-    .clk            (core_clk),
+    .clk            (stage_clk[1]),
     .rst            (core_rst),
     .bo_valid       (bo_valid[1]),
     .bo_ready       (bo_ready[1]),
@@ -348,11 +366,12 @@ module iqc_top (
     .first_word     (first_word[1]),
     .second_word    (second_word[1]),
     .block_sequence (block_sequence[1]),
-    .block_carrier  (block_carrier[1])
+    .block_carrier  (block_carrier[1]),
+    .busy           (stage_busy[1])
   );
 
   iqc_stage_fifo u_stage2 (
-    .clk            (core_clk),
+    .clk            (stage_clk[2]),
     .rst            (core_rst),
     .bo_valid       (bo_valid[2]),
     .bo_ready       (bo_ready[2]),
@@ -368,11 +387,12 @@ module iqc_top (
     .first_word     (first_word[2]),
     .second_word    (second_word[2]),
     .block_sequence (block_sequence[2]),
-    .block_carrier  (block_carrier[2])
+    .block_carrier  (block_carrier[2]),
+    .busy           (stage_busy[2])
   );
 
   iqc_stage_fifo u_stage3 (
-    .clk            (core_clk),
+    .clk            (stage_clk[3]),
     .rst            (core_rst),
     .bo_valid       (bo_valid[3]),
     .bo_ready       (bo_ready[3]),
@@ -388,11 +408,12 @@ module iqc_top (
     .first_word     (first_word[3]),
     .second_word    (second_word[3]),
     .block_sequence (block_sequence[3]),
-    .block_carrier  (block_carrier[3])
+    .block_carrier  (block_carrier[3]),
+    .busy           (stage_busy[3])
   );
 
   iqc_stage_fifo u_stage4 (
-    .clk            (core_clk),
+    .clk            (stage_clk[4]),
     .rst            (core_rst),
     .bo_valid       (bo_valid[4]),
     .bo_ready       (bo_ready[4]),
@@ -408,11 +429,12 @@ module iqc_top (
     .first_word     (first_word[4]),
     .second_word    (second_word[4]),
     .block_sequence (block_sequence[4]),
-    .block_carrier  (block_carrier[4])
+    .block_carrier  (block_carrier[4]),
+    .busy           (stage_busy[4])
   );
 
   iqc_stage_fifo u_stage5 (
-    .clk            (core_clk),
+    .clk            (stage_clk[5]),
     .rst            (core_rst),
     .bo_valid       (bo_valid[5]),
     .bo_ready       (bo_ready[5]),
@@ -428,11 +450,12 @@ module iqc_top (
     .first_word     (first_word[5]),
     .second_word    (second_word[5]),
     .block_sequence (block_sequence[5]),
-    .block_carrier  (block_carrier[5])
+    .block_carrier  (block_carrier[5]),
+    .busy           (stage_busy[5])
   );
 
   iqc_stage_fifo u_stage6 (
-    .clk            (core_clk),
+    .clk            (stage_clk[6]),
     .rst            (core_rst),
     .bo_valid       (bo_valid[6]),
     .bo_ready       (bo_ready[6]),
@@ -448,11 +471,12 @@ module iqc_top (
     .first_word     (first_word[6]),
     .second_word    (second_word[6]),
     .block_sequence (block_sequence[6]),
-    .block_carrier  (block_carrier[6])
+    .block_carrier  (block_carrier[6]),
+    .busy           (stage_busy[6])
   );
 
   iqc_stage_fifo u_stage7 (
-    .clk            (core_clk),
+    .clk            (stage_clk[7]),
     .rst            (core_rst),
     .bo_valid       (bo_valid[7]),
     .bo_ready       (bo_ready[7]),
@@ -468,7 +492,8 @@ module iqc_top (
     .first_word     (first_word[7]),
     .second_word    (second_word[7]),
     .block_sequence (block_sequence[7]),
-    .block_carrier  (block_carrier[7])
+    .block_carrier  (block_carrier[7]),
+    .busy           (stage_busy[7])
   );
 
   // Framer and stream port

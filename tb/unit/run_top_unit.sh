@@ -10,6 +10,8 @@ verilator --binary --timing -j 2 --x-assign unique --x-initial unique --output-s
   --top-module iqc_top_unit_tb -Mdir "$work/obj" \
   "$root/tb/unit/iqc_top_unit_tb.sv" \
   "$rtl/iqc_reset_sync.sv" \
+  "$rtl/iqc_clock_gate.sv" \
+  "$root/sim/models/ICGx2_ASAP7_75t_R.sv" \
   "$rtl/iqc_seq_table.sv" \
   "$rtl/iqc_stage_fifo.sv" \
   "$rtl/iqc_arbiter.sv" \
