@@ -77,3 +77,33 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - not run
      - 660.37 x 174.69 um die
      - First placement of both levels
+   * - staging clock gates at the top
+     - top
+     - placement
+     - +143
+     - 0
+     - not run
+     - not run
+     - not run
+     - 78% utilization
+     - (commit message of the change; idle power rerun below)
+   * - routed partition, round 2
+     - partition
+     - sign-off
+     - +61.4
+     - 0
+     - +8.8 ps at FF
+     - 0
+     - 2 router markers
+     - 52.1%
+     - Routed partition and its first sign-off runs
+   * - sign-off, routed partition
+     - partition
+     - sign-off (SIGNOFF OPEN, mutants listed)
+     - +61.0
+     - 0
+     - +6.7 ps at FF
+     - 0
+     - 0
+     - 52.1%, 3,949 um2 of cells
+     - Routed partition and its first sign-off runs; excerpt in ``runs/signoff-iqc_branch.txt``
