@@ -53,7 +53,10 @@ module iqc_stage_fifo (
 
   assign count_next = count + {3'd0, push} - pop_words;
 
-  assign busy = |count;
+  // The clock is needed while a word waits, or when the framer moves its selection to or from
+  // this FIFO. The framer asks for a new selection on every idle cycle, so that request alone
+  // does not count.
+  assign busy = (|count) | (load_current & (next_select ^ selected));
 
   // Storage
   always_ff @(posedge clk) begin

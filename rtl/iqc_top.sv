@@ -316,9 +316,10 @@ module iqc_top (
 
   // Staging clock gates
   // Each branch's staging FIFO runs only while a word arrives, a word waits in it, or the framer
-  // moves its selection, so the top's largest bank of flops stops with the branches when they idle.
+  // moves its selection to or from it, so the top's largest bank of flops stops with the branches
+  // when they idle.
   for (genvar b = 0; b < 8; b++) begin : g_stage_gate
-    assign stage_clock_enable[b] = core_rst | bo_valid[b] | stage_busy[b] | load_current;
+    assign stage_clock_enable[b] = core_rst | bo_valid[b] | stage_busy[b];
 
     iqc_clock_gate u_gate (
       .clk         (core_clk),
