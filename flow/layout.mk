@@ -2,7 +2,7 @@
 # PNR, THREADS and BUILD_DIR come from the tools include.
 
 KIT_DIR ?= $(BUILD_DIR)/kit
-LAYOUT_RC ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
+LAYOUT_RC ?= flow/rc.tcl
 OPENROAD ?= openroad -exit -no_init
 
 LAYOUT_ENV = LEVEL=$* KIT_TCL=$(KIT_DIR)/kit.tcl THREADS=$(THREADS) SDC=constraints/$*.func.sdc RC_TCL=$(LAYOUT_RC)
@@ -33,7 +33,8 @@ $(BUILD_DIR)/%/pdn/pdn.odb: flow/pdn.tcl flow/%.tcl $(BUILD_DIR)/%/floorplan/flo
 	$(PNR) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -20 $(@D)/pdn.log; exit 1; }
 
 # Placement, with the scan stitch
-$(BUILD_DIR)/%/place/place.odb: flow/place.tcl flow/scan_stitch.tcl flow/%.tcl $(BUILD_DIR)/%/pdn/pdn.odb
+$(BUILD_DIR)/%/place/place.odb: flow/place.tcl flow/scan_stitch.tcl flow/%.tcl $(LAYOUT_RC) $$(wildcard flow/rc/$$*.tcl) \
+		$(BUILD_DIR)/%/pdn/pdn.odb
 	mkdir -p $(@D)
 	$(LAYOUT_ENV) $($*_LAYOUT_ENV) OUT_DIR=$(@D) DB_IN=$(BUILD_DIR)/$*/pdn/pdn.odb \
 	$(PNR) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }

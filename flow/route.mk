@@ -11,28 +11,28 @@ ROUTE_ENV = $(LAYOUT_ENV) RCX_RULES=$(RCX_RULES)
 .SECONDEXPANSION:
 
 # Clock tree, with repair at SS and FF
-$(BUILD_DIR)/%/cts/cts.odb: flow/cts.tcl flow/corners.tcl flow/%.tcl $(BUILD_DIR)/%/place/place.odb
+$(BUILD_DIR)/%/cts/cts.odb: flow/cts.tcl flow/corners.tcl flow/%.tcl $(LAYOUT_RC) $$(wildcard flow/rc/$$*.tcl) $(BUILD_DIR)/%/place/place.odb
 	mkdir -p $(@D)
 	$(ROUTE_ENV) $($*_LAYOUT_ENV) OUT_DIR=$(@D) DB_IN=$(BUILD_DIR)/$*/place/place.odb \
 	$(PNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
 	grep -h -e '^worst slack' -e '^tns' $(@D)/cts.log
 
 # Global and detailed route
-$(BUILD_DIR)/%/route/route.odb: flow/route.tcl flow/corners.tcl flow/%.tcl $(BUILD_DIR)/%/cts/cts.odb
+$(BUILD_DIR)/%/route/route.odb: flow/route.tcl flow/corners.tcl flow/%.tcl $(LAYOUT_RC) $$(wildcard flow/rc/$$*.tcl) $(BUILD_DIR)/%/cts/cts.odb
 	mkdir -p $(@D)
 	$(ROUTE_ENV) $($*_LAYOUT_ENV) OUT_DIR=$(@D) DB_IN=$(BUILD_DIR)/$*/cts/cts.odb \
 	$(PNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	grep -h -e 'GRT-9010' -e 'GRT-9011' -e 'DRT-9905' $(@D)/route.log
 
 # Fill, supplies, final database and netlist, router checks
-$(BUILD_DIR)/%/finish/finish.odb: flow/finish.tcl flow/corners.tcl flow/%.tcl $(BUILD_DIR)/%/route/route.odb
+$(BUILD_DIR)/%/finish/finish.odb: flow/finish.tcl flow/corners.tcl flow/%.tcl $(LAYOUT_RC) $$(wildcard flow/rc/$$*.tcl) $(BUILD_DIR)/%/route/route.odb
 	mkdir -p $(@D)
 	$(ROUTE_ENV) $($*_LAYOUT_ENV) OUT_DIR=$(@D) STEM=finish DB_IN=$(BUILD_DIR)/$*/route/route.odb \
 	$(PNR) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
 	grep -h -e '^router violations' -e '^wiring faults' -e '^worst slack' -e '^tns' $(@D)/finish.log
 
 # ECO round on the routed database; it writes the database unchanged when nothing misses.
-$(BUILD_DIR)/%/eco/eco.odb: flow/eco.tcl flow/corners.tcl flow/%.tcl $(BUILD_DIR)/%/finish/finish.odb
+$(BUILD_DIR)/%/eco/eco.odb: flow/eco.tcl flow/corners.tcl flow/%.tcl $(LAYOUT_RC) $$(wildcard flow/rc/$$*.tcl) $(BUILD_DIR)/%/finish/finish.odb
 	mkdir -p $(@D)
 	$(ROUTE_ENV) $($*_LAYOUT_ENV) OUT_DIR=$(@D) STEM=eco DB_IN=$(BUILD_DIR)/$*/finish/finish.odb \
 	$(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
