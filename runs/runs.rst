@@ -107,3 +107,13 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 0
      - 52.1%, 3,949 um2 of cells
      - Routed partition and its first sign-off runs; excerpt in ``runs/signoff-iqc_branch.txt``
+   * - sign-off, routed partition, fitted RC
+     - partition
+     - sign-off (SIGNOFF OPEN, mutants listed)
+     - +53.2
+     - 0
+     - +7.3 ps at FF
+     - 0
+     - 0
+     - 51.8%, 3,908 um2 of cells
+     - Routed partition and its first sign-off runs; excerpt in ``runs/signoff-iqc_branch.txt``

@@ -3,16 +3,16 @@ iqc_branch,bench_block_latency_cycles,32
 iqc_branch,bench_branch_msps,400
 iqc_branch,bench_idle_from_ns,892.5
 iqc_branch,bench_idle_to_ns,4392.5
-iqc_branch,cell_area_um2,3949.18
+iqc_branch,cell_area_um2,3908.15
 iqc_branch,core_area_um2,10894
 iqc_branch,die_area_um2,11134.6
 iqc_branch,excepted_endpoints,818
 iqc_branch,exceptions,16
-iqc_branch,hold_slack_ns,0.006725
+iqc_branch,hold_slack_ns,0.007346
 iqc_branch,max_delays_ns,1.25
 iqc_branch,period_ns,1.25
-iqc_branch,power_mw,19.2524
-iqc_branch,setup_slack_ns,0.060985
+iqc_branch,power_mw,19.1184
+iqc_branch,setup_slack_ns,0.05315
 iqc_branch,synth_cells,18772
 iqc_branch,timed_endpoints,27546
-iqc_branch,wire_length_um,105876
+iqc_branch,wire_length_um,105106
