@@ -117,3 +117,13 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 0
      - 51.8%, 3,908 um2 of cells
      - Routed partition and its first sign-off runs; excerpt in ``runs/signoff-iqc_branch.txt``
+   * - idle power, three runs
+     - both (flat, placed)
+     - gate-level simulation and power
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18.9%, 22.6%, 4.5% of full load
+     - Idle power and the staging clock gates
