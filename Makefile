@@ -33,8 +33,11 @@ unit:
 function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/$*.function
 
+# Mutant runs are many short simulations, so they take more cores than the layout tools.
+MUTANT_JOBS ?= 8
+
 mutants-%:
-	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/$*.mutants
+	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(MUTANT_JOBS) --out $(BUILD_DIR)/signoff/$*.mutants
 
 coverage-%:
 	$(SIGNOFF) run signoff/$*.toml --only coverage -j $(THREADS) --out $(BUILD_DIR)/signoff/$*.coverage
@@ -50,9 +53,10 @@ early-iqc_top: $(BUILD_DIR)/iqc_top/synth/synth.v
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
 
-# Continuous integration: function at both levels, the partition through global placement,
+# Continuous integration: function and mutants at both levels, the partition through placement,
 # equivalence of its netlist, early sign-off of both levels and the floorplan check
-ci: model-test function-iqc_branch function-iqc_top xcheck place-iqc_branch check-floorplan-iqc_branch \
+ci: model-test function-iqc_branch function-iqc_top mutants-iqc_branch mutants-iqc_top xcheck \
+	place-iqc_branch check-floorplan-iqc_branch \
 	equiv-place-iqc_branch synth-iqc_top equiv-iqc_top early-iqc_branch early-iqc_top
 
 clean:

@@ -249,6 +249,7 @@ report_design_area
 report_corners
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > [file join $out_dir worst_paths.rpt]
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > [file join $out_dir worst_hold.rpt]
+report_checks -path_delay max -format end -group_path_count 50 > [file join $out_dir endpoints.rpt]
 
 write_db [file join $out_dir cts.odb]
 write_def [file join $out_dir cts.def]

@@ -3,12 +3,14 @@
 # Floorplan
 # One row of the eight partitions, branch 0 at the west. Strips hold the top's own cells: the
 # input buffers in the south, the staging FIFOs, arbiter, framer and ring in the north.
+# The north strip is 28 um high. At 20 um the staging buses that run along it to the framer
+# overflowed global routing on M2 and M4, up to 146% of the tracks in the middle.
 set layout(kind) top
 set layout(partition) iqc_branch
 set layout(partition_count) 8
 set layout(channel) 8.0
 set layout(south_strip) 4.0
-set layout(north_strip) 20.0
+set layout(north_strip) 28.0
 set layout(side_strip) 2.0
 set layout(core_margin) 0.540
 set layout(tap_distance) 25
@@ -28,8 +30,9 @@ set layout(pin_groups) {
     left   0.92 0.98 {ring_clk ring_rst_n}
     right  0.40 0.98 {scan_en scan_in* scan_out*}
 }
-set layout(pin_layers_horizontal) {M4 M6}
-set layout(pin_layers_vertical) {M5 M7}
+# Pins stay below the grid. On M6 and M7 they met the straps that run out to the die's edge.
+set layout(pin_layers_horizontal) {M4}
+set layout(pin_layers_vertical) {M5}
 
 # Routing
 set layout(signal_layers) M2-M7
@@ -37,14 +40,16 @@ set layout(clock_layers) M4-M7
 
 # Power grid
 # M8 and M9 cover the whole die and join the partitions' M7 pins. The first M8 pair sits in the
-# south strip, which is too low for any other strap to reach its rails.
+# south strip, which is too low for any other strap to reach its rails. Both layers use the
+# widest strap that the kit allows (2 um) at about 12 um, because the eight partitions' current
+# dropped 3.1% on 1.6 um straps at twice that pitch, fed from bumps 50 um apart.
 set layout(grid_rails) {M1 M2}
 set layout(grid_straps) {
     M5 0.120 0.072  5.40 0.300
     M6 0.288 0.096  4.32 1.500
     M7 0.544 0.256 10.80 1.000
-    M8 1.600 1.000 24.00 0.200
-    M9 1.600 1.000 25.00 2.000
+    M8 2.000 1.000 12.00 0.200
+    M9 2.000 1.000 12.50 2.000
 }
 set layout(grid_pins) M9
 set layout(grid_macro_layers) {M7 M8}
@@ -60,13 +65,15 @@ set layout(scan_chains) {
 # Placement
 # Placement times ideal clocks over estimated wires, so repair keeps 30 ps in hand, half the
 # skew that the tree may add inside a partition. Times are in ps, as in the kit's Liberty.
-set layout(place_density) 0.60
+# The density is kept low so that the framer's logic spreads along the strip under its buses.
+set layout(place_density) 0.45
 set layout(place_setup_margin) 30
 set layout(max_fanout) 24
 
 # Clock tree
 # The partitions' core clock pins hang on a trunk of their own, and the top's registers are
-# delayed to the mean latency of the routed partition's registers behind its own clock pin, at SS.
+# delayed to the mean latency of the routed partition's registers behind its own clock pin, at SS
+# (234 ps). That figure must follow the partition whenever its clock tree is built again.
 set layout(trunk_clock) core_clk
 set layout(trunk_buffers) {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set layout(trunk_delay_cell) BUFx4_ASAP7_75t_L

@@ -42,6 +42,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 puts "global route, after repair"
 report_corners
+report_checks -path_delay max -format end -group_path_count 50 > [file join $out_dir endpoints.rpt]
 write_db [file join $out_dir global_route.odb]
 
 # Fill

@@ -23,9 +23,27 @@ sdc = ["constraints/iqc_top.shift.sdc"]
 # The partition, as placed and routed at its own level
 [[macro]]
 name = "iqc_branch"
-lef = "build/iqc_branch/views/iqc_branch.lef"
+lef = "build/iqc_branch/final/views/iqc_branch.lef"
 gds = "build/iqc_branch/final/final.gds"
-lib = { slow = "build/iqc_branch/views/iqc_branch_ss.lib", typical = "build/iqc_branch/views/iqc_branch_tt.lib", fast = "build/iqc_branch/views/iqc_branch_ff.lib" }
+lib = { slow = "build/iqc_branch/final/views/iqc_branch_ss.lib", typical = "build/iqc_branch/final/views/iqc_branch_tt.lib", fast = "build/iqc_branch/final/views/iqc_branch_ff.lib" }
+
+# Static drop from the bump array
+# Each rail's bumps stand 50 um apart in rows 50 um apart, and each bump feeds the M9 strap of its
+# rail below it. VDD and VSS alternate along a row, and every second row is shifted by half the
+# pitch, so both rails reach the ends of the die alike.
+[power]
+sources.VDD = [
+    ["M9", 30.54, 16.26], ["M9", 80.54, 16.26], ["M9", 130.54, 16.26], ["M9", 180.54, 16.26], ["M9", 230.54, 16.26], ["M9", 280.54, 16.26], ["M9", 330.54, 16.26], ["M9", 380.54, 16.26], ["M9", 430.54, 16.26], ["M9", 480.54, 16.26], ["M9", 530.54, 16.26], ["M9", 580.54, 16.26], ["M9", 630.54, 16.26],
+    ["M9", 55.54, 66.26], ["M9", 105.54, 66.26], ["M9", 155.54, 66.26], ["M9", 205.54, 66.26], ["M9", 255.54, 66.26], ["M9", 305.54, 66.26], ["M9", 355.54, 66.26], ["M9", 405.54, 66.26], ["M9", 455.54, 66.26], ["M9", 505.54, 66.26], ["M9", 555.54, 66.26], ["M9", 605.54, 66.26],
+    ["M9", 30.54, 116.26], ["M9", 80.54, 116.26], ["M9", 130.54, 116.26], ["M9", 180.54, 116.26], ["M9", 230.54, 116.26], ["M9", 280.54, 116.26], ["M9", 330.54, 116.26], ["M9", 380.54, 116.26], ["M9", 430.54, 116.26], ["M9", 480.54, 116.26], ["M9", 530.54, 116.26], ["M9", 580.54, 116.26], ["M9", 630.54, 116.26],
+    ["M9", 55.54, 166.26], ["M9", 105.54, 166.26], ["M9", 155.54, 166.26], ["M9", 205.54, 166.26], ["M9", 255.54, 166.26], ["M9", 305.54, 166.26], ["M9", 355.54, 166.26], ["M9", 405.54, 166.26], ["M9", 455.54, 166.26], ["M9", 505.54, 166.26], ["M9", 555.54, 166.26], ["M9", 605.54, 166.26],
+]
+sources.VSS = [
+    ["M9", 52.54, 16.26], ["M9", 102.54, 16.26], ["M9", 152.54, 16.26], ["M9", 202.54, 16.26], ["M9", 252.54, 16.26], ["M9", 302.54, 16.26], ["M9", 352.54, 16.26], ["M9", 402.54, 16.26], ["M9", 452.54, 16.26], ["M9", 502.54, 16.26], ["M9", 552.54, 16.26], ["M9", 602.54, 16.26],
+    ["M9", 27.54, 66.26], ["M9", 77.54, 66.26], ["M9", 127.54, 66.26], ["M9", 177.54, 66.26], ["M9", 227.54, 66.26], ["M9", 277.54, 66.26], ["M9", 327.54, 66.26], ["M9", 377.54, 66.26], ["M9", 427.54, 66.26], ["M9", 477.54, 66.26], ["M9", 527.54, 66.26], ["M9", 577.54, 66.26], ["M9", 627.54, 66.26],
+    ["M9", 52.54, 116.26], ["M9", 102.54, 116.26], ["M9", 152.54, 116.26], ["M9", 202.54, 116.26], ["M9", 252.54, 116.26], ["M9", 302.54, 116.26], ["M9", 352.54, 116.26], ["M9", 402.54, 116.26], ["M9", 452.54, 116.26], ["M9", 502.54, 116.26], ["M9", 552.54, 116.26], ["M9", 602.54, 116.26],
+    ["M9", 27.54, 166.26], ["M9", 77.54, 166.26], ["M9", 127.54, 166.26], ["M9", 177.54, 166.26], ["M9", 227.54, 166.26], ["M9", 277.54, 166.26], ["M9", 327.54, 166.26], ["M9", 377.54, 166.26], ["M9", 427.54, 166.26], ["M9", 477.54, 166.26], ["M9", 527.54, 166.26], ["M9", 577.54, 166.26], ["M9", 627.54, 166.26],
+]
 
 # Memories inside the partition, with our own models
 [[macro]]
@@ -42,7 +60,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan chains are stitched after its first global placement"
 
-# Clocks, resets and scan ports in functional mode: drivers and loads only
+# Scan ports in functional mode keep the shift budget, so that their hold is still checked
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Clocks and resets in functional mode: drivers and loads only
 [[timing.port]]
 name = "*"
 modes = ["func"]
