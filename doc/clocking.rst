@@ -98,6 +98,13 @@ are therefore delayed to the partitions' mean register latency, about 500 +/- 30
 are estimates until the first clock tree, and the SRAM clock pins count as leaves like any
 register.
 
+The first routed build put these figures at SS (run records "Routed partition and its first
+sign-off runs" and "Top routed"): the partition's registers sit 223 ps behind its clock pin with
+36 ps of skew, the trunk reaches the eight partition pins at 205.5 ps, and a chain of seven delay
+buffers ahead of the top's own tree puts the top's registers at 445.7 ps. The chain was aimed at
+the partition pins plus 234 ps, the partition's latency in an earlier build, so the top's
+registers sit about 17 ps after the partitions' mean.
+
 Each level's own sign-off counts only the registers of that level. The partition is built to
 330 ps and 60 ps from its own pin, and the top's tree to place its own registers at 470 to 530 ps.
 Skew and insertion delay over every core register of the routed hierarchy are measured by a flat

@@ -141,10 +141,11 @@ partition along the north strip. The partition pitch is about 82 um, rounded so 
 partitions' M5 pins land on the top's tracks.
 
 A south strip of about 4 um holds the input port buffers under each partition. A north strip of
-about 20 um holds the eight staging FIFOs above their partitions, the arbiter, framer, sequence
+28 um holds the eight staging FIFOs above their partitions, the arbiter, framer, sequence
 tables and stream register slice in the middle under the stream pins, and the top ring node at
 the west end. Side strips of 2 um close the row at the west and east ends. The strip's height is set by the routing of the staging buses, which run along it
-to the framer, rather than by cell area. At the partition's 0.127 um2 per cell, the top's 14,000
+to the framer, rather than by cell area. The plan's 20 um overflowed global routing on M2 and M4
+(up to 146% in the middle of the strip), and 28 um routed without overflow. At the partition's 0.127 um2 per cell, the top's 14,000
 estimated cells take about 2,200 um2 with growth, against about 13,000 um2 of strip.
 
 .. list-table::
@@ -154,9 +155,9 @@ estimated cells take about 2,200 um2 with growth, against about 13,000 um2 of st
    * - Dimension
      - Derivation
    * - width
-     - 8 x 74 um of partitions, 7 x 8 um of channels and two 2 um side strips give 652 um, about 650 um
+     - 8 x 74.6 um of partitions, 7 channels of 8.37 um and two 2 um side strips with the core margin give 660.4 um
    * - height
-     - 148 um of partition, 4 um of south strip and 20 um of north strip give 172 um, about 175 um with the core margin
+     - 149.3 um of partition, 4 um of south strip and 28 um of north strip with the core margin give 182.5 um
 
 The outline moves with the partition outline and is fixed with it after the first synthesis.
 
