@@ -32,11 +32,12 @@ if {[info exists ::env(PARTITION_CHAINS)] && $::env(PARTITION_CHAINS) ne ""} {
 
 # Next stages of a net
 # Returns {kind instance-or-port inverted} for each scan input, partition scan input or
-# scan_out port that the net reaches through buffers and inverters.
+# scan_out port that the net reaches through buffers and inverters. At the top a scan input crosses
+# the die through a long string of repair buffers, so the search goes deep.
 proc next_stages {net} {
     set found {}
     set frontier [list [list $net 0]]
-    for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
+    for {set depth 0} {$depth < 256 && [llength $frontier] > 0} {incr depth} {
         set next {}
         foreach item $frontier {
             lassign $item net inverted
