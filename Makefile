@@ -55,7 +55,8 @@ signoff-%:
 
 # Continuous integration: function and mutants at both levels, the partition through placement,
 # equivalence of its netlist, early sign-off of both levels and the floorplan check
-ci: model-test function-iqc_branch function-iqc_top mutants-iqc_branch mutants-iqc_top xcheck \
+ci: model-test function-iqc_branch function-iqc_top mutants-iqc_branch mutants-iqc_top coverage-iqc_branch \
+	coverage-iqc_top xcheck \
 	place-iqc_branch check-floorplan-iqc_branch \
 	equiv-place-iqc_branch synth-iqc_top equiv-iqc_top early-iqc_branch early-iqc_top
 

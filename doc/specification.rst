@@ -628,3 +628,26 @@ on their test enable, so every gated register shifts. A partition has eight core
 ring chain, and the top joins the matching chains of the eight partitions in branch order and
 adds chains of its own. Chains stay within one clock domain, and no chain ends on the first
 stage of a synchronizer. The chain ports are listed in *Kushiro-IQC interface*.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a72a791``, the last change that a run called for (the staging clock
+gates, from the idle-power check). From then on every RTL change needs a reason from a report, a
+review or a failing test, and the run records name it.
+
+The final outlines give the die areas that can join the limits as goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Level
+     - Die
+     - From
+   * - ``iqc_branch``
+     - 74.57 x 149.31 um, 11,135 um2
+     - 51.8% utilization of the routed layout, twice as tall as wide
+   * - ``iqc_top``
+     - 660.37 x 182.52 um, 120,530 um2
+     - one row of eight partitions with 8.37 um channels, a 4 um south strip and a 28 um north strip

@@ -89,7 +89,8 @@ set layout(clock_max_slew) 50
 # that a stage may lose.
 # The tree stage repairs to 20 ps, which covers what the global routes moved (up to 12 ps either
 # way). Routing repairs to 10 ps ahead of detailed routing and extraction, which moved the worst
-# path by less than that, and the ECO round works on the extracted final routes, so it needs none.
+# path by less than that. The ECO round works on the extracted final routes, so its setup margin is
+# 0 ps.
 # Hold keeps 10 ps through the tree and routing and 5 ps in the ECO round, since sign-off's own
 # extraction read hold within 1 ps of the flow's.
 set layout(cts_setup_margin) 20

@@ -106,7 +106,7 @@ check-clock-arrival-%: $$($$*_TIMING_INPUTS) scripts/clock_arrival.tcl scripts/l
 	failed=0; $(foreach corner,$(CHECK_CORNERS),$(call clock_arrival_run,$*,$(corner))) test $$failed -eq 0
 
 # Flat timing
-flat_timing_run = $(call timing_env,flat,$(2)) MODE=$(1) SDC=constraints/iqc_top.$(1).sdc \
+flat_timing_run = $(call timing_env,flat,$(2)) MODE=$(1) SDC=constraints/flat.$(1).sdc \
 	$(PNR) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/timing_$(1)_$(2).log 2>&1; code=$$?; \
 	grep -E '^(PASS|FAIL|INFO|NOTE|flat_timing)' $(CHECKS_DIR)/flat/timing_$(1)_$(2).log; \
 	test $$code -eq 0 && grep -q '^flat_timing: .* passed' $(CHECKS_DIR)/flat/timing_$(1)_$(2).log || failed=1;
