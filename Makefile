@@ -53,12 +53,26 @@ early-iqc_top: $(BUILD_DIR)/iqc_top/synth/synth.v
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
 
-# Continuous integration: function and mutants at both levels, the partition through placement,
-# equivalence of its netlist, early sign-off of both levels and the floorplan check
-ci: model-test function-iqc_branch function-iqc_top mutants-iqc_branch mutants-iqc_top coverage-iqc_branch \
-	coverage-iqc_top xcheck \
-	place-iqc_branch check-floorplan-iqc_branch \
-	equiv-place-iqc_branch synth-iqc_top equiv-iqc_top early-iqc_branch early-iqc_top
+# Continuous integration: function, mutants and coverage at both levels, the four-state reset run,
+# the partition through placement with its floorplan check and the equivalence of its netlist,
+# the top's synthesis and its equivalence, and the early sign-off of both levels. Every step runs,
+# and the last line counts them.
+CI_STEPS := model-test function-iqc_branch function-iqc_top mutants-iqc_branch mutants-iqc_top \
+	coverage-iqc_branch coverage-iqc_top xcheck place-iqc_branch check-floorplan-iqc_branch \
+	equiv-place-iqc_branch early-iqc_branch synth-iqc_top equiv-iqc_top early-iqc_top
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "=== $$step passed in $$(( $$(date +%s) - start )) s"; \
+		else \
+			failed=$$((failed + 1)); echo "=== $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD_DIR)/*
