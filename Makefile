@@ -13,7 +13,7 @@ include flow/layout.mk
 include flow/route.mk
 include scripts/checks.mk
 
-all: place-iqc_branch place-iqc_top
+all: final-iqc_branch final-iqc_top
 
 # Reference model and its vectors
 model-test:

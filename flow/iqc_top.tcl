@@ -41,14 +41,15 @@ set layout(clock_layers) M4-M7
 # Power grid
 # M8 and M9 cover the whole die and join the partitions' M7 pins. The first M8 pair sits in the
 # south strip, which is too low for any other strap to reach its rails. Both layers use the
-# widest strap that the kit allows (2 um) at about 12 um, because the eight partitions' current
-# dropped 3.1% on 1.6 um straps at twice that pitch, fed from bumps 50 um apart.
+# widest strap that the kit allows (2 um), because the eight partitions' current dropped 3.1% on
+# 1.6 um straps fed from bumps 50 um apart. M8 runs at 6 um, half the pitch of M9: at 12 um the
+# drop on VSS was 2.01%, where the M8 straps met each partition's M7 supply pins too seldom.
 set layout(grid_rails) {M1 M2}
 set layout(grid_straps) {
     M5 0.120 0.072  5.40 0.300
     M6 0.288 0.096  4.32 1.500
     M7 0.544 0.256 10.80 1.000
-    M8 2.000 1.000 12.00 0.200
+    M8 2.000 1.000  6.00 0.200
     M9 2.000 1.000 12.50 2.000
 }
 set layout(grid_pins) M9

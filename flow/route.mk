@@ -108,7 +108,14 @@ final-views-iqc_branch: $(FINAL_VIEWS)/iqc_branch.lef $(FINAL_VIEWS)/iqc_branch_
 final-iqc_branch: gds-iqc_branch final-picture-iqc_branch final-views-iqc_branch
 	@:
 
-final-iqc_top: gds-iqc_top final-picture-iqc_top
-	@:
+# The top's stages read the routed partition's views. Both levels use the same pattern rules, and
+# make takes a pattern rule only once in a chain, so the partition is made by a make of its own.
+final-iqc_top:
+	$(MAKE) final-iqc_branch
+	$(MAKE) gds-iqc_top final-picture-iqc_top
 
-.PHONY: final-views-iqc_branch final-iqc_branch final-iqc_top
+place-iqc_top:
+	$(MAKE) final-iqc_branch
+	$(MAKE) $(BUILD_DIR)/iqc_top/place/place.odb
+
+.PHONY: final-views-iqc_branch final-iqc_branch final-iqc_top place-iqc_top
