@@ -119,3 +119,37 @@ place-iqc_top:
 	$(MAKE) $(BUILD_DIR)/iqc_top/place/place.odb
 
 .PHONY: final-views-iqc_branch final-iqc_branch final-iqc_top place-iqc_top
+
+# Views of the top from its final layout, for chip integration
+TOP_VIEWS := $(BUILD_DIR)/iqc_top/final/views
+
+$(TOP_VIEWS)/iqc_top.lef: flow/top_views.tcl $(BUILD_DIR)/iqc_top/final/final.odb
+	mkdir -p $(@D)
+	KIT_TCL=$(KIT_DIR)/kit.tcl VIEW=lef VIEW_FILE=$@ DB_IN=$(BUILD_DIR)/iqc_top/final/final.odb \
+	$(PNR) flow/top_views.tcl > $(@D)/lef.log 2>&1 || { tail -20 $(@D)/lef.log; exit 1; }
+
+$(TOP_VIEWS)/routed.sdc: constraints/iqc_top.func.sdc
+	mkdir -p $(@D)
+	{ echo 'set ::clock_tree_built 1'; cat constraints/iqc_top.func.sdc; } > $@
+
+$(TOP_VIEWS)/iqc_top_%.lib: flow/top_views.tcl $(TOP_VIEWS)/routed.sdc $(BUILD_DIR)/iqc_top/final/final.odb
+	mkdir -p $(@D)
+	KIT_TCL=$(KIT_DIR)/kit.tcl VIEW=$* VIEW_FILE=$@ DB_IN=$(BUILD_DIR)/iqc_top/final/final.odb \
+	SDC=$(TOP_VIEWS)/routed.sdc RC_TCL=$(LAYOUT_RC) PARTITION_LIB=$(FINAL_VIEWS)/iqc_branch_$*.lib \
+	$(PNR) flow/top_views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+final-views-iqc_top: $(TOP_VIEWS)/iqc_top.lef $(TOP_VIEWS)/iqc_top_ss.lib $(TOP_VIEWS)/iqc_top_tt.lib \
+	$(TOP_VIEWS)/iqc_top_ff.lib
+	@:
+
+# Hand-off views of a level: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC
+# The SPEF is the sign-off run's own extraction of the final layout, so a whole run comes first.
+handoff-%: final-views-%
+	mkdir -p $(BUILD_DIR)/handoff/$*
+	cp $(BUILD_DIR)/$*/final/final.gds $(BUILD_DIR)/handoff/$*/$*.gds
+	cp $(BUILD_DIR)/$*/final/final.v $(BUILD_DIR)/handoff/$*/$*.v
+	cp $(BUILD_DIR)/$*/final/views/$*.lef $(BUILD_DIR)/$*/final/views/$*_*.lib $(BUILD_DIR)/handoff/$*/
+	for corner in SS TT FF; do cp $(BUILD_DIR)/signoff/$*/parasitics/$$corner.spef $(BUILD_DIR)/handoff/$*/$*_$$corner.spef || exit 1; done
+	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(BUILD_DIR)/handoff/$*/
+
+.PHONY: final-views-iqc_top
