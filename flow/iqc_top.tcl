@@ -79,3 +79,16 @@ set layout(trunk_clock) core_clk
 set layout(trunk_buffers) {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set layout(trunk_delay_cell) BUFx4_ASAP7_75t_L
 set layout(partition_clock_latency) 234
+
+# Stage margins after placement, setup and hold at SS and FF (ps)
+# The tree stage repairs to 20 ps of setup: the trunk and the delay chain cost the worst path 26 ps
+# (+143 to +117 ps). Routing repairs to 10 ps ahead of detailed routing and extraction, which moved
+# the worst path by 7 ps (+117 to +110 ps), and the ECO round works on the extracted final routes,
+# so its setup margin is 0 ps. Hold keeps 10 ps through
+# the tree and routing and 5 ps in the ECO round, as in the partition.
+set layout(cts_setup_margin) 20
+set layout(cts_hold_margin) 10
+set layout(route_setup_margin) 10
+set layout(route_hold_margin) 10
+set layout(eco_setup_margin) 0
+set layout(eco_hold_margin) 5
