@@ -127,3 +127,33 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 
      - 18.9%, 22.6%, 4.5% of full load
      - Idle power and the staging clock gates
+   * - top routed, first whole sign-off
+     - top
+     - sign-off (IR 2.01% on VSS)
+     - +104
+     - 0
+     - +7.7 ps at FF
+     - 0
+     - 0
+     - 660.4 x 182.5 um
+     - Top routed
+   * - final build, partition
+     - partition
+     - sign-off (SIGNOFF OPEN, mutants listed)
+     - +53.2
+     - 0
+     - +7.3 ps at FF
+     - 0
+     - 0
+     - 51.8%, 11,135 um2 die
+     - Final build of both levels
+   * - final build, top
+     - top
+     - sign-off (28 pass; power, IR and levels run again: pass, pass, open)
+     - +148.5
+     - 0
+     - +7.6 ps at FF
+     - 0
+     - 0
+     - 120,530 um2 die
+     - Final build of both levels

@@ -20,16 +20,16 @@ iqc_top,bench_branch_msps,400
 iqc_top,bench_idle_from_ns,2272.5
 iqc_top,bench_idle_to_ns,5772.5
 iqc_top,bench_stream_gbps,59.2
-iqc_top,cell_area_um2,5253.25
+iqc_top,cell_area_um2,5162.14
 iqc_top,core_area_um2,119621
 iqc_top,die_area_um2,120530
 iqc_top,excepted_endpoints,164
 iqc_top,exceptions,12
-iqc_top,hold_slack_ns,0.007681
+iqc_top,hold_slack_ns,0.0076
 iqc_top,max_delays_ns,1.25
 iqc_top,period_ns,1.25
-iqc_top,power_mw,159.408
-iqc_top,setup_slack_ns,0.104012
+iqc_top,power_mw,159.246
+iqc_top,setup_slack_ns,0.148496
 iqc_top,synth_cells,23719
 iqc_top,timed_endpoints,26739
-iqc_top,wire_length_um,487209
+iqc_top,wire_length_um,456189
