@@ -18,13 +18,15 @@ Levels and views
      - Outline
    * - ``iqc_branch``
      - one antenna branch, three SRAM macros
-     - about 74 by 148 um, an estimate until the first synthesis
+     - 74.57 by 149.31 um
    * - ``iqc_top``
      - eight partitions, staging, arbiter, framer, stream port, top ring node
-     - about 650 by 175 um, an estimate until the first synthesis
+     - 660.37 by 182.52 um
 
-The Makefile builds all views from a clean checkout with the installed tools, and the README
-lists its targets. The tools that run each step are listed in ``tools/``.
+The Makefile builds all views from a clean checkout with the installed tools: ``make
+handoff-iqc_branch`` and ``make handoff-iqc_top`` collect each level's GDS, LEF, Liberty for the
+SS, TT and FF corners, netlist, SPEF and SDC in ``build/handoff/``, after that level's whole
+sign-off run, whose extraction gives the SPEF. The tools that run each step are listed in ``tools/``.
 
 .. list-table::
    :header-rows: 1

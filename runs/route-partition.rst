@@ -84,7 +84,7 @@ values). Placement read +83 ps where it had read +60, the tree took 36 ps, and t
 partition signed off with setup +53.2 ps at SS, hold +7.3 ps at FF, clock latency 223 ps with
 36 ps of skew and 37 ps of clock-pin slew at typical, utilization 51.8% and IR drop 0.756%.
 
-Mutants stay open at 23 of 30 (listed in ``tb/pending``): five survivors only hold the branch
+Mutants stay open at 23 of 30 (listed in ``signoff/pending``): five survivors only hold the branch
 clock gate open longer or close it within its own hold time, which no port shows. The drc check
 counts 14,766 markers of rules that stock blocks also break, as the sign-off command allows for
 ASAP7, and none beyond them.
