@@ -3,6 +3,7 @@
 
 KIT_DIR ?= $(BUILD_DIR)/kit
 LAYOUT_RC ?= flow/rc.tcl
+# The pictures are drawn by OpenROAD, because the layout tool has no display (tools/README.rst).
 OPENROAD ?= openroad -exit -no_init
 
 LAYOUT_ENV = LEVEL=$* KIT_TCL=$(KIT_DIR)/kit.tcl THREADS=$(THREADS) SDC=constraints/$*.func.sdc RC_TCL=$(LAYOUT_RC)
@@ -89,7 +90,7 @@ views-iqc_branch: $(PARTITION_VIEWS)/iqc_branch.lef $(PARTITION_VIEWS)/iqc_branc
 # Floorplan and scan check of a placed level
 check-floorplan-%: $(BUILD_DIR)/%/place/place.odb scripts/check_floorplan.tcl
 	LEVEL=$* KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(BUILD_DIR)/$*/place/place.def STAGE=place $($*_LAYOUT_ENV) \
-	$(OPENROAD) scripts/check_floorplan.tcl
+	$(PNR) scripts/check_floorplan.tcl
 
 # Picture of a placed level
 $(BUILD_DIR)/%/place/layout.png: $(BUILD_DIR)/%/stamps/picture.txt $(BUILD_DIR)/%/place/place.odb

@@ -1,6 +1,6 @@
 # The project's own checks of the targets that sign-off does not measure
-# PNR, SIM_GATES, SIM_DUMP, THREADS and BUILD_DIR come from the tools include, KIT_DIR and
-# OPENROAD from the layout include.
+# PNR, SIM_GATES, SIM_DUMP, THREADS and BUILD_DIR come from the tools include, KIT_DIR from the
+# layout include.
 
 # Input stage: place until the routed databases exist, then final
 CHECK_STAGE ?= place
@@ -30,7 +30,7 @@ spef_file = $(if $(filter final,$(CHECK_STAGE)),$(call SIGNOFF_SPEF,$(1),$(2)),$
 $(foreach level,$(LEVELS),\
 	$(call stamp,$(CHECKS_DIR)/$(level)/stamps/spef.txt,\
 		scripts/estimate_spef.tcl $(CHECK_RC) $(wildcard flow/rc/$(level).tcl) $(KIT_FILES),PNR CHECK_RC)\
-	$(call stamp,$(CHECKS_DIR)/$(level)/stamps/scan_chains.txt,scripts/scan_chains.tcl $(KIT_FILES),OPENROAD)\
+	$(call stamp,$(CHECKS_DIR)/$(level)/stamps/scan_chains.txt,scripts/scan_chains.tcl $(KIT_FILES),PNR)\
 	$(call stamp,$(CHECKS_DIR)/$(level)/stamps/rc_fit.txt,scripts/rc_fit.py,PYTHON)\
 	$(call stamp,$(CHECKS_DIR)/$(level)/stamps/endpoints.txt,\
 		scripts/endpoint_slacks.tcl scripts/load_timing.tcl constraints/$(level).func.sdc $(KIT_FILES),PNR))
@@ -60,14 +60,14 @@ $(CHECKS_DIR)/cells.v: $(CHECKS_DIR)/stamps/cells.txt
 $(CHECKS_DIR)/iqc_branch/chains.txt: $(CHECKS_DIR)/iqc_branch/stamps/scan_chains.txt $(call stage_file,iqc_branch,def)
 	mkdir -p $(@D)
 	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(call stage_file,iqc_branch,def) CHAINS=$@ WRAPPER=$(@D)/scan_shift_dut.sv \
-	$(OPENROAD) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1 || { tail -20 $(@D)/scan_chains.log; exit 1; }
+	$(PNR) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1 || { tail -20 $(@D)/scan_chains.log; exit 1; }
 
 $(CHECKS_DIR)/iqc_top/chains.txt: $(CHECKS_DIR)/iqc_top/stamps/scan_chains.txt $(call stage_file,iqc_top,def) \
 		$(CHECKS_DIR)/iqc_branch/chains.txt
 	mkdir -p $(@D)
 	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(call stage_file,iqc_top,def) CHAINS=$@ WRAPPER=$(@D)/scan_shift_dut.sv \
 	PARTITION_LEF=$(PARTITION_LEF_FILE) PARTITION_CHAINS=$(CHECKS_DIR)/iqc_branch/chains.txt \
-	$(OPENROAD) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1 || { tail -20 $(@D)/scan_chains.log; exit 1; }
+	$(PNR) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1 || { tail -20 $(@D)/scan_chains.log; exit 1; }
 
 iqc_branch_SCAN_NETLISTS = $(call stage_file,iqc_branch,v)
 iqc_top_SCAN_NETLISTS = $(call stage_file,iqc_branch,v) $(call stage_file,iqc_top,v)
@@ -87,7 +87,7 @@ check-scan-shift-%: $(CHECKS_DIR)/%/chains.txt $(CHECKS_DIR)/cells.v scripts/sca
 check-utilization-%: $$(call stage_file,$$*,def) scripts/utilization_slvt.tcl
 	mkdir -p $(CHECKS_DIR)/$*
 	LEVEL=$* STAGE=$(CHECK_STAGE) KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$< $(if $(filter iqc_top,$*),PARTITION_LEF=$(PARTITION_LEF_FILE)) \
-	$(OPENROAD) scripts/utilization_slvt.tcl > $(CHECKS_DIR)/$*/utilization.log 2>&1; code=$$?; \
+	$(PNR) scripts/utilization_slvt.tcl > $(CHECKS_DIR)/$*/utilization.log 2>&1; code=$$?; \
 	grep -E '^(PASS|FAIL|INFO|NOT MEASURED|utilization_slvt)' $(CHECKS_DIR)/$*/utilization.log; \
 	test $$code -eq 0 && grep -q '^utilization_slvt: .* passed' $(CHECKS_DIR)/$*/utilization.log
 
