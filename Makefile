@@ -58,6 +58,21 @@ signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --record 2>&1 | tee $(BUILD_DIR)/signoff/$*.log
 	grep '^SIGNOFF ' $(BUILD_DIR)/signoff/$*.log | tail -1 | grep -q '^SIGNOFF PASS'
 
+# Release run of each level, on the build that the whole sign-off judged
+release-%:
+	mkdir -p $(BUILD_DIR)/signoff
+	$(SIGNOFF) run signoff/$*.toml --release -j $(THREADS) 2>&1 | tee $(BUILD_DIR)/signoff/$*.release.log
+	grep '^SIGNOFF ' $(BUILD_DIR)/signoff/$*.release.log | tail -1 | grep -q '^SIGNOFF PASS'
+
+release: release-iqc_branch release-iqc_top
+
+# Excerpts in runs/, cut from the logs of the whole and the release runs
+signoff-excerpts:
+	for level in $(LEVELS); do \
+		tclsh scripts/signoff_excerpt.tcl $$level $(BUILD_DIR)/signoff/$$level.log \
+		$(BUILD_DIR)/signoff/$$level.release.log runs/signoff-$$level.txt || exit 1; \
+	done
+
 # Steps of ci and signoff
 # Each step is a make of its own. Every step runs, and the last line counts them.
 define run_steps
@@ -99,4 +114,5 @@ adopt-build: $(STAMPS)
 clean:
 	rm -rf $(BUILD_DIR)/*
 
-.PHONY: all model-test cases unit ci signoff adopt-build clean early-iqc_branch early-iqc_top
+.PHONY: all model-test cases unit ci signoff release signoff-excerpts adopt-build clean early-iqc_branch \
+	early-iqc_top
