@@ -279,6 +279,74 @@ every register of the hierarchy, which at FF sits after the top's own registers.
 delivered constraints keep the budget as specified, so the 30 ps are margin for the transport
 block's side.
 
+Output drive
+------------
+
+The views give every output a clock-to-output arc whose delay and transition grow with the load.
+The table gives, for each output group, the cell that drives the port in the final layout and the
+slope of the worst arc between the two largest loads of the view's tables (11.5 and 23.0 fF), at
+the fastest clock edge. It was read from the final layouts and views of release 1.0 with
+``scripts/output_drive.tcl`` (run record "Final build of both levels").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 26 12 12
+
+   * - Level
+     - Ports
+     - Count
+     - Driving cell
+     - SS delay / transition (ps/fF)
+     - FF delay / transition (ps/fF)
+   * - ``iqc_branch``
+     - ``bo_valid``, ``bo_last``, ``bo_carrier``, ``bo_data``
+     - 70
+     - ``HB1xp67_ASAP7_75t_R``
+     - 9.6 / 22.5
+     - 4.0 / 9.4
+   * - ``iqc_branch``
+     - ``ring_out_valid``, ``ring_out_data``
+     - 33
+     - ``HB1xp67_ASAP7_75t_R``
+     - 9.9 / 23.2
+     - 4.2 / 10.2
+   * - ``iqc_branch``
+     - ``scan_out``
+     - 9
+     - ``HB1xp67_ASAP7_75t_R``
+     - 9.7 / 22.6
+     - 4.1 / 9.6
+   * - ``iqc_top``
+     - ``st_tvalid``, ``st_tdata``, ``st_tkeep``, ``st_tlast``
+     - 146
+     - ``BUFx2_ASAP7_75t_R``
+     - 3.3 / 7.8
+     - 1.4 / 3.4
+   * - ``iqc_top``
+     - ``ring_out_valid``
+     - 1
+     - ``BUFx2_ASAP7_75t_R``
+     - 3.3 / 7.8
+     - 1.4 / 3.5
+   * - ``iqc_top``
+     - ``ring_out_data``
+     - 32
+     - ``BUFx2_ASAP7_75t_R`` (23), ``BUFx3_ASAP7_75t_R`` (6), ``HB1xp67_ASAP7_75t_R`` (3)
+     - 9.7 / 22.5
+     - 4.0 / 9.5
+   * - ``iqc_top``
+     - ``scan_out``
+     - 14
+     - ``BUFx2_ASAP7_75t_R`` (5), ``HB1xp67_ASAP7_75t_R`` (9)
+     - 9.7 / 22.5
+     - 4.0 / 9.5
+
+Every output of the partition is driven by an ``HB1xp67_ASAP7_75t_R`` delay cell, which the
+partition's hold repair put there. It is weaker than a ``BUFx2_ASAP7_75t_R`` by a factor of about
+three, so the top's wire from each ``bo_*``, ``ring_out_*`` and ``scan_out`` pin should be kept
+short or buffered next to the pin, as the top's own flow does. The ``iqc_top`` stream outputs are
+driven by the port buffers that the layout flow puts in.
+
 Register ring
 -------------
 
@@ -458,9 +526,8 @@ These figures rest on models rather than on the final layout alone:
 * the power and IR-drop figures of both levels, and the power grid in the GDS that they judged,
   because each SRAM counts 2 mW on top of what that same Liberty gives.
 
-The idle-power ratio was not measured again on this build. Its last figure, 4.7% of full load at
-TT on the routed hierarchy, comes from the build of commit 130dec1 (run record "Idle power and the
-staging clock gates").
+The idle-power ratio, 4.6% of full load at TT, was measured on the final routed netlists of both
+levels with the sign-off TT extraction (run record "Final build of both levels").
 
 Known misses
 ------------
