@@ -177,18 +177,102 @@ $(BUILD_DIR)/%/final/final_logical.v: $(BUILD_DIR)/%/stamps/netlist.txt $(BUILD_
 # anything is made, and scripts/handoff.tcl compares every build file with the report's sums.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_LAYOUTS := $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final/final.odb $(BUILD_DIR)/$(level)/final/final.gds)
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+handoff_spef = $(BUILD_DIR)/signoff/$(1)/parasitics/$(2).spef
 
+# Shift-mode views of both levels
+# They have a folder and stamps of their own, because the top's layout reads the functional views
+# and must not follow these. The constraints are read behind the tree, as for the functional views.
+SHIFT_VIEWS_iqc_branch := $(BUILD_DIR)/iqc_branch/final/views_shift
+SHIFT_VIEWS_iqc_top := $(BUILD_DIR)/iqc_top/final/views_shift
+
+$(foreach level,$(LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/shift_views.txt,\
+	scripts/handoff_liberty.tcl constraints/$(level).shift.sdc $(KIT_FILES),PNR))
+
+$(BUILD_DIR)/%/final/views_shift/routed.sdc: $(BUILD_DIR)/%/stamps/shift_views.txt
+	mkdir -p $(@D)
+	{ echo 'set ::clock_tree_built 1'; cat constraints/$*.shift.sdc; } > $@
+
+$(SHIFT_VIEWS_iqc_branch)/iqc_branch_%.lib: $(BUILD_DIR)/iqc_branch/stamps/shift_views.txt \
+		$(SHIFT_VIEWS_iqc_branch)/routed.sdc $(BUILD_DIR)/iqc_branch/final/final.odb
+	KIT_TCL=$(KIT_DIR)/kit.tcl CORNER=$* VIEW_FILE=$@ DB_IN=$(BUILD_DIR)/iqc_branch/final/final.odb \
+	SDC=$(SHIFT_VIEWS_iqc_branch)/routed.sdc SPEF=$(BUILD_DIR)/iqc_branch/final/final.spef \
+	$(PNR) scripts/handoff_liberty.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+$(SHIFT_VIEWS_iqc_top)/iqc_top_%.lib: $(BUILD_DIR)/iqc_top/stamps/shift_views.txt $(SHIFT_VIEWS_iqc_top)/routed.sdc \
+		$(BUILD_DIR)/iqc_top/final/final.odb $(SHIFT_VIEWS_iqc_branch)/iqc_branch_%.lib
+	KIT_TCL=$(KIT_DIR)/kit.tcl CORNER=$* VIEW_FILE=$@ DB_IN=$(BUILD_DIR)/iqc_top/final/final.odb \
+	SDC=$(SHIFT_VIEWS_iqc_top)/routed.sdc SPEF=$(BUILD_DIR)/iqc_top/final/final.spef \
+	PARTITION_LIB=$(SHIFT_VIEWS_iqc_branch)/iqc_branch_$*.lib \
+	$(PNR) scripts/handoff_liberty.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+# Standalone constraints of each level and mode
+# Each is resolved on the final layout with sign-off's extraction at SS, TT and FF at once, and
+# the top with the partition's functional views, as sign-off timed it.
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call stamp,$(BUILD_DIR)/$(level)/stamps/handoff_sdc_$(mode).txt,\
+	scripts/handoff_sdc.tcl constraints/$(level).$(mode).sdc $(KIT_FILES),PNR)))
+
+iqc_top_HANDOFF_SDC_INPUTS := $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_VIEWS)/iqc_branch_$(corner).lib)
+iqc_top_HANDOFF_SDC_ENV := PARTITION_LIB_SS=$(FINAL_VIEWS)/iqc_branch_ss.lib PARTITION_LIB_TT=$(FINAL_VIEWS)/iqc_branch_tt.lib \
+	PARTITION_LIB_FF=$(FINAL_VIEWS)/iqc_branch_ff.lib
+
+define handoff_sdc_rule
+$(BUILD_DIR)/$(1)/final/sdc/$(1).$(2).sdc: $(BUILD_DIR)/$(1)/stamps/handoff_sdc_$(2).txt $(BUILD_DIR)/$(1)/final/final.odb \
+		$(foreach corner,SS TT FF,$(call handoff_spef,$(1),$(corner))) $($(1)_HANDOFF_SDC_INPUTS)
+	mkdir -p $$(@D)
+	KIT_TCL=$(KIT_DIR)/kit.tcl LEVEL=$(1) MODE=$(2) SDC=constraints/$(1).$(2).sdc SDC_OUT=$$@ \
+	DB_IN=$(BUILD_DIR)/$(1)/final/final.odb $(foreach corner,SS TT FF,SPEF_$(corner)=$(call handoff_spef,$(1),$(corner))) \
+	$($(1)_HANDOFF_SDC_ENV) $(PNR) scripts/handoff_sdc.tcl > $$(@D)/$(1).$(2).log 2>&1 || { tail -20 $$(@D)/$(1).$(2).log; exit 1; }
+	grep -h '^handoff_sdc: .* budgets' $$(@D)/$(1).$(2).log
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+
+HANDOFF_FILES := $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final/final_logical.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(SHIFT_VIEWS_$(level))/$(level)_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),$(BUILD_DIR)/$(level)/final/sdc/$(level).$(mode).sdc))
+
+.PRECIOUS: $(HANDOFF_FILES)
+
+# The hand-off itself
+# The path check runs on the finished folder: no view may load or name a file outside it.
 handoff:
 	+@$(MAKE) --no-print-directory -q $(HANDOFF_LAYOUTS) || \
 	{ echo "handoff: the final layouts are out of date with this checkout; run make signoff first"; exit 1; }
 	+$(MAKE) --no-print-directory handoff-views
 	tclsh scripts/handoff.tcl $(BUILD_DIR) $(HANDOFF_DIR) $(LEVELS)
+	tclsh scripts/handoff_paths.tcl $(HANDOFF_DIR)
 
-handoff-views: final-views-iqc_branch final-views-iqc_top $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final/final_logical.v)
+handoff-views: final-views-iqc_branch final-views-iqc_top $(HANDOFF_FILES)
 	@:
 
 # The top's timing needs the partition's views, so a level's hand-off is the whole hand-off.
 handoff-%: handoff
 	@:
 
-.PHONY: final-views-iqc_top handoff handoff-views
+# Read-back of the hand-off
+# Each level, mode and corner is timed in a session of its own from the hand-off folder, and its
+# worst setup and hold must come within 1 ps of sign-off's. Sign-off timed the top in both modes
+# with the partition's functional model, so the read-back does too, and times the top's shift
+# mode once more with the partition's shift model for the record.
+READBACK_DIR := $(BUILD_DIR)/handoff_readback
+READBACK_RUNS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner)))) \
+	$(foreach corner,$(HANDOFF_CORNERS),iqc_top.shift.$(corner).shift_partition)
+
+readback_env = KIT_TCL=$(KIT_DIR)/kit.tcl HANDOFF_DIR=$(HANDOFF_DIR) LEVEL=$(word 1,$(1)) CORNER=$(word 3,$(1)) \
+	SDC_NAME=$(word 1,$(1)).$(word 2,$(1)).sdc RESULT=$(READBACK_DIR)/$(2).txt \
+	$(if $(filter iqc_top,$(word 1,$(1))),PARTITION_LIB_NAME=iqc_branch_$(if $(word 4,$(1)),shift_)$(word 3,$(1)).lib)
+readback_run = rm -f $(READBACK_DIR)/$(1).txt; \
+	$(call readback_env,$(subst ., ,$(1)),$(1)) $(PNR) scripts/handoff_readback.tcl > $(READBACK_DIR)/$(1).log 2>&1; \
+	if grep -q '^handoff_readback: worst' $(READBACK_DIR)/$(1).log; then \
+	sed -n 's/^handoff_readback: worst/$(1): worst/p' $(READBACK_DIR)/$(1).log; else tail -5 $(READBACK_DIR)/$(1).log; fi;
+
+handoff-readback:
+	test -f $(HANDOFF_DIR)/manifest.csv || { echo "handoff-readback: no hand-off in $(HANDOFF_DIR); run make handoff first"; exit 1; }
+	mkdir -p $(READBACK_DIR)
+	@$(foreach run,$(READBACK_RUNS),$(call readback_run,$(run)))
+	tclsh scripts/handoff_compare.tcl $(BUILD_DIR)/signoff $(READBACK_DIR) $(READBACK_RUNS) > $(READBACK_DIR)/summary.txt; \
+	code=$$?; cat $(READBACK_DIR)/summary.txt; test $$code -eq 0
+
+.PHONY: final-views-iqc_top handoff handoff-views handoff-readback

@@ -75,24 +75,41 @@ set instance_text "[lindex $instances 0] to [lindex $instances end]"
 # Views
 set sram_note "rests on the SRAMs' typical-only model"
 set sram_corner_note "$sram_note, so the SRAM arcs are estimates at this corner"
+set mode_note(func) "for the functional mode (scan_en held low, core_clk at 800 MHz)"
+set mode_note(shift) "for scan shift only (scan_en held high, both clocks at 100 MHz)"
 set rows {}
 proc add {file level kind corner mode source note} {
     global rows
     lappend rows [list $file $level $kind $corner $mode $source $note]
 }
 
+# Timing models
+# The build keeps each mode's models in a folder of their own under the same names, and the
+# hand-off names the shift models apart.
+proc model_source {level mode corner} {
+    global build_dir
+    set folder [expr {$mode eq "func" ? "views" : "views_shift"}]
+    file join $build_dir $level final $folder ${level}_[string tolower $corner].lib
+}
+proc model_name {level mode corner} {
+    set infix [expr {$mode eq "func" ? "" : "shift_"}]
+    return ${level}_$infix[string tolower $corner].lib
+}
+
 foreach level $levels {
     set final [file join $build_dir $level final]
-    set partition_note [expr {$level eq $top ? "the partitions enter through $partition's views; " : ""}]
+    set partition_note [expr {$level eq $top ? "the partitions enter through $partition's views of the same mode; " : ""}]
 
     add $level/$level.gds $level gds "" "" $final/final.gds \
         "power grid judged for static IR drop with each SRAM taken as 2 mW (an estimate)"
     add $level/$level.lef $level lef "" "" $final/views/$level.lef ""
 
-    foreach corner $corners {
-        set name [string tolower $corner]
-        set note [expr {$corner eq "TT" ? $sram_note : $sram_corner_note}]
-        add $level/${level}_$name.lib $level liberty $corner func $final/views/${level}_$name.lib $partition_note$note
+    foreach mode {func shift} {
+        foreach corner $corners {
+            set note [expr {$corner eq "TT" ? $sram_note : $sram_corner_note}]
+            add $level/[model_name $level $mode $corner] $level liberty $corner $mode \
+                [model_source $level $mode $corner] "$mode_note($mode); $partition_note$note"
+        }
     }
 
     add $level/$level.v $level netlist "" "" $final/final_logical.v "without physical cells (fill, decap and tap)"
@@ -108,9 +125,20 @@ foreach level $levels {
         add $level/${level}_$name.spef $level spef $corner "" $parasitics/$corner.spef $note
     }
 
+    # The standalone constraints name the register that stands for the mean clock arrival, and the
+    # SDC's header gives its offsets at each corner.
     foreach mode {func shift} {
-        add $level/$level.$mode.sdc $level sdc "" $mode constraints/$level.$mode.sdc \
-            "sources the sign-off tool's sdc.tcl, whose at_mean_arrival sets the port budgets from the registers' mean clock arrival"
+        set sdc [file join $final sdc $level.$mode.sdc]
+        set references [regexp -all -inline -line {^#   (\S+) reference: (\S+)$} [read_text $sdc]]
+        if {[llength $references] == 0} {
+            fail "$sdc names no reference register in its header"
+        }
+        set reference_text [join [lmap {line clock pin} $references { string cat "$clock from $pin" }] ", "]
+        set note "standalone, loads no other file; port budgets resolved for SS, TT and FF on the final layout with the sign-off extraction, counted from the mean clock arrival through one register per clock ($reference_text)"
+        if {$mode eq "shift"} {
+            append note "; OpenSTA times the registers behind the clock gates only once the when condition of the gates' CLK to GCLK arc is taken out of the kit's SEQ Liberty, as sign-off does"
+        }
+        add $level/$level.$mode.sdc $level sdc "" $mode $sdc $note
     }
 
     set verdict_note "verdict $verdict($level)"
@@ -122,10 +150,11 @@ foreach level $levels {
 
 # The partition's views as the top reads them for timing across the hierarchy
 set final [file join $build_dir $partition final]
-foreach corner $corners {
-    set name [string tolower $corner]
-    add $partition/${partition}_$name.lib $top "partition liberty" $corner func $final/views/${partition}_$name.lib \
-        "model of $instance_text in the top's own timing; $sram_note"
+foreach mode {func shift} {
+    foreach corner $corners {
+        add $partition/[model_name $partition $mode $corner] $top "partition liberty" $corner $mode \
+            [model_source $partition $mode $corner] "$mode_note($mode); model of $instance_text in the top's own timing; $sram_note"
+    }
 }
 add $partition/$partition.v $top "partition netlist" "" "" $final/final_logical.v \
     "netlist of $instance_text for timing across the hierarchy"

@@ -1,0 +1,271 @@
+Hand-off constraints and their read-back
+========================================
+
+Up to release 1.0 every SDC of the hand-off was a copy of ``constraints/LEVEL.MODE.sdc``. Those
+files source sign-off's sdc.tcl and set each port budget through ``at_mean_arrival``, so a tool
+outside this machine could not read them. ``make handoff`` now writes a standalone SDC for each
+level and mode, a shift-mode Liberty view of each level at SS, TT and FF, and checks that no file
+of the hand-off loads or names a file outside it. ``make handoff-readback`` times each level, mode
+and corner from the hand-off folder alone and holds the result to sign-off's figures.
+
+Every figure below comes from the release-1.0 build folder (the layouts of commit ``a9ed97f``,
+``make -q`` up to date on both GDS files), with ``make handoff THREADS=4`` and
+``make handoff-readback THREADS=4`` on this checkout. The functional Liberty views and the layouts
+were left byte for byte as they were. The logs are in ``build/handoff_readback/``, one per
+session, with the table in ``summary.txt``.
+
+Standalone constraints
+----------------------
+
+``scripts/handoff_sdc.tcl`` runs in the layout tool with SS, TT and FF loaded at once, on the final
+layout and sign-off's extraction (the top also reads the partition's functional views, as
+sign-off timed it). It reads the project's constraints behind the tree with the line that sources
+sdc.tcl taken out, and provides its own ``at_mean_arrival``. That proc takes the same registers
+and the same arrival as sdc.tcl: every rising-edge register of the clock, macros and clock
+gates left out, at the rise of its clock pin. The timer's own ``write_sdc`` then writes what it
+holds. The script drops the library name from each ``set_driving_cell`` (it named the SS library,
+which a TT or FF session does not have) and writes a header with the units, the SHA-256 sums of
+the layout database and the extraction, and the reference registers.
+
+Sign-off resolves the mean in one session a corner, so it picks a different register at each
+corner. One file must serve all three, so one register per clock stands for the mean at every
+corner. Our first version picked it as sdc.tcl does with several corners loaded, by the
+midpoint of its early and late arrival. That register's midpoint is within 0.1 ps of the mean at
+every corner, but its late arrival is 1.9 ps (SS) and 1.2 ps (FF) before sign-off's registers',
+because the partition's registers differ in how far their early and late arrivals spread. Setup
+of a port counts from the reference's late arrival, and the partition's worst setup at FF is a port
+path (``bi_carrier[0]``), so the read-back missed sign-off there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``iqc_branch`` func FF setup
+     - reference register (``core_clk``)
+     - sign-off
+     - read-back
+     - difference
+   * - midpoint rule
+     - ``u_front.u_filter.product_q[1][11]``
+     - 551.514 ps
+     - 552.709 ps
+     - +1.195 ps, FAIL
+   * - early and late rule
+     - ``u_front.u_history.live_carrier[1]``
+     - 551.514 ps
+     - 551.841 ps
+     - +0.327 ps
+
+The script now picks the register whose early and late arrivals are both nearest the means at all
+three corners. For the partition's ``core_clk`` that is within 0.72 ps of each mean, and the
+header gives the offsets per corner, for example::
+
+    #   clock     corner  registers  mean early  mean late  early offset  late offset
+    #   core_clk  SS           6202      196.14     234.91         +0.07        -0.72
+    #   core_clk  TT           6202      142.16     169.40         +0.50        -0.12
+    #   core_clk  FF           6202      112.87     134.00         +0.61        -0.01
+
+The top's registers spread evenly, and both rules pick the same registers there
+(``u_stage1.entry[310]`` for ``core_clk``, within 0.13 ps of every mean).
+
+Read-back
+---------
+
+``scripts/handoff_readback.tcl`` starts one layout-tool session for each level, mode and corner.
+It reads the kit's cell Liberty of the corner and the two SRAM models, then from the hand-off
+folder only: the netlist without physical cells, the standalone SDC and the SPEF of the corner,
+and for the top the partition's Liberty of the corner. It reports the worst setup and hold, and
+``scripts/handoff_compare.tcl`` compares them with ``setup_slack_MODE_CORNER_ns`` and
+``hold_slack_MODE_CORNER_ns`` in each level's sign-off report. A figure that is missing or more
+than 1 ps away fails the target. All figures in ps:
+
+.. list-table:: ``iqc_branch``
+   :header-rows: 1
+
+   * - mode, corner
+     - setup sign-off
+     - setup read-back
+     - difference
+     - hold sign-off
+     - hold read-back
+     - difference
+   * - func SS
+     - 48.246
+     - 48.181
+     - -0.065
+     - 21.088
+     - 21.098
+     - +0.010
+   * - func TT
+     - 401.142
+     - 401.075
+     - -0.067
+     - 16.337
+     - 16.333
+     - -0.004
+   * - func FF
+     - 551.514
+     - 551.841
+     - +0.327
+     - 8.265
+     - 8.319
+     - +0.054
+   * - shift SS
+     - 1011.877
+     - 1011.795
+     - -0.082
+     - 21.088
+     - 21.098
+     - +0.010
+   * - shift TT
+     - 1094.766
+     - 1094.748
+     - -0.018
+     - 16.337
+     - 16.333
+     - -0.004
+   * - shift FF
+     - 1138.814
+     - 1138.810
+     - -0.004
+     - 8.265
+     - 8.319
+     - +0.054
+
+.. list-table:: ``iqc_top``, with the partition's functional views as sign-off read them
+   :header-rows: 1
+
+   * - mode, corner
+     - setup sign-off
+     - setup read-back
+     - difference
+     - hold sign-off
+     - hold read-back
+     - difference
+   * - func SS
+     - 168.665
+     - 168.707
+     - +0.042
+     - 32.038
+     - 32.029
+     - -0.009
+   * - func TT
+     - 294.533
+     - 294.311
+     - -0.222
+     - 19.308
+     - 19.315
+     - +0.007
+   * - func FF
+     - 360.276
+     - 360.378
+     - +0.102
+     - 9.199
+     - 9.178
+     - -0.021
+   * - shift SS
+     - 568.170
+     - 568.295
+     - +0.125
+     - 32.038
+     - 32.029
+     - -0.009
+   * - shift TT
+     - 787.806
+     - 787.686
+     - -0.120
+     - 19.308
+     - 19.315
+     - +0.007
+   * - shift FF
+     - 889.357
+     - 889.237
+     - -0.120
+     - 9.199
+     - 9.178
+     - -0.021
+
+All 24 figures agree within 0.33 ps. Two causes are left. The layout tool's timer differs from
+sign-off's by up to 0.13 ps on the same paths (OpenSTA below reproduces sign-off to 0.001 ps on
+them). The port paths differ by the distance between our reference register and sign-off's at
+that corner, which gives the +0.327 ps of the partition at FF (its reference arrives 133.99 ps
+late against sign-off's 134.34 ps) and the -0.26 and +0.13 ps of the top's setup at TT and FF.
+
+Sign-off timed the top's shift mode with the partition's functional model, because there was no
+other. The read-back times it once more with the new shift model of the partition, for the record
+only. Its worst setup and hold are the same as with the functional model at every corner
+(568.295 and 32.029 ps at SS, 787.686 and 19.315 at TT, 889.237 and 9.178 at FF), since the top's
+worst paths in shift end at its own registers and at the partitions' reset pins.
+
+Shift-mode Liberty
+------------------
+
+``scripts/handoff_liberty.tcl`` writes the model of one level at one corner from the final layout,
+in a session of its own, with the shift constraints read behind the tree and without
+``set_driving_cell``, as the functional views are made. The top's model reads the partition's
+shift model of the same corner. The files are ``LEVEL_shift_CORNER.lib`` in the hand-off, with
+library names such as ``iqc_top_shift_ss``, and come from ``build/LEVEL/final/views_shift/`` with
+stamps of their own, so the top's layout does not follow them. The manifest's notes now say which
+mode each Liberty view is for.
+
+Path check
+----------
+
+``scripts/handoff_paths.tcl`` runs at the end of ``make handoff``. It reads every SDC, Liberty,
+LEF, Verilog and SPEF file of the folder (each distinct content once) and fails on a line that
+loads another file (``source``, ``include``, ``read_*``, `` `include``, ``include_file``,
+``INCLUDE``) or names a path outside the folder (absolute, from the home folder, climbing out with
+``..``, or starting at a top folder of the checkout such as ``build/``). It also fails on a file
+that the manifest does not list, on a manifest entry outside the folder and on a file of any other
+kind. The GDS, the sign-off reports and the manifest's source column are not read for paths: the
+GDS names only cells, and the other two name the build files as their record. On the new hand-off
+it reads 24 distinct texts and passes.
+
+We saw it fail on a copy of the folder (``cp -al build/handoff build/handoff_bad``) in which
+``iqc_top/iqc_top.func.sdc`` and ``iqc_branch/iqc_branch.shift.sdc`` were replaced by the
+release-1.0 SDCs, that is the project's constraints::
+
+    FAIL  iqc_branch/iqc_branch.shift.sdc:28: source /opt/signoff/sdc.tcl
+    FAIL  iqc_top/iqc_top.func.sdc:24: source /opt/signoff/sdc.tcl
+    handoff_paths: FAILED, 2 items
+
+With a ``source /opt/signoff/sdc.tcl`` line inserted into the new SDC and a stray ``notes.txt``
+beside it, it failed on the line, on the unlisted file and on its kind. The compare was seen to
+fail on the midpoint run above (exit 1, ``1 figures missing or more than 1.0 ps from sign-off``)
+and on a run list that named a session without a result file.
+
+OpenSTA and the clock gates
+---------------------------
+
+OpenSTA (``sta``) also read the hand-off back with the same script, outside the make target. With the kit's
+SEQ Liberty as installed, the functional mode agrees with sign-off as above, but the partition's
+shift mode does not: setup reads 1087.844 ps against 1011.877 at SS and hold 47.338 ps against
+21.088, and the top's shift hold at SS reads 36.446 ps against 32.038. With scan_en held high,
+OpenSTA passes no rising clock edge through the kit's ICG cells, so the registers behind the clock
+gates go untimed. Sign-off reads its own copy of the SEQ libraries in which the ``when`` condition
+of the ICG cells' CLK to GCLK arc is taken out. With those copies, OpenSTA reads back all 24
+figures within 0.33 ps of sign-off's, the same differences of reference register as above. The
+layout tool times the gates without that change. The manifest's note on each shift SDC says so.
+The runs are in ``build/handoff_readback/sta_kit/`` and ``sta_patched/``.
+
+Commands
+--------
+
+.. code-block:: sh
+
+   make handoff THREADS=4             # views, standalone SDCs, manifest and the path check
+   make handoff-readback THREADS=4    # 15 sessions, then the comparison with both sign-off reports
+   tclsh scripts/handoff_paths.tcl build/handoff_bad   # the failing check on the altered copy
+
+Not checked
+-----------
+
+* Only the worst setup and hold of each session are compared. Slacks of single endpoints, TNS,
+  slew, capacitance, fanout, pulse width and the number of timed endpoints are not.
+* Sign-off reads the layout database with its fill and tap cells, and turns on recovery, removal
+  and gated-clock checks, which the layout tool has no command for. The read-back reads the
+  netlist without physical cells. The design has no asynchronous reset, and the figures agree.
+* The Liberty views are not compared with the netlists' timing. The new shift views are used only
+  in the top's extra read-back above.
+* Timing across the hierarchy from the hand-off (both netlists, the partition's SPEF under each
+  instance) is not read back.
+* The OpenSTA runs are not part of the target.

@@ -1,0 +1,209 @@
+# Standalone constraints of one level and mode for the hand-off, resolved on the final layout
+
+source $::env(KIT_TCL)
+set level $::env(LEVEL)
+set mode $::env(MODE)
+set source_sdc $::env(SDC)
+set output $::env(SDC_OUT)
+set work_dir [file dirname $output]
+file mkdir $work_dir
+
+proc fail {text} {
+    puts "handoff_sdc: FAILED, $text"
+    exit 1
+}
+
+proc sha256 {path} {
+    lindex [exec sha256sum $path] 0
+}
+
+# Libraries and parasitics of the three corners
+# Sign-off's extraction has one RC corner, so each corner reads the same file under its own name.
+set corners {ss tt ff}
+define_corners {*}$corners
+foreach corner $corners {
+    set upper [string toupper $corner]
+    foreach flavour {RVT LVT SLVT} {
+        foreach lib $kit(libs_${upper}_$flavour) {
+            read_liberty -corner $corner $lib
+        }
+    }
+    foreach lib $kit(macro_libs) {
+        read_liberty -corner $corner $lib
+    }
+    if {[info exists ::env(PARTITION_LIB_$upper)]} {
+        read_liberty -corner $corner $::env(PARTITION_LIB_$upper)
+    }
+}
+read_db $::env(DB_IN)
+foreach corner $corners {
+    read_spef -corner $corner $::env(SPEF_[string toupper $corner])
+}
+
+# Mean clock arrival
+# The same registers and the same arrival as sign-off's sdc.tcl: every rising-edge register of
+# the clock, macros and clock gates left out, each at the rise of its clock pin behind the tree.
+# One register has to stand for the mean at all three corners. Setup counts from the reference's
+# late arrival and hold from its early one, and the registers of a level differ in their spread
+# between the two, so the register is chosen by its early and its late arrival, not by their
+# midpoint alone.
+proc clock_arrivals {clock_name} {
+    set clock [lindex [get_clocks $clock_name] 0]
+    set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
+    set head "($clock_name ^) r "
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} continue
+        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+        set times {}
+        foreach corner $::corners {
+            with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+            set at [string first $head $text]
+            if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+                set times {}
+                break
+            }
+            lappend times [expr {$early - $edge}] [expr {$late - $edge}]
+        }
+        if {[llength $times]} {
+            dict set arrivals [get_full_name $pin] $times
+        }
+    }
+    return $arrivals
+}
+
+set resolved {}
+
+proc at_mean_arrival {clock_name} {
+    global resolved
+    if {[dict exists $resolved $clock_name]} {
+        return [list -clock $clock_name -reference_pin [dict get $resolved $clock_name pin]]
+    }
+    set_propagated_clock [all_clocks]
+    set arrivals [clock_arrivals $clock_name]
+    set count [dict size $arrivals]
+    if {$count == 0} {
+        fail "no register of $clock_name has an arrival behind the tree"
+    }
+
+    # Means at each corner, early and late in turn
+    set sums [lrepeat [expr {2 * [llength $::corners]}] 0.0]
+    dict for {pin times} $arrivals {
+        set sums [lmap sum $sums time $times { expr {$sum + $time} }]
+    }
+    set means [lmap sum $sums { expr {$sum / $count} }]
+
+    # Register nearest both means at every corner
+    set best ""
+    dict for {pin times} $arrivals {
+        set offset [tcl::mathfunc::max {*}[lmap time $times mean $means { expr {abs($time - $mean)} }]]
+        if {$best eq "" || $offset < $best_offset || ($offset == $best_offset && [string compare $pin $best] < 0)} {
+            set best $pin
+            set best_offset $offset
+        }
+    }
+    dict set resolved $clock_name [dict create pin $best count $count means $means times [dict get $arrivals $best]]
+    return [list -clock $clock_name -reference_pin $best]
+}
+
+# Constraints
+# The project's constraints are read as sign-off reads them, behind the tree, with the line that
+# sources sign-off's sdc.tcl taken out, because at_mean_arrival above stands in for it.
+set ::clock_tree_built 1
+set channel [open $source_sdc r]
+set lines [split [read $channel] "\n"]
+close $channel
+set kept {}
+set dropped 0
+foreach line $lines {
+    if {[regexp {^\s*source\s+/} $line]} {
+        incr dropped
+        continue
+    }
+    lappend kept $line
+}
+if {$dropped != 1} {
+    fail "$source_sdc sources $dropped files by absolute path, where only sign-off's sdc.tcl is expected"
+}
+set input_sdc [file join $work_dir $level.$mode.input.sdc]
+set channel [open $input_sdc w]
+puts $channel [join $kept "\n"]
+close $channel
+read_sdc $input_sdc
+if {[dict size $resolved] == 0} {
+    fail "$source_sdc sets no port budget against the mean clock arrival"
+}
+
+# Resolved constraints, as the timer holds them
+set_cmd_units -time ps -capacitance fF
+set written [file join $work_dir $level.$mode.written.sdc]
+write_sdc -digits 6 $written
+set channel [open $written r]
+set body [split [read $channel] "\n"]
+close $channel
+
+# Clean-up of the written file
+# The writer's own comment lines name the library files, and each driving cell names the slow
+# library, which a session of another corner does not have. The memories' derates come once for
+# each corner's copy of their library.
+set lines {}
+set seen {}
+foreach line $body {
+    if {[regexp {^# (generated-by|libraries):} $line]} continue
+    if {[regexp {^set_driving_cell } $line]} {
+        regsub { -library \S+} $line {} line
+    }
+    if {[regexp {^set_timing_derate } $line]} {
+        if {[dict exists $seen $line]} continue
+        dict set seen $line 1
+    }
+    if {[regexp {^\s*(source|include|read_\w+)\s} $line]} {
+        fail "the written constraints load another file: $line"
+    }
+    lappend lines $line
+}
+
+# Header
+set mode_text [dict get {func "functional mode" shift "scan shift mode"} $mode]
+set header [list \
+    "# $level, $mode_text: standalone constraints of the final layout (times in ps, capacitances in fF)" \
+    "#" \
+    "# These are the project's $mode constraints of $level, resolved on its final layout with sign-off's" \
+    "# extraction. Every number holds at SS, TT and FF alike. They come from:" \
+    "#   final layout database, SHA-256 [sha256 $::env(DB_IN)]" \
+    "#   sign-off extraction (one RC corner, the same file at SS, TT and FF), SHA-256 [sha256 $::env(SPEF_SS)]" \
+    "# The netlist and SPEF of this hand-off are written from the same layout and extraction. The clock" \
+    "# tree is built, so the clocks are propagated." \
+    "#" \
+    "# Port budgets count from the mean clock arrival at the level's own registers (macros and clock" \
+    "# gates left out). One register of each clock stands for that mean at all three corners as the" \
+    "# -reference_pin of its ports' delays. Setup counts from the reference's late arrival and hold from" \
+    "# its early one, so the register is the one whose early and late arrivals lie nearest the means at" \
+    "# all three corners at once. Arrivals are in ps from the clock port:" \
+    "#"]
+set columns "#   %-9s %-7s %9s %11s %10s %13s %12s"
+lappend header [format $columns clock corner registers "mean early" "mean late" "early offset" "late offset"]
+dict for {clock_name data} $resolved {
+    foreach corner $corners {early late} [dict get $data times] {mean_early mean_late} [dict get $data means] {
+        lappend header [format $columns $clock_name [string toupper $corner] [dict get $data count] \
+            [format %.2f $mean_early] [format %.2f $mean_late] [format %+.2f [expr {$early - $mean_early}]] \
+            [format %+.2f [expr {$late - $mean_late}]]]
+    }
+}
+lappend header "#"
+dict for {clock_name data} $resolved {
+    lappend header "#   $clock_name reference: [dict get $data pin]"
+}
+lappend header "#" \
+    "# Sign-off resolves the mean in one session a corner and picks a register of its own at each" \
+    "# corner, so a port's slack here can differ from sign-off's by the two registers' offsets." \
+    "" "set_units -time ps -capacitance fF"
+
+set channel [open $output w]
+puts $channel [join [concat $header $lines] "\n"]
+close $channel
+dict for {clock_name data} $resolved {
+    puts "handoff_sdc: $level $mode, $clock_name budgets against [dict get $data pin] over [dict get $data count] registers"
+}
+puts "handoff_sdc: wrote $output"
