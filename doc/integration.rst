@@ -485,8 +485,8 @@ the build, SHA-256 sum and a note. The tools that build each view are listed in 
      - one per level
      - the abstract for placement and routing, with the pins, the supply pins and obstructions over every layer in use
    * - Liberty
-     - SS, TT and FF in ``func``
-     - timing model of each level, for timing the chip with the block as one cell
+     - SS, TT and FF in ``func`` (``LEVEL_CORNER.lib``) and in ``shift`` (``LEVEL_shift_CORNER.lib``)
+     - timing model of each level in that mode only, for timing the chip with the block as one cell; the top's shift model holds the partition's shift model
    * - netlist
      - two per level
      - the routed netlist without physical cells (fill, decap and taps) for simulation and timing, and one with them, as laid out, for LVS
@@ -495,7 +495,7 @@ the build, SHA-256 sum and a note. The tools that build each view are listed in 
      - the parasitics of sign-off's extraction of each level
    * - SDC
      - ``func`` and ``shift``
-     - the constraints of each level, which give the port budgets above
+     - standalone constraints of each level, resolved on the final layout, which give the port budgets above; each budget counts from one register per clock, which the header names with its offsets from the mean arrival at each corner
    * - sign-off report
      - one per level
      - the verdict and the figures of each level's sign-off run
@@ -510,9 +510,20 @@ netlist and SPEF under the top's level. With them the block can be timed in thre
   ``u_branch0`` to ``u_branch7`` (``read_spef -path``).
 
 Sign-off extracts ASAP7 with one set of RC rules, so the SPEF of TT and FF is the same extraction
-as that of SS, and the manifest says so. The SDC files source a Tcl file that is installed with
-the sign-off command and provides the mean-arrival reference of the port budgets, so a tool that
-reads them needs that file. The SRAM macros have no layout in the kit, so the GDS holds them as
+as that of SS, and the manifest says so.
+
+The SDC files of the hand-off stand alone and load nothing. Times are in ps and capacitances in
+fF. Each port budget counts from a register whose clock arrival is within 0.72 ps of the mean
+arrival of its clock at SS, TT and FF, so one file serves all three corners. Read back on their
+own, with nothing but the hand-off's netlist, Liberty and SPEF and the kit's cell models, they
+give every worst setup and hold of both levels in both modes within 0.33 ps of sign-off's (run
+record "Hand-off constraints and their read-back"). In OpenSTA the shift mode needs the kit's SEQ
+Liberty with the ``when`` condition taken off the ICG cells' CLK to GCLK arc, as sign-off reads
+it, because otherwise the registers behind the clock gates go untimed while ``scan_en`` is high.
+Sign-off timed the top's shift mode with the partition's functional model, the only model that
+its configuration takes for the partition. The project's flat timing of both netlists, in both
+modes, covers the shift paths across the partitions' pins (*Kushiro-IQC verification plan*,
+section Sign-off). The SRAM macros have no layout in the kit, so the GDS holds them as
 empty cells, and DRC and LVS took them as their LEF pins.
 
 What is an estimate
