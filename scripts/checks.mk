@@ -160,6 +160,28 @@ check-idle-power: $(CHECKS_DIR)/power/idle.vcd $(CHECKS_DIR)/power/workload.vcd 
 	grep -E '^(PASS|FAIL|INFO|idle_power)' $(CHECKS_DIR)/power/idle_power.log; \
 	test $$code -eq 0 && grep -q '^idle_power: passed' $(CHECKS_DIR)/power/idle_power.log
 
+# Top and partition power at full load
+# Standard-cell power at TT over the workload run's full-load window, for the top's own cells and
+# for each partition instance. It is defined on the final layout with the sign-off extraction
+# only. TOP_POWER_MAX_MW, when given, bounds the top's own figure.
+TOP_POWER_MAX_MW ?=
+
+ifeq ($(CHECK_STAGE),final)
+check-top-power: $(CHECKS_DIR)/power/workload.vcd $(call spef_file,iqc_top,tt) $(call spef_file,iqc_branch,tt) \
+		scripts/top_power.tcl scripts/load_timing.tcl
+	$(call timing_env,flat,tt) SDC=constraints/iqc_top.func.sdc VCD_SCOPE=iqc_top_tb/dut \
+	WORKLOAD_LOG=$(CHECKS_DIR)/power/workload.log WORKLOAD_VCD=$(CHECKS_DIR)/power/workload.vcd \
+	MAX_TOP_MW=$(TOP_POWER_MAX_MW) \
+	$(PNR) scripts/top_power.tcl > $(CHECKS_DIR)/power/top_power.log 2>&1; code=$$?; \
+	grep -E '^(PASS|FAIL|INFO|top_power)' $(CHECKS_DIR)/power/top_power.log; \
+	test $$code -eq 0 && grep -q '^top_power: .* passed$$' $(CHECKS_DIR)/power/top_power.log
+else
+check-top-power:
+	@echo "FAIL  top power: measured on the final layout only, run it with CHECK_STAGE=final"; exit 1
+endif
+
+.PHONY: check-top-power
+
 # Per-layer RC fit and its comparison
 # Both need a routed level with extracted parasitics. The comparison runs on the fitted values
 # and, for the record, on the values that the layout stages use.
