@@ -64,7 +64,7 @@ if {$cells == 0 || $core_area <= 0} {
 # Before routing the growth is still to come, so the figure is shown and the item counts as
 # not measured, which fails.
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-set utilization_text "[format %.1f $utilization]% (cells [format %.0f $cell_area], taps [format %.0f $tap_area], macros [format %.0f $macro_area] over [format %.0f $core_area] um2)"
+set utilization_text "[format %.2f $utilization]% (cells [format %.1f $cell_area], taps [format %.0f $tap_area], macros [format %.0f $macro_area] over [format %.0f $core_area] um2)"
 if {$::env(LEVEL) ne "iqc_branch"} {
     puts "INFO  utilization: $utilization_text, no target at this level"
 } elseif {$stage ne "final"} {
