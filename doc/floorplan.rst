@@ -155,6 +155,70 @@ these edges, and the shares of the edge that each group takes are in the layout 
 Partitions route signals on M1 to M5. Their power grid has rails on M1 and M2 along the rows and
 straps on M5, M6 and M7, and the supply pins are the M7 straps, which the top's M8 reaches.
 
+Output buffers
+~~~~~~~~~~~~~~
+
+Every one of the 112 output ports is driven by a ``BUFx6f_ASAP7_75t_L`` that placement puts in
+behind the port and that repair leaves as it is (``layout(output_buffer)`` in the partition's
+settings). The partition's own timing would never ask for it. Its outputs carry a 4 fF load and
+about 850 ps of setup slack, so repair sizes a free port buffer down to ``HB1xp67_ASAP7_75t_R``,
+the weakest buffer that the layout may use, at 21 ps/fF. The size therefore comes from the wire
+that the buffer drives at the top.
+
+The longest of these wires runs from ``bo_*`` to the staging FIFO directly above the partition.
+The ``bo_*`` pins lie 39 to 64 um from the partition's west edge and the FIFO stands in the 28 um
+of north strip over it, so a FIFO write register can be up to about 64 + 28 = 92 um of wire from
+its pin. Each ``bo_data`` bit loads the write multiplexers of the FIFO's eight words, about 0.45 fF
+each, so about 4 fF in all, which is also the load that the constraints put on each output. The
+ring and scan outputs reach the next partition's ring and scan inputs 10 to 50 um away. They get
+the same cell, so that one rule holds for every output.
+
+The slew at the FIFO follows from the formula of the section on long wires, with the FIFO's
+4 fF in place of the next repeater's input. The delay that the wire adds is the buffer's delay at
+the wire's load less its delay at 4 fF, plus the wire's own r L (c L / 2 + 4 fF). The output budget
+allows 60 ps for the wire and its repeater over the strip (clocking document, "Port budgets"). The
+table takes 92 um of fitted M4 (18.0 ohm/um, 0.179 fF/um) and the kit's SS Liberty at 40 ps of
+input slew.
+
+.. list-table:: Output buffer over 92 um of M4 to the staging FIFO, at SS
+   :header-rows: 1
+
+   * - cell
+     - area (um2)
+     - slew at the FIFO (ps)
+     - delay added by the wire (ps)
+   * - ``HB1xp67_ASAP7_75t_R``
+     - 0.058
+     - 482
+     - 178
+   * - ``BUFx2_ASAP7_75t_R``
+     - 0.073
+     - 194
+     - 72
+   * - ``BUFx4_ASAP7_75t_L``
+     - 0.102
+     - 112
+     - 40
+   * - ``BUFx5_ASAP7_75t_L``
+     - 0.117
+     - 99
+     - 36
+   * - ``BUFx6f_ASAP7_75t_L``
+     - 0.146
+     - 90
+     - 33
+   * - ``BUFx12f_ASAP7_75t_L``
+     - 0.262
+     - 72
+     - 28
+
+We aim at 100 ps at SS, as for the long wires. ``BUFx5_ASAP7_75t_L`` meets that with under 1 ps to
+spare, so the partition takes ``BUFx6f_ASAP7_75t_L``, which keeps 10 ps in hand and needs no
+repeater within the 60 ps. The wire should not run on M2 for long, because on fitted M2 the same
+92 um reads about 120 ps. The 112 buffers take 16.3 um2, 9.8 um2 more than the ``HB1xp67`` cells
+that repair had left there. The ECO stage fails if any output port ends up driven by a hold cell
+or by a buffer weaker than the planned one.
+
 Top outline
 -----------
 

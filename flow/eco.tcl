@@ -117,6 +117,35 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $viol
     puts "eco: nothing to repair"
 }
 
+# Output drivers of a partition
+# Every output port must still be driven by the planned buffer or a stronger one, and by no hold
+# cell, whatever the repairs did. The stage fails otherwise and writes no database.
+if {[info exists layout(output_buffer)]} {
+    proc drive_resistance {master pin} {
+        tcl::mathfunc::max {*}[lmap port [get_lib_pins */$master/$pin] { get_property $port drive_resistance }]
+    }
+    set planned [drive_resistance $layout(output_buffer) Y]
+    set output_faults {}
+    set output_count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        incr output_count
+        set drivers {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+        }
+        set master [lmap iterm $drivers { [[$iterm getInst] getMaster] getName }]
+        if {[llength $drivers] != 1 || [string match HB* $master]
+            || [drive_resistance $master [[[lindex $drivers 0] getMTerm] getName]] > $planned} {
+            lappend output_faults "[$bterm getName] ($master)"
+        }
+    }
+    if {[llength $output_faults]} {
+        error "eco: [llength $output_faults] of $output_count output ports are not driven by $layout(output_buffer) or stronger: [lrange $output_faults 0 9]"
+    }
+    puts "eco: all $output_count output ports driven by $layout(output_buffer) or stronger"
+}
+
 write_db [file join $out_dir $stem.odb]
 write_def [file join $out_dir $stem.def]
 write_verilog [file join $out_dir $stem.v]

@@ -39,6 +39,23 @@ read_sdc $::env(SDC)
 # port one known pin load and drive for the timing model.
 buffer_ports -inputs -outputs -buffer_cell $kit(port_buffer)
 
+# Output buffers of a partition
+# Each output port's buffer becomes the planned cell, and the buffer and its port net are kept from
+# repair. Left free, the timed placement sizes them down to the weakest buffer that the kit allows,
+# because the port's own load is light and its setup slack wide.
+if {[info exists layout(output_buffer)]} {
+    set output_master [[ord::get_db] findMaster $layout(output_buffer)]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            [$iterm getInst] swapMaster $output_master
+            [$iterm getInst] setDoNotTouch 1
+        }
+        [$bterm getNet] setDoNotTouch 1
+    }
+}
+
 # Timed placement
 global_placement -timing_driven -density $layout(place_density) -skip_initial_place
 estimate_parasitics -placement
