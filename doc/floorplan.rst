@@ -378,8 +378,60 @@ captures, 0.9 um away, and the link got three hold cells.
 The top's chains are therefore stitched by clock net (``layout(scan_order)`` set to
 ``clock_net``). The flops of one net follow each other in bands through the net's own area, and
 the nets follow each other by their mean x. Only 56 of the 6,264 links now join two nets, and 30
-hold cells remain on the chains instead of 4,749. The partition keeps its chains by location. The
-top's repair cells fall from 15,098 to 9,118 (run record "Long wires at the top").
+hold cells remain on the chains instead of 4,749. The top's repair cells fall from 15,098 to 9,118
+(run record "Long wires at the top").
+
+The partition's registers sit behind about 320 small clock gates of some 16 flops each, which hang
+from 62 leaf buffers, so ordering by clock net alone does not help there. Its chains are stitched
+twice. Placement stitches them by location, because there is no tree yet, and the clock tree stage
+stitches them again along the tree once it stands (``layout(scan_order_tree)``).
+
+What matters is which part of the tree two linked flops share. A hold check takes the launching
+clock early and the capturing clock late, and gives back only the part of the two clock paths
+that they have in common. Two flops of one leaf buffer share nearly all of it, so their link keeps
+the whole 25 to 30 ps from clock to QN. Two flops of different leaf buffers share only the top of
+the tree, and at FF the capture then comes 22 to 30 ps after the launch. For example
+``u_back.u_quantizer.u_rail_q.held_error[1]`` launches at 113.2 ps and ``stored_last[2][3]`` of the
+same rail captures at 137.1 ps. Only 10.4 ps of common path are given back, so the 25.7 ps from
+clock to QN fell 15.4 ps short of hold time, uncertainty and the stage's margin, and an
+``HB1xp67_ASAP7_75t_R`` went into the link.
+
+The second stitch walks the tree from the first scan input and takes all the flops of one leaf
+buffer before it moves on. At each net it goes to the nearest item, a flop or the box of the flops
+behind a clock cell. Below a leaf buffer the flops follow by location across the clock gates,
+because a link between two gates of one leaf buffer needed a hold cell only one time in thirty.
+The walk is cut into chains of equal length, so the chains start and end inside the partition
+and the scan ports reach them over up to 160 um of wire, well within the shift mode's 4 ns port
+budgets. The table counts the links of the final layouts.
+
+.. list-table:: Links of the partition's chains and the hold cells on them
+   :header-rows: 1
+
+   * - the two flops hang from
+     - by location: links
+     - hold cells
+     - along the tree: links
+     - hold cells
+   * - one clock gate
+     - 2,423
+     - 6
+     - 5,167
+     - 7
+   * - two gates of one leaf buffer
+     - 3,399
+     - 112
+     - 1,393
+     - 36
+   * - two leaf buffers
+     - 752
+     - 485
+     - 14
+     - 4
+   * - a scan input port
+     - 9
+     - 12
+     - 9
+     - 10
 
 Power and IR drop
 -----------------

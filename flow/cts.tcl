@@ -144,6 +144,15 @@ foreach {iterm net_name} $macro_clocks {
     }
 }
 
+# Chains along the tree
+# Placement stitched the chains by location, before there were leaves. Where the level asks for it,
+# they are stitched again in the order of the tree, so that a link joins two flops of one leaf
+# buffer and carries almost none of the skew between leaves.
+if {[setting scan_order_tree 0]} {
+    set stitch_order clock_tree
+    source [file join $flow_dir scan_stitch.tcl]
+}
+
 # Partition trunk
 # A binary tree of clock buffers in the north strip, each over the middle of the two branches
 # that it drives, so that every partition pin sees the same cells and nearly the same wire.

@@ -71,6 +71,9 @@ set layout(scan_chains) {
     core_clk {0 1 2 3 4 5 6 7}
     ring_clk {8}
 }
+# The chains are stitched again along the clock tree once it stands. By location alone, 752 of the
+# 6,574 links joined flops of two leaf buffers, and 412 of those took hold cells at FF.
+set layout(scan_order_tree) 1
 
 # Placement
 # Placement times ideal clocks over estimated wires, so repair keeps 30 ps in hand, half the

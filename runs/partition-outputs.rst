@@ -166,19 +166,151 @@ outputs. The partition's clock tree came out different, its register latency ros
 214.0 ps, and the top's delay chain stopped 9.7 ps short of its new aim (402.5 against 412.2 ps),
 so the top's registers sit further ahead of the mean that the stream budgets count from.
 
+Hold cells and the utilization band
+-----------------------------------
+
+With the planned buffers the partition's final layout held 1,045 hold cells, 527 from the clock
+tree stage and 518 from routing, and none from the ECO round. We traced each one to the loads
+behind it on the final layout. Most sat on scan links, at the SI pin of a flop whose chain
+neighbour hangs from another leaf buffer of the tree.
+
+.. list-table:: Hold cells of the partition by the loads they drive
+   :header-rows: 1
+
+   * - loads
+     - release 1.0
+     - planned output buffers
+     - chains along the tree
+   * - scan links (SI pins)
+     - 355
+     - 602
+     - 47
+   * - SRAM data and address pins
+     - 192
+     - 328
+     - 314
+   * - registers behind input ports
+     - 48
+     - 71
+     - 63
+   * - other functional paths
+     - 5
+     - 44
+     - 34
+   * - total (tree stage / routing)
+     - 600 (345 / 255)
+     - 1,045 (527 / 518)
+     - 458 (265 / 193)
+
+The chains are stitched by location after the first placement, before there is a tree. The
+partition's 6,199 core flops sit behind about 320 clock gates under 62 leaf buffers, and 752 of the
+6,574 links joined flops of two leaf buffers. Such a link carries the skew between the two leaves,
+because the hold check takes the two branches on opposite derates and gives back only their common
+path, while the link's own delay is just the 25 to 30 ps from clock to QN. Of those links 412 took
+485 hold cells, and on the padded links the capture came a median 26 ps after the launch at FF. The 3,399 links between two gates of one leaf buffer took
+112, and the 2,423 links inside one gate took 6. The cells are not padding on a stage's estimate
+alone. On the flow's extraction of the final layout, taking each link's hold cells out (their
+delay subtracted from the path) leaves 24 of the 528 SI endpoints below 0 ps, 164 below the ECO
+round's 5 ps and 443 below the 10 ps that the tree and routing stages keep, while 85 would keep
+10 ps without them and were padded on a stage's estimate. The margins decide how many of the links
+become cells, but the small slack itself comes from the skew between leaves.
+
+The clock tree stage now stitches the chains again once the tree stands (``layout(scan_order_tree)``
+in the partition's settings, ``flow/scan_stitch.tcl`` called from ``flow/cts.tcl``). A walk from the
+first scan input takes each leaf buffer's flops before it moves on, goes to the nearest flop or
+subtree at each step, orders the flops below a leaf buffer by location, and is cut into nine
+chains of 774 or 775 core flops and 384 ring flops, as before. The scan ports, the chain count and
+the synchronizer rules stay. Buffers that fed only an old link are removed (2 in this run). The
+top keeps its chains by clock net and is unchanged, and its flow does not set the new setting.
+
+A first version kept every clock gate's flops together. It left 25 hold cells on the chains, but
+the walk went back and forth between gates that share an area and added 7.8 mm of routed wire
+(104.7 to 112.5 mm). Ordering by location below each leaf buffer left 47 hold cells and 110.6 mm of
+wire, and that version is the one kept. The links now join two leaf buffers 14 times (4 hold
+cells), two gates of one leaf buffer 1,393 times (36) and flops of one gate 5,167 times (7). The
+scan ports now reach chain ends inside the partition over up to 160 um of wire.
+
+.. list-table:: The partition, final layout
+   :header-rows: 1
+
+   * - figure
+     - planned output buffers
+     - chains along the tree
+   * - cells, hold cells, clock tree cells
+     - 21,032, 1,045, 77
+     - 20,452, 458, 77
+   * - cell area (um2)
+     - 3,931
+     - 3,895
+   * - utilization (band 52.8 to 53.0%)
+     - 53.10% (fails)
+     - 52.77% (fails)
+   * - sign-off slack, setup at SS / hold at FF, ``func`` and ``shift`` (ps)
+     - +60.0 / +9.3
+     - +50.1 / +8.9
+   * - sign-off electrical check
+     - pass
+     - pass
+   * - stage margins
+     - pass
+     - pass
+   * - scan shift simulation, 9 chains
+     - not run
+     - pass
+   * - routed wire (mm)
+     - 104.7
+     - 110.6
+
+The partition now misses its band at the bottom, by 3.6 um2 of cells (3,898.6 um2 would give
+52.8%). The band was derived from a growth of 21.35% that included about 600 hold cells, and the
+layout now grows 20.9%. We added nothing to reach the band. Setup at SS lost 9.9 ps at sign-off,
+still on the quantizer's feedback (``u_back.u_quantizer.stage1_carrier[2]`` to
+``u_rail_q.partial_sum[19]``), and the flow's own figure after the tree was already 4.6 ps lower
+than in the run before (+43.3 against +47.9 ps). We did not trace that further.
+
+The top was built again on this partition (``make THREADS=4 final-iqc_top``), extracted by
+sign-off (``signoff run signoff/iqc_top.toml --only parasitics -j 4``) and timed flat with the flat
+timing rules of ``scripts/checks.mk`` on both levels' sign-off extraction.
+
+.. list-table:: The top on the partition
+   :header-rows: 1
+
+   * - figure
+     - planned output buffers
+     - chains along the tree
+   * - flat hold at FF, ``func`` / ``shift`` (ps)
+     - +9.3 / +3.6
+     - +8.9 / +8.9
+   * - flat setup at SS, ``func`` / ``shift`` (ps)
+     - 
+     - +49.9 / +185.8
+   * - repair cells of the top (hold cells)
+     - 7,716 (1,272)
+     - 9,032 (1,246)
+   * - global route wire of the top (mm)
+     - 452.7
+     - 479.5
+
+The worst flat hold in both modes is now a scan link inside ``u_branch0``
+(``u_front.u_fifo.odd_slot[2][31]``), so every boundary path keeps more than +8.9 ps. The top's
+repair cells rose by 1,316, nearly all from placement and slew repair in the staging and branch
+groups (1,739 and 4,277 cells against 1,518 and 3,492), while its hold cells fell by 26. The top's
+placement came out different on the new partition views (register latency 214.4 ps, delay chain of
+7 cells against 6, top registers 11.2 ps past their aim), and we have not traced why its repair
+grew.
+
+The largest group left is the 314 hold cells at the SRAMs' data and address pins, 213 of them from
+the tree stage. Their endpoints end at +38.8 ps of hold at FF on average on the flow's extraction of
+the planned-buffer layout, far above the 5 ps that the ECO round keeps, so they look padded on the
+tree stage's estimate. We have not traced them further.
+
 Open and not checked
 --------------------
 
-The partition misses its utilization band by 0.1 point. The planned buffers add 9.8 um2, which
-alone would give 52.92%. The rest is 445 more hold cells (+28.5 um2) after the changed placement
-built a different clock tree (62 leaf buffers instead of 77), with most of them on scan links in
-the quantizer and the input FIFO. Two placements of the same fix ended at 3,926 um2 of cells as
-well (the buffers swapped after the placement's repair, and the chains ordered by clock net), and
-one with ``BUFx2_ASAP7_75t_R`` kept at the ports at 3,909 um2, with the clock tree between 77 and
-154 cells. The band is 21 um2 wide, less than the hold and clock cells move between placements, and
-the outline that sets it is frozen for this release. We have not found a fix at the cause.
+The utilization check fails at 52.77% against the band of 52.8 to 53.0%. Keeping the band with the
+frozen outline needs the growth measured again on this flow, which would change the core.
 
-Not run: the whole sign-off at either level, DRC, LVS, IR drop, power, the scan shift simulation,
-the equivalence check, the RC fit and the top's stage margin check. The partition's scan chains
-link the same flops in the same order as in release 1.0, traced through buffers in the placed and
-final netlists.
+The top's scan shift simulation passed on its 14 chains, with the partition's new chain file.
+Not run: the whole sign-off at either level, the top's slack and electrical checks and its stage
+margins, DRC, LVS, IR drop, power, the equivalence check and the RC fit. The partition's chains now link the same flops in a different order, and the scan
+shift simulation traced them in the final netlist.
