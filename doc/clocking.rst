@@ -98,12 +98,21 @@ are therefore delayed to the partitions' mean register latency, about 500 +/- 30
 are estimates until the first clock tree, and the SRAM clock pins count as leaves like any
 register.
 
-The first routed build put these figures at SS (run records "Routed partition and its first
-sign-off runs" and "Top routed"): the partition's registers sit 223 ps behind its clock pin with
-36 ps of skew, the trunk reaches the eight partition pins at 205.5 ps, and a chain of seven delay
-buffers ahead of the top's own tree puts the top's registers at 445.7 ps. The chain was aimed at
-the partition pins plus 234 ps, the partition's latency in an earlier build, so the top's
-registers sit about 17 ps after the partitions' mean.
+The top's tree is aimed once the trunk stands. The target is the mean estimated arrival at the
+eight partition pins plus the partition's mean register latency, which the partition's slow view
+writes from the extraction of its final layout (192.0 ps in release 1.0). That latency holds
+behind an ideal edge at the pin. The trunk's edge arrives there at about 56 ps, and the partition's
+first buffer sits behind 1.5 kOhm of its own wire, so the real edge costs the partition about
+13 ps more at SS and 6 ps more at FF. The partition's timing model carries the same slope in its
+clock-to-output arcs, and the aim adds the difference between such an arc at the trunk's slew and
+at an ideal edge. Delay buffers (``BUFx4_ASAP7_75t_L``, about 26 ps each at SS) then go in ahead of
+the top's own tree until its mean arrival is within half a step of the target.
+
+On the routed hierarchy with sign-off's extraction, the top's registers of release 1.1 sit within
+3 ps of the partitions' mean at SS and 15 to 18 ps before it at FF. The gap at FF comes from the
+trunk, where about 57 ps of its 180 ps at SS is wire delay. Wire delay is the same at FF, while the
+chain and the top's tree are cells that speed up by about 40%. The top's flow therefore still
+repairs hold at the stream outputs beyond their budget, by 20 ps.
 
 Each level's own sign-off counts only the registers of that level. The partition is built to
 330 ps and 60 ps from its own pin, and the top's tree to place its own registers at 470 to 530 ps.

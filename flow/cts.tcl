@@ -210,6 +210,25 @@ proc mean_arrival {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
+# The partition's latency is measured behind an ideal edge at its clock pin, but the trunk's edge
+# there is slow, and the partition's first buffer sits behind a long wire. Its timing model holds
+# that slope in the clock-to-output arcs, so the latency is taken again at the trunk's slew as
+# the difference between an arc at that slew and at an ideal edge, in the slow corner.
+proc slew_latency {clock_pin} {
+    set instance [get_property $clock_pin instance]
+    foreach output [get_pins -of_objects $instance -filter "direction == output"] {
+        set arcs {}
+        foreach slew {{} {-from_slew 0}} {
+            with_output_to_variable text {
+                report_dcalc -from $clock_pin -to $output -scene ss -max -digits 3 {*}$slew
+            }
+            if {[regexp {Delay = ([-0-9.]+)} $text -> delay]} { lappend arcs $delay }
+        }
+        if {[llength $arcs] == 2} { return [expr {[lindex $arcs 0] - [lindex $arcs 1]}] }
+    }
+    error "cts: no clock-to-output arc on [get_full_name $instance] for its slew at [get_full_name $clock_pin]"
+}
+
 if {[llength $trunk_pins]} {
     set channel [open $::env(PARTITION_LATENCY) r]
     set partition_latency [string trim [read $channel]]
@@ -222,11 +241,15 @@ if {[llength $trunk_pins]} {
     foreach pin [all_registers -rise_clock $trunk_clock -edge_triggered -clock_pins] {
         if {[get_property [get_property $pin instance] ref_name] ne [setting partition ""]} { lappend top_pins $pin }
     }
+    set slew_delay 0.0
+    foreach pin $partition_pins {
+        set slew_delay [expr {$slew_delay + [slew_latency $pin] / [llength $partition_pins]}]
+    }
     set delay_cell [setting trunk_delay_cell BUFx4_ASAP7_75t_L]
     set step 0
     set delay_cells {}
     while {1} {
-        set target [expr {[mean_arrival $partition_pins] + $partition_latency}]
+        set target [expr {[mean_arrival $partition_pins] + $partition_latency + $slew_delay}]
         set top_mean [mean_arrival $top_pins]
         if {$target - $top_mean <= $step / 2} break
         set loads {}
@@ -244,8 +267,8 @@ if {[llength $trunk_pins]} {
     # Repair must leave the trunk and the chain as they were balanced.
     set_dont_touch [get_cells "${trunk_clock}_trunk_buffer_* ${trunk_clock}_delay_buffer_*"]
     set_dont_touch [get_nets "${trunk_clock}_trunk_* ${trunk_clock}_delay_*"]
-    puts [format "cts: partition pins at %.1f ps, top registers at %.1f ps behind %d delay cells, aim %.1f ps" \
-        [mean_arrival $partition_pins] $top_mean [llength $delay_cells] $target]
+    puts [format "cts: partition pins at %.1f ps, latency %.1f ps and %.1f ps for the pin's slew, top registers at %.1f ps behind %d delay cells, aim %.1f ps" \
+        [mean_arrival $partition_pins] $partition_latency $slew_delay $top_mean [llength $delay_cells] $target]
 }
 
 # Repair at SS and FF

@@ -84,11 +84,12 @@ set layout(trunk_delay_cell) BUFx4_ASAP7_75t_L
 
 # Output hold in the flow
 # Flat timing counts the stream's output budgets from the mean arrival over every register of the
-# hierarchy. At FF that mean sits up to 27 ps after the top's own registers, because the trunk's
-# long wires speed up less than the top's tree at the fast corner, and the stream outputs missed
-# hold by up to 16 ps there while the top alone met it by 10 ps. The flow therefore repairs hold at
-# these outputs to 30 ps beyond their budget. Sign-off keeps the budget as specified.
-set layout(flow_output_hold) {30 {st_tvalid st_tdata* st_tkeep* st_tlast}}
+# hierarchy. The top's tree is aimed at that mean at SS, but at FF it still sits about 15 ps after
+# the top's own registers, because the trunk's long wires speed up less than the top's tree. The
+# stream slice's registers are among the top's earliest, and without extra hold the stream outputs
+# missed flat hold at FF in shift by 9 ps, and by 2 ps with 15 ps of it. The flow therefore repairs
+# hold at these outputs to 20 ps beyond their budget. Sign-off keeps the budget as specified.
+set layout(flow_output_hold) {20 {st_tvalid st_tdata* st_tkeep* st_tlast}}
 
 # Stage margins after placement, setup and hold at SS and FF (ps)
 # The tree stage repairs to 20 ps of setup: the trunk and the delay chain cost the worst path 26 ps
