@@ -13,10 +13,14 @@ iqc_top_GDS_LEFS = $(FINAL_VIEWS)/iqc_branch.lef
 iqc_top_GDS_CELLS = $(BUILD_DIR)/iqc_branch/final/final.gds
 
 # Stamps
-# The copy into final/ has no input of its own and follows the ECO round by date.
+# The copy into final/ has no input of its own and follows the ECO round by date. The routing stage
+# also reads the router's own settings of a level, which stand in tools/ where it has any.
+router_settings = $(if $(filter route,$(2)),$(wildcard tools/route_$(1).tcl))
+
 $(foreach level,$(LEVELS),\
 	$(foreach stage,cts route finish eco,$(call stamp,$(BUILD_DIR)/$(level)/stamps/$(stage).txt,\
-		$(call layout_inputs,$(level),$(stage),flow/corners.tcl $(call rc_inputs,$(level))),$(call LAYOUT_SETTINGS,$(level)) RCX_RULES))\
+		$(call layout_inputs,$(level),$(stage),flow/corners.tcl $(call rc_inputs,$(level)) $(call router_settings,$(level),$(stage))),\
+		$(call LAYOUT_SETTINGS,$(level)) RCX_RULES))\
 	$(call stamp,$(BUILD_DIR)/$(level)/stamps/gds.txt,scripts/def2gds.py $(KIT_FILES),\
 		PYTHON_KLAYOUT GDS_TECH $(level)_GDS_LEFS $(level)_GDS_CELLS)\
 	$(call stamp,$(BUILD_DIR)/$(level)/stamps/netlist.txt,flow/netlist.tcl,PNR))

@@ -10,6 +10,13 @@ source [file join $flow_dir corners.tcl]
 set_thread_count $::env(THREADS)
 
 read_db $::env(DB_IN)
+
+# The router's own settings for this level, kept with the tool
+set router_settings [file join $flow_dir .. tools route_$level.tcl]
+if {[file exists $router_settings]} {
+    source $router_settings
+}
+
 read_corner_libraries
 set ::clock_tree_built 1
 read_flow_sdc $::env(SDC) [file join $out_dir flow.sdc]
