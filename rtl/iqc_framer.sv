@@ -3,8 +3,9 @@
 // Each message is three beats from one branch: the header with the first block word, then
 // words 1 and 2, then words 3 and 4 with the drop byte and pads cut off. While one message is
 // sent, the arbiter already holds the next branch in a second slot, so the next message's
-// header beat follows the last beat with no gap. Selection, pops and beat formation all come
-// from registers, and every signal crosses the north strip at most once in a cycle.
+// header beat follows the last beat with no gap. The staging FIFOs reach the framer over two
+// active-low read buses, one from each half of the strip, which carry only the selected
+// FIFO's words. Selection, pops and beat formation all come from registers.
 module iqc_framer (
   input  logic             clk,
   input  logic             rst,
@@ -15,10 +16,10 @@ module iqc_framer (
   output logic             load_current,
   output logic             issue,
   output logic             pop_two,
-  input  logic [7:0][63:0] first_word,
-  input  logic [7:0][63:0] second_word,
-  input  logic [7:0][7:0]  block_sequence,
-  input  logic [7:0][3:0]  block_carrier,
+  input  logic [1:0][63:0] first_word_n,
+  input  logic [1:0][63:0] second_word_n,
+  input  logic [1:0][7:0]  block_sequence_n,
+  input  logic [1:0][3:0]  block_carrier_n,
 
   output logic             beat_valid,
   output logic [127:0]     beat_data,
@@ -101,18 +102,10 @@ module iqc_framer (
   logic [7:0]  sequence_bus;
   logic [3:0]  carrier_bus;
 
-  always_comb begin
-    first_bus    = '0;
-    second_bus   = '0;
-    sequence_bus = '0;
-    carrier_bus  = '0;
-    for (int b = 0; b < 8; b++) begin
-      first_bus    = first_bus | first_word[b];
-      second_bus   = second_bus | second_word[b];
-      sequence_bus = sequence_bus | block_sequence[b];
-      carrier_bus  = carrier_bus | block_carrier[b];
-    end
-  end
+  assign first_bus    = ~(first_word_n[0] & first_word_n[1]);
+  assign second_bus   = ~(second_word_n[0] & second_word_n[1]);
+  assign sequence_bus = ~(block_sequence_n[0] & block_sequence_n[1]);
+  assign carrier_bus  = ~(block_carrier_n[0] & block_carrier_n[1]);
 
   always_comb begin
     if (current_beat[0]) begin

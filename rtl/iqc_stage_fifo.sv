@@ -3,7 +3,9 @@
 // Eight 64-bit words in flip-flops, written from bo_* at one word a cycle and read at the
 // head and the word after it. bo_ready is registered, so it is raised only when a free
 // word remains after this cycle's push and pop. The framer selects a branch for a whole
-// message, and the selected FIFO alone drives its head words onto the framer's OR bus.
+// message. The FIFOs of one half of the strip pass one read bus from the end of the row
+// towards the framer, and the selected FIFO ORs its head words into it. The bus is active
+// low, which is the polarity that the multiplexer gives from the flip-flops' inverted outputs.
 module iqc_stage_fifo (
   input  logic        clk,
   input  logic        rst,
@@ -20,10 +22,14 @@ module iqc_stage_fifo (
   input  logic        next_select,
   input  logic        issue,
   input  logic        pop_two,
-  output logic [63:0] first_word,
-  output logic [63:0] second_word,
-  output logic [7:0]  block_sequence,
-  output logic [3:0]  block_carrier,
+  input  logic [63:0] read_first_in_n,
+  input  logic [63:0] read_second_in_n,
+  input  logic [7:0]  read_sequence_in_n,
+  input  logic [3:0]  read_carrier_in_n,
+  output logic [63:0] read_first_out_n,
+  output logic [63:0] read_second_out_n,
+  output logic [7:0]  read_sequence_out_n,
+  output logic [3:0]  read_carrier_out_n,
   output logic        busy
 );
 
@@ -38,6 +44,8 @@ module iqc_stage_fifo (
   logic [3:0]       pop_words;
   logic [7:0]       first_select;
   logic [7:0]       second_select;
+  logic [63:0]      first_word;
+  logic [63:0]      second_word;
   logic [7:0]       table_sequence;
   logic [3:0]       table_carrier;
 
@@ -92,7 +100,7 @@ module iqc_stage_fifo (
     end
   end
 
-  // Head words for the framer
+  // Head words
   assign first_select  = read_pointer & {8{selected}};
   assign second_select = {read_pointer[6:0], read_pointer[7]} & {8{selected}};
 
@@ -118,7 +126,10 @@ module iqc_stage_fifo (
     .block_carrier  (table_carrier)
   );
 
-  assign block_sequence = table_sequence & {8{selected}};
-  assign block_carrier  = table_carrier & {4{selected}};
+  // Read bus, active low
+  assign read_first_out_n    = read_first_in_n & ~first_word;
+  assign read_second_out_n   = read_second_in_n & ~second_word;
+  assign read_sequence_out_n = read_sequence_in_n & ~(table_sequence & {8{selected}});
+  assign read_carrier_out_n  = read_carrier_in_n & ~(table_carrier & {4{selected}});
 
 endmodule

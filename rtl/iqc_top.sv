@@ -2,9 +2,10 @@
 //
 // Each partition's blocks collect in a staging FIFO above it. A round-robin framer takes one
 // whole block at a time, prefixes the eCPRI header with the branch's sequence number and
-// sends three beats through a register slice to st_*. The ring runs from ring_in_* through
-// the top node and the partitions in branch order, and ring_out_* comes straight from the
-// output register of u_branch7.
+// sends three beats through a register slice to st_*. The framer reads the FIFOs over two
+// buses that pass the FIFOs in turn, branches 0 to 3 from the west and 7 to 4 from the east.
+// The ring runs from ring_in_* through the top node and the partitions in branch order, and
+// ring_out_* comes straight from the output register of u_branch7.
 module iqc_top (
   input  logic         core_clk,
   input  logic         ring_clk,
@@ -306,13 +307,18 @@ module iqc_top (
   logic             load_current;
   logic             issue;
   logic             pop_two;
-  logic [7:0][63:0] first_word;
-  logic [7:0][63:0] second_word;
-  logic [7:0][7:0]  block_sequence;
-  logic [7:0][3:0]  block_carrier;
   logic [7:0]       stage_busy;
   logic [7:0]       stage_clock_enable;
   logic [7:0]       stage_clk;
+
+  // Read buses, active low, index b after u_stage<b>
+  // The buses are kept, so that synthesis leaves one OR at each FIFO. Without the attribute it
+  // merges each half into one wide OR of four FIFOs' words, and all eight buses meet in the middle
+  // of the strip again.
+  (* keep *) logic [7:0][63:0] read_first_n;
+  (* keep *) logic [7:0][63:0] read_second_n;
+  (* keep *) logic [7:0][7:0]  read_sequence_n;
+  (* keep *) logic [7:0][3:0]  read_carrier_n;
 
   // Staging clock gates
   // Each branch's staging FIFO runs only while a word arrives, a word waits in it, or the framer
@@ -330,171 +336,203 @@ module iqc_top (
   end
 
   iqc_stage_fifo u_stage0 (
-    .clk            (stage_clk[0]),
-    .rst            (core_rst),
-    .bo_valid       (bo_valid[0]),
-    .bo_ready       (bo_ready[0]),
-    .bo_last        (bo_last[0]),
-    .bo_carrier     (bo_carrier[0]),
-    .bo_data        (bo_data[0]),
-    .block_ready    (block_ready[0]),
-    .claim          (claim[0]),
-    .load_current   (load_current),
-    .next_select    (next_select[0]),
-    .issue          (issue),
-    .pop_two        (pop_two),
-    .first_word     (first_word[0]),
-    .second_word    (second_word[0]),
-    .block_sequence (block_sequence[0]),
-    .block_carrier  (block_carrier[0]),
-    .busy           (stage_busy[0])
+    .clk                 (stage_clk[0]),
+    .rst                 (core_rst),
+    .bo_valid            (bo_valid[0]),
+    .bo_ready            (bo_ready[0]),
+    .bo_last             (bo_last[0]),
+    .bo_carrier          (bo_carrier[0]),
+    .bo_data             (bo_data[0]),
+    .block_ready         (block_ready[0]),
+    .claim               (claim[0]),
+    .load_current        (load_current),
+    .next_select         (next_select[0]),
+    .issue               (issue),
+    .pop_two             (pop_two),
+    .read_first_in_n     ('1),
+    .read_second_in_n    ('1),
+    .read_sequence_in_n  ('1),
+    .read_carrier_in_n   ('1),
+    .read_first_out_n    (read_first_n[0]),
+    .read_second_out_n   (read_second_n[0]),
+    .read_sequence_out_n (read_sequence_n[0]),
+    .read_carrier_out_n  (read_carrier_n[0]),
+    .busy                (stage_busy[0])
   );
 
   iqc_stage_fifo u_stage1 (
-    .clk            (stage_clk[1]),
-    .rst            (core_rst),
-    .bo_valid       (bo_valid[1]),
-    .bo_ready       (bo_ready[1]),
-    .bo_last        (bo_last[1]),
-    .bo_carrier     (bo_carrier[1]),
-    .bo_data        (bo_data[1]),
-    .block_ready    (block_ready[1]),
-    .claim          (claim[1]),
-    .load_current   (load_current),
-    .next_select    (next_select[1]),
-    .issue          (issue),
-    .pop_two        (pop_two),
-    .first_word     (first_word[1]),
-    .second_word    (second_word[1]),
-    .block_sequence (block_sequence[1]),
-    .block_carrier  (block_carrier[1]),
-    .busy           (stage_busy[1])
+    .clk                 (stage_clk[1]),
+    .rst                 (core_rst),
+    .bo_valid            (bo_valid[1]),
+    .bo_ready            (bo_ready[1]),
+    .bo_last             (bo_last[1]),
+    .bo_carrier          (bo_carrier[1]),
+    .bo_data             (bo_data[1]),
+    .block_ready         (block_ready[1]),
+    .claim               (claim[1]),
+    .load_current        (load_current),
+    .next_select         (next_select[1]),
+    .issue               (issue),
+    .pop_two             (pop_two),
+    .read_first_in_n     (read_first_n[0]),
+    .read_second_in_n    (read_second_n[0]),
+    .read_sequence_in_n  (read_sequence_n[0]),
+    .read_carrier_in_n   (read_carrier_n[0]),
+    .read_first_out_n    (read_first_n[1]),
+    .read_second_out_n   (read_second_n[1]),
+    .read_sequence_out_n (read_sequence_n[1]),
+    .read_carrier_out_n  (read_carrier_n[1]),
+    .busy                (stage_busy[1])
   );
 
   iqc_stage_fifo u_stage2 (
-    .clk            (stage_clk[2]),
-    .rst            (core_rst),
-    .bo_valid       (bo_valid[2]),
-    .bo_ready       (bo_ready[2]),
-    .bo_last        (bo_last[2]),
-    .bo_carrier     (bo_carrier[2]),
-    .bo_data        (bo_data[2]),
-    .block_ready    (block_ready[2]),
-    .claim          (claim[2]),
-    .load_current   (load_current),
-    .next_select    (next_select[2]),
-    .issue          (issue),
-    .pop_two        (pop_two),
-    .first_word     (first_word[2]),
-    .second_word    (second_word[2]),
-    .block_sequence (block_sequence[2]),
-    .block_carrier  (block_carrier[2]),
-    .busy           (stage_busy[2])
+    .clk                 (stage_clk[2]),
+    .rst                 (core_rst),
+    .bo_valid            (bo_valid[2]),
+    .bo_ready            (bo_ready[2]),
+    .bo_last             (bo_last[2]),
+    .bo_carrier          (bo_carrier[2]),
+    .bo_data             (bo_data[2]),
+    .block_ready         (block_ready[2]),
+    .claim               (claim[2]),
+    .load_current        (load_current),
+    .next_select         (next_select[2]),
+    .issue               (issue),
+    .pop_two             (pop_two),
+    .read_first_in_n     (read_first_n[1]),
+    .read_second_in_n    (read_second_n[1]),
+    .read_sequence_in_n  (read_sequence_n[1]),
+    .read_carrier_in_n   (read_carrier_n[1]),
+    .read_first_out_n    (read_first_n[2]),
+    .read_second_out_n   (read_second_n[2]),
+    .read_sequence_out_n (read_sequence_n[2]),
+    .read_carrier_out_n  (read_carrier_n[2]),
+    .busy                (stage_busy[2])
   );
 
   iqc_stage_fifo u_stage3 (
-    .clk            (stage_clk[3]),
-    .rst            (core_rst),
-    .bo_valid       (bo_valid[3]),
-    .bo_ready       (bo_ready[3]),
-    .bo_last        (bo_last[3]),
-    .bo_carrier     (bo_carrier[3]),
-    .bo_data        (bo_data[3]),
-    .block_ready    (block_ready[3]),
-    .claim          (claim[3]),
-    .load_current   (load_current),
-    .next_select    (next_select[3]),
-    .issue          (issue),
-    .pop_two        (pop_two),
-    .first_word     (first_word[3]),
-    .second_word    (second_word[3]),
-    .block_sequence (block_sequence[3]),
-    .block_carrier  (block_carrier[3]),
-    .busy           (stage_busy[3])
+    .clk                 (stage_clk[3]),
+    .rst                 (core_rst),
+    .bo_valid            (bo_valid[3]),
+    .bo_ready            (bo_ready[3]),
+    .bo_last             (bo_last[3]),
+    .bo_carrier          (bo_carrier[3]),
+    .bo_data             (bo_data[3]),
+    .block_ready         (block_ready[3]),
+    .claim               (claim[3]),
+    .load_current        (load_current),
+    .next_select         (next_select[3]),
+    .issue               (issue),
+    .pop_two             (pop_two),
+    .read_first_in_n     (read_first_n[2]),
+    .read_second_in_n    (read_second_n[2]),
+    .read_sequence_in_n  (read_sequence_n[2]),
+    .read_carrier_in_n   (read_carrier_n[2]),
+    .read_first_out_n    (read_first_n[3]),
+    .read_second_out_n   (read_second_n[3]),
+    .read_sequence_out_n (read_sequence_n[3]),
+    .read_carrier_out_n  (read_carrier_n[3]),
+    .busy                (stage_busy[3])
   );
 
   iqc_stage_fifo u_stage4 (
-    .clk            (stage_clk[4]),
-    .rst            (core_rst),
-    .bo_valid       (bo_valid[4]),
-    .bo_ready       (bo_ready[4]),
-    .bo_last        (bo_last[4]),
-    .bo_carrier     (bo_carrier[4]),
-    .bo_data        (bo_data[4]),
-    .block_ready    (block_ready[4]),
-    .claim          (claim[4]),
-    .load_current   (load_current),
-    .next_select    (next_select[4]),
-    .issue          (issue),
-    .pop_two        (pop_two),
-    .first_word     (first_word[4]),
-    .second_word    (second_word[4]),
-    .block_sequence (block_sequence[4]),
-    .block_carrier  (block_carrier[4]),
-    .busy           (stage_busy[4])
+    .clk                 (stage_clk[4]),
+    .rst                 (core_rst),
+    .bo_valid            (bo_valid[4]),
+    .bo_ready            (bo_ready[4]),
+    .bo_last             (bo_last[4]),
+    .bo_carrier          (bo_carrier[4]),
+    .bo_data             (bo_data[4]),
+    .block_ready         (block_ready[4]),
+    .claim               (claim[4]),
+    .load_current        (load_current),
+    .next_select         (next_select[4]),
+    .issue               (issue),
+    .pop_two             (pop_two),
+    .read_first_in_n     (read_first_n[5]),
+    .read_second_in_n    (read_second_n[5]),
+    .read_sequence_in_n  (read_sequence_n[5]),
+    .read_carrier_in_n   (read_carrier_n[5]),
+    .read_first_out_n    (read_first_n[4]),
+    .read_second_out_n   (read_second_n[4]),
+    .read_sequence_out_n (read_sequence_n[4]),
+    .read_carrier_out_n  (read_carrier_n[4]),
+    .busy                (stage_busy[4])
   );
 
   iqc_stage_fifo u_stage5 (
-    .clk            (stage_clk[5]),
-    .rst            (core_rst),
-    .bo_valid       (bo_valid[5]),
-    .bo_ready       (bo_ready[5]),
-    .bo_last        (bo_last[5]),
-    .bo_carrier     (bo_carrier[5]),
-    .bo_data        (bo_data[5]),
-    .block_ready    (block_ready[5]),
-    .claim          (claim[5]),
-    .load_current   (load_current),
-    .next_select    (next_select[5]),
-    .issue          (issue),
-    .pop_two        (pop_two),
-    .first_word     (first_word[5]),
-    .second_word    (second_word[5]),
-    .block_sequence (block_sequence[5]),
-    .block_carrier  (block_carrier[5]),
-    .busy           (stage_busy[5])
+    .clk                 (stage_clk[5]),
+    .rst                 (core_rst),
+    .bo_valid            (bo_valid[5]),
+    .bo_ready            (bo_ready[5]),
+    .bo_last             (bo_last[5]),
+    .bo_carrier          (bo_carrier[5]),
+    .bo_data             (bo_data[5]),
+    .block_ready         (block_ready[5]),
+    .claim               (claim[5]),
+    .load_current        (load_current),
+    .next_select         (next_select[5]),
+    .issue               (issue),
+    .pop_two             (pop_two),
+    .read_first_in_n     (read_first_n[6]),
+    .read_second_in_n    (read_second_n[6]),
+    .read_sequence_in_n  (read_sequence_n[6]),
+    .read_carrier_in_n   (read_carrier_n[6]),
+    .read_first_out_n    (read_first_n[5]),
+    .read_second_out_n   (read_second_n[5]),
+    .read_sequence_out_n (read_sequence_n[5]),
+    .read_carrier_out_n  (read_carrier_n[5]),
+    .busy                (stage_busy[5])
   );
 
   iqc_stage_fifo u_stage6 (
-    .clk            (stage_clk[6]),
-    .rst            (core_rst),
-    .bo_valid       (bo_valid[6]),
-    .bo_ready       (bo_ready[6]),
-    .bo_last        (bo_last[6]),
-    .bo_carrier     (bo_carrier[6]),
-    .bo_data        (bo_data[6]),
-    .block_ready    (block_ready[6]),
-    .claim          (claim[6]),
-    .load_current   (load_current),
-    .next_select    (next_select[6]),
-    .issue          (issue),
-    .pop_two        (pop_two),
-    .first_word     (first_word[6]),
-    .second_word    (second_word[6]),
-    .block_sequence (block_sequence[6]),
-    .block_carrier  (block_carrier[6]),
-    .busy           (stage_busy[6])
+    .clk                 (stage_clk[6]),
+    .rst                 (core_rst),
+    .bo_valid            (bo_valid[6]),
+    .bo_ready            (bo_ready[6]),
+    .bo_last             (bo_last[6]),
+    .bo_carrier          (bo_carrier[6]),
+    .bo_data             (bo_data[6]),
+    .block_ready         (block_ready[6]),
+    .claim               (claim[6]),
+    .load_current        (load_current),
+    .next_select         (next_select[6]),
+    .issue               (issue),
+    .pop_two             (pop_two),
+    .read_first_in_n     (read_first_n[7]),
+    .read_second_in_n    (read_second_n[7]),
+    .read_sequence_in_n  (read_sequence_n[7]),
+    .read_carrier_in_n   (read_carrier_n[7]),
+    .read_first_out_n    (read_first_n[6]),
+    .read_second_out_n   (read_second_n[6]),
+    .read_sequence_out_n (read_sequence_n[6]),
+    .read_carrier_out_n  (read_carrier_n[6]),
+    .busy                (stage_busy[6])
   );
 
   iqc_stage_fifo u_stage7 (
-    .clk            (stage_clk[7]),
-    .rst            (core_rst),
-    .bo_valid       (bo_valid[7]),
-    .bo_ready       (bo_ready[7]),
-    .bo_last        (bo_last[7]),
-    .bo_carrier     (bo_carrier[7]),
-    .bo_data        (bo_data[7]),
-    .block_ready    (block_ready[7]),
-    .claim          (claim[7]),
-    .load_current   (load_current),
-    .next_select    (next_select[7]),
-    .issue          (issue),
-    .pop_two        (pop_two),
-    .first_word     (first_word[7]),
-    .second_word    (second_word[7]),
-    .block_sequence (block_sequence[7]),
-    .block_carrier  (block_carrier[7]),
-    .busy           (stage_busy[7])
+    .clk                 (stage_clk[7]),
+    .rst                 (core_rst),
+    .bo_valid            (bo_valid[7]),
+    .bo_ready            (bo_ready[7]),
+    .bo_last             (bo_last[7]),
+    .bo_carrier          (bo_carrier[7]),
+    .bo_data             (bo_data[7]),
+    .block_ready         (block_ready[7]),
+    .claim               (claim[7]),
+    .load_current        (load_current),
+    .next_select         (next_select[7]),
+    .issue               (issue),
+    .pop_two             (pop_two),
+    .read_first_in_n     ('1),
+    .read_second_in_n    ('1),
+    .read_sequence_in_n  ('1),
+    .read_carrier_in_n   ('1),
+    .read_first_out_n    (read_first_n[7]),
+    .read_second_out_n   (read_second_n[7]),
+    .read_sequence_out_n (read_sequence_n[7]),
+    .read_carrier_out_n  (read_carrier_n[7]),
+    .busy                (stage_busy[7])
   );
 
   // Framer and stream port
@@ -504,22 +542,22 @@ module iqc_top (
   logic         beat_ready;
 
   iqc_framer u_framer (
-    .clk            (core_clk),
-    .rst            (core_rst),
-    .block_ready    (block_ready),
-    .claim          (claim),
-    .next_select    (next_select),
-    .load_current   (load_current),
-    .issue          (issue),
-    .pop_two        (pop_two),
-    .first_word     (first_word),
-    .second_word    (second_word),
-    .block_sequence (block_sequence),
-    .block_carrier  (block_carrier),
-    .beat_valid     (beat_valid),
-    .beat_data      (beat_data),
-    .beat_last      (beat_last),
-    .beat_ready     (beat_ready)
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .block_ready      (block_ready),
+    .claim            (claim),
+    .next_select      (next_select),
+    .load_current     (load_current),
+    .issue            (issue),
+    .pop_two          (pop_two),
+    .first_word_n     ({read_first_n[4], read_first_n[3]}),
+    .second_word_n    ({read_second_n[4], read_second_n[3]}),
+    .block_sequence_n ({read_sequence_n[4], read_sequence_n[3]}),
+    .block_carrier_n  ({read_carrier_n[4], read_carrier_n[3]}),
+    .beat_valid       (beat_valid),
+    .beat_data        (beat_data),
+    .beat_last        (beat_last),
+    .beat_ready       (beat_ready)
   );
 
   iqc_stream_slice u_stream_slice (
