@@ -229,12 +229,13 @@ each output goes straight up into the north strip, and the ring passes from part
 partition along the north strip. The partition pitch is about 82 um, rounded so that the
 partitions' M5 pins land on the top's tracks.
 
-A south strip of about 4 um holds the input port buffers under each partition. A north strip of
-28 um holds the eight staging FIFOs above their partitions, the arbiter, framer, sequence
-tables and stream register slice in the middle under the stream pins, and the top ring node at
-the west end. Side strips of 2 um close the row at the west and east ends. The strip's height is set by the routing of the staging buses, which run along it
-to the framer, rather than by cell area. The plan's 20 um overflowed global routing on M2 and M4
-(up to 146% in the middle of the strip), and 28 um routed without overflow. At the partition's 0.127 um2 per cell, the top's 14,000
+A south strip of about 4 um holds the input port buffers under each partition. A north strip of 28
+um holds the eight staging FIFOs, each with its sequence table, over their partitions' output pins,
+the arbiter, framer and stream register slice in the middle under the stream pins, and the top ring
+node at the west end. Side strips of 2 um close the row at the west and east ends. The strip's
+height is set by the routing of the staging buses, which run along it to the framer, rather than by
+cell area. The plan's 20 um overflowed global routing on M2 and M4 (up to 146% in the middle of the
+strip), and 28 um routed without overflow. At the partition's 0.127 um2 per cell, the top's 14,000
 estimated cells take about 2,200 um2 with growth, against about 13,000 um2 of strip.
 
 .. list-table::
@@ -283,14 +284,113 @@ Top pins
 The top routes signals on M1 to M7 in its strips. Over the partitions it places only its power
 grid on M8 and M9, which covers the whole die. Its supply pins are the M9 straps.
 
+Staging FIFOs and the read path
+-------------------------------
+
+Each branch's staging FIFO sits between two buses of very different shape. Its write side is
+``bo_*`` of its own partition: 64 data bits, 4 carrier bits, ``bo_last``, ``bo_valid`` and
+``bo_ready``, 71 wires that carry at most one word a cycle and are busy on 16% of the cycles at
+full load. Each data bit may be written into any of the FIFO's eight words, so it has eight
+loads. The read side goes to the framer, which takes two words a cycle, with the block's
+sequence number and carrier, from one branch at a time. That is 140 bits, moving on three cycles
+of four at full load, and each bit leaves the FIFO from one multiplexer.
+
+The FIFO is therefore placed at its write side. The ``bo_*`` pins lie 53 to 63 um from the
+partition's west edge, over its output queue, so the FIFO of branch b stands at x = 61.0 + 82.08 b
+um and its write wires rise only about 10 um into the strip. Placed near the framer instead, each
+of the 64 data bits would carry its eight loads along the strip. Release 1.0 left the choice to
+placement, which interleaved all eight FIFOs between x = 126 and 530 um, so
+``u_branch7/bo_data[0]`` reached loads from 216 to 620 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Object
+     - Place in the north strip
+   * - staging FIFO of branch b, with its sequence table and clock gate
+     - a fence 40 um wide centred at x = 61.0 + 82.08 b um, the strip's full height (the fence of branch 7 ends at the core edge)
+   * - framer, arbiter and stream register slice
+     - the gap between the fences of branches 3 and 4 (x = 327 to 369 um), under the stream pins (266 to 391 um)
+   * - OR gates of the read buses
+     - free, in the gaps between the fences
+   * - top ring node
+     - west end
+
+Read buses
+~~~~~~~~~~
+
+With the FIFOs over their partitions, eight read buses that meet at the framer would put
+4 x 140 = 560 wires along the strip beside it, and 1,312 um of wire behind every bus bit (184 mm
+in all). Instead each half of the row has one bus that passes its four FIFOs in turn. It starts
+at the FIFO at the end of the row, and each FIFO on the way ORs in its head words, which it
+drives only while the framer selects it. Only 140 wires then run along any part of the strip,
+and the two buses take 574 um a bit (80 mm). The framer ORs the two halves. Because one FIFO is
+selected at a time, the buses give exactly the words that the eight-way OR gave before, so the
+beats, their order and their latency at the ports are unchanged. Global routing of the top then
+leaves 1 edge over its adjusted capacity, against 1,038 in release 1.0.
+
+The buses are active low, which is the polarity that the multiplexers give from the kit's
+flip-flops, whose only output is inverted. A bus of true polarity costs two inverters a bit at
+each FIFO, about 2,000 cells. Synthesis would merge the four ORs of a half into one wide OR beside the framer and
+so give the eight buses back, so the bus wires between the FIFOs are kept nets in the RTL.
+
+Timing
+~~~~~~
+
+The longest path that the read buses add runs from the select register of the FIFO at an end of
+the row, through its multiplexer and the ORs of the three FIFOs after it at 82 um spacing, to the
+framer's OR of the halves, its beat select and the slice's input register, about 290 um in all.
+The spans in the section on long wires give about 86 um for 100 ps of slew on the placement
+estimate, so each 82 um hop needs one gate or buffer about as strong as a BUFx4. For the FIFO of
+branch 7 the placed layout gives these figures (SS, ideal clocks, estimated wires, run record
+"Staging FIFOs over their partitions").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part of the path
+     - ps
+   * - clock to output of the select register and the select's fan-out to 64 multiplexer inputs
+     - 304
+   * - multiplexer, 8 to 1
+     - 119
+   * - three hops of 82 um, each with its OR gate and a buffer
+     - 510
+   * - last hop to the framer, OR of the halves and beat select
+     - 100
+   * - setup of the slice's input register
+     - 30
+   * - total, against 1,215 ps of period less uncertainty
+     - 1,063
+
+That leaves about 150 ps, so the cycle needs no pipeline stage. A register on each half bus would
+cost 280 flip-flops with their clock, and it would put one more cycle between a pop and the
+slice, which the slice's ready count would have to cover with a third skid entry of 128 bits.
+The control wires (``issue``, ``pop_two``, ``load_current``, ``next_select``, ``claim`` and
+``block_ready``) start at registers and cross half the row once, about 300 um, with most of the
+cycle to spare.
+
+Placement
+~~~~~~~~~
+
+The fences hold only during global placement. Synthesis keeps the names of registers alone, so
+the flow gives each fence the FIFO's registers and clock gate by name, and the logic that only
+they and the partition's ``bo_*`` pins feed, found through its input cone. The framer's
+registers count for no FIFO, and logic that merges two FIFOs, such as the bus ORs, stays free.
+A FIFO with its own logic takes about 450 um2, 41% of a fence (45% in the fence of branch 7,
+which the core edge cuts to 37.5 um), within the placement density of 45%. The fences are removed before repair, because repair and clock buffers join no group and
+legalization would push them out of a fence. Cells then move only by legalization, so the FIFOs
+stay where the fences put them.
+
 Long wires
 ----------
 
 A few groups of the top's nets run far along the north strip or across the die. The scan inputs
 ``scan_in[0]`` to ``scan_in[8]`` enter at the east edge and feed ``u_branch0`` 695 um away, and
-``ring_out_*`` leaves ``u_branch7`` for the west edge. The resets reach all eight partitions, the
-staging read buses run 200 to 300 um from each FIFO to the framer, and the ``bo_*`` outputs
-reach loads up to 400 um away, because placement spreads each staging FIFO along the strip.
+``ring_out_*`` leaves ``u_branch7`` for the west edge. The resets reach all eight partitions, and
+the two staging read buses each run about 290 um from an end of the row to the framer.
 
 A repeater with transition slope k (ps/fF, 2.2 times its drive resistance), input capacitance
 C_in and unloaded slew s0 that drives a span L of wire with r and c per um gives at the far end a
@@ -368,9 +468,9 @@ Scan chains
 ~~~~~~~~~~~
 
 Most of the top's hold cells sat on its own scan chains, at links between flops of two different
-gated clock trees. Each staging FIFO has 689 flops behind its own gate, and the eight FIFOs
-interleave along the north strip, so a chain ordered by location alone steps from one tree to
-another at most links. Such a link carries the skew between the two trees (28 ps at FF at the median
+gated clock trees. Each staging FIFO has 689 flops behind its own gate, and while placement
+interleaved the eight FIFOs along the north strip, a chain ordered by location alone stepped from
+one tree to another at most links. Such a link carries the skew between the two trees (28 ps at FF at the median
 of the padded links) against about 38 ps from clock to output, and hold repair padded it. For
 example ``u_stream_slice.st_tdata[113]`` launches 40 ps before ``u_stream_slice.st_tdata[46]``
 captures, 0.9 um away, and the link got three hold cells.

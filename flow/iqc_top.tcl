@@ -62,8 +62,8 @@ set layout(scan_chains) {
     core_clk {9 10 11 12}
     ring_clk {13}
 }
-# The flops of one clock net follow each other in a chain. The staging FIFOs' gated trees interleave
-# along the north strip, and chains by location alone took about 4,000 hold cells at their links.
+# The flops of one clock net follow each other in a chain. Chains by location alone took about
+# 4,000 hold cells at their links while the staging FIFOs' gated trees interleaved along the strip.
 set layout(scan_order) clock_net
 
 # Placement
@@ -73,6 +73,11 @@ set layout(scan_order) clock_net
 set layout(place_density) 0.45
 set layout(place_setup_margin) 30
 set layout(max_fanout) 24
+
+# Each staging FIFO is fenced over its partition's bo_* pins for global placement. A FIFO and its
+# own logic take about 450 um2, 41% of a fence 40 um wide and 45% of the last one, which the core
+# edge cuts to 37.5 um.
+set layout(stage_fence_width) 40.0
 
 # Clock tree
 # The partitions' core clock pins hang on a trunk of their own, and the top's registers are

@@ -26,6 +26,94 @@ set_dont_use $kit(dont_use)
 source $::env(RC_TCL)
 set_routing_layers -signal $layout(signal_layers) -clock $layout(clock_layers)
 
+# Staging fences
+# At the top each staging FIFO stays over its partition's bo_* pins during global placement, in a
+# fence of the strip's height. Synthesis keeps only the registers' names, so a cell of logic joins
+# the fence of the one FIFO whose registers and partition outputs feed it through logic. Logic that
+# merges two FIFOs stays free, and the framer's registers count for none. The fences go before
+# repair, because repair and clock buffers join no group and legalization would push them out.
+proc fence_of_name {name} {
+    if {[regexp {^u_stage([0-9]+)\.} $name -> branch]} { return $branch }
+    if {[regexp {^g_stage_gate\[([0-9]+)\]} $name -> branch]} { return $branch }
+    return ""
+}
+
+proc fence_of_logic {inst} {
+    set owners {}
+    set seen [dict create $inst 1]
+    set pending [list $inst]
+    while {[llength $pending] && [dict size $seen] < 64} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set source [$driver getInst]
+                set master [$source getMaster]
+                if {[$master isBlock]} {
+                    if {[string match bo_* [[$driver getMTerm] getName]]} {
+                        regexp {([0-9]+)$} [$source getName] -> branch
+                        lappend owners $branch
+                    }
+                } elseif {[$master isSequential]} {
+                    set branch [fence_of_name [$source getName]]
+                    if {$branch ne ""} { lappend owners $branch }
+                } elseif {![dict exists $seen $source]} {
+                    dict set seen $source 1
+                    lappend pending $source
+                }
+            }
+        }
+    }
+    set owners [lsort -unique $owners]
+    if {[llength $owners] == 1} { return [lindex $owners 0] }
+    return ""
+}
+
+set fences {}
+if {[info exists layout(stage_fence_width)]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set core [$block getCoreArea]
+    set half_width [expr {round($layout(stage_fence_width) * $dbu / 2.0)}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $layout(partition)} continue
+        regexp {([0-9]+)$} [$inst getName] -> branch
+        set pins_x {}
+        foreach iterm [$inst getITerms] {
+            if {[string match bo_* [[$iterm getMTerm] getName]]} {
+                set box [$iterm getBBox]
+                lappend pins_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+        set center [expr {round([tcl::mathop::+ {*}$pins_x] / double([llength $pins_x]))}]
+        set x0 [expr {max($center - $half_width, [$core xMin])}]
+        set x1 [expr {min($center + $half_width, [$core xMax])}]
+        set y0 [expr {[[$inst getBBox] yMax] + $row_height}]
+        set region [odb::dbRegion_create $block stage_fence_$branch]
+        $region setRegionType EXCLUSIVE
+        odb::dbBox_create $region $x0 $y0 $x1 [$core yMax]
+        dict set fences $branch [odb::dbGroup_create $region stage_fence_$branch]
+        puts [format "place: fence of branch %s at x %.2f to %.2f um" $branch [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]]
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        set branch [fence_of_name [$inst getName]]
+        if {$branch eq "" && ![$master isSequential]} {
+            set branch [fence_of_logic $inst]
+        }
+        if {$branch ne ""} {
+            [dict get $fences $branch] addInst $inst
+        }
+    }
+    dict for {branch group} $fences {
+        puts "place: fence of branch $branch holds [llength [$group getInsts]] cells"
+    }
+}
+
 # First placement, for the stitch
 global_placement -density $layout(place_density) -skip_io
 source [file join $flow_dir scan_stitch.tcl]
@@ -58,6 +146,11 @@ if {[info exists layout(output_buffer)]} {
 
 # Timed placement
 global_placement -timing_driven -density $layout(place_density) -skip_initial_place
+dict for {branch group} $fences {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 
 # Repair at SS
