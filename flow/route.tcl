@@ -12,6 +12,7 @@ set_thread_count $::env(THREADS)
 read_db $::env(DB_IN)
 
 # The router's own settings for this level, kept with the tool
+set route_hold_options {}
 set router_settings [file join $flow_dir .. tools route_$level.tcl]
 if {[file exists $router_settings]} {
     source $router_settings
@@ -42,7 +43,7 @@ report_corners
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [setting route_setup_margin 10]
-repair_timing -hold -hold_margin [setting route_hold_margin 10]
+repair_timing -hold -hold_margin [setting route_hold_margin 10] {*}$route_hold_options
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
