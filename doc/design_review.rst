@@ -120,6 +120,33 @@ their test task or phase. Results are kept with the runs, not here.
      - none
      - No change. The register is loaded from the input stage's abort, which the reset clears at its first edge, and the counter clears on every edge of the reset. A synchronized reset of two or more cycles therefore leaves both at zero, and the minimum core reset gives 32.
      - ``+test=resets`` (``STATUS_MALFORMED`` read after each reset).
+   * - L1
+     - Placement interleaved the eight staging FIFOs along the north strip from x = 126 to 530 um, so ``u_branch7/bo_data[0]`` reached loads from x = 216 to 620 um, and the eight 140-bit read buses met in the middle of the strip. The top's release 1.0 layout held 9,118 repair cells, 2,310 of them on the staging read buses before the chains were restitched.
+     - moderate
+     - Each FIFO is fenced over its partition's ``bo_*`` pins for global placement, and the framer reads the FIFOs over two chained, active-low buses, one for each half of the row (*Kushiro-IQC floorplan*, Staging FIFOs and the read path). The new top is proved equal to the frozen RTL.
+     - Run records "Staging FIFOs over their partitions" and "Release 1.1". ``make equiv-iqc_top``.
+   * - L2
+     - All 112 output ports of the partition were driven by ``HB1xp67_ASAP7_75t_R`` (22 ps/fF in the slow view). The outputs never needed hold padding: the timed placement's repair had sized the port buffers down to the smallest cell that met the 4 fF load, and the top then added an edge cure and a buffer behind 888 of the 896 output nets.
+     - moderate
+     - Every output is driven by ``BUFx6f_ASAP7_75t_L``, sized for the wire over the north strip (*Kushiro-IQC floorplan*, Output buffers), kept from placement on, and the ECO stage stops on a weaker driver.
+     - Run records "Partition output buffers" and "Release 1.1".
+   * - L3
+     - The top's registers sat 23.3 ps (SS) to 30.5 ps (FF) before the partitions' mean, because the partition's latency was taken behind an ideal edge at its clock pin, where the trunk delivers 56 ps of slew. The flow padded hold at the stream outputs by 30 ps beyond their budget.
+     - minor
+     - The delay chain's aim adds the slew term that the partition's model gives (*Kushiro-IQC clocking*). At FF the top still sits about 16 ps early, because the trunk's wire speeds up less than cells, and the padding is 20 ps.
+     - Run records "The top's clock aim" and "Release 1.1". ``check-clock-arrival-flat``, ``check-flat-timing``.
+   * - L4
+     - The router's edge cures against switching neighbours put 5,069 buffers into the top at routing, against 7 real slew misses.
+     - minor
+     - They are turned off at the top's routing stage. The worst slew at SS rose from 138 to 252 ps against the kit's 320 ps, and sign-off's electrical check passes.
+     - Run records "Edge cures at routing, with the new clock aim" and "Release 1.1".
+   * - L5
+     - With the planned output buffers, the partition's chains, stitched by location before the tree, crossed between leaf buffers on 752 links, which took 602 hold cells, and the partition left its utilization band. At the top, the routing stage's hold repair padded 1,332 ends that met its margin by 30 to 39 ps, most of them between the partitions' ``bo_data`` pins and the staging FIFOs' entries.
+     - moderate
+     - The partition's clock tree stage stitches the chains again along the tree, one leaf buffer after another, and 14 links cross leaves. The top's hold repair at routing pads only the ends that miss its margin (``tools/``).
+     - Run records "Partition output buffers" (Hold cells and the utilization band), "Hold cells at the top after the release 1.1 changes" and "Release 1.1". ``check-scan-shift-iqc_branch``, ``check-scan-shift-iqc_top``.
+
+Rows L1 to L5 are the causes of repair and power at the top that release 1.1 fixes.
 
 Later findings, and any later change to the architecture, are reviewed in the same way and
 added as new rows.

@@ -663,7 +663,10 @@ RTL freeze
 
 The RTL is frozen at commit ``a72a791``, the last change that a run called for (the staging clock
 gates, from the idle-power check). From then on every RTL change needs a reason from a report, a
-review or a failing test, and the run records name it.
+review or a failing test, and the run records name it. The partition's RTL has not changed since.
+For release 1.1 the top reads its staging FIFOs over two chained buses (commit ``0a2ad33``, run
+record "Staging FIFOs over their partitions"). The equivalence check proves the new top equal to
+the frozen one, so every port and register behaves as before, cycle for cycle.
 
 The die areas are goals of the limits: at most 10,950 um2 for ``iqc_branch``, which is 53%
 utilization of the frozen design's cells, taps and macros, and at most 118,800 um2 for
