@@ -48,6 +48,11 @@ These stay free-running so that a setting written while the branch is idle is in
 first burst that wakes it, and so that the first samples of a burst are caught while the gate
 opens. The SRAM clock pins and the output register of ``bo_*`` are on the gated clock.
 
+Each SRAM has a clock buffer of its own (``BUFx12f_ASAP7_75t_L``) beside its clock pins. It is fed
+from the net that feeds the leaf buffer nearest to the pins, so the SRAM is clocked at the depth
+of its neighbours. An SRAM clock pin loads a leaf about as much as fifty flops, and the output
+queue's two pins on a leaf of 37 flops took its clock slew to 76 ps at TT, against 60 ps.
+
 A sample at the pins is taken by the pin register at edge n. The gate controller sees it and
 raises its enable at edge n+1, when the offer register also takes the sample, and the gate passes
 edge n+2, at which the burst FIFO writes it. This is why the input stage is two registers deep.

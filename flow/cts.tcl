@@ -92,8 +92,14 @@ clock_tree_synthesis \
     -max_slew [setting clock_max_slew 60] \
     -no_inverters
 
-# Macro clock pins onto the nearest leaf net behind their own clock source
+# Macro clock pins on leaf buffers of their own
+# An SRAM clock pin loads a leaf about as much as fifty flops, and the output queue's two pins on
+# a leaf of 37 flops took their slew to 76 ps at TT against the limit of 60. Each SRAM therefore
+# gets the strongest clock buffer beside its clock pins, fed from the net that feeds the leaf
+# buffer nearest to them, so that its clock arrives at the depth of its neighbours' leaves.
 set clock_cells [concat $kit(clock_buffers) $kit(clock_inverters)]
+set macro_buffer [$db findMaster [setting clock_macro_leaf_buffer BUFx12f_ASAP7_75t_L]]
+set macro_leaves {}
 foreach {iterm net_name} $macro_clocks {
     set root [$block findNet $net_name]
     set pending [list $root]
@@ -116,41 +122,42 @@ foreach {iterm net_name} $macro_clocks {
         if {$is_leaf} { lappend leaves $net }
     }
     set inst [$iterm getInst]
-    set box [[$iterm getMTerm] getBBox]
-    lassign [$inst getOrigin] origin_x origin_y
-    set best $root
-    set best_distance inf
-    foreach net $leaves {
-        foreach driver [$net getITerms] {
-            if {![$driver isOutputSignal]} continue
-            lassign [[$driver getInst] getOrigin] x y
-            set distance [expr {abs($x - ($origin_x + [$box xMin])) + abs($y - ($origin_y + [$box yMin]))}]
-            if {$distance < $best_distance} {
-                set best $net
-                set best_distance $distance
+    set key [list [$inst getName] $net_name]
+    if {![dict exists $macro_leaves $key]} {
+        set box [[$iterm getMTerm] getBBox]
+        lassign [$inst getOrigin] origin_x origin_y
+        set pin_x [expr {$origin_x + [$box xMin]}]
+        set pin_y [expr {$origin_y + [$box yMin]}]
+        set feed $root
+        set best_distance inf
+        foreach net $leaves {
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                lassign [[$driver getInst] getOrigin] x y
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    foreach input [[$driver getInst] getITerms] {
+                        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set feed [$input getNet] }
+                    }
+                }
             }
         }
-    }
-    $iterm connect $best
-    puts "cts: [$inst getName]/[[$iterm getMTerm] getName] joins [$best getName]"
-
-    # An SRAM clock pin loads its leaf about as much as fifty flops, so the leaf's buffer is
-    # swapped for the strongest of the tree; legalization follows with the repair below.
-    set strongest [$db findMaster [setting clock_macro_leaf_buffer BUFx12f_ASAP7_75t_L]]
-    foreach driver [$best getITerms] {
-        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in $kit(clock_buffers)} {
-            [$driver getInst] swapMaster $strongest
+        set index [dict size $macro_leaves]
+        set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+        set leaf [odb::dbNet_create $block clknet_macro_$index]
+        $leaf setSigType CLOCK
+        foreach terminal [$buffer getITerms] {
+            if {[$terminal isInputSignal]} { $terminal connect $feed }
+            if {[$terminal isOutputSignal]} { $terminal connect $leaf }
         }
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        dict set macro_leaves $key $leaf
+        puts "cts: [$buffer getName] on [$feed getName] for [$inst getName]"
     }
-}
-
-# Chains along the tree
-# Placement stitched the chains by location, before there were leaves. Where the level asks for it,
-# they are stitched again in the order of the tree, so that a link joins two flops of one leaf
-# buffer and carries almost none of the skew between leaves.
-if {[setting scan_order_tree 0]} {
-    set stitch_order clock_tree
-    source [file join $flow_dir scan_stitch.tcl]
+    $iterm connect [dict get $macro_leaves $key]
+    puts "cts: [$inst getName]/[[$iterm getMTerm] getName] joins [[dict get $macro_leaves $key] getName]"
 }
 
 # Partition trunk

@@ -88,8 +88,8 @@ set layout(output_buffer) BUFx6f_ASAP7_75t_L
 
 # Clock tree
 # The limit on clock-pin slew is 60 ps at the typical corner, and the tree is built to 50 ps at
-# the slow corner. The leaf that an SRAM's clock pins join gets the strongest buffer, because those
-# two pins had pushed its 24 flops to 62 ps and then 129 ps at typical.
+# the slow corner. Each SRAM gets a leaf buffer of its own (flow/cts.tcl), because the output
+# queue's two clock pins on a leaf of 37 flops took its slew to 76 ps at typical.
 set layout(clock_max_skew) 40
 set layout(clock_max_slew) 50
 
