@@ -133,7 +133,7 @@ their test task or phase. Results are kept with the runs, not here.
    * - L3
      - The top's registers sat 23.3 ps (SS) to 30.5 ps (FF) before the partitions' mean, because the partition's latency was taken behind an ideal edge at its clock pin, where the trunk delivers 56 ps of slew. The flow padded hold at the stream outputs by 30 ps beyond their budget.
      - minor
-     - The delay chain's aim adds the slew term that the partition's model gives (*Kushiro-IQC clocking*). At FF the top still sits about 16 ps early, because the trunk's wire speeds up less than cells, and the padding is 20 ps.
+     - The delay chain's aim adds the slew term that the partition's model gives (*Kushiro-IQC clocking*). At FF the top still sits early, because the trunk's wire speeds up less than cells, and the stream slice's registers share the top's tree with the flow's mean-arrival reference, which gives back 21 ps of reconvergence pessimism that flat timing does not. The flow's extra hold at the stream outputs is 60 ps.
      - Run records "The top's clock aim" and "Release 1.1". ``check-clock-arrival-flat``, ``check-flat-timing``.
    * - L4
      - The router's edge cures against switching neighbours put 5,069 buffers into the top at routing, against 7 real slew misses.

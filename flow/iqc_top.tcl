@@ -91,11 +91,13 @@ set layout(trunk_delay_cell) BUFx4_ASAP7_75t_L
 # Flat timing counts the stream's output budgets from the mean arrival over every register of the
 # hierarchy. The top's tree is aimed at that mean at SS, but at FF it still sits about 15 ps after
 # the top's own registers, because the trunk's long wires speed up less than the top's tree. The
-# stream slice's registers are among the top's earliest. With 20 ps of extra hold, st_tkeep[12]
-# still missed flat hold at FF in shift by 4.4 ps once the partition's SRAMs had leaf buffers of
-# their own. The flow therefore repairs hold at these outputs to 35 ps beyond their budget, which
-# keeps the 10 ps that the other stages hold in hand. Sign-off keeps the budget as specified.
-set layout(flow_output_hold) {35 {st_tvalid st_tdata* st_tkeep* st_tlast}}
+# stream slice's registers are among the top's earliest. In the top's own timing they also share
+# the tree with the register that stands for the mean, which gives back 21 ps of reconvergence
+# pessimism at FF that flat timing, whose mean is set by the partitions' registers, does not.
+# With 35 ps of extra hold, st_tdata[45] missed flat hold at FF in shift by 7.4 ps, on a path
+# that the flow saw 16 ps above its need. The flow therefore repairs hold at these outputs to
+# 60 ps beyond their budget. Sign-off keeps the budget as specified.
+set layout(flow_output_hold) {60 {st_tvalid st_tdata* st_tkeep* st_tlast}}
 
 # Stage margins after placement, setup and hold at SS and FF (ps)
 # The tree stage repairs to 20 ps of setup: the trunk and the delay chain cost the worst path 26 ps
