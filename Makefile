@@ -59,9 +59,12 @@ signoff-%:
 	grep '^SIGNOFF ' $(BUILD_DIR)/signoff/$*.log | tail -1 | grep -q '^SIGNOFF PASS'
 
 # Release run of each level, on the build that the whole sign-off judged
+# A run empties its folder, so the release run has one of its own and leaves the whole run's
+# report, which the top's level check and the hand-off read, as it was.
 release-%:
 	mkdir -p $(BUILD_DIR)/signoff
-	$(SIGNOFF) run signoff/$*.toml --release -j $(THREADS) 2>&1 | tee $(BUILD_DIR)/signoff/$*.release.log
+	$(SIGNOFF) run signoff/$*.toml --release -j $(THREADS) --out $(BUILD_DIR)/signoff/$*.release \
+	2>&1 | tee $(BUILD_DIR)/signoff/$*.release.log
 	grep '^SIGNOFF ' $(BUILD_DIR)/signoff/$*.release.log | tail -1 | grep -q '^SIGNOFF PASS'
 
 release: release-iqc_branch release-iqc_top
