@@ -9,9 +9,9 @@ record "The top's clock aim") we decided again.
 
 The runs used the flow with the new aim on a copy of release 1.0's build, 4 threads, the
 partition as in 1.0. Both layouts of each pair share the clock tree stage's database, and only the
-routing stage differs. The cures go off by the router's own setting (``set_signoff_parts
--noise_cures 0``), which the routing stage now reads from ``tools/route_iqc_top.tcl``; the router
-keeps it in the database for the finish and ECO stages. Repair cells come from
+routing stage differs. The cures go off by a setting of the router's own, which the routing
+stage now reads from ``tools/route_iqc_top.tcl``. The router keeps it in the database for the
+finish and ECO stages. Repair cells come from
 ``scripts/repair_buffers.tcl`` on the final layout, slack and slew from ``signoff run
 signoff/iqc_top.toml --only slack,electrical -j 4``, flat timing as in the clock aim's record.
 
