@@ -66,11 +66,12 @@ release-%:
 
 release: release-iqc_branch release-iqc_top
 
-# Excerpts in runs/, cut from the logs of the whole and the release runs
+# Excerpts in runs/, cut from the logs of the whole and the release runs of one release
 signoff-excerpts:
+	$(if $(RELEASE),,$(error RELEASE, the version whose build this is, is not set))
 	for level in $(LEVELS); do \
 		tclsh scripts/signoff_excerpt.tcl $$level $(BUILD_DIR)/signoff/$$level.log \
-		$(BUILD_DIR)/signoff/$$level.release.log runs/signoff-$$level.txt || exit 1; \
+		$(BUILD_DIR)/signoff/$$level.release.log runs/signoff-$(RELEASE)-$$level.txt || exit 1; \
 	done
 
 # Steps of ci and signoff

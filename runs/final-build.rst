@@ -18,8 +18,8 @@ timing and the exact latency, which took the partition's mutants from 23 to 26 o
 Sign-off
 --------
 
-Both levels end SIGNOFF PASS, and so do both release runs. The excerpts are
-``runs/signoff-iqc_branch.txt`` and ``runs/signoff-iqc_top.txt``.
+Both levels end SIGNOFF PASS, and so do both release runs. The excerpts, cut from the logs of
+both runs, are ``runs/signoff-1.0-iqc_branch.txt`` and ``runs/signoff-1.0-iqc_top.txt``.
 
 ::
 

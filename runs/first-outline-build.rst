@@ -14,8 +14,8 @@ listed in ``signoff/pending``. The top's whole run passed 28 checks and failed l
 started alongside the partition's run, so it found no partition report, which also made it count
 the partitions' power as 0 W (IR 0.307%). Power, IR and levels were run again once the
 partition's report existed. IR then read 0.789% with 153 mW in the eight partitions, and levels
-read OPEN, the partition's own verdict. The excerpts are ``runs/signoff-iqc_branch.txt`` and
-``runs/signoff-iqc_top.txt``.
+read OPEN, the partition's own verdict. The excerpts were ``runs/signoff-iqc_branch.txt`` and
+``runs/signoff-iqc_top.txt`` at the commit of this build.
 
 .. list-table::
    :header-rows: 1

@@ -106,7 +106,7 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 0
      - 0
      - 52.1%, 3,949 um2 of cells
-     - Routed partition and its first sign-off runs; excerpt in ``runs/signoff-iqc_branch.txt``
+     - Routed partition and its first sign-off runs; excerpt in ``runs/signoff-iqc_branch.txt`` at the commit of that run
    * - sign-off, routed partition, fitted RC
      - partition
      - sign-off (SIGNOFF OPEN, mutants listed)
@@ -116,7 +116,7 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 0
      - 0
      - 51.8%, 3,908 um2 of cells
-     - Routed partition and its first sign-off runs; excerpt in ``runs/signoff-iqc_branch.txt``
+     - Routed partition and its first sign-off runs; excerpt in ``runs/signoff-iqc_branch.txt`` at the commit of that run
    * - idle power, three runs
      - both (flat, placed)
      - gate-level simulation and power
