@@ -257,3 +257,23 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 0
      - 
      - Final build of both levels
+   * - hand-off read-back on release 1.0's build
+     - both
+     - standalone SDCs timed from the hand-off alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 24 figures within 0.33 ps of sign-off
+     - Hand-off constraints and their read-back
+   * - build of release 1.0.1, clean clone of 04a716e, make THREADS=8 signoff, hand-off and release runs
+     - both
+     - SIGNOFF PASS at both levels, both release runs pass, 16 of 16 steps
+     - +48.2 / +168.7
+     - 0
+     - +8.3 / +9.2 ps at FF
+     - 0
+     - 0
+     - same DEF and netlists as release 1.0
+     - Build of release 1.0.1
