@@ -94,16 +94,40 @@ proc at_mean_arrival {clock_name} {
     }
     set means [lmap sum $sums { expr {$sum / $count} }]
 
-    # Register nearest both means at every corner
+    # Sign-off's register at each corner
+    # Sign-off resolves the mean in a session of one corner and takes the register whose midpoint of
+    # early and late arrival lies nearest the mean midpoint, the first by name among equals.
+    set targets {}
+    set target_pins {}
+    foreach corner $::corners {
+        set index [expr {2 * [llength $target_pins]}]
+        set mean_mid [expr {([lindex $means $index] + [lindex $means $index+1]) / 2}]
+        set nearest ""
+        dict for {pin times} $arrivals {
+            set mid [expr {([lindex $times $index] + [lindex $times $index+1]) / 2}]
+            set offset [expr {abs($mid - $mean_mid)}]
+            if {$nearest eq "" || $offset < $nearest_offset || ($offset == $nearest_offset && [string compare $pin $nearest] < 0)} {
+                set nearest $pin
+                set nearest_offset $offset
+            }
+        }
+        lappend target_pins $nearest
+        lappend targets {*}[lrange [dict get $arrivals $nearest] $index $index+1]
+    }
+
+    # One register for all three corners
+    # The register whose early and late arrivals lie nearest those of sign-off's registers at every
+    # corner, so that a port's slack comes out as sign-off's.
     set best ""
     dict for {pin times} $arrivals {
-        set offset [tcl::mathfunc::max {*}[lmap time $times mean $means { expr {abs($time - $mean)} }]]
+        set offset [tcl::mathfunc::max {*}[lmap time $times target $targets { expr {abs($time - $target)} }]]
         if {$best eq "" || $offset < $best_offset || ($offset == $best_offset && [string compare $pin $best] < 0)} {
             set best $pin
             set best_offset $offset
         }
     }
-    dict set resolved $clock_name [dict create pin $best count $count means $means times [dict get $arrivals $best]]
+    dict set resolved $clock_name [dict create pin $best count $count means $means times [dict get $arrivals $best] \
+        targets $targets target_pins $target_pins]
     return [list -clock $clock_name -reference_pin $best]
 }
 
@@ -177,18 +201,20 @@ set header [list \
     "# tree is built, so the clocks are propagated." \
     "#" \
     "# Port budgets count from the mean clock arrival at the level's own registers (macros and clock" \
-    "# gates left out). One register of each clock stands for that mean at all three corners as the" \
-    "# -reference_pin of its ports' delays. Setup counts from the reference's late arrival and hold from" \
-    "# its early one, so the register is the one whose early and late arrivals lie nearest the means at" \
-    "# all three corners at once. Arrivals are in ps from the clock port:" \
+    "# gates left out). Sign-off resolves the mean in one session a corner and takes the register whose" \
+    "# midpoint of early and late arrival lies nearest the mean there. One register of each clock stands" \
+    "# for those three as the -reference_pin of its ports' delays: the one whose early and late arrivals" \
+    "# lie nearest theirs at all three corners, since setup counts from the reference's late arrival and" \
+    "# hold from its early one. Arrivals are in ps from the clock port, offsets from sign-off's register:" \
     "#"]
-set columns "#   %-9s %-7s %9s %11s %10s %13s %12s"
-lappend header [format $columns clock corner registers "mean early" "mean late" "early offset" "late offset"]
+set columns "#   %-9s %-7s %9s %11s %10s %13s %12s  %s"
+lappend header [format $columns clock corner registers "mean early" "mean late" "early offset" "late offset" "sign-off's register"]
 dict for {clock_name data} $resolved {
-    foreach corner $corners {early late} [dict get $data times] {mean_early mean_late} [dict get $data means] {
+    foreach corner $corners {early late} [dict get $data times] {mean_early mean_late} [dict get $data means] \
+            {target_early target_late} [dict get $data targets] target_pin [dict get $data target_pins] {
         lappend header [format $columns $clock_name [string toupper $corner] [dict get $data count] \
-            [format %.2f $mean_early] [format %.2f $mean_late] [format %+.2f [expr {$early - $mean_early}]] \
-            [format %+.2f [expr {$late - $mean_late}]]]
+            [format %.2f $mean_early] [format %.2f $mean_late] [format %+.2f [expr {$early - $target_early}]] \
+            [format %+.2f [expr {$late - $target_late}]] $target_pin]
     }
 }
 lappend header "#"
@@ -196,8 +222,7 @@ dict for {clock_name data} $resolved {
     lappend header "#   $clock_name reference: [dict get $data pin]"
 }
 lappend header "#" \
-    "# Sign-off resolves the mean in one session a corner and picks a register of its own at each" \
-    "# corner, so a port's slack here can differ from sign-off's by the two registers' offsets." \
+    "# A port's slack here can differ from sign-off's by the offsets above." \
     "" "set_units -time ps -capacitance fF"
 
 set channel [open $output w]
