@@ -211,31 +211,37 @@ $(SHIFT_VIEWS_iqc_top)/iqc_top_%.lib: $(BUILD_DIR)/iqc_top/stamps/shift_views.tx
 	PARTITION_LIB=$(SHIFT_VIEWS_iqc_branch)/iqc_branch_$*.lib \
 	$(PNR) scripts/handoff_liberty.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
-# Standalone constraints of each level and mode
-# Each is resolved on the final layout with sign-off's extraction at SS, TT and FF at once, and
-# the top with the partition's functional views, as sign-off timed it.
+# Standalone constraints of each level, mode and corner
+# Each is resolved on the final layout with sign-off's extraction, and the top with the partition's
+# functional views, as sign-off timed it. The port budgets count from the register that sign-off's
+# session of that mode and corner took for the mean arrival, which its record of the constraints
+# names.
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call stamp,$(BUILD_DIR)/$(level)/stamps/handoff_sdc_$(mode).txt,\
 	scripts/handoff_sdc.tcl constraints/$(level).$(mode).sdc $(KIT_FILES),PNR)))
 
 iqc_top_HANDOFF_SDC_INPUTS := $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_VIEWS)/iqc_branch_$(corner).lib)
 iqc_top_HANDOFF_SDC_ENV := PARTITION_LIB_SS=$(FINAL_VIEWS)/iqc_branch_ss.lib PARTITION_LIB_TT=$(FINAL_VIEWS)/iqc_branch_tt.lib \
 	PARTITION_LIB_FF=$(FINAL_VIEWS)/iqc_branch_ff.lib
+handoff_signoff_sdc = $(BUILD_DIR)/signoff/$(1)/timing/$(2)/$(3)/effective.sdc
 
 define handoff_sdc_rule
-$(BUILD_DIR)/$(1)/final/sdc/$(1).$(2).sdc: $(BUILD_DIR)/$(1)/stamps/handoff_sdc_$(2).txt $(BUILD_DIR)/$(1)/final/final.odb \
-		$(foreach corner,SS TT FF,$(call handoff_spef,$(1),$(corner))) $($(1)_HANDOFF_SDC_INPUTS)
+$(BUILD_DIR)/$(1)/final/sdc/$(1).$(2).$(3).sdc: $(BUILD_DIR)/$(1)/stamps/handoff_sdc_$(2).txt $(BUILD_DIR)/$(1)/final/final.odb \
+		$(foreach corner,SS TT FF,$(call handoff_spef,$(1),$(corner))) $($(1)_HANDOFF_SDC_INPUTS) \
+		$(call handoff_signoff_sdc,$(1),$(2),$(3))
 	mkdir -p $$(@D)
-	KIT_TCL=$(KIT_DIR)/kit.tcl LEVEL=$(1) MODE=$(2) SDC=constraints/$(1).$(2).sdc SDC_OUT=$$@ \
+	KIT_TCL=$(KIT_DIR)/kit.tcl LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=constraints/$(1).$(2).sdc SDC_OUT=$$@ \
+	SIGNOFF_SDC=$(call handoff_signoff_sdc,$(1),$(2),$(3)) \
 	DB_IN=$(BUILD_DIR)/$(1)/final/final.odb $(foreach corner,SS TT FF,SPEF_$(corner)=$(call handoff_spef,$(1),$(corner))) \
-	$($(1)_HANDOFF_SDC_ENV) $(PNR) scripts/handoff_sdc.tcl > $$(@D)/$(1).$(2).log 2>&1 || { tail -20 $$(@D)/$(1).$(2).log; exit 1; }
-	grep -h '^handoff_sdc: .* budgets' $$(@D)/$(1).$(2).log
+	$($(1)_HANDOFF_SDC_ENV) $(PNR) scripts/handoff_sdc.tcl > $$(@D)/$(1).$(2).$(3).log 2>&1 || { tail -20 $$(@D)/$(1).$(2).$(3).log; exit 1; }
+	grep -h '^handoff_sdc: .* budgets' $$(@D)/$(1).$(2).$(3).log
 endef
 
-$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,\
+	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
 
 HANDOFF_FILES := $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final/final_logical.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(SHIFT_VIEWS_$(level))/$(level)_$(corner).lib) \
-	$(foreach mode,$(HANDOFF_MODES),$(BUILD_DIR)/$(level)/final/sdc/$(level).$(mode).sdc))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,$(BUILD_DIR)/$(level)/final/sdc/$(level).$(mode).$(corner).sdc)))
 
 .PRECIOUS: $(HANDOFF_FILES)
 
@@ -265,7 +271,7 @@ READBACK_RUNS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(for
 	$(foreach corner,$(HANDOFF_CORNERS),iqc_top.shift.$(corner).shift_partition)
 
 readback_env = KIT_TCL=$(KIT_DIR)/kit.tcl HANDOFF_DIR=$(HANDOFF_DIR) LEVEL=$(word 1,$(1)) CORNER=$(word 3,$(1)) \
-	SDC_NAME=$(word 1,$(1)).$(word 2,$(1)).sdc RESULT=$(READBACK_DIR)/$(2).txt \
+	SDC_NAME=$(word 1,$(1)).$(word 2,$(1)).$(word 3,$(1)).sdc RESULT=$(READBACK_DIR)/$(2).txt \
 	$(if $(filter iqc_top,$(word 1,$(1))),PARTITION_LIB_NAME=iqc_branch_$(if $(word 4,$(1)),shift_)$(word 3,$(1)).lib)
 readback_run = rm -f $(READBACK_DIR)/$(1).txt; \
 	$(call readback_env,$(subst ., ,$(1)),$(1)) $(PNR) scripts/handoff_readback.tcl > $(READBACK_DIR)/$(1).log 2>&1; \

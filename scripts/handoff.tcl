@@ -125,20 +125,22 @@ foreach level $levels {
         add $level/${level}_$name.spef $level spef $corner "" $parasitics/$corner.spef $note
     }
 
-    # The standalone constraints name the register that stands for the mean clock arrival, and the
-    # SDC's header gives its offsets at each corner.
+    # The standalone constraints of each corner name the register that sign-off took for the mean
+    # clock arrival there, and the SDC's header gives its offsets from the mean.
     foreach mode {func shift} {
-        set sdc [file join $final sdc $level.$mode.sdc]
-        set references [regexp -all -inline -line {^#   (\S+) reference: (\S+)$} [read_text $sdc]]
-        if {[llength $references] == 0} {
-            fail "$sdc names no reference register in its header"
+        foreach corner $corners {
+            set sdc [file join $final sdc $level.$mode.$corner.sdc]
+            set references [regexp -all -inline -line {^#   (\S+) reference: (\S+)$} [read_text $sdc]]
+            if {[llength $references] == 0} {
+                fail "$sdc names no reference register in its header"
+            }
+            set reference_text [join [lmap {line clock pin} $references { string cat "$clock from $pin" }] ", "]
+            set note "standalone, loads no other file; port budgets resolved at $corner on the final layout with the sign-off extraction, counted from the register that sign-off took for the mean clock arrival ($reference_text)"
+            if {$mode eq "shift"} {
+                append note "; OpenSTA times the registers behind the clock gates only once the when condition of the gates' CLK to GCLK arc is taken out of the kit's SEQ Liberty, as sign-off does"
+            }
+            add $level/$level.$mode.[string tolower $corner].sdc $level sdc $corner $mode $sdc $note
         }
-        set reference_text [join [lmap {line clock pin} $references { string cat "$clock from $pin" }] ", "]
-        set note "standalone, loads no other file; port budgets resolved for SS, TT and FF on the final layout with the sign-off extraction, counted from the mean clock arrival through one register per clock ($reference_text)"
-        if {$mode eq "shift"} {
-            append note "; OpenSTA times the registers behind the clock gates only once the when condition of the gates' CLK to GCLK arc is taken out of the kit's SEQ Liberty, as sign-off does"
-        }
-        add $level/$level.$mode.sdc $level sdc "" $mode $sdc $note
     }
 
     set verdict_note "verdict $verdict($level)"

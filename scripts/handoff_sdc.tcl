@@ -1,10 +1,11 @@
-# Standalone constraints of one level and mode for the hand-off, resolved on the final layout
+# Standalone constraints of one level, mode and corner for the hand-off, resolved on the final layout
 
 source $::env(KIT_TCL)
 set level $::env(LEVEL)
 set mode $::env(MODE)
 set source_sdc $::env(SDC)
 set output $::env(SDC_OUT)
+set corner_name [string tolower $::env(CORNER)]
 set work_dir [file dirname $output]
 file mkdir $work_dir
 
@@ -40,13 +41,9 @@ foreach corner $corners {
     read_spef -corner $corner $::env(SPEF_[string toupper $corner])
 }
 
-# Mean clock arrival
+# Mean clock arrival, for the header
 # The same registers and the same arrival as sign-off's sdc.tcl: every rising-edge register of
 # the clock, macros and clock gates left out, each at the rise of its clock pin behind the tree.
-# One register has to stand for the mean at all three corners. Setup counts from the reference's
-# late arrival and hold from its early one, and the registers of a level differ in their spread
-# between the two, so the register is chosen by its early and its late arrival, not by their
-# midpoint alone.
 proc clock_arrivals {clock_name} {
     set clock [lindex [get_clocks $clock_name] 0]
     set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
@@ -75,60 +72,55 @@ proc clock_arrivals {clock_name} {
 
 set resolved {}
 
+# Sign-off's registers
+# Sign-off resolves the mean in a session of one corner and names the register that it took in
+# its own record of the constraints. These numbers hold at that corner, and the register is the
+# same, so a port's slack comes out as sign-off's.
+set signoff_sdc $::env(SIGNOFF_SDC)
+if {![file isfile $signoff_sdc]} {
+    fail "no constraints of sign-off's session at $signoff_sdc"
+}
+set channel [open $signoff_sdc r]
+set signoff_text [read $channel]
+close $channel
+set signoff_pins {}
+foreach {all clock_name pin} [regexp -all -inline -- {-clock \[get_clocks \{(\S+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $signoff_text] {
+    dict lappend signoff_pins $clock_name $pin
+}
+
 proc at_mean_arrival {clock_name} {
-    global resolved
+    global resolved signoff_pins corner_name corners
     if {[dict exists $resolved $clock_name]} {
         return [list -clock $clock_name -reference_pin [dict get $resolved $clock_name pin]]
     }
     set_propagated_clock [all_clocks]
+    if {![dict exists $signoff_pins $clock_name]} {
+        fail "sign-off's constraints name no reference register of $clock_name"
+    }
+    set pins [lsort -unique [dict get $signoff_pins $clock_name]]
+    if {[llength $pins] != 1} {
+        fail "sign-off's constraints name [llength $pins] reference registers of $clock_name: $pins"
+    }
+    set pin [lindex $pins 0]
+    if {[get_pins -quiet $pin] eq ""} {
+        fail "sign-off's reference register $pin is not in the netlist"
+    }
     set arrivals [clock_arrivals $clock_name]
     set count [dict size $arrivals]
-    if {$count == 0} {
-        fail "no register of $clock_name has an arrival behind the tree"
+    if {$count == 0 || ![dict exists $arrivals $pin]} {
+        fail "no arrival behind the tree at $pin or at any register of $clock_name"
     }
 
     # Means at each corner, early and late in turn
-    set sums [lrepeat [expr {2 * [llength $::corners]}] 0.0]
-    dict for {pin times} $arrivals {
+    set sums [lrepeat [expr {2 * [llength $corners]}] 0.0]
+    dict for {name times} $arrivals {
         set sums [lmap sum $sums time $times { expr {$sum + $time} }]
     }
     set means [lmap sum $sums { expr {$sum / $count} }]
-
-    # Sign-off's register at each corner
-    # Sign-off resolves the mean in a session of one corner and takes the register whose midpoint of
-    # early and late arrival lies nearest the mean midpoint, the first by name among equals.
-    set targets {}
-    set target_pins {}
-    foreach corner $::corners {
-        set index [expr {2 * [llength $target_pins]}]
-        set mean_mid [expr {([lindex $means $index] + [lindex $means $index+1]) / 2}]
-        set nearest ""
-        dict for {pin times} $arrivals {
-            set mid [expr {([lindex $times $index] + [lindex $times $index+1]) / 2}]
-            set offset [expr {abs($mid - $mean_mid)}]
-            if {$nearest eq "" || $offset < $nearest_offset || ($offset == $nearest_offset && [string compare $pin $nearest] < 0)} {
-                set nearest $pin
-                set nearest_offset $offset
-            }
-        }
-        lappend target_pins $nearest
-        lappend targets {*}[lrange [dict get $arrivals $nearest] $index $index+1]
-    }
-
-    # One register for all three corners
-    # The register whose early and late arrivals lie nearest those of sign-off's registers at every
-    # corner, so that a port's slack comes out as sign-off's.
-    set best ""
-    dict for {pin times} $arrivals {
-        set offset [tcl::mathfunc::max {*}[lmap time $times target $targets { expr {abs($time - $target)} }]]
-        if {$best eq "" || $offset < $best_offset || ($offset == $best_offset && [string compare $pin $best] < 0)} {
-            set best $pin
-            set best_offset $offset
-        }
-    }
-    dict set resolved $clock_name [dict create pin $best count $count means $means times [dict get $arrivals $best] \
-        targets $targets target_pins $target_pins]
-    return [list -clock $clock_name -reference_pin $best]
+    set index [expr {2 * [lsearch $corners $corner_name]}]
+    dict set resolved $clock_name [dict create pin $pin count $count \
+        means [lrange $means $index $index+1] times [lrange [dict get $arrivals $pin] $index $index+1]]
+    return [list -clock $clock_name -reference_pin $pin]
 }
 
 # Constraints
@@ -190,45 +182,42 @@ foreach line $body {
 
 # Header
 set mode_text [dict get {func "functional mode" shift "scan shift mode"} $mode]
+set corner_text [string toupper $corner_name]
 set header [list \
-    "# $level, $mode_text: standalone constraints of the final layout (times in ps, capacitances in fF)" \
+    "# $level, $mode_text at $corner_text: standalone constraints of the final layout (times in ps, capacitances in fF)" \
     "#" \
     "# These are the project's $mode constraints of $level, resolved on its final layout with sign-off's" \
-    "# extraction. Every number holds at SS, TT and FF alike. They come from:" \
+    "# extraction. The port budgets hold at $corner_text, and every other number at SS, TT and FF alike. They" \
+    "# come from:" \
     "#   final layout database, SHA-256 [sha256 $::env(DB_IN)]" \
     "#   sign-off extraction (one RC corner, the same file at SS, TT and FF), SHA-256 [sha256 $::env(SPEF_SS)]" \
     "# The netlist and SPEF of this hand-off are written from the same layout and extraction. The clock" \
     "# tree is built, so the clocks are propagated." \
     "#" \
     "# Port budgets count from the mean clock arrival at the level's own registers (macros and clock" \
-    "# gates left out). Sign-off resolves the mean in one session a corner and takes the register whose" \
-    "# midpoint of early and late arrival lies nearest the mean there. One register of each clock stands" \
-    "# for those three as the -reference_pin of its ports' delays: the one whose early and late arrivals" \
-    "# lie nearest theirs at all three corners, since setup counts from the reference's late arrival and" \
-    "# hold from its early one. Arrivals are in ps from the clock port, offsets from sign-off's register:" \
+    "# gates left out). Sign-off resolves that mean at each corner as the register whose clock arrival" \
+    "# lies nearest it, and that register is the -reference_pin of the ports' delays here. Arrivals at" \
+    "# $corner_text are in ps from the clock port:" \
     "#"]
-set columns "#   %-9s %-7s %9s %11s %10s %13s %12s  %s"
-lappend header [format $columns clock corner registers "mean early" "mean late" "early offset" "late offset" "sign-off's register"]
+set columns "#   %-9s %9s %11s %10s %13s %12s  %s"
+lappend header [format $columns clock registers "mean early" "mean late" "early offset" "late offset" reference]
 dict for {clock_name data} $resolved {
-    foreach corner $corners {early late} [dict get $data times] {mean_early mean_late} [dict get $data means] \
-            {target_early target_late} [dict get $data targets] target_pin [dict get $data target_pins] {
-        lappend header [format $columns $clock_name [string toupper $corner] [dict get $data count] \
-            [format %.2f $mean_early] [format %.2f $mean_late] [format %+.2f [expr {$early - $target_early}]] \
-            [format %+.2f [expr {$late - $target_late}]] $target_pin]
-    }
+    lassign [dict get $data times] early late
+    lassign [dict get $data means] mean_early mean_late
+    lappend header [format $columns $clock_name [dict get $data count] [format %.2f $mean_early] \
+        [format %.2f $mean_late] [format %+.2f [expr {$early - $mean_early}]] [format %+.2f [expr {$late - $mean_late}]] \
+        [dict get $data pin]]
 }
 lappend header "#"
 dict for {clock_name data} $resolved {
     lappend header "#   $clock_name reference: [dict get $data pin]"
 }
-lappend header "#" \
-    "# A port's slack here can differ from sign-off's by the offsets above." \
-    "" "set_units -time ps -capacitance fF"
+lappend header "" "set_units -time ps -capacitance fF"
 
 set channel [open $output w]
 puts $channel [join [concat $header $lines] "\n"]
 close $channel
 dict for {clock_name data} $resolved {
-    puts "handoff_sdc: $level $mode, $clock_name budgets against [dict get $data pin] over [dict get $data count] registers"
+    puts "handoff_sdc: $level $mode $corner_text, $clock_name budgets against [dict get $data pin] over [dict get $data count] registers"
 }
 puts "handoff_sdc: wrote $output"
