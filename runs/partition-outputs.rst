@@ -304,11 +304,58 @@ the tree stage. Their endpoints end at +38.8 ps of hold at FF on average on the 
 the planned-buffer layout, far above the 5 ps that the ECO round keeps, so they look padded on the
 tree stage's estimate. We have not traced them further.
 
+Clock slew at the output queue
+------------------------------
+
+The first whole sign-off of the release 1.1 candidate (commit ``416642d``) failed the partition's
+clock check at TT::
+
+    FAIL  clocks       14 of 16 items passed, 339 s
+            fail slew/func/TT: 75.82 ps (at most 60), u_back.u_queue.read_pointer[6]$_SDFFE_PP0P_/CLK; 37 of 6583 pins over
+
+The earlier runs of this record checked slack and electrical rules only, and did not see it. The
+output queue's two SRAM clock pins had joined the nearest leaf, ``clknet_leaf_30__06776_``, which
+now held 37 flops over 18 by 29 um, and the leaf's ``BUFx12f_ASAP7_75t_L`` could not hold the
+slew. In release 1.0 the nearest leaf had 24 flops. The clock tree stage now gives each SRAM a
+buffer of its own, the same cell, beside its clock pins and fed from the net that feeds the
+nearest leaf buffer, so that the SRAM is clocked at its neighbours' depth and loads no leaf of
+flops. Built from the tree stage on (``make THREADS=4 final-iqc_branch``) and checked with
+``signoff run signoff/iqc_branch.toml --only clocks,slack,electrical -j 4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SRAM pins on the nearest leaf
+     - SRAM leaf buffers of their own
+   * - sign-off clock check
+     - fails, 75.8 ps at TT on 37 pins
+     - passes, 16 of 16
+   * - sign-off slack, setup at SS / hold at FF (ps)
+     - +50.1 / +8.9
+     - +48.6 / +9.4
+   * - partition insertion and skew at SS (ps)
+     - not measured
+     - 244.2 at the output queue's read clock, skew 27.3
+   * - cells of the final layout
+     - 20,452 (3,895 um2)
+     - 20,938 (3,922 um2)
+   * - utilization (band 52.8 to 53.0%)
+     - 52.77%
+     - 53.02%
+
+The scan shift simulation (9 chains), the partition's clock-arrival check and the stage-margin
+check pass on the new layout. The layout holds 486 more cells (27 um2), which takes the
+utilization 0.02 points over the band's upper edge. Which paths the extra cells sit on was not
+traced.
+
 Open and not checked
 --------------------
 
-The utilization check fails at 52.77% against the band of 52.8 to 53.0%. Keeping the band with the
-frozen outline needs the growth measured again on this flow, which would change the core.
+The utilization check fails at 53.02% against the band of 52.8 to 53.0%, after 53.1% with the
+buffers alone and 52.77% with the chains along the tree. The hold repair moves the cell area by
+more than the band's width from one placement to the next, and keeping the band with the frozen
+outline needs the growth measured again on this flow, which would change the core.
 
 The top's scan shift simulation passed on its 14 chains, with the partition's new chain file.
 Not run: the whole sign-off at either level, the top's slack and electrical checks and its stage
