@@ -247,6 +247,33 @@ figures within 0.33 ps of sign-off's, the same differences of reference register
 layout tool times the gates without that change. The manifest's note on each shift SDC says so.
 The runs are in ``build/handoff_readback/sta_kit/`` and ``sta_patched/``.
 
+One file a corner, on release 1.1
+---------------------------------
+
+On the build of release 1.1 (run record "Release 1.1") the one register for all three corners did
+not hold. Chosen as above, it read the top's setup in ``func`` at SS 1.215 ps away from sign-off
+(213.546 against 214.761 ps). Chosen as the register nearest the registers that sign-off's rule
+gives at each corner, it read setup at FF 1.099 ps away (398.305 against 397.206 ps), because
+sign-off's own registers at SS, TT and FF differ in their early and late arrivals by more than a
+picosecond, and no single register lies within 1 ps of all three. Both runs failed the read-back.
+
+``make handoff`` therefore writes one SDC for each level, mode and corner
+(``LEVEL.MODE.CORNER.sdc``). Its port budgets count from the register that sign-off took for the
+mean at that corner, which sign-off's record of the constraints of that session names
+(``build/signoff/LEVEL/timing/MODE/CORNER/effective.sdc``), and the header gives that register's
+offsets from the mean. The read-back times each corner with its own file. On release 1.1 the hand-off
+holds 40 files with 50 manifest rows, and all 24 figures came within 0.45 ps of sign-off::
+
+    PASS   iqc_branch func  FF               setup   559.538   559.435     -0.103
+    PASS   iqc_top    func  SS     func      setup   213.546   213.506     -0.041
+    PASS   iqc_top    func  SS     func      hold     38.072    37.624     -0.448
+    PASS   iqc_top    func  FF     func      setup   398.305   398.315     +0.010
+    handoff_compare: passed, 30 figures read back, 24 of them held to sign-off within 1.0 ps
+
+The largest difference, 0.45 ps on the top's hold at SS, is the layout tool's timer against
+sign-off's on the same reference register. The summary of all 30 figures is
+``build/handoff_readback/summary.txt`` of that build.
+
 Commands
 --------
 

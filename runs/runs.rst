@@ -277,3 +277,53 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 0
      - same DEF and netlists as release 1.0
      - Build of release 1.0.1
+   * - partition output buffers and chains along the tree, top on the 1.0 flow
+     - both
+     - partition slack and electrical, top final
+     - +50.1 (partition)
+     - 0
+     - +8.9 ps at FF, flat
+     - 
+     - not run
+     - partition 52.77% (band missed), top 9,032 repair cells
+     - Partition output buffers
+   * - top clock aim with the pin's slew term, edge cures off
+     - top
+     - slack and electrical
+     - +170.4
+     - 0
+     - +10.3 ps at FF
+     - 
+     - not run
+     - 5,008 repair cells
+     - The top's clock aim; Edge cures at routing, with the new clock aim
+   * - staging FIFOs fenced, chained read buses
+     - top
+     - slack and electrical
+     - +153.6
+     - 0
+     - +11.6 ps at FF
+     - 1 edge
+     - not run
+     - 5,950 repair cells
+     - Staging FIFOs over their partitions
+   * - hold repair only where it misses, on the combined candidate
+     - top
+     - slack and electrical
+     - +193.9
+     - 0
+     - +9.2 ps at FF
+     - 
+     - not run
+     - 3,007 repair cells
+     - Hold cells at the top after the release 1.1 changes
+   * - build of release 1.1, clean clone of b61fea2, make THREADS=8 signoff, release runs, hand-off
+     - both
+     - SIGNOFF PASS at both levels, both release runs pass, 15 of 16 steps (partition utilization 53.02%)
+     - +48.6 / +213.5
+     - 0
+     - +9.4 / +13.6 ps at FF
+     - 0
+     - 0
+     - 3,415 repair cells at the top, top's own power 8.42 mW at TT
+     - Release 1.1

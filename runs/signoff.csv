@@ -3,35 +3,35 @@ iqc_branch,bench_block_latency_cycles,32
 iqc_branch,bench_branch_msps,400
 iqc_branch,bench_idle_from_ns,892.5
 iqc_branch,bench_idle_to_ns,4392.5
-iqc_branch,cell_area_um2,3902.5
+iqc_branch,cell_area_um2,3921.6
 iqc_branch,core_area_um2,10664.1
 iqc_branch,die_area_um2,10902.2
 iqc_branch,excepted_endpoints,818
 iqc_branch,exceptions,16
-iqc_branch,hold_slack_ns,0.008265
+iqc_branch,hold_slack_ns,0.009352
 iqc_branch,max_delays_ns,1.25
 iqc_branch,period_ns,1.25
-iqc_branch,power_mw,19.1257
-iqc_branch,setup_slack_ns,0.048246
+iqc_branch,power_mw,19.1276
+iqc_branch,setup_slack_ns,0.048596
 iqc_branch,synth_cells,18772
 iqc_branch,timed_endpoints,27546
-iqc_branch,wire_length_um,106178
+iqc_branch,wire_length_um,104614
 iqc_top,bench_branch_msps,400
 iqc_top,bench_idle_from_ns,2272.5
 iqc_top,bench_idle_to_ns,5772.5
 iqc_top,bench_load_from_ns,6532.5
 iqc_top,bench_load_to_ns,10372.5
 iqc_top,bench_stream_gbps,59.2
-iqc_top,cell_area_um2,4849.8
+iqc_top,cell_area_um2,4369.77
 iqc_top,core_area_um2,117329
 iqc_top,die_area_um2,118229
 iqc_top,excepted_endpoints,164
 iqc_top,exceptions,12
-iqc_top,hold_slack_ns,0.009199
+iqc_top,hold_slack_ns,0.01355
 iqc_top,max_delays_ns,1.25
 iqc_top,period_ns,1.25
-iqc_top,power_mw,159.039
-iqc_top,setup_slack_ns,0.168665
-iqc_top,synth_cells,23719
+iqc_top,power_mw,158.439
+iqc_top,setup_slack_ns,0.213546
+iqc_top,synth_cells,24319
 iqc_top,timed_endpoints,26739
-iqc_top,wire_length_um,368210
+iqc_top,wire_length_um,271448
