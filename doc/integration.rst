@@ -5,7 +5,7 @@ Kushiro-IQC is delivered as one hard block, ``iqc_top``, which holds eight place
 hardened branch partition ``iqc_branch``. Chip integration places ``iqc_top`` as a macro,
 connects its pins to the front end, the transport block and the ring master, feeds its power from
 the bump array, and programs it through the register ring. Every figure below comes from the
-final build of both levels unless it names another run.
+build of release 1.1 (run record "Release 1.1") unless it names another run.
 
 Levels and outline
 ------------------
@@ -124,16 +124,16 @@ drop of the partition's own grid.
      - at the output queue, fed from the partition's M7 pins
    * - ``iqc_top``
      - 1.7%
-     - 0.859% (VDD), 0.742% (VSS)
+     - 0.861% (VDD), 0.746% (VSS)
      - counted with the power of all eight partitions
    * - both levels
      - 2.5%
-     - 1.464%
+     - 1.467%
      - sum of the two worst figures
 
 Each partition draws 19.1 mW at TT in its own workload run. Of that, 13.7 mW is in the three
 SRAM macros, which count 2 mW each on top of what their typical-only Liberty gives. The whole
-block draws 159.0 mW in the top's workload run. The power and IR figures
+block draws 158.4 mW in the top's workload run. The power and IR figures
 of both levels are therefore estimates.
 
 Clocks
@@ -158,7 +158,7 @@ Clocks
 
 Each clock reaches every register of the hierarchy through the block's own trees. The core clock
 runs on a trunk of seven buffers along the north strip to the eight partition clock pins, and a
-chain of six delay buffers ahead of the top's own tree brings the top's registers to the
+chain of five delay buffers ahead of the top's own tree brings the top's registers to the
 partitions' register latency. The flat clock-arrival check measured from the top's clock pins
 over every register of the hierarchy, the SRAM clock pins included:
 
@@ -173,33 +173,33 @@ over every register of the hierarchy, the SRAM clock pins included:
      - ``ring_clk`` skew (ps)
      - Registers
    * - SS
-     - 454.5
-     - 70.5
-     - 379.8
-     - 30.2
+     - 446.5
+     - 46.5
+     - 380.6
+     - 24.4
      - 55,834 and 3,123
    * - TT
-     - 344.8
-     - 70.0
-     - 300.2
-     - 33.1
+     - 341.5
+     - 49.4
+     - 302.0
+     - 24.9
      -
    * - FF
-     - 283.9
-     - 71.4
-     - 255.0
-     - 35.0
+     - 283.3
+     - 54.2
+     - 257.7
+     - 25.2
      -
 
 The limits are 595 ps of insertion delay and 100 ps of skew at every corner.
 
 The port budgets count from the mean clock arrival at the registers, not from the clock pin. In
-the top's own sign-off and in its timing views, that mean is taken over the top's registers and
-reads 393.2, 289.9 and 231.8 ps at SS, TT and FF behind the ``core_clk`` pin. The partitions'
-registers sit at 416.4, 317.6 and 262.3 ps, later than the top's by 23 to 30 ps, because the
-trunk's routed wires came out 13 ps slower than the estimate that the tree aimed with. A neighbour
-whose registers sit at another latency must take the difference out of the budget, or balance
-its tree to this one.
+the top's own sign-off and in its timing views, that mean is taken over the top's registers, and
+its late arrival reads 406.5, 302.1 and 243.0 ps at SS, TT and FF behind the ``core_clk`` pin. The
+top's tree is aimed at the partitions' mean register latency at SS (run record "The top's clock
+aim"). At FF the top's registers sit before the partitions', because the trunk's wires speed up
+less than the cells of the top's tree. A neighbour whose registers sit at another latency must
+take the difference out of the budget, or balance its tree to this one.
 
 Resets
 ------
@@ -274,9 +274,11 @@ every port has 4 ns of the 10 ns period and every output a load of 4 fF.
 
 The outputs ``st_tvalid``, ``st_tdata``, ``st_tkeep`` and ``st_tlast`` come straight from
 registers, and so does ``ring_out_*``. The top's layout flow repairs hold at the stream outputs
-to 30 ps beyond their zero minimum, because flat timing counts the budgets from the mean over
-every register of the hierarchy, which at FF sits after the top's own registers. Sign-off and the
-delivered constraints keep the budget as specified, so the 30 ps are margin for the transport
+to 60 ps beyond their zero minimum. Flat timing counts the budgets from the mean over every
+register of the hierarchy, which at FF sits after the top's own registers, and in the top's own
+timing the stream registers share the tree with the register that stands for the mean, which
+gives back 21 ps of reconvergence pessimism. Sign-off and the delivered constraints keep the
+budget as specified, so what the 60 ps leave over the flat need is margin for the transport
 block's side.
 
 Output drive
@@ -285,8 +287,8 @@ Output drive
 The views give every output a clock-to-output arc whose delay and transition grow with the load.
 The table gives, for each output group, the cell that drives the port in the final layout and the
 slope of the worst arc between the two largest loads of the view's tables (11.5 and 23.0 fF), at
-the fastest clock edge. It was read from the final layouts and views of release 1.0 with
-``scripts/output_drive.tcl`` (run record "Final build of both levels").
+the fastest clock edge. It was read from the final layouts and views of release 1.1 with
+``scripts/output_drive.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -301,51 +303,45 @@ the fastest clock edge. It was read from the final layouts and views of release 
    * - ``iqc_branch``
      - ``bo_valid``, ``bo_last``, ``bo_carrier``, ``bo_data``
      - 70
-     - ``HB1xp67_ASAP7_75t_R``
-     - 9.6 / 22.5
-     - 4.0 / 9.4
+     - ``BUFx6f_ASAP7_75t_L``
+     - 0.9 / 2.2
+     - 0.4 / 1.2
    * - ``iqc_branch``
      - ``ring_out_valid``, ``ring_out_data``
      - 33
-     - ``HB1xp67_ASAP7_75t_R``
-     - 9.9 / 23.2
-     - 4.2 / 10.2
+     - ``BUFx6f_ASAP7_75t_L``
+     - 1.1 / 3.5
+     - 0.9 / 2.8
    * - ``iqc_branch``
      - ``scan_out``
      - 9
-     - ``HB1xp67_ASAP7_75t_R``
-     - 9.7 / 22.6
-     - 4.1 / 9.6
+     - ``BUFx6f_ASAP7_75t_L``
+     - 1.1 / 3.1
+     - 0.8 / 2.4
    * - ``iqc_top``
      - ``st_tvalid``, ``st_tdata``, ``st_tkeep``, ``st_tlast``
      - 146
      - ``BUFx2_ASAP7_75t_R``
-     - 3.3 / 7.8
-     - 1.4 / 3.4
+     - 3.4 / 8.0
+     - 1.4 / 3.7
    * - ``iqc_top``
-     - ``ring_out_valid``
-     - 1
-     - ``BUFx2_ASAP7_75t_R``
-     - 3.3 / 7.8
-     - 1.4 / 3.5
-   * - ``iqc_top``
-     - ``ring_out_data``
-     - 32
-     - ``BUFx2_ASAP7_75t_R`` (23), ``BUFx3_ASAP7_75t_R`` (6), ``HB1xp67_ASAP7_75t_R`` (3)
-     - 9.7 / 22.5
-     - 4.0 / 9.5
+     - ``ring_out_valid``, ``ring_out_data``
+     - 33
+     - ``HB1xp67_ASAP7_75t_R``
+     - 9.8 / 22.7
+     - 4.1 / 9.7
    * - ``iqc_top``
      - ``scan_out``
      - 14
-     - ``BUFx2_ASAP7_75t_R`` (5), ``HB1xp67_ASAP7_75t_R`` (9)
-     - 9.7 / 22.5
+     - ``BUFx2_ASAP7_75t_R`` (4), ``HB1xp67_ASAP7_75t_R`` (10)
+     - 9.7 / 22.6
      - 4.0 / 9.5
 
-Every output of the partition is driven by an ``HB1xp67_ASAP7_75t_R`` delay cell, which the
-partition's hold repair put there. It is weaker than a ``BUFx2_ASAP7_75t_R`` by a factor of about
-three, so the top's wire from each ``bo_*``, ``ring_out_*`` and ``scan_out`` pin should be kept
-short or buffered next to the pin, as the top's own flow does. The ``iqc_top`` stream outputs are
-driven by the port buffers that the layout flow puts in.
+Every output of the partition is driven by ``BUFx6f_ASAP7_75t_L``, which *Kushiro-IQC floorplan*
+sizes for the wire over the north strip to the staging FIFO. The top's ``ring_out_*`` ports and
+ten of its ``scan_out`` ports are driven by ``HB1xp67_ASAP7_75t_R``, about three times weaker
+than ``BUFx2_ASAP7_75t_R``, so the chip's wire from them should be short or buffered next to the
+pin. The ring runs at 100 MHz with 4 ns budgets at its ports.
 
 Register ring
 -------------
@@ -494,8 +490,8 @@ the build, SHA-256 sum and a note. The tools that build each view are listed in 
      - SS, TT and FF
      - the parasitics of sign-off's extraction of each level
    * - SDC
-     - ``func`` and ``shift``
-     - standalone constraints of each level, resolved on the final layout, which give the port budgets above; each budget counts from one register per clock, which the header names with its offsets from the mean arrival at each corner
+     - ``func`` and ``shift`` at SS, TT and FF (``LEVEL.MODE.CORNER.sdc``)
+     - standalone constraints of each level, resolved on the final layout, which give the port budgets above; each budget counts from the register that sign-off took for the mean clock arrival at that corner, which the header names with its offsets from the mean
    * - sign-off report
      - one per level
      - the verdict and the figures of each level's sign-off run
@@ -513,11 +509,12 @@ Sign-off extracts ASAP7 with one set of RC rules, so the SPEF of TT and FF is th
 as that of SS, and the manifest says so.
 
 The SDC files of the hand-off stand alone and load nothing. Times are in ps and capacitances in
-fF. Each port budget counts from a register whose clock arrival is within 0.72 ps of the mean
-arrival of its clock at SS, TT and FF, so one file serves all three corners. Read back on their
-own, with nothing but the hand-off's netlist, Liberty and SPEF and the kit's cell models, they
-give every worst setup and hold of both levels in both modes within 0.33 ps of sign-off's (run
-record "Hand-off constraints and their read-back"). In OpenSTA the shift mode needs the kit's SEQ
+fF. Each port budget counts from the register that sign-off took for the mean clock arrival at
+the file's corner. Sign-off takes a register of its own at each corner, and on release 1.1's top
+no single register came within 1 ps of all three, so there is one file for each corner. Read
+back on their own, with nothing but the hand-off's netlist, Liberty and SPEF and the kit's cell
+models, they give every worst setup and hold of both levels in both modes within 0.45 ps of
+sign-off's (run record "Hand-off constraints and their read-back"). In OpenSTA the shift mode needs the kit's SEQ
 Liberty with the ``when`` condition taken off the ICG cells' CLK to GCLK arc, as sign-off reads
 it, because otherwise the registers behind the clock gates go untimed while ``scan_en`` is high.
 Sign-off timed the top's shift mode with the partition's functional model, the only model that
@@ -537,8 +534,8 @@ These figures rest on models rather than on the final layout alone:
 * the power and IR-drop figures of both levels, and the power grid in the GDS that they judged,
   because each SRAM counts 2 mW on top of what that same Liberty gives.
 
-The idle-power ratio, 4.6% of full load at TT, was measured on the final routed netlists of both
-levels with the sign-off TT extraction (run record "Final build of both levels").
+The idle-power ratio, 5.0% of full load at TT, was measured on the final routed netlists of both
+levels with the sign-off TT extraction.
 
 Known misses
 ------------
@@ -548,9 +545,10 @@ Both levels are SIGNOFF PASS. These items are known and stay as they are:
 * Four of the partition's 30 mutants survive the sign-off benches, against a bar of 26. None
   changes a port: three are proved so, and one shortens the gate's hold after a core reset,
   which only our own gate runs see (*Kushiro-IQC design review*, V1 to V5).
-* The top's registers sit 23 ps (SS) to 30 ps (FF) before the partitions' registers. The flat
-  skew is 70.5 ps against 100 ps, and the flow keeps 30 ps of extra hold at the stream outputs
-  for it.
+* At FF the top's registers sit before the partitions' registers. The flat skew is 54.2 ps at FF
+  against 100 ps, and the flow keeps 60 ps of extra hold at the stream outputs for it.
+* The partition's utilization is 53.02%, 0.02 points over the band that its outline's rounding
+  gives (run record "Partition output buffers"). Timing, power and IR drop are met on that layout.
 * The SRAMs' timing and power rest on their typical-only model and a 2 mW estimate each.
 
 Sign-off ran the kit's DRC deck on a sample of 10 um windows and does not judge markers in the
