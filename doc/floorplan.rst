@@ -80,7 +80,10 @@ design, and its growth must be measured again.
    * - utilization on the final layout
      - 52.8% (3,902 um2 of cells, 47 um2 of taps, 1,685 um2 of macros)
 
-These figures come from the run record "Final build of both levels".
+These figures come from the run record "Final build of both levels". Release 1.1 holds the same
+outline, and its final layout has 3,922 um2 of cells, 53.02%, over the band. Its output buffers,
+its chains along the tree and its SRAM leaf buffers changed the growth, which has not been
+measured again (run record "Partition output buffers").
 
 Macro placement
 ---------------
