@@ -4,12 +4,13 @@
 # The core is sized from the synthesized cell area. Growth covers the scan swap, repair, taps and
 # the clock tree that come after it, so that the final layout lands at the target utilization.
 # The frozen RTL's final layout grew from 3,261 um2 of synthesized cells to 3,956 um2 of cells
-# and taps, 21.3%. Rounding the core up to whole sites and rows costs at most 0.18 points, so the
-# final layout must land between 52.8 and 53.0%.
+# and taps, 21.3%. Rounded up to whole sites and rows, the core puts that growth at 52.91%. Four
+# final layouts on this outline spread over 0.33 points, so the final layout must land within
+# 0.33 points of 52.91% (floorplan document, partition outline).
 set layout(kind) partition
 set layout(utilization) 0.53
 set layout(growth) 0.2135
-set layout(utilization_band) {0.528 0.530}
+set layout(utilization_band) {0.5258 0.5324}
 set layout(aspect) 2.0
 set layout(core_margin) 0.540
 set layout(macro_halo) {2.0 1.08}

@@ -82,7 +82,7 @@ if {$layout(kind) eq "partition"} {
         set high [expr {$target + 0.01}]
     }
     result utilization [expr {$utilization >= $low && $utilization <= $high}] \
-        "[format %.1f [expr {100 * $utilization}]]% at $stage, allowed [format %.1f [expr {100 * $low}]] to [format %.1f [expr {100 * $high}]]%"
+        "[format %.2f [expr {100 * $utilization}]]% at $stage, allowed [format %.2f [expr {100 * $low}]] to [format %.2f [expr {100 * $high}]]%"
 } else {
     result outline [expr {[llength $macros] == $layout(partition_count)}] \
         "die [format %.2f $die_width] x [format %.2f $die_height] um, [llength $macros] partitions, utilization [format %.1f [expr {100 * $utilization}]]%"

@@ -84,7 +84,7 @@ check-scan-shift-%: $(CHECKS_DIR)/%/chains.txt $(CHECKS_DIR)/cells.v scripts/sca
 	|| { tail -5 $(CHECKS_DIR)/$*/scan_shift.log; exit 1; }
 
 # Utilization and SLVT share
-check-utilization-%: $$(call stage_file,$$*,def) scripts/utilization_slvt.tcl
+check-utilization-%: $$(call stage_file,$$*,def) scripts/utilization_slvt.tcl flow/$$*.tcl
 	mkdir -p $(CHECKS_DIR)/$*
 	LEVEL=$* STAGE=$(CHECK_STAGE) KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$< $(if $(filter iqc_top,$*),PARTITION_LEF=$(PARTITION_LEF_FILE)) \
 	$(PNR) scripts/utilization_slvt.tcl > $(CHECKS_DIR)/$*/utilization.log 2>&1; code=$$?; \

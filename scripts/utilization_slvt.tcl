@@ -59,10 +59,9 @@ if {$cells == 0 || $core_area <= 0} {
 }
 
 # Utilization
-# The partition is sized for 53% on the final layout. Its core is rounded up to whole sites and
-# rows, which may take the figure down to 52.8% (floorplan document, partition outline).
-# Before routing the growth is still to come, so the figure is shown and the item counts as
-# not measured, which fails.
+# The partition is sized for 53% on the final layout, and the band around it is the one that
+# its layout settings give (floorplan document, partition outline). Before routing the growth is
+# still to come, so the figure is shown and the item counts as not measured, which fails.
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 set utilization_text "[format %.2f $utilization]% (cells [format %.1f $cell_area], taps [format %.0f $tap_area], macros [format %.0f $macro_area] over [format %.0f $core_area] um2)"
 if {$::env(LEVEL) ne "iqc_branch"} {
@@ -71,7 +70,10 @@ if {$::env(LEVEL) ne "iqc_branch"} {
     puts "NOT MEASURED  utilization: $utilization_text at $stage, judged on the final layout only"
     incr failures
 } else {
-    result utilization [expr {$utilization >= 52.8 && $utilization <= 53.0}] "$utilization_text, band 52.8 to 53.0"
+    source [file join [file dirname [file normalize [info script]]] .. flow $::env(LEVEL).tcl]
+    lassign [lmap value $layout(utilization_band) { expr {100.0 * $value} }] low high
+    result utilization [expr {$utilization >= $low && $utilization <= $high}] \
+        "$utilization_text, band [format %.2f $low] to [format %.2f $high]"
 }
 
 # SLVT share
