@@ -495,17 +495,13 @@ would put them on M6 with BUFx6f every 138 um, and the short drops into the stri
 crossing would then take about six repeaters, one of them beside the weak port buffer, against 12 to
 17 repair cells in series today.
 
-The flow does not do this, and long wires are left to the stock repair. OpenROAD's commands give
-no layer range for a single net, and the global router put 72% of the long nets' length on M2 to
-M4, where the spacing falls to about the estimate's row. A trial with BUFx6f every 110 um saved
-under 1% of the top's repair cells, because the router's edge cures at routing still hit the
-planned nets (see the run record "Long wires at the top").
-
-Those cures are the router's own. At routing it gives every net among the partitions a sharper
-edge wherever switching neighbours could slow it, which none of our limits asks for, and at the
-top they take about a third of all repair cells. We keep them. Without them the stream's input
-``st_tready`` reaches its wide fanout 37 ps later, and one stream output misses hold at FF in the
-flat hierarchy by 0.8 ps, because the flow's extra output hold was sized with the cures in place.
+The flow does not do this for most long wires, which are left to the stock repair. OpenROAD's
+commands give no layer range for a single net, and the global router put 72% of the long nets'
+length on M2 to M4, where the spacing falls to about the estimate's row. A trial with BUFx6f every
+110 um saved under 1% of the top's repair cells, because the router's edge cures at routing still
+hit the planned nets (see the run record "Long wires at the top"). Those cures are off at the top
+since release 1.1 (run record "Edge cures at routing, with the new clock aim"), and release 1.2
+plans the ring's return (section Top output drive).
 
 Scan chains
 ~~~~~~~~~~~
@@ -575,6 +571,66 @@ budgets. The table counts the links of the final layouts.
      - 12
      - 9
      - 10
+
+Top output drive
+----------------
+
+Every output port of the top is driven by a buffer that stands two rows inside the core at its pin
+and that repair leaves as it is (``layout(output_buffers)`` in the top's settings). The timed
+placement would otherwise size a port buffer with a light load and wide setup slack down to
+``HB1xp67_ASAP7_75t_R``, as release 1.1 showed on the 33 ``ring_out_*`` ports and 10 of the
+``scan_out`` ports. The ECO stage fails if any output ends up driven by a hold cell or by a cell
+weaker than its planned buffer.
+
+The buffer's own wire is the short run to its pin. What it drives beyond that is the chip's wire,
+which the constraints stand in for with a load of 10 fF on the stream and 4 fF on the ring and
+scan outputs. We size the buffer for 100 ps of slew at SS into twice that load, so that the chip's
+wire may be twice as long as the constraints assume. The table gives the slew from the kit's SS
+Liberty at 40 ps input slew.
+
+.. list-table:: Output slew at SS (ps)
+   :header-rows: 1
+
+   * - cell
+     - 4 fF
+     - 10 fF
+     - 21 fF
+   * - ``HB1xp67_ASAP7_75t_R``
+     - 91
+     - 217
+     - 449
+   * - ``BUFx2_ASAP7_75t_R``
+     - 35
+     - 76
+     - 154
+   * - ``BUFx3_ASAP7_75t_R``
+     - 26
+     - 53
+     - 105
+   * - ``BUFx4_ASAP7_75t_R``
+     - 25
+     - 45
+     - 84
+   * - ``BUFx4_ASAP7_75t_L``
+     - 21
+     - 38
+     - 69
+
+The stream outputs therefore get ``BUFx4_ASAP7_75t_R`` (84 ps at 21 fF), and the ring and scan
+outputs ``BUFx2_ASAP7_75t_R`` (76 ps at 10 fF, more than twice their 4 fF).
+
+Ring return
+~~~~~~~~~~~
+
+``ring_out_*`` comes from the output register of ``u_branch7`` at the east end of the north strip
+and leaves at the west edge, about 660 um of wire for each of its 33 bits. The flow plans its
+repeaters. Each bit runs west along the lowest rows of the north strip and then down the west
+side strip to its pin, and ``BUFx6f_ASAP7_75t_L`` repeaters split the run into equal spans of at
+most 90 um, just inside the 97 um that the placement estimate allows for 100 ps (table above).
+That is seven repeaters a bit, 231 in all, named ``long_wire_ring_out_*``. Repair leaves the
+repeaters and their nets alone, and the port buffer at the west edge drives the pin. The ring
+runs at 100 MHz, so the delay of the run, about 0.5 ns at SS, matters only against the 4 ns port
+budget.
 
 Power and IR drop
 -----------------

@@ -117,33 +117,41 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $viol
     puts "eco: nothing to repair"
 }
 
-# Output drivers of a partition
-# Every output port must still be driven by the planned buffer or a stronger one, and by no hold
+# Output drivers
+# Every output port must still be driven by its planned buffer or a stronger one, and by no hold
 # cell, whatever the repairs did. The stage fails otherwise and writes no database.
-if {[info exists layout(output_buffer)]} {
+if {[info exists layout(output_buffers)]} {
     proc drive_resistance {master pin} {
         tcl::mathfunc::max {*}[lmap port [get_lib_pins */$master/$pin] { get_property $port drive_resistance }]
     }
-    set planned [drive_resistance $layout(output_buffer) Y]
+    proc planned_output_buffer {port} {
+        foreach {patterns cell} $::layout(output_buffers) {
+            foreach pattern $patterns {
+                if {[string match $pattern $port]} { return $cell }
+            }
+        }
+        error "eco: no planned output buffer for $port"
+    }
     set output_faults {}
     set output_count 0
     foreach bterm [$block getBTerms] {
         if {[$bterm getIoType] ne "OUTPUT"} continue
         incr output_count
+        set planned [planned_output_buffer [$bterm getName]]
         set drivers {}
         foreach iterm [[$bterm getNet] getITerms] {
             if {[$iterm isOutputSignal]} { lappend drivers $iterm }
         }
         set master [lmap iterm $drivers { [[$iterm getInst] getMaster] getName }]
         if {[llength $drivers] != 1 || [string match HB* $master]
-            || [drive_resistance $master [[[lindex $drivers 0] getMTerm] getName]] > $planned} {
-            lappend output_faults "[$bterm getName] ($master)"
+            || [drive_resistance $master [[[lindex $drivers 0] getMTerm] getName]] > [drive_resistance $planned Y]} {
+            lappend output_faults "[$bterm getName] ($master, planned $planned)"
         }
     }
     if {[llength $output_faults]} {
-        error "eco: [llength $output_faults] of $output_count output ports are not driven by $layout(output_buffer) or stronger: [lrange $output_faults 0 9]"
+        error "eco: [llength $output_faults] of $output_count output ports are not driven by their planned buffer or a stronger one: [lrange $output_faults 0 9]"
     }
-    puts "eco: all $output_count output ports driven by $layout(output_buffer) or stronger"
+    puts "eco: all $output_count output ports driven by their planned buffer or a stronger one"
 }
 
 write_db [file join $out_dir $stem.odb]

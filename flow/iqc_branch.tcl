@@ -83,9 +83,11 @@ set layout(place_density) 0.60
 set layout(place_setup_margin) 30
 set layout(max_fanout) 24
 
-# Output buffer, sized in the floorplan document for the wire over the north strip to the top's
-# staging FIFO. It drives every output port, and repair keeps it as placed.
-set layout(output_buffer) BUFx6f_ASAP7_75t_L
+# Output buffers: port patterns and the cell that drives them, sized in the floorplan document for
+# the wire over the north strip to the top's staging FIFO. Repair keeps them as placed.
+set layout(output_buffers) {
+    *    BUFx6f_ASAP7_75t_L
+}
 
 # Clock tree
 # The limit on clock-pin slew is 60 ps at the typical corner, and the tree is built to 50 ps at

@@ -79,6 +79,18 @@ set layout(max_fanout) 24
 # edge cuts to 37.5 um.
 set layout(stage_fence_width) 40.0
 
+# Output drive
+# Every output port has a buffer at its pin, sized for the load that the constraints put on it
+# (floorplan document, top output drive). Repair keeps the buffers as placed. The ring's return
+# from u_branch7 to the west edge gets repeaters every 90 um or less along the strip, the longest
+# span for 100 ps of slew at SS on the placement estimate with BUFx6f.
+set layout(output_buffers) {
+    {st_tvalid st_tdata* st_tkeep* st_tlast}    BUFx4_ASAP7_75t_R
+    {ring_out_valid ring_out_data* scan_out*}   BUFx2_ASAP7_75t_R
+}
+set layout(output_buffers_at_pins) 1
+set layout(ring_return) {{ring_out_valid ring_out_data*} BUFx6f_ASAP7_75t_L 90.0}
+
 # Clock tree
 # The partitions' core clock pins hang on a trunk of their own, and the top's registers are
 # delayed to the mean latency of the routed partition's registers behind its own clock pin, at SS.

@@ -20,6 +20,9 @@ iqc_top_LAYOUT_ENV = PARTITION_LEF=$(FINAL_VIEWS)/iqc_branch.lef PARTITION_LIB=$
 	PARTITION_LIB_SS=$(FINAL_VIEWS)/iqc_branch_ss.lib PARTITION_LIB_FF=$(FINAL_VIEWS)/iqc_branch_ff.lib \
 	PARTITION_LATENCY=$(FINAL_VIEWS)/clock_latency.txt
 
+# Scripts that only the top's placement reads
+iqc_top_PLACE_INPUTS := flow/long_wires.tcl
+
 # Stamps of the layout stages
 # Every stage reads the level's own settings, flow/LEVEL.tcl. A level without a fitted RC table
 # takes the platform's values.
@@ -32,7 +35,7 @@ $(foreach level,$(LEVELS),\
 		$(call LAYOUT_SETTINGS,$(level)))\
 	$(call stamp,$(BUILD_DIR)/$(level)/stamps/pdn.txt,$(call layout_inputs,$(level),pdn),$(call LAYOUT_SETTINGS,$(level)))\
 	$(call stamp,$(BUILD_DIR)/$(level)/stamps/place.txt,\
-		$(call layout_inputs,$(level),place,flow/scan_stitch.tcl $(call rc_inputs,$(level))),$(call LAYOUT_SETTINGS,$(level)))\
+		$(call layout_inputs,$(level),place,flow/scan_stitch.tcl $($(level)_PLACE_INPUTS) $(call rc_inputs,$(level))),$(call LAYOUT_SETTINGS,$(level)))\
 	$(call stamp,$(BUILD_DIR)/$(level)/stamps/picture.txt,scripts/layout_picture.tcl $(KIT_FILES),OPENROAD $(level)_LAYOUT_ENV))
 
 $(call stamp,$(BUILD_DIR)/iqc_branch/stamps/views.txt,\

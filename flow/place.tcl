@@ -127,14 +127,23 @@ read_sdc $::env(SDC)
 # port one known pin load and drive for the timing model.
 buffer_ports -inputs -outputs -buffer_cell $kit(port_buffer)
 
-# Output buffers of a partition
-# Each output port's buffer becomes the planned cell, and the buffer and its port net are kept from
-# repair. Left free, the timed placement sizes them down to the weakest buffer that the kit allows,
-# because the port's own load is light and its setup slack wide.
-if {[info exists layout(output_buffer)]} {
-    set output_master [[ord::get_db] findMaster $layout(output_buffer)]
+# Planned output buffers
+# Each output port's buffer becomes the cell that the settings plan for its wire, and the buffer
+# and its port net are kept from repair. Left free, the timed placement sizes them down to the
+# weakest buffer that the kit allows, because a port's own load is light and its setup slack wide.
+proc planned_output_buffer {port} {
+    foreach {patterns cell} $::layout(output_buffers) {
+        foreach pattern $patterns {
+            if {[string match $pattern $port]} { return $cell }
+        }
+    }
+    error "place: no planned output buffer for $port"
+}
+
+if {[info exists layout(output_buffers)]} {
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {[$bterm getIoType] ne "OUTPUT"} continue
+        set output_master [[ord::get_db] findMaster [planned_output_buffer [$bterm getName]]]
         foreach iterm [[$bterm getNet] getITerms] {
             if {![$iterm isOutputSignal]} continue
             [$iterm getInst] swapMaster $output_master
@@ -150,6 +159,13 @@ dict for {branch group} $fences {
     set region [$group getRegion]
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
+}
+
+# Output buffers at their pins, and the ring's return
+# At the top each output buffer is moved next to its pin, and the long runs that the settings
+# name get planned repeaters before repair sees them (flow/long_wires.tcl).
+if {[info exists layout(output_buffers_at_pins)]} {
+    source [file join $flow_dir long_wires.tcl]
 }
 estimate_parasitics -placement
 
