@@ -632,6 +632,96 @@ repeaters and their nets alone, and the port buffer at the west edge drives the 
 runs at 100 MHz, so the delay of the run, about 0.5 ns at SS, matters only against the 4 ns port
 budget.
 
+Spare cells
+-----------
+
+The top carries spare cells for functional changes in metal only, on the base layers that this
+release lays down. They are grouped in seven clusters along the middle of the north strip, each
+with eight flip-flops and sixty gates. One cluster stands beside the top ring node at the west
+end, one in the framer's gap between the fences of branches 3 and 4, and the others over the
+staging FIFOs and sequence tables of branches 1, 2, 5, 6 and 7 (``layout(spare_clusters)``).
+
+.. list-table:: Contents of one cluster
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+   * - flop
+     - ``SDFHx2_ASAP7_75t_R``
+     - 8
+   * - inv
+     - ``INVx2_ASAP7_75t_R``
+     - 8
+   * - buf
+     - ``BUFx2_ASAP7_75t_R``
+     - 6
+   * - nand2
+     - ``NAND2x2_ASAP7_75t_R``
+     - 8
+   * - nor2
+     - ``NOR2x2_ASAP7_75t_R``
+     - 8
+   * - and2, or2
+     - ``AND2x2_ASAP7_75t_R``, ``OR2x2_ASAP7_75t_R``
+     - 6 each
+   * - ao22, oa22
+     - ``AO22x2_ASAP7_75t_R``, ``OA22x2_ASAP7_75t_R``
+     - 4 each
+   * - ao21, oa21
+     - ``AO21x2_ASAP7_75t_R``, ``OA21x2_ASAP7_75t_R``
+     - 2 each
+   * - xor2, xnor2
+     - ``XOR2x2_ASAP7_75t_R``, ``XNOR2x2_ASAP7_75t_R``
+     - 4 and 2
+
+The flip-flop is the design's own scan flop in its x2 size, so a change can clock it from either
+``core_clk`` or ``ring_clk`` and give it a hold or select input through an AO22 pair. The gates
+cover the logic that such a change needs: inversion, the two-input functions, AND-OR and OR-AND
+selects and parity. Every spare is RVT and of the x2 drive class, about 7.1 ps/fF at SS.
+
+Distance
+~~~~~~~~
+
+A spare serves a unit only if the wire to it costs little of the cycle. A metal-only change may
+use every metal layer that the top routes signals on (M1 to M7). A spare of 7.1 ps/fF that drives
+L um of wire adds about::
+
+    7.1 c L + 0.5 r c L^2
+
+which is 127 ps for 80 um on the fitted placement estimate (23.2 ohm/um, 0.196 fF/um), about a
+tenth of the 1,250 ps period, and less on the fitted M2 (121 ps) or M6 (109 ps). A change of up
+to 8 flops and 60 gates in any unit of the top's own logic (framer, arbiter, stream slice, top ring
+node, each sequence table and each staging FIFO's control) therefore finds a whole cluster within
+80 um of the unit's nearest register (``layout(spare_distance)``). A longer connection takes a
+spare buffer as a repeater.
+
+The clusters stand at most 108 um apart along the strip, so with the strip's 28 um height and a
+cluster's own size of about 12 by 5 um, every register of the top's own logic lies within about 75
+um of a cluster's centre. The 476 spares are about 1.7% of the top's own standard cells, more than
+the 1% that the plan requires, and take about 60 um2.
+
+State of each spare
+~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare is tied low by a ``TIELOx1_ASAP7_75t_R`` of its cluster, sixteen inputs to
+a tie cell at most, and every output is left open, so a change cuts a tie wire and connects the
+pin. The flip-flops' clock, data, scan input and scan enable are tied low as well, so they sit on
+no clock tree. On the tree they would cost, by the kit's TT Liberty, about 1.1 uW each at
+800 MHz, or about 0.06 mW for the 56 flops, 2% of the top's idle power of 3.1 mW in release 1.1,
+and they would add 56 sinks to the leaves near them. Tied off they cost only their leakage, and
+leave the tree's skew and insertion delay as they are. A change that uses a spare flop connects its
+clock pin to the nearest leaf net of the clock that it needs, and that leaf's delay grows by the
+pin and wire, a few picoseconds, which the change's own timing run must check.
+
+Spares go in after the placement stage's repair, are kept from every later repair and resizing,
+and are fixed where the first legalization puts them, so no stage moves them and fill goes around
+them. The scan chains are stitched before they exist, so no chain reaches them. They are named
+``spare_<cluster>_<kind>_<number>`` and their tie cells ``spare_<cluster>_tie_<number>``, so a later
+sign-off of a metal-only change can list them all as ``spare_*`` among the cells that may change.
+``scripts/spare_cells.tcl`` (``make CHECK_STAGE=final check-spares-iqc_top``) reports the spares of
+a layout by kind and cluster and checks the plan above.
+
 Power and IR drop
 -----------------
 

@@ -91,6 +91,37 @@ set layout(output_buffers) {
 set layout(output_buffers_at_pins) 1
 set layout(ring_return) {{ring_out_valid ring_out_data*} BUFx6f_ASAP7_75t_L 90.0}
 
+# Spare cells
+# Seven clusters over the north strip, each with eight flops and sixty gates, at x (um). Every
+# register of the top's own logic lies within 80 um of a whole cluster (floorplan document, spare
+# cells). Inputs are tied low, at most 16 to a tie cell.
+set layout(spare_clusters) {
+    ring     24
+    stage1  134
+    stage2  240
+    framer  348
+    stage5  442
+    stage6  536
+    stage7  630
+}
+set layout(spare_mix) {
+    flop   SDFHx2_ASAP7_75t_R   8
+    inv    INVx2_ASAP7_75t_R    8
+    buf    BUFx2_ASAP7_75t_R    6
+    nand2  NAND2x2_ASAP7_75t_R  8
+    nor2   NOR2x2_ASAP7_75t_R   8
+    and2   AND2x2_ASAP7_75t_R   6
+    or2    OR2x2_ASAP7_75t_R    6
+    ao22   AO22x2_ASAP7_75t_R   4
+    oa22   OA22x2_ASAP7_75t_R   4
+    ao21   AO21x2_ASAP7_75t_R   2
+    oa21   OA21x2_ASAP7_75t_R   2
+    xor2   XOR2x2_ASAP7_75t_R   4
+    xnor2  XNOR2x2_ASAP7_75t_R  2
+}
+set layout(spare_tie_fanout) 16
+set layout(spare_distance) 80.0
+
 # Clock tree
 # The partitions' core clock pins hang on a trunk of their own, and the top's registers are
 # delayed to the mean latency of the routed partition's registers behind its own clock pin, at SS.

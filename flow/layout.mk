@@ -21,7 +21,7 @@ iqc_top_LAYOUT_ENV = PARTITION_LEF=$(FINAL_VIEWS)/iqc_branch.lef PARTITION_LIB=$
 	PARTITION_LATENCY=$(FINAL_VIEWS)/clock_latency.txt
 
 # Scripts that only the top's placement reads
-iqc_top_PLACE_INPUTS := flow/long_wires.tcl
+iqc_top_PLACE_INPUTS := flow/long_wires.tcl flow/spare_cells.tcl
 
 # Stamps of the layout stages
 # Every stage reads the level's own settings, flow/LEVEL.tcl. A level without a fitted RC table

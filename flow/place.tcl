@@ -176,7 +176,16 @@ set_opt_config -default_max_fanout $layout(max_fanout)
 set_max_fanout $layout(max_fanout) [current_design]
 repair_design -case_ports
 repair_timing -setup -setup_margin $layout(place_setup_margin)
+
+# Spare cells of the top go in after repair, so that no repair sees them, and stay where the first
+# legalization puts them (flow/spare_cells.tcl).
+if {[info exists layout(spare_clusters)]} {
+    source [file join $flow_dir spare_cells.tcl]
+}
 detailed_placement
+if {[info exists layout(spare_clusters)]} {
+    fix_spare_cells
+}
 improve_placement
 check_placement -verbose
 

@@ -405,9 +405,10 @@ proc loads_through {net} {
 }
 
 set first_stage_pattern {(^|\.)stage1(\[[0-9]+\])?(\$.*)?$}
+# Spare flops stay off the chains by plan (floorplan document, spare cells).
 set scan_flops {}
 foreach inst $cells {
-    if {[$inst findITerm SI] ne "NULL"} {
+    if {[$inst findITerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
         lappend scan_flops $inst
     }
 }

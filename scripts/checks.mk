@@ -91,6 +91,16 @@ check-utilization-%: $$(call stage_file,$$*,def) scripts/utilization_slvt.tcl fl
 	grep -E '^(PASS|FAIL|INFO|NOT MEASURED|utilization_slvt)' $(CHECKS_DIR)/$*/utilization.log; \
 	test $$code -eq 0 && grep -q '^utilization_slvt: .* passed' $(CHECKS_DIR)/$*/utilization.log
 
+# Spare cells of the top
+check-spares-iqc_top: $(call stage_file,iqc_top,def) scripts/spare_cells.tcl flow/iqc_top.tcl
+	mkdir -p $(CHECKS_DIR)/iqc_top
+	LEVEL=iqc_top KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$< PARTITION_LEF=$(PARTITION_LEF_FILE) \
+	$(PNR) scripts/spare_cells.tcl > $(CHECKS_DIR)/iqc_top/spares.log 2>&1; code=$$?; \
+	grep -E '^(PASS|FAIL|INFO|spare_cells)' $(CHECKS_DIR)/iqc_top/spares.log; \
+	test $$code -eq 0 && tail -1 $(CHECKS_DIR)/iqc_top/spares.log | grep -q '^spare_cells: iqc_top passed$$'
+
+.PHONY: check-spares-iqc_top
+
 # Timing sessions
 # One session per corner, or per mode and corner. The flat design is the top with the
 # partition's netlist and parasitics under each instance.
@@ -163,8 +173,9 @@ check-idle-power: $(CHECKS_DIR)/power/idle.vcd $(CHECKS_DIR)/power/workload.vcd 
 # Top and partition power at full load
 # Standard-cell power at TT over the workload run's full-load window, for the top's own cells and
 # for each partition instance. It is defined on the final layout with the sign-off extraction
-# only. TOP_POWER_MAX_MW, when given, bounds the top's own figure.
-TOP_POWER_MAX_MW ?=
+# only. TOP_POWER_MAX_MW bounds the top's own figure without its spare cells, at release 1.1's
+# figure unless given.
+TOP_POWER_MAX_MW ?= 8.418
 
 ifeq ($(CHECK_STAGE),final)
 check-top-power: $(CHECKS_DIR)/power/workload.vcd $(call spef_file,iqc_top,tt) $(call spef_file,iqc_branch,tt) \
@@ -233,8 +244,8 @@ check-stage-margins-%: $(CHECKS_DIR)/%/endpoints_extracted.rpt scripts/stage_mar
 # The top's own registers are part of the flat hierarchy, whose clock arrival is the target.
 CHECKS := check-scan-shift-iqc_branch check-scan-shift-iqc_top check-utilization-iqc_branch \
 	check-utilization-iqc_top check-clock-arrival-iqc_branch check-clock-arrival-flat \
-	check-flat-timing check-ir-split check-idle-power check-rc-fit-iqc_branch check-rc-fit-iqc_top \
-	check-stage-margins-iqc_branch check-stage-margins-iqc_top
+	check-flat-timing check-ir-split check-idle-power check-top-power check-rc-fit-iqc_branch \
+	check-rc-fit-iqc_top check-stage-margins-iqc_branch check-stage-margins-iqc_top check-spares-iqc_top
 
 # Every check runs, and the target fails if one of them did.
 checks:

@@ -47,21 +47,22 @@ if {[llength $partitions] == 0} {
     append view "\nsave_image -width $width $::env(IMAGE)\n"
 } else {
     # Module groups of the top's own cells: name, highlight group, instance patterns
-    # The first group whose pattern matches takes the cell, so the arbiter comes before the framer.
+    # The first group whose pattern matches takes the cell. The display has eight highlight
+    # groups, so the arbiter is drawn with the framer that holds it.
     set groups {
         {staging FIFOs} 0 {u_stage*}
-        {arbiter} 4 {u_framer.u_arbiter.*}
+        {spare cells} 4 {spare_*}
         {framer} 2 {u_framer.* u_core_reset_sync.*}
         {stream slice} 3 {u_stream_slice.*}
         {ring node} 6 {u_ring_node.* u_ring_reset_sync.*}
         {clock tree} 1 {clkbuf_* core_clk_trunk_buffer_* core_clk_delay_buffer_* clockgate* g_stage_gate*}
-        {repair buffers} 7 {load_slew* hold* rebuffer* fanout* max_length*}
-        {port buffers} 5 {input* output*}
+        {repair} 7 {load_slew* hold* rebuffer* fanout* max_length*}
+        {planned} 5 {input* output* long_wire*}
     }
     # Legend colours of highlight groups 0 to 7, lighter than the GUI's own where those are too
     # dark to read on black
     set group_colours {#00ff00 #ffff00 #00ffff #ff00ff #ff0000 #00a000 #c040c0 #4060ff}
-    set module_groups {0 4 2 3 6}
+    set module_groups {0 2 3 6}
     set repair_group 7
 
     set queue {}
@@ -126,13 +127,17 @@ if {[llength $partitions] == 0} {
     set die_y1 [expr {[$die yMax] / double($dbu)}]
     set row_y0 $die_y1
     set row_y1 $die_y0
-    set west $die_x1
+    set centres {}
     foreach inst $partitions {
         set box [$inst getBBox]
         set row_y0 [expr {min($row_y0, [$box yMin] / double($dbu))}]
         set row_y1 [expr {max($row_y1, [$box yMax] / double($dbu))}]
-        set west [expr {min($west, ([$box xMin] + [$box xMax]) / 2.0 / $dbu)}]
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     }
+    # The strip labels stand over the channel after the first partition, clear of the spare
+    # clusters at the west end and over the second partition.
+    set centres [lsort -real $centres]
+    set west [expr {([lindex $centres 0] + [lindex $centres 1]) / 2.0}]
     set labels [list \
         $west [expr {($row_y1 + $die_y1) / 2.0}] "north strip" white \
         $west [expr {($die_y0 + $row_y0) / 2.0}] "south strip" white]

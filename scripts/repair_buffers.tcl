@@ -48,6 +48,7 @@ proc stage_of {inst} {
 # command that made it. The timed placement rebuffers long and critical nets under the same
 # prefix as setup repair, so the stage tells the two apart. Slew and capacitance repairs share
 # one prefix and stay together. long_wire is the prefix of repeaters planned ahead of repair.
+# Spare cells are no repair cells.
 set prefix_causes {
     input       port
     output      port
@@ -85,7 +86,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![is_buffer_master $master]} continue
     set name [$inst getName]
-    if {[regexp {^_[0-9]+_$} $name]} continue
+    if {[regexp {^_[0-9]+_$} $name] || [string match spare_* $name]} continue
     set clock 0
     foreach pattern $clock_patterns {
         if {[string match $pattern $name]} { set clock 1 }
