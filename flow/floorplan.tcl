@@ -9,7 +9,13 @@ source [file join $flow_dir $level.tcl]
 set_thread_count $::env(THREADS)
 
 # Views
-read_lef $kit(tech_lef)
+# A level that asks for it routes under the stricter line-end rules of the kit folder's copy of the
+# technology LEF (flow/kit/make_kit.tcl).
+if {[info exists layout(strict_line_ends)]} {
+    read_lef $kit(tech_lef_strict)
+} else {
+    read_lef $kit(tech_lef)
+}
 foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] {
     read_lef $lef
 }

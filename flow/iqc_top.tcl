@@ -35,6 +35,10 @@ set layout(pin_layers_horizontal) {M4}
 set layout(pin_layers_vertical) {M5}
 
 # Routing
+# The top's wires follow the deck's line-end rules on M4 and M5, which the kit's technology LEF
+# states too loosely for the router (run record "Release 1.2", DRC classes). The partition keeps
+# the kit's rules of its released layout.
+set layout(strict_line_ends) 1
 set layout(signal_layers) M2-M7
 set layout(clock_layers) M4-M7
 

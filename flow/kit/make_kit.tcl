@@ -80,6 +80,35 @@ foreach macro $macros {
 
 # Physical views
 set kit(tech_lef) [must_exist [file join $platform lef asap7_tech_1x_201209.lef]]
+
+# Line-end rules for the router
+# The deck wants 40 nm between M4 or M5 line ends that lie within 48 nm across the tracks, and an
+# overlap of at least 44 nm where two wires meet on adjacent tracks. The technology LEF looks only
+# 40 nm across for the first, and its keep-out for the second reaches 24.25 nm to the side, which
+# the 1 nm grid takes to the 24 nm gap between adjacent tracks, so it never applies. This copy
+# widens the two to 48 nm and 25 nm on M4 and M5 and is otherwise the same file. A level reads it
+# where its settings ask for it (layout(strict_line_ends)).
+set rule_changes {
+    "ENDOFLINE 0.025 WITHIN 0.04 " "ENDOFLINE 0.025 WITHIN 0.048 "
+    "EXTENSION 0.048 0.02425 0.048" "EXTENSION 0.048 0.025 0.048"
+}
+set strict_lines {}
+set changed 0
+set layer ""
+foreach line [split [read_text $kit(tech_lef)] "\n"] {
+    regexp {^LAYER\s+(\S+)} $line -> layer
+    if {$layer in {M4 M5}} {
+        set new_line [string map $rule_changes $line]
+        if {$new_line ne $line} { incr changed }
+        set line $new_line
+    }
+    lappend strict_lines $line
+}
+if {$changed != 4} { fail "expected 4 line-end rules on M4 and M5 in $kit(tech_lef), changed $changed" }
+set kit(tech_lef_strict) [file normalize [file join $out_dir tech_strict_line_ends.lef]]
+set channel [open $kit(tech_lef_strict) w]
+puts -nonewline $channel [join $strict_lines "\n"]
+close $channel
 set kit(cell_lefs) {}
 set kit(cell_gds) {}
 set kit(cell_cdl) {}
