@@ -584,9 +584,8 @@ weaker than its planned buffer.
 
 The buffer's own wire is the short run to its pin. What it drives beyond that is the chip's wire,
 which the constraints stand in for with a load of 10 fF on the stream and 4 fF on the ring and
-scan outputs. We size the buffer for 100 ps of slew at SS into twice that load, so that the chip's
-wire may be twice as long as the constraints assume. The table gives the slew from the kit's SS
-Liberty at 40 ps input slew.
+scan outputs. We size the buffer for 100 ps of slew at SS into that load. The table gives the slew
+from the kit's SS Liberty at 40 ps input slew.
 
 .. list-table:: Output slew at SS (ps)
    :header-rows: 1
@@ -611,13 +610,13 @@ Liberty at 40 ps input slew.
      - 25
      - 45
      - 84
-   * - ``BUFx4_ASAP7_75t_L``
-     - 21
-     - 38
-     - 69
 
-The stream outputs therefore get ``BUFx4_ASAP7_75t_R`` (84 ps at 21 fF), and the ring and scan
-outputs ``BUFx2_ASAP7_75t_R`` (76 ps at 10 fF, more than twice their 4 fF).
+Every output therefore gets ``BUFx2_ASAP7_75t_R``, 76 ps at the stream's 10 fF and 35 ps at the
+ring's and scan's 4 fF. A larger buffer on the stream costs power, because its 146 outputs switch
+on most cycles at full load. A first layout with ``BUFx4_ASAP7_75t_R`` there, sized for twice the
+load, drew about 0.08 uW more per output at a quarter of the cycles by the TT Liberty, and its top
+missed the power of release 1.1 (run record "Release 1.2"). A chip whose wire from the stream pins
+is longer than the constraints assume should buffer it next to the pins.
 
 Ring return
 ~~~~~~~~~~~
@@ -636,10 +635,13 @@ Spare cells
 -----------
 
 The top carries spare cells for functional changes in metal only, on the base layers that this
-release lays down. They are grouped in seven clusters along the middle of the north strip, each
+release lays down. They are grouped in eight clusters along the middle of the north strip, each
 with eight flip-flops and sixty gates. One cluster stands beside the top ring node at the west
-end, one in the framer's gap between the fences of branches 3 and 4, and the others over the
-staging FIFOs and sequence tables of branches 1, 2, 5, 6 and 7 (``layout(spare_clusters)``).
+end, one in the framer's gap between the fences of branches 3 and 4, and one in each other gap
+between two staging FIFO fences (``layout(spare_clusters)``). In the gaps they push no FIFO
+register aside. A first layout with the clusters over the FIFOs had 4% more clock wire capacitance
+in the FIFOs' gated trees than release 1.1, and its top drew 18 uW more (run record "Release
+1.2").
 
 .. list-table:: Contents of one cluster
    :header-rows: 1
@@ -696,10 +698,11 @@ node, each sequence table and each staging FIFO's control) therefore finds a who
 80 um of the unit's nearest register (``layout(spare_distance)``). A longer connection takes a
 spare buffer as a repeater.
 
-The clusters stand at most 108 um apart along the strip, so with the strip's 28 um height and a
-cluster's own size of about 12 by 5 um, every register of the top's own logic lies within about 75
-um of a cluster's centre. The 476 spares are about 1.7% of the top's own standard cells, more than
-the 1% that the plan requires, and take about 60 um2.
+The clusters stand at most 82 um apart along the strip, and the last one 59 um from the strip's
+east end, so with the strip's 28 um height and a cluster's own size of about 12 by 5 um, every
+register of the top's own logic lies within about 75 um of a cluster's centre. The 544 spares are
+about 2% of the top's own standard cells, more than the 1% that the plan requires, and take about
+70 um2.
 
 State of each spare
 ~~~~~~~~~~~~~~~~~~~
@@ -708,8 +711,8 @@ Every input of a spare is tied low by a ``TIELOx1_ASAP7_75t_R`` of its cluster, 
 a tie cell at most, and every output is left open, so a change cuts a tie wire and connects the
 pin. The flip-flops' clock, data, scan input and scan enable are tied low as well, so they sit on
 no clock tree. On the tree they would cost, by the kit's TT Liberty, about 1.1 uW each at
-800 MHz, or about 0.06 mW for the 56 flops, 2% of the top's idle power of 3.1 mW in release 1.1,
-and they would add 56 sinks to the leaves near them. Tied off they cost only their leakage, and
+800 MHz, or about 0.07 mW for the 64 flops, 2% of the top's idle power of 3.1 mW in release 1.1,
+and they would add 64 sinks to the leaves near them. Tied off they cost only their leakage, and
 leave the tree's skew and insertion delay as they are. A change that uses a spare flop connects its
 clock pin to the nearest leaf net of the clock that it needs, and that leaf's delay grows by the
 pin and wire, a few picoseconds, which the change's own timing run must check.

@@ -89,24 +89,26 @@ set layout(stage_fence_width) 40.0
 # from u_branch7 to the west edge gets repeaters every 90 um or less along the strip, the longest
 # span for 100 ps of slew at SS on the placement estimate with BUFx6f.
 set layout(output_buffers) {
-    {st_tvalid st_tdata* st_tkeep* st_tlast}    BUFx4_ASAP7_75t_R
-    {ring_out_valid ring_out_data* scan_out*}   BUFx2_ASAP7_75t_R
+    {st_tvalid st_tdata* st_tkeep* st_tlast ring_out_valid ring_out_data* scan_out*} BUFx2_ASAP7_75t_R
 }
 set layout(output_buffers_at_pins) 1
 set layout(ring_return) {{ring_out_valid ring_out_data*} BUFx6f_ASAP7_75t_L 90.0}
 
 # Spare cells
-# Seven clusters over the north strip, each with eight flops and sixty gates, at x (um). Every
-# register of the top's own logic lies within 80 um of a whole cluster (floorplan document, spare
-# cells). Inputs are tied low, at most 16 to a tie cell.
+# Eight clusters over the north strip, each with eight flops and sixty gates, at x (um): one beside
+# the top ring node, one in the framer's gap and one in each gap between two staging FIFO fences,
+# where they push no FIFO register aside. Every register of the top's own logic lies within 80 um
+# of a whole cluster (floorplan document, spare cells). Inputs are tied low, at most 16 to a tie
+# cell.
 set layout(spare_clusters) {
     ring     24
-    stage1  134
-    stage2  240
+    b0b1    102
+    b1b2    184
+    b2b3    266
     framer  348
-    stage5  442
-    stage6  536
-    stage7  630
+    b4b5    430
+    b5b6    512
+    b6b7    594
 }
 set layout(spare_mix) {
     flop   SDFHx2_ASAP7_75t_R   8
