@@ -134,10 +134,10 @@ if {[llength $partitions] == 0} {
         set row_y1 [expr {max($row_y1, [$box yMax] / double($dbu))}]
         lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     }
-    # The strip labels stand over the channel after the first partition, clear of the spare
-    # clusters at the west end and over the second partition.
+    # The strip labels stand a quarter pitch east of the first partition's centre, clear of the
+    # spare clusters beside the ring node and in the gap after the first staging FIFO.
     set centres [lsort -real $centres]
-    set west [expr {([lindex $centres 0] + [lindex $centres 1]) / 2.0}]
+    set west [expr {[lindex $centres 0] + ([lindex $centres 1] - [lindex $centres 0]) / 4.0}]
     set labels [list \
         $west [expr {($row_y1 + $die_y1) / 2.0}] "north strip" white \
         $west [expr {($die_y0 + $row_y0) / 2.0}] "south strip" white]
