@@ -146,7 +146,29 @@ their test task or phase. Results are kept with the runs, not here.
      - The partition's clock tree stage stitches the chains again along the tree, one leaf buffer after another, and 14 links cross leaves. The top's hold repair at routing pads only the ends that miss its margin (``tools/``).
      - Run records "Partition output buffers" (Hold cells and the utilization band), "Hold cells at the top after the release 1.1 changes" and "Release 1.1". ``check-scan-shift-iqc_branch``, ``check-scan-shift-iqc_top``.
 
-Rows L1 to L5 are the causes of repair and power at the top that release 1.1 fixes.
+   * - T1
+     - The top had no spare cells, so a functional change found after tape-out of release 1.1 would need new base layers.
+     - serious
+     - Eight clusters of 8 flops and 60 gates stand along the north strip, one beside the top ring node, one in the framer's gap and one in each other gap between two staging FIFO fences, with every register of the top's own logic within 80 um of a whole cluster, the distance over which a spare of the x2 drive class adds a tenth of the period at SS (*Kushiro-IQC floorplan*, Spare cells). Their inputs are tied low, their outputs open, and the flops sit on no clock tree.
+     - Run record "Release 1.2". ``check-spares-iqc_top``.
+   * - T2
+     - The top's 33 ``ring_out_*`` ports and 10 of its ``scan_out`` ports were driven by ``HB1xp67_ASAP7_75t_R``, which the timed placement's repair had chosen for their light load and wide slack, and the ring's return crossed the strip from ``u_branch7`` to the west edge on whatever repair put there.
+     - moderate
+     - Every output of the top has a planned ``BUFx2_ASAP7_75t_R`` at its pin, sized for the load that the constraints give and kept from repair, and the ring's return has 231 planned repeaters at most 90 um apart (*Kushiro-IQC floorplan*, Top output drive). The ECO stage stops on a weaker driver at both levels.
+     - Run record "Release 1.2". The ECO stage's drive check, seen to fail on the top of release 1.1.
+   * - T3
+     - The partition's utilization band of 52.8 to 53.0% assumed that the growth after synthesis was known to 21 um2, but four builds on the held outline spread over 35 um2, and release 1.1 ended at 53.02%.
+     - minor
+     - The band is the sizing point of 52.91% plus or minus that spread, 52.58 to 53.24%, inside the specification's 53% to the whole percent (*Kushiro-IQC floorplan*, Utilization band). The partition's layout is unchanged.
+     - ``check-utilization-iqc_branch`` and the floorplan check. Run record "Release 1.2" (the partition's final DEF and netlists equal release 1.1's).
+   * - T4
+     - Four DRC classes of the top (M4.S.3, M4.S.4, M4.S.5, M5.S.5) were not seen in the stock block that we compared, and their standing rested on sign-off's list alone.
+     - minor
+     - The markers are located by region from the sign-off report, and each class is traced to the router's wiring, against line-end rules that the kit's technology LEF states too loosely for it. The top now routes under a copy of that LEF with the deck's rules on M4 and M5, and its own wiring shows none of the four classes. The partition keeps its released layout and its markers, and a scratch build of it under the same copy showed none.
+     - ``make drc-regions-iqc_top``. Run record "Release 1.2", DRC classes.
+
+Rows L1 to L5 are the causes of repair and power at the top that release 1.1 fixes. Rows T1 to T4
+make the top of release 1.2 a base for changes in metal only.
 
 Later findings, and any later change to the architecture, are reviewed in the same way and
 added as new rows.

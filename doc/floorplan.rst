@@ -639,7 +639,7 @@ release lays down. They are grouped in eight clusters along the middle of the no
 with eight flip-flops and sixty gates. One cluster stands beside the top ring node at the west
 end, one in the framer's gap between the fences of branches 3 and 4, and one in each other gap
 between two staging FIFO fences (``layout(spare_clusters)``). In the gaps they push no FIFO
-register aside. A first layout with the clusters over the FIFOs had 4% more clock wire capacitance
+register aside. A first layout with the clusters over the FIFOs had 5% more clock wire capacitance
 in the FIFOs' gated trees than release 1.1, and its top drew 18 uW more (run record "Release
 1.2").
 
@@ -701,7 +701,7 @@ spare buffer as a repeater.
 The clusters stand at most 82 um apart along the strip, and the last one 59 um from the strip's
 east end, so with the strip's 28 um height and a cluster's own size of about 12 by 5 um, every
 register of the top's own logic lies within about 75 um of a cluster's centre. The 544 spares are
-about 2% of the top's own standard cells, more than the 1% that the plan requires, and take about
+about 1.9% of the top's own standard cells, more than the 1% that the plan requires, and take about
 70 um2.
 
 State of each spare

@@ -5,7 +5,7 @@ Kushiro-IQC is delivered as one hard block, ``iqc_top``, which holds eight place
 hardened branch partition ``iqc_branch``. Chip integration places ``iqc_top`` as a macro,
 connects its pins to the front end, the transport block and the ring master, feeds its power from
 the bump array, and programs it through the register ring. Every figure below comes from the
-build of release 1.1 (run record "Release 1.1") unless it names another run.
+build of release 1.2 (run record "Release 1.2") unless it names another run.
 
 Levels and outline
 ------------------
@@ -173,29 +173,29 @@ over every register of the hierarchy, the SRAM clock pins included:
      - ``ring_clk`` skew (ps)
      - Registers
    * - SS
-     - 446.5
-     - 46.5
-     - 380.6
-     - 24.4
+     - 445.2
+     - 44.4
+     - 363.6
+     - 19.8
      - 55,834 and 3,123
    * - TT
-     - 341.5
-     - 49.4
-     - 302.0
-     - 24.9
+     - 339.8
+     - 45.2
+     - 289.4
+     - 20.2
      -
    * - FF
-     - 283.3
-     - 54.2
-     - 257.7
-     - 25.2
+     - 281.3
+     - 48.5
+     - 246.9
+     - 24.4
      -
 
 The limits are 595 ps of insertion delay and 100 ps of skew at every corner.
 
 The port budgets count from the mean clock arrival at the registers, not from the clock pin. In
 the top's own sign-off and in its timing views, that mean is taken over the top's registers, and
-its late arrival reads 406.5, 302.1 and 243.0 ps at SS, TT and FF behind the ``core_clk`` pin. The
+its late arrival reads 407.8, 302.2 and 242.4 ps at SS, TT and FF behind the ``core_clk`` pin. The
 top's tree is aimed at the partitions' mean register latency at SS (run record "The top's clock
 aim"). At FF the top's registers sit before the partitions', because the trunk's wires speed up
 less than the cells of the top's tree. A neighbour whose registers sit at another latency must
@@ -287,7 +287,7 @@ Output drive
 The views give every output a clock-to-output arc whose delay and transition grow with the load.
 The table gives, for each output group, the cell that drives the port in the final layout and the
 slope of the worst arc between the two largest loads of the view's tables (11.5 and 23.0 fF), at
-the fastest clock edge. It was read from the final layouts and views of release 1.1 with
+the fastest clock edge. It was read from the final layouts and views of release 1.2 with
 ``scripts/output_drive.tcl``.
 
 .. list-table::
@@ -327,21 +327,23 @@ the fastest clock edge. It was read from the final layouts and views of release 
    * - ``iqc_top``
      - ``ring_out_valid``, ``ring_out_data``
      - 33
-     - ``HB1xp67_ASAP7_75t_R``
-     - 9.8 / 22.7
-     - 4.1 / 9.7
+     - ``BUFx2_ASAP7_75t_R``
+     - 3.4 / 7.9
+     - 1.4 / 3.6
    * - ``iqc_top``
      - ``scan_out``
      - 14
-     - ``BUFx2_ASAP7_75t_R`` (4), ``HB1xp67_ASAP7_75t_R`` (10)
-     - 9.7 / 22.6
-     - 4.0 / 9.5
+     - ``BUFx2_ASAP7_75t_R``
+     - 3.3 / 7.8
+     - 1.4 / 3.5
 
 Every output of the partition is driven by ``BUFx6f_ASAP7_75t_L``, which *Kushiro-IQC floorplan*
-sizes for the wire over the north strip to the staging FIFO. The top's ``ring_out_*`` ports and
-ten of its ``scan_out`` ports are driven by ``HB1xp67_ASAP7_75t_R``, about three times weaker
-than ``BUFx2_ASAP7_75t_R``, so the chip's wire from them should be short or buffered next to the
-pin. The ring runs at 100 MHz with 4 ns budgets at its ports.
+sizes for the wire over the north strip to the staging FIFO. Every output of the top is driven by
+``BUFx2_ASAP7_75t_R`` two rows inside the core at its pin, sized for the load that the constraints
+give (10 fF on the stream, 4 fF on the ring and scan outputs) at 100 ps of slew at SS. A chip wire
+from the stream pins that is longer than that load stands for should be buffered next to the pins.
+The ring's return from ``u_branch7`` crosses the north strip through seven planned repeaters a bit.
+The ring runs at 100 MHz with 4 ns budgets at its ports.
 
 Register ring
 -------------
@@ -458,6 +460,17 @@ only an inverting output, so a chain of odd length delivers the complement of wh
 in. Inside a partition chains 1, 2 and 5 to 7 are odd, and the joined chains through eight
 partitions are even.
 
+Spare cells
+-----------
+
+The top holds 544 spare cells in eight clusters along its north strip, for changes in metal only:
+64 ``SDFHx2_ASAP7_75t_R`` flops and 480 gates, with their inputs tied low by 80
+``TIELOx1_ASAP7_75t_R`` cells and their outputs open (*Kushiro-IQC floorplan*, section Spare
+cells). They are in the netlists, the GDS and the LEF's obstructions like any other cell, and
+every name begins with ``spare_``. They have no clock and no load, so they take no part in the
+views' timing, and their power is their leakage. An equivalence or structure check of the
+hand-off netlist against other sources should expect these unread cells.
+
 Views
 -----
 
@@ -513,8 +526,9 @@ fF. Each port budget counts from the register that sign-off took for the mean cl
 the file's corner. Sign-off takes a register of its own at each corner, and on release 1.1's top
 no single register came within 1 ps of all three, so there is one file for each corner. Read
 back on their own, with nothing but the hand-off's netlist, Liberty and SPEF and the kit's cell
-models, they give every worst setup and hold of both levels in both modes within 0.45 ps of
-sign-off's (run record "Hand-off constraints and their read-back"). In OpenSTA the shift mode needs the kit's SEQ
+models, they give every worst setup and hold of both levels in both modes within 0.22 ps of
+sign-off's on release 1.2 (run record "Release 1.2", and "Hand-off constraints and their
+read-back" for the method). In OpenSTA the shift mode needs the kit's SEQ
 Liberty with the ``when`` condition taken off the ICG cells' CLK to GCLK arc, as sign-off reads
 it, because otherwise the registers behind the clock gates go untimed while ``scan_en`` is high.
 Sign-off timed the top's shift mode with the partition's functional model, the only model that
@@ -534,7 +548,7 @@ These figures rest on models rather than on the final layout alone:
 * the power and IR-drop figures of both levels, and the power grid in the GDS that they judged,
   because each SRAM counts 2 mW on top of what that same Liberty gives.
 
-The idle-power ratio, 5.0% of full load at TT, was measured on the final routed netlists of both
+The idle-power ratio, 4.9% of full load at TT, was measured on the final routed netlists of both
 levels with the sign-off TT extraction.
 
 Known misses
@@ -545,12 +559,13 @@ Both levels are SIGNOFF PASS. These items are known and stay as they are:
 * Four of the partition's 30 mutants survive the sign-off benches, against a bar of 26. None
   changes a port: three are proved so, and one shortens the gate's hold after a core reset,
   which only our own gate runs see (*Kushiro-IQC design review*, V1 to V5).
-* At FF the top's registers sit before the partitions' registers. The flat skew is 54.2 ps at FF
+* At FF the top's registers sit before the partitions' registers. The flat skew is 48.5 ps at FF
   against 100 ps, and the flow keeps 60 ps of extra hold at the stream outputs for it.
-* The partition's utilization is 53.02%, 0.02 points over the band that its outline's rounding
-  gives (run record "Partition output buffers"). Timing, power and IR drop are met on that layout.
 * The SRAMs' timing and power rest on their typical-only model and a 2 mW estimate each.
 
 Sign-off ran the kit's DRC deck on a sample of 10 um windows and does not judge markers in the
-rules that stock blocks also break. Its LVS traced the metal to the cells' pins without
+rules that stock blocks also break. The top's own wiring is routed under the deck's line-end rules
+on M4 and M5 and shows none of M4.S.3, M4.S.4, M4.S.5 or M5.S.5. The partition keeps the layout of
+release 1.1, whose router left markers of the three M4 classes (run record "Release 1.2").
+Sign-off's LVS traced the metal to the cells' pins without
 extracting devices, because the kit has no LVS deck.

@@ -681,7 +681,7 @@ utilization of the frozen design's cells, taps and macros, and at most 118,800 u
      - From
    * - ``iqc_branch``
      - 73.818 x 147.690 um, 10,902 um2
-     - 52.8% utilization of the routed layout, twice as tall as wide
+     - 53% utilization (53.02% on the routed layout), twice as tall as wide
    * - ``iqc_top``
      - 653.562 x 180.900 um, 118,229 um2
      - one row of eight partitions with 8.26 um channels, a 4 um south strip and a 28 um north strip

@@ -327,3 +327,43 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 0
      - 3,415 repair cells at the top, top's own power 8.42 mW at TT
      - Release 1.1
+   * - partition under the deck's line-end rules on M4 and M5, scratch build
+     - partition
+     - sign-off DRC, slack and electrical
+     - +48.6
+     - 0
+     - +9.6 ps at FF
+     - 
+     - no M4.S.3, M4.S.4 or M4.S.5 (7, 3 and 285 before)
+     - 104,613 um of wire
+     - Release 1.2 (DRC classes)
+   * - first 1.2 candidate, spares over the FIFOs, BUFx4 on the stream, commit 3acecb3
+     - both
+     - SIGNOFF PASS at both levels, both release runs pass, 17 of 18 steps (top power 8.436 mW)
+     - +48.6 / +174.3
+     - 0
+     - +9.4 / +11.1 ps at FF
+     - 0
+     - 0 judged; none of the four classes in the top's strips
+     - 3,351 repair cells at the top
+     - Release 1.2 (Power of the top's own cells)
+   * - spares in the gaps between the fences, BUFx4 on the stream
+     - top
+     - extraction and top power
+     - +185.3 at the ECO stage
+     - 0
+     - +12.5 ps at the ECO stage
+     - 
+     - not run
+     - 3,742 repair cells, top's own power 8.477 mW
+     - Release 1.2 (Power of the top's own cells)
+   * - build of release 1.2, clean clone of d704edc, make THREADS=8 signoff, release runs, hand-off
+     - both
+     - SIGNOFF PASS at both levels, both release runs pass, 18 of 18 steps
+     - +48.6 / +218.6
+     - 0
+     - +9.4 / +8.9 ps at FF
+     - 0
+     - 0
+     - 3,584 repair cells at the top, top's own power 8.40 mW at TT, 544 spares
+     - Release 1.2

@@ -22,16 +22,16 @@ iqc_top,bench_idle_to_ns,5772.5
 iqc_top,bench_load_from_ns,6532.5
 iqc_top,bench_load_to_ns,10372.5
 iqc_top,bench_stream_gbps,59.2
-iqc_top,cell_area_um2,4369.77
+iqc_top,cell_area_um2,4465.87
 iqc_top,core_area_um2,117329
 iqc_top,die_area_um2,118229
 iqc_top,excepted_endpoints,164
 iqc_top,exceptions,12
-iqc_top,hold_slack_ns,0.01355
+iqc_top,hold_slack_ns,0.008931
 iqc_top,max_delays_ns,1.25
 iqc_top,period_ns,1.25
-iqc_top,power_mw,158.439
-iqc_top,setup_slack_ns,0.213546
+iqc_top,power_mw,158.416
+iqc_top,setup_slack_ns,0.218635
 iqc_top,synth_cells,24319
 iqc_top,timed_endpoints,26739
-iqc_top,wire_length_um,271448
+iqc_top,wire_length_um,269208
