@@ -27,9 +27,10 @@ The excerpts are ``runs/signoff-1.2-iqc_branch.txt`` and ``runs/signoff-1.2-iqc_
 the layout picture was drawn again with the script of commit ``7009a46``, whose labels stand clear
 of the spare clusters.
 
-The partition's final DEF, netlists, database and the flow's own extraction have the same SHA-256
-as those of release 1.1, and its sign-off extraction differs only in its date line. The top's final
-DEF is the same as that of the power trial below, built in another folder from the same settings.
+The partition's final DEF, both final netlists, final database and the flow's own extraction have
+the same SHA-256 as those of release 1.1, and its sign-off extractions differ only in their date
+line. The top's final DEF is the same as that of the last layout of the power table below, which
+was built in another folder from the same settings.
 
 Release 1.1 stays buildable: ``make THREADS=8 all`` in a clean clone of ``b61fea2`` gave final DEFs,
 netlists and ECO databases of both levels with the same SHA-256 as the release 1.1 build.
@@ -164,7 +165,8 @@ Every output of the top is driven by its planned ``BUFx2_ASAP7_75t_R`` at its pi
 33 ring return bits passes seven ``BUFx6f_ASAP7_75t_L`` repeaters, 231 in all. The ECO stage reported
 ``eco: all 193 output ports driven by their planned buffer or a stronger one``, and on release
 1.1's routed top it stopped with ``eco: 43 of 193 output ports are not driven by their planned buffer
-or a stronger one``, the 33 ring outputs and 10 scan outputs on ``HB1xp67_ASAP7_75t_R``. The drive as the 1.2 views give it (``scripts/output_drive.tcl``):
+or a stronger one``, the 33 ring outputs and 10 scan outputs on ``HB1xp67_ASAP7_75t_R``. The drive
+as the 1.2 views give it (``scripts/output_drive.tcl``):
 
 .. list-table:: Output drive of the 1.2 views, worst arc slope between 11.5 and 23.0 fF
    :header-rows: 1
@@ -277,8 +279,9 @@ by under 0.3 ps and the wire length by 1 um.
 The top of release 1.2 routes under the copy. Its own wiring shows none of the four classes, and
 what remains lies inside the partitions or on the partitions' side of their edge, where release
 1.2 keeps release 1.1's layout. In release 1.1, 14 of the 74 edge markers of M4.S.5 were traced to
-the partition's own wires, and 14 remain. The partition's next layout can take the copy with one setting. Sign-off lists M4 to
-M7 S.3, S.4 and S.5 among the stock classes, and its DRC check passes at both levels.
+the partition's own wires, and 14 remain. The partition's next layout can take the copy with one
+setting. Sign-off lists M4 to M7 S.3, S.4 and S.5 among the stock classes, and its DRC check passes
+at both levels.
 
 Hand-off
 --------
@@ -300,8 +303,8 @@ the mean.
 Figures of both releases
 ------------------------
 
-Release 1.1's figures come from its record. Those of 1.2 come from the build above, with
-``repair`` from ``scripts/repair_buffers.tcl`` on the final top.
+Release 1.1's figures come from its record. Those of 1.2 come from the build above, with the
+count of repair cells from ``scripts/repair_buffers.tcl`` on the final top.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +319,7 @@ Release 1.1's figures come from its record. Those of 1.2 come from the build abo
    * - release runs, partition and top
      - PASS, PASS
      - PASS, PASS
-   * - own checks of ``make signoff``
+   * - steps of ``make signoff`` passed
      - 15 of 16 (partition utilization)
      - 18 of 18
    * - sign-off setup at SS / hold at FF, partition (ps)
