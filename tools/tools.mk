@@ -33,14 +33,20 @@ SYNTH_LIBS = $(KIT_LIBS_SS_RVT) $(KIT_LIBS_SS_LVT) $(KIT_LIBS_SS_SLVT) $(KIT_MAC
 
 # Synthesis
 # Each level is synthesized at the slow corner against its functional constraints.
-$(foreach level,$(LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/synth.txt,\
-	tools/synth.tcl constraints/$(level).func.sdc $($(level)_RTL) $(KIT_FILES),\
+# A level of a change in metal only (ECO_LEVELS) reads a patched copy of the RTL, so its stamps
+# list the committed RTL and the patch, from which make writes the copy.
+level_top = $(or $($(1)_TOP),$(1))
+level_func_sdc = $(or $($(1)_FUNC_SDC),constraints/$(1).func.sdc)
+level_rtl_inputs = $(or $($(1)_RTL_INPUTS),$($(1)_RTL))
+
+$(foreach level,$(LEVELS) $(ECO_LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/synth.txt,\
+	tools/synth.tcl $(call level_func_sdc,$(level)) $(call level_rtl_inputs,$(level)) $(KIT_FILES),\
 	SYNTH SYNTH_PARAMETERS $(level)_BLACKBOXES))
 
 $(BUILD_DIR)/%/synth/synth.v: $(BUILD_DIR)/%/stamps/synth.txt
 	mkdir -p $(@D)
-	TMPDIR=/tmp KIT_TCL=$(KIT_DIR)/kit.tcl SYNTH_TOP=$* SYNTH_DIR=$(@D) SYNTH_THREADS=$(THREADS) \
-	SYNTH_SDC=constraints/$*.func.sdc SYNTH_FILES="$($*_RTL)" SYNTH_BLACKBOXES="$($*_BLACKBOXES)" \
+	TMPDIR=/tmp KIT_TCL=$(KIT_DIR)/kit.tcl SYNTH_TOP=$(call level_top,$*) SYNTH_DIR=$(@D) SYNTH_THREADS=$(THREADS) \
+	SYNTH_SDC=$(call level_func_sdc,$*) SYNTH_FILES="$($*_RTL)" SYNTH_BLACKBOXES="$($*_BLACKBOXES)" \
 	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h 'FLOW-040' $(@D)/synth.log
@@ -55,18 +61,18 @@ synth-%: $(BUILD_DIR)/%/synth/synth.v
 # real folder with its inputs copied one folder below.
 EQUIV_SETTINGS = SYNTH EQUIV EQUIV_CONSTANTS EQUIV_BUDGET_S $(1)_BLACKBOXES $(1)_CLOCKS
 
-$(foreach level,$(LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/equiv.txt,\
-	tools/eqcheck_job.tcl $($(level)_RTL) $(KIT_FILES),$(call EQUIV_SETTINGS,$(level)) SYNTH_PARAMETERS))
+$(foreach level,$(LEVELS) $(ECO_LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/equiv.txt,\
+	tools/eqcheck_job.tcl $(call level_rtl_inputs,$(level)) $(KIT_FILES),$(call EQUIV_SETTINGS,$(level)) SYNTH_PARAMETERS))
 
 $(BUILD_DIR)/%/equiv/summary.txt: $(BUILD_DIR)/%/stamps/equiv.txt $(BUILD_DIR)/%/synth/synth.v
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
-	$(SYNTH) ref --top $* $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$($*_BLACKBOXES)) \
+	$(SYNTH) ref --top $(call level_top,$*) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$($*_BLACKBOXES)) \
 	$(addprefix -G ,$(SYNTH_PARAMETERS)) --threads $(THREADS) \
 	--findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $($*_RTL) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
 	cp $(BUILD_DIR)/$*/synth/synth.v $(@D)/in/synth.v
 	cp -r $(BUILD_DIR)/$*/synth/hints $(@D)/in/hints
-	cd $(@D) && tclsh $(CURDIR)/tools/eqcheck_job.tcl -top $* -reference in/ref.v -boxes in/ref.v.boxes \
+	cd $(@D) && tclsh $(CURDIR)/tools/eqcheck_job.tcl -top $(call level_top,$*) -reference in/ref.v -boxes in/ref.v.boxes \
 	-netlist in/synth.v -findings in/ref.findings -hints in/hints -libs "$(SYNTH_LIBS)" -clocks "$($*_CLOCKS)" \
 	-constants "$(EQUIV_CONSTANTS)" -budget $(EQUIV_BUDGET_S) -threads $(THREADS) > job.yaml
 	cd "$$(realpath $(@D))" && start=$$(date +%s) && { $(EQUIV) --config job.yaml > run.log 2>&1; code=$$?; } ; \
