@@ -5,6 +5,17 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := iqc_branch iqc_top
 
+# The change in metal only that puts RU_ID in PC_ID (release 1.3). Its level is release 1.2's top
+# with the RTL, bench and model patched in a copy under the build folder (eco/ru_id).
+ECO_LEVELS := iqc_top_ru_id
+RU_ID_SRC = $(BUILD_DIR)/iqc_top_ru_id/src
+iqc_top_ru_id_TOP := iqc_top
+iqc_top_ru_id_RTL = $(addprefix $(RU_ID_SRC)/,$(iqc_top_RTL))
+iqc_top_ru_id_RTL_INPUTS = $(iqc_top_RTL) eco/ru_id/ru_id.patch
+iqc_top_ru_id_FUNC_SDC := eco/ru_id/iqc_top_ru_id.func.sdc
+iqc_top_ru_id_BLACKBOXES := iqc_branch
+iqc_top_ru_id_CLOCKS := core_clk ring_clk
+
 .DEFAULT_GOAL := all
 
 include flow/stamps.mk
@@ -13,6 +24,7 @@ include tools/tools.mk
 include flow/layout.mk
 include flow/route.mk
 include scripts/checks.mk
+include flow/ru_id.mk
 
 all: final-iqc_branch final-iqc_top
 
