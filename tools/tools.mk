@@ -106,6 +106,28 @@ $(BUILD_DIR)/%/equiv_place/summary.txt: $(BUILD_DIR)/%/stamps/equiv_place.txt $(
 equiv-place-%: $(BUILD_DIR)/%/equiv_place/summary.txt
 	@:
 
+# Equivalence of the netlist of a change in metal only with its patched RTL
+# As for the placed netlist, scan_out leaves both sides and scan_en is held at 0.
+$(foreach level,$(ECO_LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/equiv_eco.txt,\
+	tools/eqcheck_job.tcl tools/strip_ports.tcl $(call level_rtl_inputs,$(level)) $(KIT_FILES),$(call EQUIV_SETTINGS,$(level))))
+
+$(BUILD_DIR)/%/equiv_eco/summary.txt: $(BUILD_DIR)/%/stamps/equiv_eco.txt $(BUILD_DIR)/%/eco/eco.odb
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(SYNTH) ref --top $(call level_top,$*) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$($*_BLACKBOXES)) \
+	--remove-port scan_out --threads $(THREADS) \
+	--findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $($*_RTL) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+	tclsh tools/strip_ports.tcl $(BUILD_DIR)/$*/eco/eco.v $(@D)/in/eco.v scan_out
+	cd $(@D) && tclsh $(CURDIR)/tools/eqcheck_job.tcl -top $(call level_top,$*) -reference in/ref.v -boxes in/ref.v.boxes \
+	-netlist in/eco.v -findings in/ref.findings -libs "$(SYNTH_LIBS)" -clocks "$($*_CLOCKS)" \
+	-constants "$(EQUIV_CONSTANTS)" -budget $(EQUIV_BUDGET_S) -threads $(THREADS) > job.yaml
+	cd "$$(realpath $(@D))" && start=$$(date +%s) && { $(EQUIV) --config job.yaml > run.log 2>&1; code=$$?; } ; \
+	echo "eqcheck exit $$code after $$(( $$(date +%s) - start )) s" > summary.tmp; tail -3 run.log; \
+	cat summary.tmp; test $$code -eq 0 && mv summary.tmp summary.txt
+
+equiv-eco-%: $(BUILD_DIR)/%/equiv_eco/summary.txt
+	@:
+
 # Four-state reset check of the top: no control output unknown after reset
 xcheck:
 	$(SIM) sim -f tb/iqc_xcheck.f --top iqc_xcheck_tb --seed 1
