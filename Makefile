@@ -26,7 +26,7 @@ include flow/route.mk
 include scripts/checks.mk
 include flow/ru_id.mk
 
-all: final-iqc_branch final-iqc_top
+all: final-iqc_branch final-iqc_top final-iqc_top_ru_id
 
 # Reference model and its vectors
 model-test:
@@ -62,6 +62,9 @@ early-iqc_branch: $(BUILD_DIR)/iqc_branch/place/place.odb
 early-iqc_top: $(BUILD_DIR)/iqc_top/synth/synth.v
 	$(SIGNOFF) run signoff/iqc_top.toml --early $(BUILD_DIR)/iqc_top/synth/synth.v
 
+early-iqc_top_ru_id: $(BUILD_DIR)/iqc_top_ru_id/synth/synth.v
+	$(SIGNOFF) run signoff/iqc_top_ru_id.toml --early $(BUILD_DIR)/iqc_top_ru_id/synth/synth.v
+
 # Whole sign-off of each level
 # The run's figures go to runs/signoff.csv. The command exits 0 on OPEN and PARTIAL as well, so the
 # verdict line decides.
@@ -79,12 +82,12 @@ release-%:
 	2>&1 | tee $(BUILD_DIR)/signoff/$*.release.log
 	grep '^SIGNOFF ' $(BUILD_DIR)/signoff/$*.release.log | tail -1 | grep -q '^SIGNOFF PASS'
 
-release: release-iqc_branch release-iqc_top
+release: release-iqc_branch release-iqc_top release-iqc_top_ru_id
 
 # Excerpts in runs/, cut from the logs of the whole and the release runs of one release
 signoff-excerpts:
 	$(if $(RELEASE),,$(error RELEASE, the version whose build this is, is not set))
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) $(ECO_LEVELS); do \
 		tclsh scripts/signoff_excerpt.tcl $$level $(BUILD_DIR)/signoff/$$level.log \
 		$(BUILD_DIR)/signoff/$$level.release.log runs/signoff-$(RELEASE)-$$level.txt || exit 1; \
 	done
@@ -107,10 +110,14 @@ endef
 
 # Continuous integration: function, mutants and coverage at both levels, the four-state reset run,
 # the partition through placement with its floorplan check and the equivalence of its netlist,
-# the top's synthesis and its equivalence, and the early sign-off of both levels
+# the top's synthesis and its equivalence, and the early sign-off of both levels; then the same
+# for the RU_ID change on its patched copy: the model's vectors, function, mutants, coverage, the
+# four-state run, synthesis, equivalence and early sign-off
 CI_STEPS := model-test function-iqc_branch function-iqc_top mutants-iqc_branch mutants-iqc_top \
 	coverage-iqc_branch coverage-iqc_top xcheck place-iqc_branch check-floorplan-iqc_branch \
-	equiv-place-iqc_branch early-iqc_branch synth-iqc_top equiv-iqc_top early-iqc_top
+	equiv-place-iqc_branch early-iqc_branch synth-iqc_top equiv-iqc_top early-iqc_top \
+	model-test-ru_id function-iqc_top_ru_id mutants-iqc_top_ru_id coverage-iqc_top_ru_id xcheck-ru_id \
+	synth-iqc_top_ru_id equiv-iqc_top_ru_id early-iqc_top_ru_id
 
 ci:
 	+@$(call run_steps,$(CI_STEPS))
@@ -131,4 +138,4 @@ clean:
 	rm -rf $(BUILD_DIR)/*
 
 .PHONY: all model-test cases unit ci signoff release signoff-excerpts adopt-build clean early-iqc_branch \
-	early-iqc_top
+	early-iqc_top early-iqc_top_ru_id

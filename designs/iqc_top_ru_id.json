@@ -96,7 +96,7 @@
   ]
  },
  "flow": {
-  "config": "flow/iqc_top_ru_id.tcl",
+  "config": "flow/ru_id_eco.tcl",
   "sdc": [
    "eco/ru_id/iqc_top_ru_id.func.sdc"
   ]

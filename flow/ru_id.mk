@@ -23,9 +23,46 @@ $(RU_ID_SRC)/applied.txt: $(RU_ID_DIR)/stamps/src.txt
 ru_id-source: $(RU_ID_SRC)/applied.txt
 	@:
 
-$(BUILD_DIR)/iqc_top_ru_id/synth/synth.v $(BUILD_DIR)/iqc_top_ru_id/equiv/summary.txt: $(RU_ID_SRC)/applied.txt
+$(BUILD_DIR)/iqc_top_ru_id/synth/synth.v $(BUILD_DIR)/iqc_top_ru_id/equiv/summary.txt \
+		$(BUILD_DIR)/iqc_top_ru_id/equiv_eco/summary.txt: $(RU_ID_SRC)/applied.txt
+
+# ECO stage on release 1.2's final top
+# The top's own settings and views apply, and the change's constraints hold the new crossing.
+RU_ID_START := $(BUILD_DIR)/iqc_top/final/final.odb
+RU_ID_ENV = LEVEL=iqc_top KIT_TCL=$(KIT_DIR)/kit.tcl THREADS=$(THREADS) SDC=$(iqc_top_ru_id_FUNC_SDC) \
+	RC_TCL=$(LAYOUT_RC) RCX_RULES=$(RCX_RULES) $(iqc_top_LAYOUT_ENV)
+
+$(call stamp,$(RU_ID_DIR)/stamps/eco.txt,flow/ru_id_eco.tcl flow/corners.tcl flow/iqc_top.tcl \
+	$(iqc_top_ru_id_FUNC_SDC) $(call rc_inputs,iqc_top) $(KIT_FILES),PNR LAYOUT_RC RCX_RULES iqc_top_LAYOUT_ENV)
+
+$(RU_ID_DIR)/eco/eco.odb: $(RU_ID_DIR)/stamps/eco.txt $(RU_ID_START) $(iqc_top_LAYOUT_INPUTS)
+	mkdir -p $(@D)
+	$(RU_ID_ENV) OUT_DIR=$(@D) STEM=eco DB_IN=$(RU_ID_START) \
+	$(PNR) flow/ru_id_eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	grep -h -e '^eco:' -e '^router violations' -e '^wiring faults' $(@D)/eco.log
+
+# Final layout, GDS and picture as for the top
+iqc_top_ru_id_GDS_LEFS = $(iqc_top_GDS_LEFS)
+iqc_top_ru_id_GDS_CELLS = $(iqc_top_GDS_CELLS)
+iqc_top_ru_id_LAYOUT_ENV = $(iqc_top_LAYOUT_ENV)
+
+$(call stamp,$(RU_ID_DIR)/stamps/gds.txt,scripts/def2gds.py $(KIT_FILES),\
+	PYTHON_KLAYOUT GDS_TECH iqc_top_ru_id_GDS_LEFS iqc_top_ru_id_GDS_CELLS)
+$(call stamp,$(RU_ID_DIR)/stamps/picture.txt,scripts/layout_picture.tcl $(KIT_FILES),OPENROAD iqc_top_ru_id_LAYOUT_ENV)
+
+final-iqc_top_ru_id:
+	$(MAKE) final-iqc_top
+	$(MAKE) gds-iqc_top_ru_id final-picture-iqc_top_ru_id
 
 # The sign-off runs of the function read the copy.
 function-iqc_top_ru_id mutants-iqc_top_ru_id coverage-iqc_top_ru_id: $(RU_ID_SRC)/applied.txt
 
-.PHONY: ru_id-source
+.PHONY: ru_id-source final-iqc_top_ru_id
+
+# Table of the spares used, for the floorplan document
+# It rewrites the committed table from the ECO stage's record, so run it after a change to the
+# stage and commit the result with that run's record.
+spare-table: $(RU_ID_DIR)/eco/eco.odb scripts/spare_table.py
+	$(PYTHON) scripts/spare_table.py $(RU_ID_DIR)/eco/spares_used.csv ru_id doc/generated/ru_id_spares.rst
+
+.PHONY: spare-table

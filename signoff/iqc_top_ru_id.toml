@@ -97,15 +97,17 @@ reason = "scan data, read by the partition's chains only while scan_en is high; 
 
 [[crossing]]
 scheme = "static"
-from = ["RU_ID_RING_REGISTERS"]
-to = ["RU_ID_COPY_REGISTERS"]
+# RU_ID is held by spare flops of the cluster beside the top node, and its copy by spare flops of
+# the framer's cluster (floorplan document, change in metal only).
+from = ["spare_ring_flop_0", "spare_ring_flop_1", "spare_ring_flop_2", "spare_ring_flop_3", "spare_ring_flop_4"]
+to = ["spare_framer_flop_0", "spare_framer_flop_1", "spare_framer_flop_2", "spare_framer_flop_3", "spare_framer_flop_4"]
 modes = ["func"]
 reason = "RU_ID is written only while core_rst_n is low, and the copy loads only while the synchronized core reset is asserted, so the ring register is static whenever the copy samples it (interface document, RU_ID)"
 
 # Only spare cells were rewired: no cell is added, removed, resized or moved, and every layer
 # below the first metal is release 1.2's.
 [frozen]
-start = "build/iqc_top/final/final.odb"
+start = "build/iqc_top/final/final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 [[goal]]
