@@ -725,6 +725,50 @@ sign-off of a metal-only change can list them all as ``spare_*`` among the cells
 ``scripts/spare_cells.tcl`` (``make CHECK_STAGE=final check-spares-iqc_top``) reports the spares of
 a layout by kind and cluster and checks the plan above.
 
+Change in metal only: RU_ID (release 1.3)
+-----------------------------------------
+
+Release 1.3 adds the register ``RU_ID`` to the top node and puts its value in the high byte of
+PC_ID (*Kushiro-IQC interface*, Top node registers). It is made on release 1.2's final top with
+spare cells only, so the base layers, the placement and every cell stay as released. The stage
+``flow/ru_id_eco.tcl`` starts from release 1.2's final database, which ``make`` rebuilds from the
+unchanged scripts, and writes its result under ``build/iqc_top_ru_id/``.
+
+The patched RTL (``eco/ru_id/``) is synthesized first, and the stage then draws the same logic from
+the spare clusters by hand, as a table of spares with the nets on their pins. Equivalence holds the
+result to that synthesis, register by register. The ring side takes the cluster beside the top
+node: five flops hold ``RU_ID``, and NAND2 and NOR2 trees decode register 0x001 from the flit.
+Three terms of the node's own decode are reused (``~done`` with the low hop bits, the OR of
+register bits 7 to 4, and the read access), which saves about eight gates. The write loads the
+flops through AO22 selects, the ring reset clears them, and an AO21 or AND-OR pair adds ``RU_ID``
+to each of the node's output data bits 4 to 0 on a read.
+
+The five bits then run about 324 um east along the north strip to the framer's cluster, through one
+spare buffer in each of the clusters ``b0b1``, ``b1b2`` and ``b2b3``, so no span exceeds 82 um. In
+the framer's cluster, five flops hold the copy on ``core_clk``. OA22 and AO22 selects load it while
+the synchronized core reset is asserted and hold it otherwise, and AO21 and AO22 gates OR the copy,
+qualified by the first beat, into the D inputs of the stream slice's registers for bits 39 to 35 of
+the beat. With an ID of 0 the added terms are 0, and every message is that of release 1.2.
+
+Each new flop's clock pin joins the nearest leaf net of the free-running tree of its clock that
+clocks registers alone: the ring register takes ``clknet_leaf_6_ring_clk``, which also clocks the
+ring reset synchronizer, and the copy takes ``clknet_leaf_31_core_clk`` beside the framer. A leaf
+that feeds clock gates or buffers lies a level or more above the registers. On such a leaf, the
+first layout's copy was clocked about 60 ps at FF before the other registers of the top, and its link in
+the chain missed hold by 8 ps. Each group of five goes into one link of the nearest chain of its
+clock: the ring register between ``u_ring_node.scratch[4]`` and ``u_ring_node.ring_out_valid`` in
+the top's ring chain, and the copy between ``u_stream_slice.skid_count[0]`` and
+``skid_count[1]`` in a top core chain, on the same leaf. The stage picks no link into or out of a
+reset synchronizer, because its first stage may feed nothing but the second. A path of the change
+that misses hold by the stage's margin of 5 ps would get a spare buffer in front of its endpoint,
+and none does.
+
+The change uses 78 spares: 41 of the ring cluster, 22 of the framer's and 15 buffers in the three
+clusters between. The other three clusters are untouched. The table below is written by ``make
+spare-table`` from the stage's record of the spares it used.
+
+.. include:: generated/ru_id_spares.rst
+
 Power and IR drop
 -----------------
 

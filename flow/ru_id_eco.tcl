@@ -267,7 +267,8 @@ foreach {register net_name} $redirected {
 
 # Clocks
 # Each new flop joins the nearest leaf net of its clock's free-running tree: the ring register on
-# ring_clk, the copy on core_clk.
+# ring_clk, the copy on core_clk. A leaf qualifies only if it clocks registers and nothing else,
+# since a net that feeds clock gates or buffers lies a level or more above the registers.
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -278,6 +279,12 @@ proc nearest_leaf {flop clock} {
     set best {}
     foreach candidate [$::block getNets] {
         if {![string match "clknet_leaf_*_$clock" [$candidate getName]]} continue
+        set sinks_only 1
+        foreach iterm [$candidate getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} { set sinks_only 0 }
+            if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SI] eq "NULL"} { set sinks_only 0 }
+        }
+        if {!$sinks_only} continue
         set driver [net_driver [$candidate getName]]
         lassign [centre [$driver getInst]] driver_x driver_y
         set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
