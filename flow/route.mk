@@ -99,11 +99,16 @@ final-picture-%: $(BUILD_DIR)/%/final/layout.png
 	@:
 
 # Views of both levels from their final layouts
-final_views_script_iqc_branch := flow/views.tcl
-final_views_script_iqc_top := flow/top_views.tcl
+# A change in metal only on the top (ECO_LEVELS) gets the top's views from its own final layout
+# and its own constraints, which stand beside its patch.
+TOP_LEVELS := iqc_top $(ECO_LEVELS)
+view_sdc = $(patsubst %.func.sdc,%.$(2).sdc,$(or $($(1)_FUNC_SDC),constraints/$(1).func.sdc))
 
-$(foreach level,$(LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/final_views.txt,\
-	$(final_views_script_$(level)) constraints/$(level).func.sdc $(call rc_inputs,$(level)) $(KIT_FILES),PNR LAYOUT_RC))
+final_views_script_iqc_branch := flow/views.tcl
+$(foreach level,$(TOP_LEVELS),$(eval final_views_script_$(level) := flow/top_views.tcl))
+
+$(foreach level,$(LEVELS) $(ECO_LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/final_views.txt,\
+	$(final_views_script_$(level)) $(call view_sdc,$(level),func) $(call rc_inputs,$(level)) $(KIT_FILES),PNR LAYOUT_RC))
 
 # Partition views from the final layout
 # One session a view. The model's constraints are read behind the tree, so that port budgets
@@ -144,30 +149,35 @@ place-iqc_top:
 
 .PHONY: final-views-iqc_branch final-iqc_branch final-iqc_top place-iqc_top
 
-# Views of the top from its final layout, for chip integration
-TOP_VIEWS := $(BUILD_DIR)/iqc_top/final/views
+# Views of each top from its final layout, for chip integration
+define top_views_rule
+$(BUILD_DIR)/$(1)/final/views/$(1).lef: $(BUILD_DIR)/$(1)/stamps/final_views.txt $(BUILD_DIR)/$(1)/final/final.odb
+	mkdir -p $$(@D)
+	KIT_TCL=$$(KIT_DIR)/kit.tcl VIEW=lef VIEW_FILE=$$@ DB_IN=$(BUILD_DIR)/$(1)/final/final.odb \
+	$$(PNR) flow/top_views.tcl > $$(@D)/lef.log 2>&1 || { tail -20 $$(@D)/lef.log; exit 1; }
 
-$(TOP_VIEWS)/iqc_top.lef: $(BUILD_DIR)/iqc_top/stamps/final_views.txt $(BUILD_DIR)/iqc_top/final/final.odb
-	mkdir -p $(@D)
-	KIT_TCL=$(KIT_DIR)/kit.tcl VIEW=lef VIEW_FILE=$@ DB_IN=$(BUILD_DIR)/iqc_top/final/final.odb \
-	$(PNR) flow/top_views.tcl > $(@D)/lef.log 2>&1 || { tail -20 $(@D)/lef.log; exit 1; }
+$(BUILD_DIR)/$(1)/final/views/routed.sdc: $(BUILD_DIR)/$(1)/stamps/final_views.txt
+	mkdir -p $$(@D)
+	{ echo 'set ::clock_tree_built 1'; cat $(call view_sdc,$(1),func); } > $$@
 
-$(TOP_VIEWS)/routed.sdc: $(BUILD_DIR)/iqc_top/stamps/final_views.txt
-	mkdir -p $(@D)
-	{ echo 'set ::clock_tree_built 1'; cat constraints/iqc_top.func.sdc; } > $@
+$(BUILD_DIR)/$(1)/final/views/$(1)_%.lib: $(BUILD_DIR)/$(1)/stamps/final_views.txt $(BUILD_DIR)/$(1)/final/views/routed.sdc \
+		$(BUILD_DIR)/$(1)/final/final.odb $(FINAL_VIEWS)/iqc_branch_%.lib
+	mkdir -p $$(@D)
+	KIT_TCL=$$(KIT_DIR)/kit.tcl VIEW=$$* VIEW_FILE=$$@ DB_IN=$(BUILD_DIR)/$(1)/final/final.odb \
+	SDC=$(BUILD_DIR)/$(1)/final/views/routed.sdc SPEF=$(BUILD_DIR)/$(1)/final/final.spef PARTITION_LIB=$$(FINAL_VIEWS)/iqc_branch_$$*.lib \
+	$$(PNR) flow/top_views.tcl > $$(@D)/$$*.log 2>&1 || { tail -20 $$(@D)/$$*.log; exit 1; }
 
-$(TOP_VIEWS)/iqc_top_%.lib: $(BUILD_DIR)/iqc_top/stamps/final_views.txt $(TOP_VIEWS)/routed.sdc \
-		$(BUILD_DIR)/iqc_top/final/final.odb $(FINAL_VIEWS)/iqc_branch_%.lib
-	mkdir -p $(@D)
-	KIT_TCL=$(KIT_DIR)/kit.tcl VIEW=$* VIEW_FILE=$@ DB_IN=$(BUILD_DIR)/iqc_top/final/final.odb \
-	SDC=$(TOP_VIEWS)/routed.sdc SPEF=$(BUILD_DIR)/iqc_top/final/final.spef PARTITION_LIB=$(FINAL_VIEWS)/iqc_branch_$*.lib \
-	$(PNR) flow/top_views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
-
-final-views-iqc_top: $(TOP_VIEWS)/iqc_top.lef $(TOP_VIEWS)/iqc_top_ss.lib $(TOP_VIEWS)/iqc_top_tt.lib \
-	$(TOP_VIEWS)/iqc_top_ff.lib
+final-views-$(1): $(foreach view,$(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib,$(BUILD_DIR)/$(1)/final/views/$(view))
 	@:
 
+.PHONY: final-views-$(1)
+endef
+
+$(foreach level,$(TOP_LEVELS),$(eval $(call top_views_rule,$(level))))
+
 # Final netlist without physical cells, for simulation and timing outside the layout
+$(foreach level,$(ECO_LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/netlist.txt,flow/netlist.tcl,PNR))
+
 $(BUILD_DIR)/%/final/final_logical.v: $(BUILD_DIR)/%/stamps/netlist.txt $(BUILD_DIR)/%/final/final.odb
 	DB_IN=$(BUILD_DIR)/$*/final/final.odb NETLIST=$@ \
 	$(PNR) flow/netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
@@ -175,28 +185,32 @@ $(BUILD_DIR)/%/final/final_logical.v: $(BUILD_DIR)/%/stamps/netlist.txt $(BUILD_
 
 .PRECIOUS: $(BUILD_DIR)/%/final/final_logical.v
 
-# Hand-off of both levels, with a manifest
+# Hand-off of the partition and one top, with a manifest
 # The views are taken from the final layouts that the sign-off reports name, and the SPEF is the
 # sign-off run's own extraction. A layout that make would rebuild stops the hand-off before
 # anything is made, and scripts/handoff.tcl compares every build file with the report's sums.
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-HANDOFF_LAYOUTS := $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final/final.odb $(BUILD_DIR)/$(level)/final/final.gds)
+# HANDOFF_TOP picks the top: iqc_top_ru_id for release 1.3, iqc_top for release 1.2. Both keep
+# the module name iqc_top, so each hand-off has a folder of its own.
+HANDOFF_TOP ?= iqc_top_ru_id
+HANDOFF_LEVELS := iqc_branch $(HANDOFF_TOP)
+HANDOFF_DIR := $(BUILD_DIR)/handoff/$(HANDOFF_TOP)
+HANDOFF_LAYOUTS := $(foreach level,$(HANDOFF_LEVELS),$(BUILD_DIR)/$(level)/final/final.odb $(BUILD_DIR)/$(level)/final/final.gds)
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 handoff_spef = $(BUILD_DIR)/signoff/$(1)/parasitics/$(2).spef
 
-# Shift-mode views of both levels
+# Shift-mode views of every level
 # They have a folder and stamps of their own, because the top's layout reads the functional views
 # and must not follow these. The constraints are read behind the tree, as for the functional views.
 SHIFT_VIEWS_iqc_branch := $(BUILD_DIR)/iqc_branch/final/views_shift
-SHIFT_VIEWS_iqc_top := $(BUILD_DIR)/iqc_top/final/views_shift
+$(foreach level,$(TOP_LEVELS),$(eval SHIFT_VIEWS_$(level) := $(BUILD_DIR)/$(level)/final/views_shift))
 
-$(foreach level,$(LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/shift_views.txt,\
-	scripts/handoff_liberty.tcl constraints/$(level).shift.sdc $(KIT_FILES),PNR))
+$(foreach level,$(LEVELS) $(ECO_LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/shift_views.txt,\
+	scripts/handoff_liberty.tcl $(call view_sdc,$(level),shift) $(KIT_FILES),PNR))
 
 $(BUILD_DIR)/%/final/views_shift/routed.sdc: $(BUILD_DIR)/%/stamps/shift_views.txt
 	mkdir -p $(@D)
-	{ echo 'set ::clock_tree_built 1'; cat constraints/$*.shift.sdc; } > $@
+	{ echo 'set ::clock_tree_built 1'; cat $(call view_sdc,$*,shift); } > $@
 
 $(SHIFT_VIEWS_iqc_branch)/iqc_branch_%.lib: $(BUILD_DIR)/iqc_branch/stamps/shift_views.txt \
 		$(SHIFT_VIEWS_iqc_branch)/routed.sdc $(BUILD_DIR)/iqc_branch/final/final.odb
@@ -204,24 +218,29 @@ $(SHIFT_VIEWS_iqc_branch)/iqc_branch_%.lib: $(BUILD_DIR)/iqc_branch/stamps/shift
 	SDC=$(SHIFT_VIEWS_iqc_branch)/routed.sdc SPEF=$(BUILD_DIR)/iqc_branch/final/final.spef \
 	$(PNR) scripts/handoff_liberty.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
-$(SHIFT_VIEWS_iqc_top)/iqc_top_%.lib: $(BUILD_DIR)/iqc_top/stamps/shift_views.txt $(SHIFT_VIEWS_iqc_top)/routed.sdc \
-		$(BUILD_DIR)/iqc_top/final/final.odb $(SHIFT_VIEWS_iqc_branch)/iqc_branch_%.lib
-	KIT_TCL=$(KIT_DIR)/kit.tcl CORNER=$* VIEW_FILE=$@ DB_IN=$(BUILD_DIR)/iqc_top/final/final.odb \
-	SDC=$(SHIFT_VIEWS_iqc_top)/routed.sdc SPEF=$(BUILD_DIR)/iqc_top/final/final.spef \
-	PARTITION_LIB=$(SHIFT_VIEWS_iqc_branch)/iqc_branch_$*.lib \
-	$(PNR) scripts/handoff_liberty.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+define top_shift_views_rule
+$(SHIFT_VIEWS_$(1))/$(1)_%.lib: $(BUILD_DIR)/$(1)/stamps/shift_views.txt $(SHIFT_VIEWS_$(1))/routed.sdc \
+		$(BUILD_DIR)/$(1)/final/final.odb $(SHIFT_VIEWS_iqc_branch)/iqc_branch_%.lib
+	KIT_TCL=$$(KIT_DIR)/kit.tcl CORNER=$$* VIEW_FILE=$$@ DB_IN=$(BUILD_DIR)/$(1)/final/final.odb \
+	SDC=$(SHIFT_VIEWS_$(1))/routed.sdc SPEF=$(BUILD_DIR)/$(1)/final/final.spef \
+	PARTITION_LIB=$$(SHIFT_VIEWS_iqc_branch)/iqc_branch_$$*.lib \
+	$$(PNR) scripts/handoff_liberty.tcl > $$(@D)/$$*.log 2>&1 || { tail -20 $$(@D)/$$*.log; exit 1; }
+endef
+
+$(foreach level,$(TOP_LEVELS),$(eval $(call top_shift_views_rule,$(level))))
 
 # Standalone constraints of each level, mode and corner
 # Each is resolved on the final layout with sign-off's extraction, and the top with the partition's
 # functional views, as sign-off timed it. The port budgets count from the register that sign-off's
 # session of that mode and corner took for the mean arrival, which its record of the constraints
 # names.
-$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call stamp,$(BUILD_DIR)/$(level)/stamps/handoff_sdc_$(mode).txt,\
-	scripts/handoff_sdc.tcl constraints/$(level).$(mode).sdc $(KIT_FILES),PNR)))
+$(foreach level,$(LEVELS) $(ECO_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call stamp,$(BUILD_DIR)/$(level)/stamps/handoff_sdc_$(mode).txt,\
+	scripts/handoff_sdc.tcl $(call view_sdc,$(level),$(mode)) $(KIT_FILES),PNR)))
 
-iqc_top_HANDOFF_SDC_INPUTS := $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_VIEWS)/iqc_branch_$(corner).lib)
-iqc_top_HANDOFF_SDC_ENV := PARTITION_LIB_SS=$(FINAL_VIEWS)/iqc_branch_ss.lib PARTITION_LIB_TT=$(FINAL_VIEWS)/iqc_branch_tt.lib \
-	PARTITION_LIB_FF=$(FINAL_VIEWS)/iqc_branch_ff.lib
+$(foreach level,$(TOP_LEVELS),\
+	$(eval $(level)_HANDOFF_SDC_INPUTS := $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_VIEWS)/iqc_branch_$(corner).lib))\
+	$(eval $(level)_HANDOFF_SDC_ENV := PARTITION_LIB_SS=$(FINAL_VIEWS)/iqc_branch_ss.lib PARTITION_LIB_TT=$(FINAL_VIEWS)/iqc_branch_tt.lib \
+		PARTITION_LIB_FF=$(FINAL_VIEWS)/iqc_branch_ff.lib))
 handoff_signoff_sdc = $(BUILD_DIR)/signoff/$(1)/timing/$(2)/$(3)/effective.sdc
 
 define handoff_sdc_rule
@@ -229,32 +248,34 @@ $(BUILD_DIR)/$(1)/final/sdc/$(1).$(2).$(3).sdc: $(BUILD_DIR)/$(1)/stamps/handoff
 		$(foreach corner,SS TT FF,$(call handoff_spef,$(1),$(corner))) $($(1)_HANDOFF_SDC_INPUTS) \
 		$(call handoff_signoff_sdc,$(1),$(2),$(3))
 	mkdir -p $$(@D)
-	KIT_TCL=$(KIT_DIR)/kit.tcl LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=constraints/$(1).$(2).sdc SDC_OUT=$$@ \
+	KIT_TCL=$(KIT_DIR)/kit.tcl LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=$(call view_sdc,$(1),$(2)) SDC_OUT=$$@ \
 	SIGNOFF_SDC=$(call handoff_signoff_sdc,$(1),$(2),$(3)) \
 	DB_IN=$(BUILD_DIR)/$(1)/final/final.odb $(foreach corner,SS TT FF,SPEF_$(corner)=$(call handoff_spef,$(1),$(corner))) \
 	$($(1)_HANDOFF_SDC_ENV) $(PNR) scripts/handoff_sdc.tcl > $$(@D)/$(1).$(2).$(3).log 2>&1 || { tail -20 $$(@D)/$(1).$(2).$(3).log; exit 1; }
 	grep -h '^handoff_sdc: .* budgets' $$(@D)/$(1).$(2).$(3).log
 endef
 
-$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,\
+$(foreach level,$(LEVELS) $(ECO_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,\
 	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
 
-HANDOFF_FILES := $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final/final_logical.v \
+handoff_files = $(foreach level,$(1),$(BUILD_DIR)/$(level)/final/final_logical.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(SHIFT_VIEWS_$(level))/$(level)_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,$(BUILD_DIR)/$(level)/final/sdc/$(level).$(mode).$(corner).sdc)))
+HANDOFF_FILES := $(call handoff_files,$(HANDOFF_LEVELS))
 
-.PRECIOUS: $(HANDOFF_FILES)
+.PRECIOUS: $(call handoff_files,$(LEVELS) $(ECO_LEVELS))
 
 # The hand-off itself
 # The path check runs on the finished folder: no view may load or name a file outside it.
 handoff:
+	$(if $(filter $(HANDOFF_TOP),$(TOP_LEVELS)),,$(error HANDOFF_TOP is $(HANDOFF_TOP), which is none of $(TOP_LEVELS)))
 	+@$(MAKE) --no-print-directory -q $(HANDOFF_LAYOUTS) || \
 	{ echo "handoff: the final layouts are out of date with this checkout; run make signoff first"; exit 1; }
 	+$(MAKE) --no-print-directory handoff-views
-	tclsh scripts/handoff.tcl $(BUILD_DIR) $(HANDOFF_DIR) $(LEVELS)
+	tclsh scripts/handoff.tcl $(BUILD_DIR) $(HANDOFF_DIR) $(HANDOFF_LEVELS)
 	tclsh scripts/handoff_paths.tcl $(HANDOFF_DIR)
 
-handoff-views: final-views-iqc_branch final-views-iqc_top $(HANDOFF_FILES)
+handoff-views: final-views-iqc_branch final-views-$(HANDOFF_TOP) $(HANDOFF_FILES)
 	@:
 
 # The top's timing needs the partition's views, so a level's hand-off is the whole hand-off.
@@ -265,14 +286,16 @@ handoff-%: handoff
 # Each level, mode and corner is timed in a session of its own from the hand-off folder, and its
 # worst setup and hold must come within 1 ps of sign-off's. Sign-off timed the top in both modes
 # with the partition's functional model, so the read-back does too, and times the top's shift
-# mode once more with the partition's shift model for the record.
-READBACK_DIR := $(BUILD_DIR)/handoff_readback
-READBACK_RUNS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner)))) \
-	$(foreach corner,$(HANDOFF_CORNERS),iqc_top.shift.$(corner).shift_partition)
+# mode once more with the partition's shift model for the record. A run is named by its sign-off
+# level and reads the files of that level's module, which the hand-off names them after.
+READBACK_DIR := $(BUILD_DIR)/handoff_readback/$(HANDOFF_TOP)
+READBACK_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner)))) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP).shift.$(corner).shift_partition)
 
-readback_env = KIT_TCL=$(KIT_DIR)/kit.tcl HANDOFF_DIR=$(HANDOFF_DIR) LEVEL=$(word 1,$(1)) CORNER=$(word 3,$(1)) \
-	SDC_NAME=$(word 1,$(1)).$(word 2,$(1)).$(word 3,$(1)).sdc RESULT=$(READBACK_DIR)/$(2).txt \
-	$(if $(filter iqc_top,$(word 1,$(1))),PARTITION_LIB_NAME=iqc_branch_$(if $(word 4,$(1)),shift_)$(word 3,$(1)).lib)
+handoff_module = $(or $($(1)_TOP),$(1))
+readback_env = KIT_TCL=$(KIT_DIR)/kit.tcl HANDOFF_DIR=$(HANDOFF_DIR) CELL=$(call handoff_module,$(word 1,$(1))) CORNER=$(word 3,$(1)) \
+	SDC_NAME=$(call handoff_module,$(word 1,$(1))).$(word 2,$(1)).$(word 3,$(1)).sdc RESULT=$(READBACK_DIR)/$(2).txt \
+	$(if $(filter-out iqc_branch,$(word 1,$(1))),PARTITION_LIB_NAME=iqc_branch_$(if $(word 4,$(1)),shift_)$(word 3,$(1)).lib)
 readback_run = rm -f $(READBACK_DIR)/$(1).txt; \
 	$(call readback_env,$(subst ., ,$(1)),$(1)) $(PNR) scripts/handoff_readback.tcl > $(READBACK_DIR)/$(1).log 2>&1; \
 	if grep -q '^handoff_readback: worst' $(READBACK_DIR)/$(1).log; then \
@@ -285,4 +308,4 @@ handoff-readback:
 	tclsh scripts/handoff_compare.tcl $(BUILD_DIR)/signoff $(READBACK_DIR) $(READBACK_RUNS) > $(READBACK_DIR)/summary.txt; \
 	code=$$?; cat $(READBACK_DIR)/summary.txt; test $$code -eq 0
 
-.PHONY: final-views-iqc_top handoff handoff-views handoff-readback
+.PHONY: handoff handoff-views handoff-readback

@@ -1,16 +1,15 @@
 #!/usr/bin/env tclsh
-# Hand-off folder of both levels, with its manifest
+# Hand-off folder of the partition and one top, with its manifest
 
 package require json
 package require csv
 
-if {[llength $argv] < 3} {
-    puts stderr "usage: handoff.tcl BUILD_DIR OUTPUT_DIR LEVEL..."
+if {[llength $argv] != 4} {
+    puts stderr "usage: handoff.tcl BUILD_DIR OUTPUT_DIR PARTITION_LEVEL TOP_LEVEL"
     exit 2
 }
-set levels [lassign $argv build_dir out_dir]
-set partition iqc_branch
-set top iqc_top
+lassign $argv build_dir out_dir partition top
+set levels [list $partition $top]
 set corners {SS TT FF}
 
 proc fail {text} {
@@ -29,8 +28,8 @@ proc sha256 {path} {
     lindex [exec sha256sum $path] 0
 }
 
-if {$partition ni $levels || $top ni $levels} {
-    fail "the top's timing needs the partition's views, so both $partition and $top are handed off together"
+if {$partition ne "iqc_branch" || $top eq $partition} {
+    fail "the top's timing needs the partition's views, so iqc_branch and one top are handed off together"
 }
 
 # A hand-off that stops leaves no folder behind.
@@ -38,7 +37,8 @@ file delete -force $out_dir
 
 # Sign-off reports
 # A report holds the SHA-256 sum of every file it judged. Every build file and constraint among
-# them must still be the same, or the hand-off would not be the layout that was signed off.
+# them must still be the same, or the hand-off would not be the layout that was signed off. A
+# change in metal only keeps its constraints in eco/.
 foreach level $levels {
     set report_file [file join $build_dir signoff $level report.json]
     if {![file isfile $report_file]} {
@@ -46,9 +46,10 @@ foreach level $levels {
     }
     set report [json::json2dict [read_text $report_file]]
     set verdict($level) [dict get $report verdict]
+    set cell($level) [dict get $report top]
     set checked 0
     dict for {path sum} [dict get $report inputs] {
-        if {![string match build/* $path] && ![string match constraints/* $path]} continue
+        if {![string match build/* $path] && ![string match constraints/* $path] && ![string match eco/* $path]} continue
         if {![file isfile $path]} {
             fail "$path, judged in $report_file, is missing"
         }
@@ -60,15 +61,25 @@ foreach level $levels {
     if {$checked == 0} {
         fail "$report_file names no layout"
     }
-    puts "handoff: $level, sign-off verdict $verdict($level), $checked judged files unchanged"
+    puts "handoff: $level, module $cell($level), sign-off verdict $verdict($level), $checked judged files unchanged"
+}
+
+# Files are named after the module, which the chip instantiates, and the manifest gives the
+# sign-off level that each comes from. A change in metal only keeps its top's module name, so
+# its files replace the top's files of the release before it one for one.
+foreach level $levels {
+    set netlist [file join $build_dir $level final final_logical.v]
+    if {![regexp -line "^module $cell($level)\\s*\\(" [read_text $netlist]]} {
+        fail "$netlist holds no module $cell($level), which the sign-off report of $level names"
+    }
 }
 
 # Partition instances of the top, from its netlist
 set top_netlist [file join $build_dir $top final final_logical.v]
-set instances [regexp -all -inline -line "^\\s*$partition\\s+(\\S+)\\s*\\(" [read_text $top_netlist]]
+set instances [regexp -all -inline -line "^\\s*$cell($partition)\\s+(\\S+)\\s*\\(" [read_text $top_netlist]]
 set instances [lmap {line name} $instances {set name}]
 if {[llength $instances] == 0} {
-    fail "no instance of $partition in $top_netlist"
+    fail "no instance of $cell($partition) in $top_netlist"
 }
 set instance_text "[lindex $instances 0] to [lindex $instances end]"
 
@@ -78,9 +89,9 @@ set sram_corner_note "$sram_note, so the SRAM arcs are estimates at this corner"
 set mode_note(func) "for the functional mode (scan_en held low, core_clk at 800 MHz)"
 set mode_note(shift) "for scan shift only (scan_en held high, both clocks at 100 MHz)"
 set rows {}
-proc add {file level kind corner mode source note} {
+proc add {file level kind corner mode signoff source note} {
     global rows
-    lappend rows [list $file $level $kind $corner $mode $source $note]
+    lappend rows [list $file $level $kind $corner $mode $signoff $source $note]
 }
 
 # Timing models
@@ -91,38 +102,38 @@ proc model_source {level mode corner} {
     set folder [expr {$mode eq "func" ? "views" : "views_shift"}]
     file join $build_dir $level final $folder ${level}_[string tolower $corner].lib
 }
-proc model_name {level mode corner} {
+proc model_name {name mode corner} {
     set infix [expr {$mode eq "func" ? "" : "shift_"}]
-    return ${level}_$infix[string tolower $corner].lib
+    return ${name}_$infix[string tolower $corner].lib
 }
 
 foreach level $levels {
     set final [file join $build_dir $level final]
-    set partition_note [expr {$level eq $top ? "the partitions enter through $partition's views of the same mode; " : ""}]
+    set name $cell($level)
+    set partition_note [expr {$level eq $top ? "the partitions enter through $cell($partition)'s views of the same mode; " : ""}]
 
-    add $level/$level.gds $level gds "" "" $final/final.gds \
+    add $name/$name.gds $name gds "" "" $level $final/final.gds \
         "power grid judged for static IR drop with each SRAM taken as 2 mW (an estimate)"
-    add $level/$level.lef $level lef "" "" $final/views/$level.lef ""
+    add $name/$name.lef $name lef "" "" $level $final/views/$level.lef ""
 
     foreach mode {func shift} {
         foreach corner $corners {
             set note [expr {$corner eq "TT" ? $sram_note : $sram_corner_note}]
-            add $level/[model_name $level $mode $corner] $level liberty $corner $mode \
+            add $name/[model_name $name $mode $corner] $name liberty $corner $mode $level \
                 [model_source $level $mode $corner] "$mode_note($mode); $partition_note$note"
         }
     }
 
-    add $level/$level.v $level netlist "" "" $final/final_logical.v "without physical cells (fill, decap and tap)"
-    add $level/$level.physical.v $level netlist "" "" $final/final.v "with the physical cells, as laid out"
+    add $name/$name.v $name netlist "" "" $level $final/final_logical.v "without physical cells (fill, decap and tap)"
+    add $name/$name.physical.v $name netlist "" "" $level $final/final.v "with the physical cells, as laid out"
 
     set parasitics [file join $build_dir signoff $level parasitics]
     foreach corner $corners {
-        set name [string tolower $corner]
         set note ""
         if {$corner ne "SS" && [sha256 $parasitics/$corner.spef] eq [sha256 $parasitics/SS.spef]} {
             set note "the same extraction as SS, since the sign-off extraction has one RC corner"
         }
-        add $level/${level}_$name.spef $level spef $corner "" $parasitics/$corner.spef $note
+        add $name/${name}_[string tolower $corner].spef $name spef $corner "" $level $parasitics/$corner.spef $note
     }
 
     # The standalone constraints of each corner name the register that sign-off took for the mean
@@ -139,7 +150,7 @@ foreach level $levels {
             if {$mode eq "shift"} {
                 append note "; OpenSTA times the registers behind the clock gates only once the when condition of the gates' CLK to GCLK arc is taken out of the kit's SEQ Liberty, as sign-off does"
             }
-            add $level/$level.$mode.[string tolower $corner].sdc $level sdc $corner $mode $sdc $note
+            add $name/$name.$mode.[string tolower $corner].sdc $name sdc $corner $mode $level $sdc $note
         }
     }
 
@@ -147,29 +158,29 @@ foreach level $levels {
     if {$verdict($level) ne "PASS"} {
         append verdict_note ", not signed off"
     }
-    add $level/$level.signoff.json $level "sign-off report" "" "" [file join $build_dir signoff $level report.json] $verdict_note
+    add $name/$name.signoff.json $name "sign-off report" "" "" $level [file join $build_dir signoff $level report.json] $verdict_note
 }
 
 # The partition's views as the top reads them for timing across the hierarchy
 set final [file join $build_dir $partition final]
+set name $cell($partition)
 foreach mode {func shift} {
     foreach corner $corners {
-        add $partition/[model_name $partition $mode $corner] $top "partition liberty" $corner $mode \
+        add $name/[model_name $name $mode $corner] $cell($top) "partition liberty" $corner $mode $partition \
             [model_source $partition $mode $corner] "$mode_note($mode); model of $instance_text in the top's own timing; $sram_note"
     }
 }
-add $partition/$partition.v $top "partition netlist" "" "" $final/final_logical.v \
+add $name/$name.v $cell($top) "partition netlist" "" "" $partition $final/final_logical.v \
     "netlist of $instance_text for timing across the hierarchy"
 foreach corner $corners {
-    set name [string tolower $corner]
-    add $partition/${partition}_$name.spef $top "partition spef" $corner "" \
+    add $name/${name}_[string tolower $corner].spef $cell($top) "partition spef" $corner "" $partition \
         [file join $build_dir signoff $partition parasitics $corner.spef] "read once for each of $instance_text with read_spef -path"
 }
 
 # Copies and manifest
-set manifest [list [csv::join {file level kind corner mode source sha256 note}]]
+set manifest [list [csv::join {file level kind corner mode signoff source sha256 note}]]
 foreach row $rows {
-    lassign $row file level kind corner mode source note
+    lassign $row file level kind corner mode signoff source note
     set target [file join $out_dir $file]
     if {![file exists $target]} {
         if {![file isfile $source] || [file size $source] == 0} {
@@ -179,10 +190,10 @@ foreach row $rows {
         file copy $source $target
         set file_sum($file) [sha256 $target]
     }
-    lappend manifest [csv::join [list $file $level $kind $corner $mode $source $file_sum($file) $note]]
+    lappend manifest [csv::join [list $file $level $kind $corner $mode $signoff $source $file_sum($file) $note]]
 }
 
 set channel [open [file join $out_dir manifest.csv] w]
 puts $channel [join $manifest "\n"]
 close $channel
-puts "handoff: [array size file_sum] files of [llength $levels] levels in $out_dir, listed with [llength $rows] rows in $out_dir/manifest.csv"
+puts "handoff: [array size file_sum] files of [join $levels " and "] in $out_dir, listed with [llength $rows] rows in $out_dir/manifest.csv"

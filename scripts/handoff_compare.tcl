@@ -21,9 +21,9 @@ proc read_text {path} {
 }
 
 # Sign-off's figures
-# A run is LEVEL.MODE.CORNER, with .shift_partition where the top was timed with the partition's
-# shift model. Sign-off timed the top's shift mode with the partition's functional model, so only
-# the runs without that suffix are held to its figures.
+# A run is LEVEL.MODE.CORNER of a sign-off level, with .shift_partition where the top was timed
+# with the partition's shift model. Sign-off timed the top's shift mode with the partition's
+# functional model, so only the runs without that suffix are held to its figures.
 set rows {}
 foreach run $runs {
     lassign [split $run .] level mode corner variant
@@ -63,13 +63,13 @@ foreach run $runs {
         if {$status eq "FAIL"} {
             incr failures
         }
-        set model [expr {$level ne "iqc_top" ? "" : $variant eq "" ? "func" : "shift"}]
+        set model [expr {$level eq "iqc_branch" ? "" : $variant eq "" ? "func" : "shift"}]
         lappend rows [list $status $level $mode $upper $model $check $signed_ps $read $difference]
     }
 }
 
 # Table, in ps
-set layout "%-6s %-10s %-5s %-6s %-9s %-5s %9s %9s %10s"
+set layout "%-6s %-13s %-5s %-6s %-9s %-5s %9s %9s %10s"
 puts [format $layout status level mode corner partition check sign-off read-back difference]
 foreach row $rows {
     lassign $row status level mode corner model check signed read difference
