@@ -133,4 +133,9 @@ xcheck:
 	$(SIM) sim -f tb/iqc_xcheck.f --top iqc_xcheck_tb --seed 1
 	$(SIM) sim -f tb/iqc_xcheck.f --top iqc_xcheck_tb --seed 2
 
+# The same run on the patched copy of a change in metal only, from its own file list
+xcheck-%: $(BUILD_DIR)/%/xcheck.f
+	$(SIM) sim -f $< --top iqc_xcheck_tb --seed 1
+	$(SIM) sim -f $< --top iqc_xcheck_tb --seed 2
+
 .PHONY: xcheck
