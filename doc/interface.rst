@@ -435,11 +435,40 @@ Top node registers
      - RO
      - 0x4951
      - top node
+   * - 0x001
+     - ``RU_ID``
+     - RW
+     - 0
+     - unit ID in bits 4:0, bits 15:5 read zero and ignore writes (from release 1.3)
    * - 0x00F
      - ``SCRATCH``
      - RW
      - 0
      - no effect
+
+The top node registers are reset by the ring reset only. A core reset leaves them as they are.
+
+RU_ID
+~~~~~
+
+From release 1.3 ``RU_ID`` holds the unit ID that every message carries in bits 7:3 of the
+PC_ID high byte (*Kushiro-IQC specification*, section Unit ID). The framer does not read the
+register itself but a copy on ``core_clk``, which loads from it in every core cycle while the
+synchronized core reset is asserted and holds otherwise. Software therefore sets the ID as
+follows:
+
+1. Drive ``core_rst_n`` low.
+2. Write ``RU_ID`` and wait until the write's reply has come back on ``ring_out_*``.
+3. Release ``core_rst_n``.
+
+The top node performs the write whatever the state of the core reset, and the reply leaves the
+ring eight ring cycles after the write is performed, so the copy has then loaded the settled
+value for about 80 ns. Every message after the release carries the new ID. A write at any other
+time is performed on the register at once and takes effect in the headers at the next core
+reset.
+
+A read returns the ring register, not the copy. After a ring reset alone it reads 0 while the
+headers keep the ID in use, and the two agree again after the next core reset.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -515,6 +544,31 @@ A core reset during a transfer returns the core end to idle. The ring node waits
 acknowledge has fallen and, because the core's copy is no longer loaded, starts a new transfer.
 A ring reset during a transfer withdraws the request. The core end drops a transfer that it has
 not yet applied, and after the reset the node sends its defaults.
+
+RU_ID and the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``RU_ID`` changes on ``ring_clk`` and its copy loads on ``core_clk``, so the outcome depends on
+when the register changes against the synchronized core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Headers
+   * - write by the rule in section RU_ID
+     - every message after the release carries the new ID
+   * - write while the core runs
+     - every message keeps the old ID until the next core reset, and from then on carries the value that the register holds at that reset
+   * - write while ``core_rst_n`` is low, but released before the reply has come back
+     - not defined until the next core reset, because the copy can take the old ID, the new one or a mix of their bits
+   * - ring reset alone
+     - every message keeps the old ID, and the next core reset loads 0 or a value written since
+   * - both resets together, each at least 40 ns
+     - the register is cleared within three ring cycles, before the core reset ends, so the copy loads 0
+   * - core reset alone
+     - the copy loads the register again, so the ID is unchanged
 
 Burst of a carrier being enabled or disabled
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

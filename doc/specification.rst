@@ -273,7 +273,7 @@ The header is the eCPRI common header followed by the two fields of an IQ data m
      - 41, big-endian (0x00, 0x29)
    * - 4
      - PC_ID high byte
-     - branch 0 .. 7
+     - unit ID in bits 7:3 (from release 1.3, below), branch 0 .. 7 in bits 2:0
    * - 5
      - PC_ID low byte
      - carrier 0 .. 15
@@ -297,6 +297,21 @@ branch's block order.
 For example, if carrier 5 of branch 2 has just sent sequence 0x40 and its next three blocks are
 dropped, the following message carries d = 3 and goes out as 0x44, so the receiver sees a gap of
 three. Its next message is 0x45 when nothing more is lost.
+
+Unit ID
+~~~~~~~
+
+From release 1.3 the transport block merges the fronthaul of several radio units on one link,
+so each message says which unit sent it. Software sets the unit's ID, 0 to 31, in the top node
+register ``RU_ID`` (*Kushiro-IQC interface*, section Top node registers), and the top sends it
+in bits 7:3 of the PC_ID high byte, above the branch. Branch 2 of unit 5, for example, sends
+0x2A in byte 4. With ID 0 every message is bit for bit that of release 1.2.
+
+The framer never reads ``RU_ID`` directly. It keeps a five-bit copy on ``core_clk``, which loads
+from ``RU_ID`` in every core cycle while the top's synchronized core reset is asserted and holds
+otherwise. Every message between two core resets therefore carries the same ID, and a ring write
+or a ring reset alone reaches the headers only at the next core reset. Software writes ``RU_ID``
+while the core reset is held, by the rule in *Kushiro-IQC interface*, section RU_ID.
 
 Sizes and margins
 -----------------
@@ -624,7 +639,8 @@ Core reset alone
 A core reset alone clears the core logic: the pipelines, the burst FIFO, the output queue's
 pointers, the history valid bits, the quantizer's stored errors, the drop counts, the sequence
 counters, the status counters, the core copy of the configuration (all carriers disabled) and
-the core ends of both crossings. SRAM contents are not cleared.
+the core ends of both crossings. SRAM contents are not cleared. From release 1.3 ``RU_ID``
+keeps its value, and the framer's copy of the unit ID loads it while the reset is asserted.
 
 The ring registers keep their values, and the ring node sends all of them to the core again once
 the core has left reset, so the core's copy never depends on how many writes came before. The
@@ -647,6 +663,11 @@ A ring reset alone clears the ring nodes (registers to their defaults, flits in 
 and the ring ends of both crossings. After it ends, each node sends its default registers to the
 core (all carriers disabled), and the core keeps running. Blocks already in a partition are
 finished and sent, and the carriers must be configured again before new bursts are accepted.
+
+From release 1.3 a ring reset alone also clears ``RU_ID`` to 0. The framer's copy keeps the ID in
+use, so the messages of live traffic keep their unit ID, and the next core reset loads the
+register's value then (0, or what software has written since). Until that core reset a read of
+``RU_ID`` can differ from the ID in the headers.
 
 Modes
 -----

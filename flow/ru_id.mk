@@ -66,3 +66,22 @@ spare-table: $(RU_ID_DIR)/eco/eco.odb scripts/spare_table.py
 	$(PYTHON) scripts/spare_table.py $(RU_ID_DIR)/eco/spares_used.csv ru_id doc/generated/ru_id_spares.rst
 
 .PHONY: spare-table
+
+# Checks of the patched copy
+# The model's self-tests and its vector check run inside the copy, where tests/cases holds the
+# vectors of release 1.2 and those of eco/ru_id/cases.
+model-test-ru_id: $(RU_ID_SRC)/applied.txt
+	cd $(RU_ID_SRC) && $(PYTHON) model/test_model.py
+	cd $(RU_ID_SRC) && $(PYTHON) model/make_cases.py --check
+
+# Vectors with a nonzero unit ID, from the patched model
+ru_id-cases: $(RU_ID_SRC)/applied.txt
+	$(PYTHON) $(RU_ID_SRC)/model/make_cases.py --unit-ids-only --out eco/ru_id/cases
+
+# File list of the four-state reset run on the patched top
+# The list names the committed RTL and bench, so the copy's files take their place. The memory
+# and clock-gate models come from the checkout.
+$(RU_ID_DIR)/xcheck.f: $(RU_ID_SRC)/applied.txt
+	sed -e 's#^rtl/#$(RU_ID_SRC)/rtl/#' -e 's#^tb/#$(RU_ID_SRC)/tb/#' $(RU_ID_SRC)/tb/iqc_xcheck.f > $@
+
+.PHONY: model-test-ru_id ru_id-cases
