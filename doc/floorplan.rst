@@ -751,17 +751,20 @@ qualified by the first beat, into the D inputs of the stream slice's registers f
 the beat. With an ID of 0 the added terms are 0, and every message is that of release 1.2.
 
 Each new flop's clock pin joins the nearest leaf net of the free-running tree of its clock that
-clocks registers alone: the ring register takes ``clknet_leaf_6_ring_clk``, which also clocks the
-ring reset synchronizer, and the copy takes ``clknet_leaf_31_core_clk`` beside the framer. A leaf
+clocks registers alone, with at most two new flops to a leaf while another leaf qualifies. The ring
+register takes ``clknet_leaf_6_ring_clk``, which also clocks the ring reset synchronizer, and
+``clknet_leaf_5_ring_clk``, and the copy takes three ``core_clk`` leaves beside the framer. A leaf
 that feeds clock gates or buffers lies a level or more above the registers. On such a leaf, the
-first layout's copy was clocked about 60 ps at FF before the other registers of the top, and its link in
-the chain missed hold by 8 ps. Each group of five goes into one link of the nearest chain of its
-clock: the ring register between ``u_ring_node.scratch[4]`` and ``u_ring_node.ring_out_valid`` in
-the top's ring chain, and the copy between ``u_stream_slice.skid_count[0]`` and
-``skid_count[1]`` in a top core chain, on the same leaf. The stage picks no link into or out of a
-reset synchronizer, because its first stage may feed nothing but the second. A path of the change
-that misses hold by the stage's margin of 5 ps would get a spare buffer in front of its endpoint,
-and none does.
+first layout's copy was clocked about 60 ps at FF before the other registers of the top, and its
+link in the chain missed hold by 8 ps. With all five copies on the stream slice's leaf, that leaf
+was 4 ps slower at FF, and the hold of ``st_tready`` into the slice fell from 8.9 to 4.7 ps at
+sign-off. With two to a leaf it is 7.5 ps (run record "Release 1.3"). Each group of five goes into
+one link of the nearest chain of its clock: the ring register between ``u_ring_node.scratch[4]``
+and ``u_ring_node.ring_out_valid`` in the top's ring chain, and the copy between
+``u_stream_slice.skid_count[0]`` and ``skid_count[1]`` in a top core chain. The
+stage picks no link into or out of a reset synchronizer, because its first stage may feed nothing
+but the second. A path of the change that misses hold by the stage's margin of 5 ps would get a
+spare buffer in front of its endpoint, and none does.
 
 The change uses 78 spares: 41 of the ring cluster, 22 of the framer's and 15 buffers in the three
 clusters between. The other three clusters are untouched. The table below is written by ``make

@@ -268,12 +268,15 @@ foreach {register net_name} $redirected {
 # Clocks
 # Each new flop joins the nearest leaf net of its clock's free-running tree: the ring register on
 # ring_clk, the copy on core_clk. A leaf qualifies only if it clocks registers and nothing else,
-# since a net that feeds clock gates or buffers lies a level or more above the registers.
+# since a net that feeds clock gates or buffers lies a level or more above the registers. A leaf
+# takes a third new flop only if no other leaf qualifies: five on one leaf slowed it by 4 ps at
+# FF, and the hold of the stream slice's input registers on that leaf with it.
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+set leaf_load [dict create]
 proc nearest_leaf {flop clock} {
     lassign [centre $flop] x y
     set best {}
@@ -288,6 +291,9 @@ proc nearest_leaf {flop clock} {
         set driver [net_driver [$candidate getName]]
         lassign [centre [$driver getInst]] driver_x driver_y
         set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {[dict exists $::leaf_load [$candidate getName]] && [dict get $::leaf_load [$candidate getName]] >= 2} {
+            set distance [expr {$distance + 1e9}]
+        }
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $candidate] }
     }
     return [lindex $best 1]
@@ -304,6 +310,7 @@ foreach spare $used {
 foreach {cluster clock} {ring ring_clk framer core_clk} {
     foreach flop [dict get $flops $cluster] {
         set leaf [nearest_leaf $flop $clock]
+        dict incr leaf_load [$leaf getName]
         set iterm [$flop findITerm CLK]
         release $iterm
         $iterm connect $leaf
