@@ -167,8 +167,25 @@ their test task or phase. Results are kept with the runs, not here.
      - The markers are located by region from the sign-off report, and each class is traced to the router's wiring, against line-end rules that the kit's technology LEF states too loosely for it. The top now routes under a copy of that LEF with the deck's rules on M4 and M5, and its own wiring shows none of the four classes. The partition keeps its released layout and its markers, and a scratch build of it under the same copy showed none.
      - ``make drc-regions-iqc_top``. Run record "Release 1.2", DRC classes.
 
+   * - E1
+     - With the unit ID at 5, a ring reset alone clears ``RU_ID`` about 27 ns after ``ring_rst_n`` falls while the core keeps framing, so every later message carries unit 0's PC_ID, and the message captured at the clearing edge can mix old and new bits (5 read as 4 or 1).
+     - serious
+     - The framer reads a five-bit copy on ``core_clk`` that loads from ``RU_ID`` only while the synchronized core reset is asserted and holds otherwise, so a ring reset alone or a ring write reaches no header before the next core reset. A read of ``RU_ID`` returns the ring register (*Kushiro-IQC interface*, RU_ID).
+     - ``+test=resets`` and ``+test=transfer`` of the patched testbench (a ring reset alone in mid-traffic with a nonzero ID, and one at each offset of a transfer). Run record "Release 1.3".
+   * - E2
+     - After a core reset alone the ring node sends the retained carrier enables again within a few ring cycles, so headers are framed about 137 ns after the release, before a write sent 200 ns after it arrives. Messages in between carry the old ID, and one can carry a mix.
+     - serious
+     - Software writes ``RU_ID`` only while ``core_rst_n`` is low and releases it only after the write's reply is back on ``ring_out_*``. With the copy of E1, a write at any other time takes effect at the next core reset (*Kushiro-IQC interface*, RU_ID).
+     - ``+test=random`` of the patched testbench (writes while the core runs change no header until a core reset). Run record "Release 1.3".
+   * - E3
+     - The new flops were on no scan chain, so a stuck-at fault on the gate that enables them, or on the clear or header terms, passed every scan pattern, and the chain check skipped every ``spare_*`` flop by name.
+     - serious
+     - Each new flop takes the scan enable on its SE pin, and each group of five is stitched into one link of the nearest chain of its own clock, in metal (*Kushiro-IQC floorplan*, Change in metal only). The chain check now skips only spare flops whose clock pin is still tied.
+     - ``check-scan-shift-iqc_top_ru_id`` (every chain at its new length) and ``check-layout-iqc_top_ru_id`` (the chain check, seen to fail on a used spare left off its chain). Run record "Release 1.3".
+
 Rows L1 to L5 are the causes of repair and power at the top that release 1.1 fixes. Rows T1 to T4
-make the top of release 1.2 a base for changes in metal only.
+make the top of release 1.2 a base for changes in metal only. Rows E1 to E3 are the findings of
+the review of the RU_ID change of release 1.3, made in metal only on those spares.
 
 Later findings, and any later change to the architecture, are reviewed in the same way and
 added as new rows.
