@@ -123,8 +123,15 @@ ci:
 	+@$(call run_steps,$(CI_STEPS))
 
 # Sign-off: both levels to GDS through the ECO round, the partition's whole sign-off, then the
-# top's on the partition's views and report, then our own checks on the final layouts
-SIGNOFF_STEPS := final-iqc_top signoff-iqc_branch signoff-iqc_top $(CHECKS)
+# top's on the partition's views and report, then our own checks on the final layouts; then the
+# RU_ID change on release 1.2's top, its whole sign-off, the partition's gate runs and proofs on
+# its patched copy, and our own checks of it
+SIGNOFF_STEPS := final-iqc_top signoff-iqc_branch signoff-iqc_top $(CHECKS) \
+	final-iqc_top_ru_id signoff-iqc_top_ru_id gate-ru_id proofs-ru_id $(patsubst check-%,eco-check-%,$(ECO_CHECKS))
+
+# One own check of the RU_ID change, as a step of its own
+eco-check-%:
+	$(MAKE) --no-print-directory CHECK_TOP=iqc_top_ru_id CHECK_STAGE=final check-$*
 
 signoff:
 	+@$(call run_steps,$(SIGNOFF_STEPS),CHECK_STAGE=final)

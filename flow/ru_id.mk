@@ -85,3 +85,14 @@ $(RU_ID_DIR)/xcheck.f: $(RU_ID_SRC)/applied.txt
 	sed -e 's#^rtl/#$(RU_ID_SRC)/rtl/#' -e 's#^tb/#$(RU_ID_SRC)/tb/#' $(RU_ID_SRC)/tb/iqc_xcheck.f > $@
 
 .PHONY: model-test-ru_id ru_id-cases
+
+# Gate runs and proofs of the partition on the copy
+# The partition's RTL is unchanged, so these answer the partition survivors of the change's mutant
+# runs. The copy's gate probe also reads the test enable of the clock gate cell.
+gate-ru_id: $(RU_ID_SRC)/applied.txt
+	PROJECT_DIR=$(CURDIR) GATE_BUILD=$(abspath $(RU_ID_DIR)/gate) sh $(RU_ID_SRC)/tb/unit/run_branch_gate.sh
+
+proofs-ru_id: $(RU_ID_SRC)/applied.txt
+	PROOF_BUILD=$(abspath $(RU_ID_DIR)/formal) sh $(RU_ID_SRC)/tb/formal/run_proofs.sh
+
+.PHONY: gate-ru_id proofs-ru_id

@@ -428,6 +428,34 @@ diff -ruN a/rtl/iqc_top_ring_node.sv b/rtl/iqc_top_ring_node.sv
      end
    end
  
+diff -ruN a/tb/iqc_gate_probe.sv b/tb/iqc_gate_probe.sv
+--- a/tb/iqc_gate_probe.sv
++++ b/tb/iqc_gate_probe.sv
+@@ -1,17 +1,20 @@
+ // Probe of the branch gate's enable, for our own gate runs of the partition testbench
+ module iqc_gate_probe (
+-  input logic ENA
++  input logic ENA,
++  input logic SE
+ );
+ 
+   initial begin
+     iqc_tb_pkg::gate_probes++;
+   end
+ 
+-  always @(ENA) begin
+-    iqc_tb_pkg::gate_probe_enable = ENA;
++  // The cell latches ENA or SE, so a test enable stuck high keeps the gated clock running while
++  // ENA alone still looks right.
++  always @(ENA or SE) begin
++    iqc_tb_pkg::gate_probe_enable = ENA | SE;
+   end
+ 
+ endmodule
+ 
+ // Sign-off builds leave this file out, because there a testbench may not reach inside the design
+-bind ICGx2_ASAP7_75t_R iqc_gate_probe u_gate_probe (.ENA(ENA));
++bind ICGx2_ASAP7_75t_R iqc_gate_probe u_gate_probe (.ENA(ENA), .SE(SE));
 diff -ruN a/tb/iqc_tb_pkg.sv b/tb/iqc_tb_pkg.sv
 --- a/tb/iqc_tb_pkg.sv
 +++ b/tb/iqc_tb_pkg.sv
@@ -880,3 +908,26 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
      if (error_count == 0) begin
        $display("BENCH PASS");
      end else begin
+diff -ruN a/tb/unit/run_branch_gate.sh b/tb/unit/run_branch_gate.sh
+--- a/tb/unit/run_branch_gate.sh
++++ b/tb/unit/run_branch_gate.sh
+@@ -8,12 +8,16 @@
+ cd "$root"
+ 
+ # RTL, testbench and runs as designs/iqc_branch.json gives them
+-files=$(python3 -c 'import json; d = json.load(open("designs/iqc_branch.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+-runs=$(python3 -c 'import json; d = json.load(open("designs/iqc_branch.json")); print("\n".join(p.replace(" ", ",") for p in d["bench"]["plusargs"]))')
++# A patched copy of rtl/ and tb/ has neither that file nor the memory models, and takes them from
++# the checkout that PROJECT_DIR names.
++project=${PROJECT_DIR:-$root}
++design="$project/designs/iqc_branch.json"
++files=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' "$design")
++runs=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(p.replace(" ", ",") for p in d["bench"]["plusargs"]))' "$design")
+ 
+ verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+   --x-initial unique --x-assign unique --top-module iqc_branch_tb -Mdir "$work/obj" -o bench \
+-  sim/models/*.sv $files tb/iqc_gate_probe.sv > "$work/build.log" 2>&1 || {
++  "$project"/sim/models/*.sv $files tb/iqc_gate_probe.sv > "$work/build.log" 2>&1 || {
+     tail -20 "$work/build.log"
+     echo "FAIL gate: build, see $work/build.log"
+     exit 1
