@@ -35,3 +35,22 @@ iqc_top,setup_slack_ns,0.218635
 iqc_top,synth_cells,24319
 iqc_top,timed_endpoints,26739
 iqc_top,wire_length_um,269208
+iqc_top_ru_id,bench_branch_msps,400
+iqc_top_ru_id,bench_idle_from_ns,2272.5
+iqc_top_ru_id,bench_idle_to_ns,5772.5
+iqc_top_ru_id,bench_load_from_ns,11752.5
+iqc_top_ru_id,bench_load_to_ns,15592.5
+iqc_top_ru_id,bench_stream_gbps,59.2
+iqc_top_ru_id,cell_area_um2,4465.87
+iqc_top_ru_id,core_area_um2,117329
+iqc_top_ru_id,die_area_um2,118229
+iqc_top_ru_id,excepted_endpoints,184
+iqc_top_ru_id,exceptions,16
+iqc_top_ru_id,hold_slack_ns,0.00749
+iqc_top_ru_id,max_delays_ns,1.25
+iqc_top_ru_id,period_ns,1.25
+iqc_top_ru_id,power_mw,158.174
+iqc_top_ru_id,setup_slack_ns,0.205984
+iqc_top_ru_id,synth_cells,24331
+iqc_top_ru_id,timed_endpoints,26779
+iqc_top_ru_id,wire_length_um,272193
