@@ -322,8 +322,49 @@ foreach {cluster clock} {ring ring_clk framer core_clk} {
 # Scan
 # The new flops of each clock go into one link of the nearest chain of that clock: the link into
 # the nearest register on a leaf of that clock is cut, and the flops run through it in order.
-# Their scan enable is that register's. Links into or out of a reset synchronizer stay whole,
-# because its first stage may feed nothing but the second.
+# Links into or out of a reset synchronizer stay whole, because its first stage may feed nothing
+# but the second. Each flop's scan enable comes from the nearest net of the scan_en tree that
+# still has room under the flow's fanout limit.
+proc enable_nets {} {
+    set found {}
+    set frontier [list [list [[$::block findBTerm scan_en] getNet] 0]]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach entry $frontier {
+            lassign $entry object inverted
+            set fanout 0
+            foreach iterm [$object getITerms] {
+                if {![$iterm isInputSignal]} continue
+                incr fanout
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|INV)} $master]} {
+                    lappend next [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+                }
+            }
+            set driver [net_driver [$object getName]]
+            if {$driver ne "NULL" && !$inverted} {
+                lappend found [list $object $fanout [centre [$driver getInst]]]
+            }
+        }
+        set frontier $next
+    }
+    return $found
+}
+
+proc nearest_enable {flop} {
+    lassign [centre $flop] x y
+    set best {}
+    foreach entry [enable_nets] {
+        lassign $entry candidate fanout location
+        if {$fanout >= $::layout(max_fanout)} continue
+        lassign $location driver_x driver_y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $candidate] }
+    }
+    if {$best eq ""} { error "eco: no net of the scan_en tree has room for [$flop getName]" }
+    return [lindex $best 1]
+}
 proc nearest_scan_register {flops clock} {
     lassign [centre [lindex $flops 0]] x y
     set best {}
@@ -347,10 +388,9 @@ foreach {cluster clock} {ring ring_clk framer core_clk} {
     set group [dict get $flops $cluster]
     set target [nearest_scan_register $group $clock]
     set link [[$target findITerm SI] getNet]
-    set enable [[$target findITerm SE] getNet]
     set previous $link
     foreach flop $group {
-        foreach {pin net_object} [list SI $previous SE $enable] {
+        foreach {pin net_object} [list SI $previous SE [nearest_enable $flop]] {
             set iterm [$flop findITerm $pin]
             release $iterm
             $iterm connect $net_object
