@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
-    if {[string match FILLER* [$master getName]]} {
+    if {[$master getName] in $kit(fill_cells)} {
         continue
     }
     set cell_area [expr {$cell_area + $area}]
@@ -325,6 +325,8 @@ set allowed $kit(${level}_grid)
 set stray [lmap layer $grid_layers { expr {$layer in $allowed ? [continue] : $layer} }]
 result layers:grid [expr {[llength $grid_layers] > 0 && [llength $stray] == 0}] "grid on [join $grid_layers {, }] (allowed $allowed)"
 
+# Decoding runs to END_DECODE, because a wire with a non-default rule holds RULE codes among its
+# paths.
 set routed_high 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
@@ -332,7 +334,7 @@ foreach net [$block getNets] {
     }
     set decoder [odb::dbWireDecoder]
     $decoder begin [$net getWire]
-    while {[set opcode [$decoder next]] != 11} {
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
         if {$opcode <= 2} {
             set routed_high [expr {max($routed_high, [[$decoder getLayer] getRoutingLevel])}]
         }
@@ -404,13 +406,31 @@ proc loads_through {net} {
     return [list $loads $ports]
 }
 
-set first_stage_pattern {(^|\.)stage1(\[[0-9]+\])?(\$.*)?$}
-# Spare flops stay off the chains by plan (floorplan document, spare cells).
-set scan_flops {}
-foreach inst $cells {
-    if {[$inst findITerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
-        lappend scan_flops $inst
+# A spare flop stays off the chains while its clock pin is on its cluster's tie net (floorplan
+# document, spare cells). A change that clocks it must stitch it into a chain of its clock.
+proc clock_tied {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
     }
+    set driver [driver_of $net]
+    return [expr {$driver ne "" && [regexp {^spare_.+_tie_[0-9]+$} [[$driver getInst] getName]]}]
+}
+
+set first_stage_pattern {(^|\.)stage1(\[[0-9]+\])?(\$.*)?$}
+set scan_flops {}
+set used_spares 0
+foreach inst $cells {
+    if {[$inst findITerm SI] eq "NULL"} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        if {[clock_tied $inst]} {
+            continue
+        }
+        incr used_spares
+    }
+    lappend scan_flops $inst
 }
 set on_chain [dict create]
 foreach {domain ports} $layout(scan_chains) {
@@ -453,8 +473,9 @@ foreach {domain ports} $layout(scan_chains) {
             "$length flops on [join $domains {, }] (aim $domain)[expr {$broken ne "" ? ", broken: $broken" : ""}][expr {$first_stage_end ? ", ends on the first stage $ends_on" : ""}]"
     }
 }
-set missed [expr {[llength $scan_flops] - [dict size $on_chain]}]
-result scan:coverage [expr {$missed == 0}] "[dict size $on_chain] of [llength $scan_flops] scan flops on the chains"
+set missed [lmap inst $scan_flops { expr {[dict exists $on_chain $inst] ? [continue] : [$inst getName]} }]
+result scan:coverage [expr {[llength $missed] == 0}] \
+    "[expr {[llength $scan_flops] - [llength $missed]}] of [llength $scan_flops] scan flops on the chains[expr {$used_spares ? ", $used_spares clocked spare flops among them" : ""}][expr {[llength $missed] ? ", off them: [lrange $missed 0 4]" : ""}]"
 
 # scan_en must reach its loads through a buffer tree.
 set widest 0
@@ -472,11 +493,15 @@ while {[llength $frontier] > 0} {
                 }
             }
         }
-        set widest [expr {max($widest, $fanout)}]
+        if {$fanout > $widest} {
+            set widest $fanout
+            set widest_net [$net getName]
+        }
     }
     set frontier $next
 }
-result scan:enable_tree [expr {$widest <= $layout(max_fanout)}] "largest fanout in the scan_en tree $widest (limit $layout(max_fanout))"
+result scan:enable_tree [expr {$widest <= $layout(max_fanout)}] \
+    "largest fanout in the scan_en tree $widest[expr {$widest > $layout(max_fanout) ? " on $widest_net" : ""}] (limit $layout(max_fanout))"
 
 if {$failures > 0} {
     puts "check_floorplan: $level FAILED, $failures items"

@@ -4,8 +4,33 @@
 
 # Input stage: place until the routed databases exist, then final
 CHECK_STAGE ?= place
-CHECKS_DIR := $(BUILD_DIR)/checks/$(CHECK_STAGE)
+
+# Top level: iqc_top, or a level of a change in metal only on its final layout (ECO_LEVELS, from
+# the Makefile), whose results go to a folder of their own
+CHECK_TOP ?= iqc_top
+CHECK_LEVELS := iqc_branch $(CHECK_TOP)
+CHECKS_DIR := $(BUILD_DIR)/checks/$(if $(filter iqc_top,$(CHECK_TOP)),,$(CHECK_TOP)/)$(CHECK_STAGE)
 stage_file = $(BUILD_DIR)/$(1)/$(CHECK_STAGE)/$(CHECK_STAGE).$(2)
+
+ifneq ($(filter-out iqc_top $(ECO_LEVELS),$(CHECK_TOP)),)
+$(error CHECK_TOP is iqc_top or one of $(ECO_LEVELS), not $(CHECK_TOP))
+endif
+ifneq ($(filter $(ECO_LEVELS),$(CHECK_TOP)),)
+ifneq ($(CHECK_STAGE),final)
+$(error $(CHECK_TOP) has a final layout only, so its checks take CHECK_STAGE=final)
+endif
+endif
+# A check of a change's level writes to that level's folder, so it never runs under another top.
+$(foreach level,$(filter-out $(CHECK_TOP),$(ECO_LEVELS)),\
+	$(if $(filter check-%,$(filter %-$(level),$(MAKECMDGOALS))),\
+		$(error the checks of $(level) take CHECK_TOP=$(level) CHECK_STAGE=final)))
+
+# A change in metal only keeps its base level's top module, settings and earlier stages, and
+# has constraints of its own.
+check_base = $(or $($(1)_TOP),$(1))
+check_settings = flow/$(call check_base,$(1)).tcl
+check_sdc = $(patsubst %.func.sdc,%.$(2).sdc,$(or $($(1)_FUNC_SDC),constraints/$(1).func.sdc))
+is_top = $(filter iqc_top $(ECO_LEVELS),$(1))
 
 # The partition's views of the same stage: the placed ones, or those of its final layout
 CHECK_VIEWS := $(if $(filter final,$(CHECK_STAGE)),$(FINAL_VIEWS),$(PARTITION_VIEWS))
@@ -27,16 +52,20 @@ spef_source = $(if $(filter final,$(CHECK_STAGE)),extracted,estimated)
 spef_file = $(if $(filter final,$(CHECK_STAGE)),$(call SIGNOFF_SPEF,$(1),$(2)),$(CHECKS_DIR)/$(1)/estimated.spef)
 
 # Stamps of the files that the checks make on the way
-$(foreach level,$(LEVELS),\
+$(foreach level,$(CHECK_LEVELS),\
 	$(call stamp,$(CHECKS_DIR)/$(level)/stamps/spef.txt,\
 		scripts/estimate_spef.tcl $(CHECK_RC) $(wildcard flow/rc/$(level).tcl) $(KIT_FILES),PNR CHECK_RC)\
 	$(call stamp,$(CHECKS_DIR)/$(level)/stamps/scan_chains.txt,scripts/scan_chains.tcl $(KIT_FILES),PNR)\
 	$(call stamp,$(CHECKS_DIR)/$(level)/stamps/rc_fit.txt,scripts/rc_fit.py,PYTHON)\
 	$(call stamp,$(CHECKS_DIR)/$(level)/stamps/endpoints.txt,\
-		scripts/endpoint_slacks.tcl scripts/load_timing.tcl constraints/$(level).func.sdc $(KIT_FILES),PNR))
+		scripts/endpoint_slacks.tcl scripts/load_timing.tcl $(call check_sdc,$(level),func) $(KIT_FILES),PNR))
 $(call stamp,$(CHECKS_DIR)/stamps/cells.txt,scripts/cell_models.tcl,CELL_MODELS)
+
+# The bench of a change in metal only is its patched copy under the build folder.
+BENCH_SOURCE := $(if $(filter $(ECO_LEVELS),$(CHECK_TOP)),$(BUILD_DIR)/$(CHECK_TOP)/src/)
+BENCH_FILES := $(BENCH_SOURCE)rtl/iqc_halfband_pkg.sv $(BENCH_SOURCE)tb/iqc_tb_pkg.sv $(BENCH_SOURCE)tb/iqc_top_tb.sv
 $(call stamp,$(CHECKS_DIR)/power/stamps/bench.txt,\
-	sim/models/fakeram_256x64.sv sim/models/fakeregfile_128x64.sv rtl/iqc_halfband_pkg.sv tb/iqc_tb_pkg.sv tb/iqc_top_tb.sv,\
+	sim/models/fakeram_256x64.sv sim/models/fakeregfile_128x64.sv $(BENCH_FILES),\
 	SIM_GATES SIM_DUMP)
 
 $(CHECKS_DIR)/iqc_branch/estimated.spef: $(CHECKS_DIR)/iqc_branch/stamps/spef.txt $(call stage_file,iqc_branch,def)
@@ -44,9 +73,10 @@ $(CHECKS_DIR)/iqc_branch/estimated.spef: $(CHECKS_DIR)/iqc_branch/stamps/spef.tx
 	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(call stage_file,iqc_branch,def) RC_TCL=$(CHECK_RC) SPEF=$@ \
 	$(PNR) scripts/estimate_spef.tcl > $(@D)/estimate_spef.log 2>&1 || { tail -20 $(@D)/estimate_spef.log; exit 1; }
 
-$(CHECKS_DIR)/iqc_top/estimated.spef: $(CHECKS_DIR)/iqc_top/stamps/spef.txt $(call stage_file,iqc_top,def) $(PARTITION_LEF_FILE)
+$(CHECKS_DIR)/$(CHECK_TOP)/estimated.spef: $(CHECKS_DIR)/$(CHECK_TOP)/stamps/spef.txt $(call stage_file,$(CHECK_TOP),def) \
+		$(PARTITION_LEF_FILE)
 	mkdir -p $(@D)
-	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(call stage_file,iqc_top,def) RC_TCL=$(CHECK_RC) SPEF=$@ \
+	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(call stage_file,$(CHECK_TOP),def) RC_TCL=$(CHECK_RC) SPEF=$@ \
 	PARTITION_LEF=$(PARTITION_LEF_FILE) PARTITION_LIB=$(PARTITION_LIB_SS) \
 	$(PNR) scripts/estimate_spef.tcl > $(@D)/estimate_spef.log 2>&1 || { tail -20 $(@D)/estimate_spef.log; exit 1; }
 
@@ -62,15 +92,15 @@ $(CHECKS_DIR)/iqc_branch/chains.txt: $(CHECKS_DIR)/iqc_branch/stamps/scan_chains
 	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(call stage_file,iqc_branch,def) CHAINS=$@ WRAPPER=$(@D)/scan_shift_dut.sv \
 	$(PNR) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1 || { tail -20 $(@D)/scan_chains.log; exit 1; }
 
-$(CHECKS_DIR)/iqc_top/chains.txt: $(CHECKS_DIR)/iqc_top/stamps/scan_chains.txt $(call stage_file,iqc_top,def) \
+$(CHECKS_DIR)/$(CHECK_TOP)/chains.txt: $(CHECKS_DIR)/$(CHECK_TOP)/stamps/scan_chains.txt $(call stage_file,$(CHECK_TOP),def) \
 		$(CHECKS_DIR)/iqc_branch/chains.txt
 	mkdir -p $(@D)
-	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(call stage_file,iqc_top,def) CHAINS=$@ WRAPPER=$(@D)/scan_shift_dut.sv \
+	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(call stage_file,$(CHECK_TOP),def) CHAINS=$@ WRAPPER=$(@D)/scan_shift_dut.sv \
 	PARTITION_LEF=$(PARTITION_LEF_FILE) PARTITION_CHAINS=$(CHECKS_DIR)/iqc_branch/chains.txt \
 	$(PNR) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1 || { tail -20 $(@D)/scan_chains.log; exit 1; }
 
 iqc_branch_SCAN_NETLISTS = $(call stage_file,iqc_branch,v)
-iqc_top_SCAN_NETLISTS = $(call stage_file,iqc_branch,v) $(call stage_file,iqc_top,v)
+$(CHECK_TOP)_SCAN_NETLISTS = $(call stage_file,iqc_branch,v) $(call stage_file,$(CHECK_TOP),v)
 
 .SECONDEXPANSION:
 
@@ -84,22 +114,34 @@ check-scan-shift-%: $(CHECKS_DIR)/%/chains.txt $(CHECKS_DIR)/cells.v scripts/sca
 	|| { tail -5 $(CHECKS_DIR)/$*/scan_shift.log; exit 1; }
 
 # Utilization and SLVT share
-check-utilization-%: $$(call stage_file,$$*,def) scripts/utilization_slvt.tcl flow/$$*.tcl
+check-utilization-%: $$(call stage_file,$$*,def) scripts/utilization_slvt.tcl $$(call check_settings,$$*)
 	mkdir -p $(CHECKS_DIR)/$*
-	LEVEL=$* STAGE=$(CHECK_STAGE) KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$< $(if $(filter iqc_top,$*),PARTITION_LEF=$(PARTITION_LEF_FILE)) \
+	LEVEL=$* STAGE=$(CHECK_STAGE) KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$< $(if $(call is_top,$*),PARTITION_LEF=$(PARTITION_LEF_FILE)) \
 	$(PNR) scripts/utilization_slvt.tcl > $(CHECKS_DIR)/$*/utilization.log 2>&1; code=$$?; \
 	grep -E '^(PASS|FAIL|INFO|NOT MEASURED|utilization_slvt)' $(CHECKS_DIR)/$*/utilization.log; \
 	test $$code -eq 0 && grep -q '^utilization_slvt: .* passed' $(CHECKS_DIR)/$*/utilization.log
 
-# Spare cells of the top
-check-spares-iqc_top: $(call stage_file,iqc_top,def) scripts/spare_cells.tcl flow/iqc_top.tcl
-	mkdir -p $(CHECKS_DIR)/iqc_top
-	LEVEL=iqc_top KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$< PARTITION_LEF=$(PARTITION_LEF_FILE) \
-	$(PNR) scripts/spare_cells.tcl > $(CHECKS_DIR)/iqc_top/spares.log 2>&1; code=$$?; \
-	grep -E '^(PASS|FAIL|INFO|spare_cells)' $(CHECKS_DIR)/iqc_top/spares.log; \
-	test $$code -eq 0 && tail -1 $(CHECKS_DIR)/iqc_top/spares.log | grep -q '^spare_cells: iqc_top passed$$'
+# Floorplan and scan check of a level's layout at the check stage
+# The layout stages run it on the placed level (check-floorplan-LEVEL). This one reads the DEF of
+# the check stage, so that the routed level and a change in metal only keep to the same plan.
+check-layout-%: $$(call stage_file,$$*,def) scripts/check_floorplan.tcl $$(call check_settings,$$*)
+	mkdir -p $(CHECKS_DIR)/$*
+	LEVEL=$(call check_base,$*) STAGE=$(CHECK_STAGE) KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$< \
+	$(if $(call is_top,$*),PARTITION_LEF=$(PARTITION_LEF_FILE)) \
+	$(PNR) scripts/check_floorplan.tcl > $(CHECKS_DIR)/$*/layout.log 2>&1; code=$$?; \
+	grep -E '^(PASS|FAIL|check_floorplan)' $(CHECKS_DIR)/$*/layout.log; \
+	test $$code -eq 0 && tail -1 $(CHECKS_DIR)/$*/layout.log | grep -q '^check_floorplan: .* passed$$'
 
-.PHONY: check-spares-iqc_top
+# Spare cells of the top
+check-spares-$(CHECK_TOP): $(call stage_file,$(CHECK_TOP),def) scripts/spare_cells.tcl $(call check_settings,$(CHECK_TOP))
+	mkdir -p $(CHECKS_DIR)/$(CHECK_TOP)
+	LEVEL=$(call check_base,$(CHECK_TOP)) KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$< PARTITION_LEF=$(PARTITION_LEF_FILE) \
+	$(PNR) scripts/spare_cells.tcl > $(CHECKS_DIR)/$(CHECK_TOP)/spares.log 2>&1; code=$$?; \
+	grep -E '^(PASS|FAIL|INFO|spare_cells)' $(CHECKS_DIR)/$(CHECK_TOP)/spares.log; \
+	test $$code -eq 0 && tail -1 $(CHECKS_DIR)/$(CHECK_TOP)/spares.log \
+	| grep -q '^spare_cells: $(call check_base,$(CHECK_TOP)) passed$$'
+
+.PHONY: check-spares-$(CHECK_TOP)
 
 # Timing sessions
 # One session per corner, or per mode and corner. The flat design is the top with the
@@ -109,61 +151,81 @@ FLAT_CORNERS := ss ff
 FLAT_MODES := func shift
 
 timing_env = KIT_TCL=$(KIT_DIR)/kit.tcl STAGE=$(CHECK_STAGE) CORNER=$(2) \
-	$(if $(filter flat,$(1)),DESIGN=flat NETLIST=$(call stage_file,iqc_top,v) PARTITION_NETLIST=$(call stage_file,iqc_branch,v) \
-	SPEF=$(call spef_file,iqc_top,$(2)) PARTITION_SPEF=$(call spef_file,iqc_branch,$(2)) \
-	PARASITICS_SOURCE=$(if $(filter estimated,$(call spef_source,iqc_top,$(2)) $(call spef_source,iqc_branch,$(2))),estimated,extracted),\
-	DESIGN=$(1) NETLIST=$(call stage_file,$(1),v) SPEF=$(call spef_file,$(1),$(2)) \
+	$(if $(filter flat,$(1)),DESIGN=flat NETLIST=$(call stage_file,$(CHECK_TOP),v) PARTITION_NETLIST=$(call stage_file,iqc_branch,v) \
+	SPEF=$(call spef_file,$(CHECK_TOP),$(2)) PARTITION_SPEF=$(call spef_file,iqc_branch,$(2)) \
+	PARASITICS_SOURCE=$(if $(filter estimated,$(call spef_source,$(CHECK_TOP),$(2)) $(call spef_source,iqc_branch,$(2))),estimated,extracted),\
+	DESIGN=$(call check_base,$(1)) NETLIST=$(call stage_file,$(1),v) SPEF=$(call spef_file,$(1),$(2)) \
 	PARASITICS_SOURCE=$(call spef_source,$(1),$(2)) PARTITION_LIB=$(CHECK_VIEWS)/iqc_branch_$(2).lib)
 
-iqc_branch_TIMING_INPUTS = $(foreach corner,$(CHECK_CORNERS),$(call spef_file,iqc_branch,$(corner)))
-iqc_top_TIMING_INPUTS = $(foreach corner,$(CHECK_CORNERS),$(call spef_file,iqc_top,$(corner)))
-flat_TIMING_INPUTS = $(iqc_branch_TIMING_INPUTS) $(iqc_top_TIMING_INPUTS)
+level_timing_inputs = $(foreach corner,$(CHECK_CORNERS),$(call spef_file,$(1),$(corner)))
+iqc_branch_TIMING_INPUTS = $(call level_timing_inputs,iqc_branch)
+$(CHECK_TOP)_TIMING_INPUTS = $(call level_timing_inputs,$(CHECK_TOP))
+flat_TIMING_INPUTS = $(iqc_branch_TIMING_INPUTS) $($(CHECK_TOP)_TIMING_INPUTS)
 iqc_branch_SDC_LEVEL = iqc_branch
-iqc_top_SDC_LEVEL = iqc_top
-flat_SDC_LEVEL = iqc_top
+$(CHECK_TOP)_SDC_LEVEL = $(CHECK_TOP)
+flat_SDC_LEVEL = $(CHECK_TOP)
 
 # Clock arrival
-clock_arrival_run = $(call timing_env,$(1),$(2)) SDC=constraints/$($(1)_SDC_LEVEL).func.sdc \
+clock_arrival_run = $(call timing_env,$(1),$(2)) SDC=$(call check_sdc,$($(1)_SDC_LEVEL),func) \
 	$(PNR) scripts/clock_arrival.tcl > $(CHECKS_DIR)/$(1)/clock_arrival_$(2).log 2>&1; code=$$?; \
-	grep -E '^(PASS|FAIL|NOT MEASURED|clock_arrival)' $(CHECKS_DIR)/$(1)/clock_arrival_$(2).log; \
+	grep -E '^(PASS|FAIL|INFO|NOT MEASURED|clock_arrival)' $(CHECKS_DIR)/$(1)/clock_arrival_$(2).log; \
 	test $$code -eq 0 && grep -q '^clock_arrival: .* passed' $(CHECKS_DIR)/$(1)/clock_arrival_$(2).log || failed=1;
 
 check-clock-arrival-%: $$($$*_TIMING_INPUTS) scripts/clock_arrival.tcl scripts/load_timing.tcl
 	mkdir -p $(CHECKS_DIR)/$*
 	failed=0; $(foreach corner,$(CHECK_CORNERS),$(call clock_arrival_run,$*,$(corner))) test $$failed -eq 0
 
+# Flat constraints
+# The flat ones are the top's with the crossings inside the partitions. A change in metal only
+# takes them with its own top constraints, which hold its new crossing, in place of the top's.
+ifeq ($(filter $(ECO_LEVELS),$(CHECK_TOP)),)
+flat_sdc = constraints/flat.$(1).sdc
+else
+flat_sdc = $(CHECKS_DIR)/flat/flat.$(1).sdc
+
+$(foreach mode,$(FLAT_MODES),$(call flat_sdc,$(mode))): $(CHECKS_DIR)/flat/flat.%.sdc: constraints/flat.%.sdc \
+		$(foreach mode,$(FLAT_MODES),$(call check_sdc,$(CHECK_TOP),$(mode)))
+	mkdir -p $(@D)
+	sed 's#^source constraints/iqc_top\.$*\.sdc$$#source $(call check_sdc,$(CHECK_TOP),$*)#' $< > $@.tmp
+	grep -qx 'source $(call check_sdc,$(CHECK_TOP),$*)' $@.tmp \
+	|| { echo "FAIL  $<: no line that sources constraints/iqc_top.$*.sdc"; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+endif
+
 # Flat timing
-flat_timing_run = $(call timing_env,flat,$(2)) MODE=$(1) SDC=constraints/flat.$(1).sdc \
+flat_timing_run = $(call timing_env,flat,$(2)) MODE=$(1) SDC=$(call flat_sdc,$(1)) \
 	$(PNR) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/timing_$(1)_$(2).log 2>&1; code=$$?; \
 	grep -E '^(PASS|FAIL|INFO|NOTE|flat_timing)' $(CHECKS_DIR)/flat/timing_$(1)_$(2).log; \
 	test $$code -eq 0 && grep -q '^flat_timing: .* passed' $(CHECKS_DIR)/flat/timing_$(1)_$(2).log || failed=1;
 
-check-flat-timing: $(flat_TIMING_INPUTS) scripts/flat_timing.tcl scripts/load_timing.tcl
+check-flat-timing: $(flat_TIMING_INPUTS) $(foreach mode,$(FLAT_MODES),$(call flat_sdc,$(mode))) scripts/flat_timing.tcl \
+		scripts/load_timing.tcl
 	mkdir -p $(CHECKS_DIR)/flat
 	failed=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_timing_run,$(mode),$(corner)))) \
 	test $$failed -eq 0
 
 # IR drop of both levels together, from their sign-off reports
 check-ir-split:
-	tclsh scripts/ir_split.tcl $(BUILD_DIR)/signoff/iqc_branch/report.json $(BUILD_DIR)/signoff/iqc_top/report.json
+	tclsh scripts/ir_split.tcl $(BUILD_DIR)/signoff/iqc_branch/report.json $(BUILD_DIR)/signoff/$(CHECK_TOP)/report.json
 
 # Idle power
 # The top-level testbench runs on the flat netlists, with a dump of its idle and workload runs.
 # The dumps are large (0.5 GB for the idle run and 9 GB for the workload run on the final
 # netlists) and stay in the build folder.
-POWER_NETLISTS = $(call stage_file,iqc_branch,v) $(call stage_file,iqc_top,v)
+POWER_NETLISTS = $(call stage_file,iqc_branch,v) $(call stage_file,$(CHECK_TOP),v)
 
-$(CHECKS_DIR)/power/%.vcd: $(CHECKS_DIR)/power/stamps/bench.txt $(CHECKS_DIR)/cells.v $(POWER_NETLISTS)
+$(CHECKS_DIR)/power/%.vcd: $(CHECKS_DIR)/power/stamps/bench.txt $(CHECKS_DIR)/cells.v $(POWER_NETLISTS) \
+		$(if $(BENCH_SOURCE),$(BENCH_SOURCE)applied.txt)
 	$(if $(SIM_GATES),,$(error SIM_GATES, the gate-level simulation command, is not set))
 	mkdir -p $(@D)
 	printf '%s\n' $(CHECKS_DIR)/cells.v sim/models/fakeram_256x64.sv sim/models/fakeregfile_128x64.sv \
-	$(POWER_NETLISTS) rtl/iqc_halfband_pkg.sv tb/iqc_tb_pkg.sv tb/iqc_top_tb.sv > $(@D)/bench.f
+	$(POWER_NETLISTS) $(BENCH_FILES) > $(@D)/bench.f
 	$(SIM_GATES) -f $(@D)/bench.f --top iqc_top_tb $(SIM_DUMP) $@ +test=$* +period_ns=1.25 > $(@D)/$*.log 2>&1 \
 	|| { tail -5 $(@D)/$*.log; rm -f $@; exit 1; }
 
-check-idle-power: $(CHECKS_DIR)/power/idle.vcd $(CHECKS_DIR)/power/workload.vcd $(call spef_file,iqc_top,tt) \
+check-idle-power: $(CHECKS_DIR)/power/idle.vcd $(CHECKS_DIR)/power/workload.vcd $(call spef_file,$(CHECK_TOP),tt) \
 	$(call spef_file,iqc_branch,tt) scripts/idle_power.tcl scripts/load_timing.tcl
-	$(call timing_env,flat,tt) SDC=constraints/iqc_top.func.sdc VCD_SCOPE=iqc_top_tb/dut \
+	$(call timing_env,flat,tt) SDC=$(call check_sdc,$(CHECK_TOP),func) VCD_SCOPE=iqc_top_tb/dut \
 	IDLE_LOG=$(CHECKS_DIR)/power/idle.log IDLE_VCD=$(CHECKS_DIR)/power/idle.vcd \
 	WORKLOAD_LOG=$(CHECKS_DIR)/power/workload.log WORKLOAD_VCD=$(CHECKS_DIR)/power/workload.vcd \
 	$(PNR) scripts/idle_power.tcl > $(CHECKS_DIR)/power/idle_power.log 2>&1; code=$$?; \
@@ -173,14 +235,14 @@ check-idle-power: $(CHECKS_DIR)/power/idle.vcd $(CHECKS_DIR)/power/workload.vcd 
 # Top and partition power at full load
 # Standard-cell power at TT over the workload run's full-load window, for the top's own cells and
 # for each partition instance. It is defined on the final layout with the sign-off extraction
-# only. TOP_POWER_MAX_MW bounds the top's own figure without its spare cells, at release 1.1's
-# figure unless given.
+# only. TOP_POWER_MAX_MW bounds the top's own figure without its unused spare cells, at release
+# 1.1's figure unless given.
 TOP_POWER_MAX_MW ?= 8.418
 
 ifeq ($(CHECK_STAGE),final)
-check-top-power: $(CHECKS_DIR)/power/workload.vcd $(call spef_file,iqc_top,tt) $(call spef_file,iqc_branch,tt) \
+check-top-power: $(CHECKS_DIR)/power/workload.vcd $(call spef_file,$(CHECK_TOP),tt) $(call spef_file,iqc_branch,tt) \
 		scripts/top_power.tcl scripts/load_timing.tcl
-	$(call timing_env,flat,tt) SDC=constraints/iqc_top.func.sdc VCD_SCOPE=iqc_top_tb/dut \
+	$(call timing_env,flat,tt) SDC=$(call check_sdc,$(CHECK_TOP),func) VCD_SCOPE=iqc_top_tb/dut \
 	WORKLOAD_LOG=$(CHECKS_DIR)/power/workload.log WORKLOAD_VCD=$(CHECKS_DIR)/power/workload.vcd \
 	MAX_TOP_MW=$(TOP_POWER_MAX_MW) \
 	$(PNR) scripts/top_power.tcl > $(CHECKS_DIR)/power/top_power.log 2>&1; code=$$?; \
@@ -199,13 +261,13 @@ endif
 RC_SPEF = $(call SIGNOFF_SPEF,$(1),ss)
 
 # The extraction comes from sign-off, so a missing one fails the check when it runs.
-$(foreach level,$(LEVELS),$(call stamp,$(CHECKS_DIR)/$(level)/stamps/lengths.txt,scripts/estimated_lengths.tcl $(KIT_FILES),PNR))
+$(foreach level,$(CHECK_LEVELS),$(call stamp,$(CHECKS_DIR)/$(level)/stamps/lengths.txt,scripts/estimated_lengths.tcl $(KIT_FILES),PNR))
 
 $(CHECKS_DIR)/%/estimated_lengths.txt: $(CHECKS_DIR)/%/stamps/lengths.txt $(BUILD_DIR)/%/final/final.def \
-		$$(if $$(filter iqc_top,$$*),$$(PARTITION_LEF_FILE) $$(PARTITION_LIB_SS))
+		$$(if $$(call is_top,$$*),$$(PARTITION_LEF_FILE) $$(PARTITION_LIB_SS))
 	mkdir -p $(@D)
 	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(BUILD_DIR)/$*/final/final.def LENGTHS=$@ \
-	$(if $(filter iqc_top,$*),PARTITION_LEF=$(PARTITION_LEF_FILE) PARTITION_LIB=$(PARTITION_LIB_SS)) \
+	$(if $(call is_top,$*),PARTITION_LEF=$(PARTITION_LEF_FILE) PARTITION_LIB=$(PARTITION_LIB_SS)) \
 	$(PNR) scripts/estimated_lengths.tcl > $(@D)/estimated_lengths.log 2>&1 || { tail -5 $(@D)/estimated_lengths.log; exit 1; }
 
 $(CHECKS_DIR)/%/fitted_rc.tcl: $(CHECKS_DIR)/%/stamps/rc_fit.txt $(BUILD_DIR)/%/final/final.def \
@@ -214,28 +276,29 @@ $(CHECKS_DIR)/%/fitted_rc.tcl: $(CHECKS_DIR)/%/stamps/rc_fit.txt $(BUILD_DIR)/%/
 	$(PYTHON) scripts/rc_fit.py $(BUILD_DIR)/$*/final/final.def $(call RC_SPEF,$*) $@ $(CHECKS_DIR)/$*/estimated_lengths.txt
 
 check-rc-fit-%: $(CHECKS_DIR)/%/fitted_rc.tcl scripts/rc_compare.tcl
-	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(BUILD_DIR)/$*/final/final.def SDC=constraints/$*.func.sdc \
-	SPEF=$(call RC_SPEF,$*) RC_TCL=$< $(if $(filter iqc_top,$*),PARTITION_LEF=$(PARTITION_LEF_FILE) PARTITION_LIB=$(PARTITION_LIB_SS)) \
+	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(BUILD_DIR)/$*/final/final.def SDC=$(call check_sdc,$*,func) \
+	SPEF=$(call RC_SPEF,$*) RC_TCL=$< $(if $(call is_top,$*),PARTITION_LEF=$(PARTITION_LEF_FILE) PARTITION_LIB=$(PARTITION_LIB_SS)) \
 	$(PNR) scripts/rc_compare.tcl > $(CHECKS_DIR)/$*/rc_compare.log 2>&1; code=$$?; \
 	grep -E '^(PASS|FAIL|rc_compare)' $(CHECKS_DIR)/$*/rc_compare.log; \
 	test $$code -eq 0 && grep -q '^rc_compare: passed' $(CHECKS_DIR)/$*/rc_compare.log
 
 # Stage setup margins
 # The layout stages write endpoints.rpt where they repair setup. After extraction every
-# endpoint's slack is reported on the final netlist at the slow corner.
+# endpoint's slack is reported on the final netlist at the slow corner. A change in metal only
+# has no layout stages of its own, so its extraction follows those of its base level.
 STAGE_REPORTS := place cts route
+stage_reports = $(foreach stage,$(STAGE_REPORTS),\
+	$(if $(wildcard $(BUILD_DIR)/$(1)/$(stage)/endpoints.rpt),$(stage):$(BUILD_DIR)/$(1)/$(stage)/endpoints.rpt))
 
 $(CHECKS_DIR)/%/endpoints_extracted.rpt: $(CHECKS_DIR)/%/stamps/endpoints.txt $(BUILD_DIR)/%/final/final.v \
 		$$(wildcard $$(call RC_SPEF,$$*))
 	mkdir -p $(@D)
-	KIT_TCL=$(KIT_DIR)/kit.tcl STAGE=final CORNER=ss DESIGN=$* NETLIST=$(BUILD_DIR)/$*/final/final.v SPEF=$(call RC_SPEF,$*) \
-	PARASITICS_SOURCE=extracted PARTITION_LIB=$(PARTITION_LIB_SS) SDC=constraints/$*.func.sdc ENDPOINTS=$@ \
+	KIT_TCL=$(KIT_DIR)/kit.tcl STAGE=final CORNER=ss DESIGN=$(call check_base,$*) NETLIST=$(BUILD_DIR)/$*/final/final.v \
+	SPEF=$(call RC_SPEF,$*) PARASITICS_SOURCE=extracted PARTITION_LIB=$(PARTITION_LIB_SS) SDC=$(call check_sdc,$*,func) ENDPOINTS=$@ \
 	$(PNR) scripts/endpoint_slacks.tcl > $(@D)/endpoint_slacks.log 2>&1 || { tail -5 $(@D)/endpoint_slacks.log; exit 1; }
 
 check-stage-margins-%: $(CHECKS_DIR)/%/endpoints_extracted.rpt scripts/stage_margins.tcl
-	tclsh scripts/stage_margins.tcl flow/$*.tcl \
-	$(foreach stage,$(STAGE_REPORTS),$(if $(wildcard $(BUILD_DIR)/$*/$(stage)/endpoints.rpt),$(stage):$(BUILD_DIR)/$*/$(stage)/endpoints.rpt)) \
-	extracted:$<
+	tclsh scripts/stage_margins.tcl $(call check_settings,$*) $(call stage_reports,$(call check_base,$*)) extracted:$<
 
 # Files the checks make on the way are kept, so that a restored build folder keeps them too.
 .PRECIOUS: $(CHECKS_DIR)/%/estimated.spef $(CHECKS_DIR)/%/chains.txt $(CHECKS_DIR)/power/%.vcd \
@@ -247,11 +310,20 @@ CHECKS := check-scan-shift-iqc_branch check-scan-shift-iqc_top check-utilization
 	check-flat-timing check-ir-split check-idle-power check-top-power check-rc-fit-iqc_branch \
 	check-rc-fit-iqc_top check-stage-margins-iqc_branch check-stage-margins-iqc_top check-spares-iqc_top
 
+# Checks of the change in metal only, with CHECK_TOP=iqc_top_ru_id CHECK_STAGE=final. Its partition
+# is release 1.2's, whose own checks stand in CHECKS.
+ECO_CHECKS := check-scan-shift-iqc_top_ru_id check-layout-iqc_top_ru_id check-utilization-iqc_top_ru_id \
+	check-clock-arrival-flat check-flat-timing check-ir-split check-idle-power check-top-power \
+	check-rc-fit-iqc_top_ru_id check-stage-margins-iqc_top_ru_id check-spares-iqc_top_ru_id
+
 # Every check runs, and the target fails if one of them did.
 checks:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k $(CHECKS)
 
-.PHONY: checks check-flat-timing check-ir-split check-idle-power
+eco-checks:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k CHECK_TOP=iqc_top_ru_id CHECK_STAGE=final $(ECO_CHECKS)
+
+.PHONY: checks eco-checks check-flat-timing check-ir-split check-idle-power
 
 # Fitted RC table of a level, for the layout stages before routing
 # It rewrites the committed table from the level's routed layout, so run it by hand after a
@@ -267,4 +339,4 @@ rc-table-%: $(CHECKS_DIR)/%/fitted_rc.tcl
 # a missing one.
 drc-regions-%: scripts/drc_regions.py
 	$(PYTHON) scripts/drc_regions.py $(BUILD_DIR)/signoff/$*/drc/violations.txt $(BUILD_DIR)/$*/final/final.def \
-	$(if $(filter iqc_top,$*),$(FINAL_VIEWS)/iqc_branch.lef)
+	$(if $(call is_top,$*),$(FINAL_VIEWS)/iqc_branch.lef)

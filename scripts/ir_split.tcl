@@ -10,7 +10,9 @@ set limit_pct 2.5
 
 set total 0.0
 set failures 0
-foreach {level report} [list iqc_branch [lindex $argv 0] iqc_top [lindex $argv 1]] {
+# Each report is named by its level's folder, such as iqc_top_ru_id for a change in metal only.
+foreach {default report} [list iqc_branch [lindex $argv 0] iqc_top [lindex $argv 1]] {
+    set level [expr {$report eq "" ? $default : [file tail [file dirname $report]]}]
     if {$report eq "" || ![file readable $report]} {
         puts "FAIL  $level: no sign-off report at '$report'"
         incr failures

@@ -65,12 +65,47 @@ if {[llength $partitions] == 0} {
     set module_groups {0 2 3 6}
     set repair_group 7
 
+    # Used spares
+    # A change in metal only uses a spare by driving an input from logic instead of its cluster's
+    # tie cell. The display has no ninth highlight group, so each used spare is marked by a label
+    # in a colour of its own, and the category joins the legend only where there is one.
+    proc used_spare {inst} {
+        if {![string match spare_* [$inst getName]] || [regexp {^spare_.+_tie_[0-9]+$} [$inst getName]]} {
+            return 0
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+                continue
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    return 1
+                }
+            }
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && ![regexp {^spare_.+_tie_[0-9]+$} [[$other getInst] getName]]} {
+                    return 1
+                }
+            }
+        }
+        return 0
+    }
+    set used_label {used spares}
+    set used_colour #ff8000
+
     set queue {}
+    set used_marks {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] ne "CORE"} {
             continue
         }
         set name [$inst getName]
+        if {[used_spare $inst]} {
+            set used($inst) 1
+            set box [$inst getBBox]
+            lappend used_marks [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            continue
+        }
         foreach {label group patterns} $groups {
             foreach pattern $patterns {
                 if {[string match $pattern $name]} {
@@ -102,7 +137,7 @@ if {[llength $partitions] == 0} {
             }
             foreach other [$net getITerms] {
                 set next [$other getInst]
-                if {[info exists origin($next)] || [[$next getMaster] getType] ne "CORE"} {
+                if {[info exists origin($next)] || [info exists used($next)] || [[$next getMaster] getType] ne "CORE"} {
                     continue
                 }
                 if {[info exists group_of($next)] && $group_of($next) != $repair_group} {
@@ -117,7 +152,8 @@ if {[llength $partitions] == 0} {
             }
         }
     }
-    puts "picture: [llength $partitions] partitions, $named cells in groups by name, $reached by connection"
+    puts "picture: [llength $partitions] partitions, $named cells in groups by name, $reached by connection,\
+        [expr {[llength $used_marks] / 2}] used spares"
 
     # Partition row and strips
     set die [$block getDieArea]
@@ -145,12 +181,20 @@ if {[llength $partitions] == 0} {
     # Legend in a band below the die
     set text_size [expr {max(8, $width / 100)}]
     set band [expr {2.5 * $text_size * ($die_x1 - $die_x0) / $width}]
-    set pitch [expr {($die_x1 - $die_x0) / ([llength $groups] / 3)}]
-    set x [expr {$die_x0 + $pitch / 2.0}]
+    set legend {}
     foreach {label group patterns} $groups {
-        lappend labels $x [expr {$die_y0 - $band / 2.0}] $label [lindex $group_colours $group]
+        lappend legend $label [lindex $group_colours $group]
+    }
+    if {[llength $used_marks] > 0} {
+        lappend legend $used_label $used_colour
+    }
+    set pitch [expr {($die_x1 - $die_x0) / ([llength $legend] / 2)}]
+    set x [expr {$die_x0 + $pitch / 2.0}]
+    foreach {label colour} $legend {
+        lappend labels $x [expr {$die_y0 - $band / 2.0}] $label $colour
         set x [expr {$x + $pitch}]
     }
+    set mark_size [expr {max(4, $text_size / 2)}]
 
     # Layers are hidden, because the partitions' obstructions would cover the channels, so a
     # partition stands as its outline and name.
@@ -161,6 +205,9 @@ if {[llength $partitions] == 0} {
         }
         foreach {x y text colour} $labels {
             add_label -position [list $x $y] -color $colour -size $text_size $text
+        }
+        foreach {x y} $used_marks {
+            add_label -position [list $x $y] -color $used_colour -size $mark_size "\u25a0"
         }
     }
     append view "\nsave_image -area {$die_x0 [expr {$die_y0 - $band}] $die_x1 $die_y1} -width $width $::env(IMAGE)\n"

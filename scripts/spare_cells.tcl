@@ -74,6 +74,7 @@ proc is_register {master} {
 set spares {}
 set ties {}
 set spare_kind [dict create]
+set spare_cluster [dict create]
 set cluster_cells [dict create]
 set wrong_cells {}
 set unplanned {}
@@ -90,6 +91,7 @@ foreach inst [$block getInsts] {
         }
         lappend spares $inst
         dict set spare_kind $inst $kind
+        dict set spare_cluster $inst $cluster
         dict lappend cluster_cells $cluster $inst
     } elseif {[regexp {^spare_(.+)_tie_[0-9]+$} $name -> cluster] && $cluster in $clusters} {
         if {$cell ne $tie_cell} {
@@ -106,6 +108,51 @@ foreach inst [$block getInsts] {
         if {[is_register $master]} {
             lappend registers $inst
         }
+    }
+}
+
+# Input state of a spare
+# tied: on a spare tie net, whose one driver is the tie pin of a spare tie cell. driven: one other
+# driver, a cell or an input port. open: no net, no driver or several.
+proc input_state {iterm} {
+    global tie_pin ties
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return open
+    }
+    set drivers [lmap bterm [$net getBTerms] { expr {[$bterm getIoType] eq "INPUT" ? "port" : [continue]} }]
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            lappend drivers $other
+        }
+    }
+    if {[llength $drivers] != 1} {
+        return open
+    }
+    set driver [lindex $drivers 0]
+    if {$driver ne "port" && [[$driver getMTerm] getName] eq $tie_pin && [$driver getInst] in $ties} {
+        return tied
+    }
+    return driven
+}
+
+# Used spares
+# A change in metal only uses a spare by driving one of its inputs from logic. The tie rules then
+# hold for the unused spares alone, and a cluster with a used spare is no longer whole.
+set used {}
+set unused {}
+set input_states [dict create]
+foreach inst $spares {
+    set states {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        lappend states [[$iterm getMTerm] getName] [input_state $iterm]
+    }
+    dict set input_states $inst $states
+    if {"driven" in [dict values $states]} {
+        lappend used $inst
+    } else {
+        lappend unused $inst
     }
 }
 
@@ -147,6 +194,31 @@ foreach {cluster x} $layout(spare_clusters) {
     puts [format "INFO  %-8s %7.1f  %-32s %-16s %6d %6d %5d" $cluster $x $box_text $centre_text $flops $gates $tie_count]
 }
 
+# Used and left by cluster and kind
+set kinds [lmap {kind cell count} $layout(spare_mix) { set kind }]
+set tally [dict create]
+foreach inst $spares {
+    dict incr tally [dict get $spare_cluster $inst],[dict get $spare_kind $inst],[expr {$inst in $used ? "used" : "left"}]
+}
+puts "INFO  [format %-8s cluster] [join [lmap kind $kinds { format %6s $kind }] ""] [format "%6s %6s" used left]  (used/left)"
+set whole_clusters {}
+foreach cluster $clusters {
+    set row {}
+    set used_count 0
+    set left_count 0
+    foreach kind $kinds {
+        set used_kind [expr {[dict exists $tally $cluster,$kind,used] ? [dict get $tally $cluster,$kind,used] : 0}]
+        set left_kind [expr {[dict exists $tally $cluster,$kind,left] ? [dict get $tally $cluster,$kind,left] : 0}]
+        append row [format %6s $used_kind/$left_kind]
+        incr used_count $used_kind
+        incr left_count $left_kind
+    }
+    if {$used_count == 0 && $left_count > 0} {
+        lappend whole_clusters $cluster
+    }
+    puts "INFO  [format %-8s $cluster] $row [format "%6d %6d" $used_count $left_count][expr {$used_count ? "" : "  whole"}]"
+}
+
 # Counts against the plan
 set missing {}
 dict for {name plan} $planned {
@@ -174,34 +246,27 @@ if {[llength $problems] == 0} {
 if {$own_cells == 0} {
     result spares:share 0 "no standard cells of the top's own logic in $::env(DEF)"
 } else {
-    set share [expr {100.0 * [llength $spares] / $own_cells}]
+    set share [expr {100.0 * [llength $unused] / $own_cells}]
+    set counted [expr {[llength $used] == 0 ? "[llength $spares] spares" : "[llength $unused] unused spares"}]
     result spares:share [expr {$share >= 1.0}] \
-        "[format %.2f $share]% ([llength $spares] spares over $own_cells cells of the top's own logic), at least 1%"
+        "[format %.2f $share]% ($counted over $own_cells cells of the top's own logic), at least 1%"
 }
 
 # Tie connections
-# A spare input passes if its net has exactly one driver, the output pin of a spare tie cell.
+# Every input of an unused spare must be tied, and every input of a used one driven or tied.
 set untied {}
+set undriven {}
 foreach inst $spares {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        set net [$iterm getNet]
-        set drivers {}
-        if {$net ne "NULL"} {
-            foreach other [$net getITerms] {
-                if {[$other isOutputSignal]} {
-                    lappend drivers $other
-                }
-            }
-        }
-        set driver [lindex $drivers 0]
-        if {[llength $drivers] != 1 || [[$driver getMTerm] getName] ne $tie_pin || [$driver getInst] ni $ties} {
-            lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+    dict for {pin state} [dict get $input_states $inst] {
+        if {$inst in $unused && $state ne "tied"} {
+            lappend untied "[$inst getName]/$pin"
+        } elseif {$state eq "open"} {
+            lappend undriven "[$inst getName]/$pin"
         }
     }
 }
 set overloaded {}
-set unused 0
+set unloaded 0
 set largest_load 0
 foreach tie $ties {
     set net [[$tie findITerm $tie_pin] getNet]
@@ -211,7 +276,7 @@ foreach tie $ties {
     }
     set largest_load [expr {max($largest_load, $loads)}]
     if {$loads == 0} {
-        incr unused
+        incr unloaded
     } elseif {$loads > $layout(spare_tie_fanout)} {
         lappend overloaded "[$tie getName] ($loads)"
     }
@@ -221,20 +286,25 @@ if {[llength $spares] == 0} {
     lappend problems "no spares"
 }
 if {[llength $untied] > 0} {
-    lappend problems "[llength $untied] spare inputs not on a spare tie net ([first_names $untied])"
+    lappend problems "[llength $untied] inputs of unused spares not on a spare tie net ([first_names $untied])"
+}
+if {[llength $undriven] > 0} {
+    lappend problems "[llength $undriven] inputs of used spares without a single driver ([first_names $undriven])"
 }
 if {[llength $overloaded] > 0} {
     lappend problems "tie nets over $layout(spare_tie_fanout) loads: [first_names $overloaded]"
 }
+set tied_text [expr {[llength $used] == 0 ? "every spare input on a spare tie net" \
+    : "every input of the [llength $unused] unused spares on a spare tie net, of the [llength $used] used ones driven"}]
 if {[llength $problems] == 0} {
-    result spares:ties 1 "every spare input on a spare tie net, largest load $largest_load, limit $layout(spare_tie_fanout), $unused tie cells without load"
+    result spares:ties 1 "$tied_text, largest load $largest_load, limit $layout(spare_tie_fanout), $unloaded tie cells without load"
 } else {
     result spares:ties 0 [join $problems "; "]
 }
 
-# Open outputs
+# Open outputs of the unused spares
 set driving {}
-foreach inst $spares {
+foreach inst $unused {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
         if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
@@ -245,8 +315,9 @@ foreach inst $spares {
 if {[llength $spares] == 0} {
     result spares:open 0 "no spares"
 } else {
+    set owner [expr {[llength $used] == 0 ? "spare" : "unused spare"}]
     result spares:open [expr {[llength $driving] == 0}] \
-        [expr {[llength $driving] == 0 ? "no spare output has a load or port" : "[llength $driving] spare outputs loaded: [first_names $driving]"}]
+        [expr {[llength $driving] == 0 ? "no $owner output has a load or port" : "[llength $driving] $owner outputs loaded: [first_names $driving]"}]
 }
 
 # Placement status
@@ -280,14 +351,16 @@ for {set branch 0} {$branch < $layout(partition_count)} {incr branch} {
         "u_stage$branch.* except u_stage$branch.u_seq_table.* and u_stage$branch.entry*"
 }
 
-# Spare centres
+# Centres of the unused spares, which are left for the next change
 set spare_centres {}
-foreach inst $spares {
-    lappend spare_centres [list [dict get $spare_kind $inst] [centre $inst] [is_register [$inst getMaster]]]
+foreach inst $unused {
+    lappend spare_centres [list [dict get $spare_kind $inst] [centre $inst] [is_register [$inst getMaster]] \
+        [dict get $spare_cluster $inst]]
 }
 
 # Reach of each unit
 set unit_centres {}
+set without_whole {}
 foreach {unit pattern exception rule} $units {
     set centres {}
     foreach inst $registers {
@@ -298,19 +371,24 @@ foreach {unit pattern exception rule} $units {
     }
     if {[llength $centres] == 0} {
         result spares:distance:$unit 0 "no register matches $rule"
+        lappend without_whole $unit
         continue
     }
     set unit_centres [concat $unit_centres $centres]
 
-    # Distance of every spare to the unit's nearest register
+    # Distance of every spare to the unit's nearest register, and of each cluster's farthest spare
     set distances [dict create]
+    set reach [dict create]
     foreach spare $spare_centres {
-        lassign $spare kind position
+        lassign $spare kind position flop cluster
         set nearest 1e9
         foreach register $centres {
             set nearest [expr {min($nearest, [manhattan $position $register])}]
         }
         dict lappend distances $kind $nearest
+        if {![dict exists $reach $cluster] || $nearest > [dict get $reach $cluster]} {
+            dict set reach $cluster $nearest
+        }
     }
 
     # The nearest complete set lies as far as the farthest kind's last needed spare.
@@ -330,10 +408,27 @@ foreach {unit pattern exception rule} $units {
         }
         lappend counts "$kind $within/$count"
     }
+    # The plan's distance holds for the layout that carries the spares. Once a change has used
+    # some, the report states what is left near each unit.
     set complete_text [expr {$complete eq "" ? "no complete set" : "nearest complete set at [format %.1f $complete] um"}]
-    result spares:distance:$unit $passed \
-        "[llength $centres] registers, $complete_text, within $layout(spare_distance) um: [join $counts ", "]"
+    set text "[llength $centres] registers, $complete_text, within $layout(spare_distance) um: [join $counts ", "]"
+    if {[llength $used] == 0} {
+        result spares:distance:$unit $passed $text
+    } else {
+        puts "INFO  spares:distance:$unit: unused spares only, $text"
+    }
+
+    set near [lmap cluster $whole_clusters {
+        expr {[dict get $reach $cluster] <= $layout(spare_distance) ? $cluster : [continue]}
+    }]
+    puts "INFO  whole clusters within $layout(spare_distance) um of the $unit: [expr {[llength $near] ? [join $near ", "] : "none"}]"
+    if {[llength $near] == 0} {
+        lappend without_whole $unit
+    }
 }
+set unit_count [expr {[llength $units] / 4}]
+puts "INFO  units with a whole cluster within $layout(spare_distance) um: [expr {$unit_count - [llength $without_whole]}] of\
+    $unit_count[expr {[llength $without_whole] ? ", none for [join $without_whole ", "]" : ""}]"
 
 # Farthest register from a spare flop
 set spare_flops [lmap spare $spare_centres { if {![lindex $spare 2]} continue; lindex $spare 1 }]

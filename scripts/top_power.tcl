@@ -104,8 +104,28 @@ puts $text
 
 # Cell classes at the top
 # Repair cells follow the rule of the repair count: a buffer, inverter or hold cell that synthesis
-# did not name (_N_) and the clock tree stage did not make.
+# did not name (_N_) and the clock tree stage did not make. A spare that a change in metal only
+# drives from logic instead of its tie cell works as part of the design, so it leaves the spares
+# and counts against the bound.
 set tree_patterns {clkbuf* clkload* *_trunk_buffer_* *_delay_buffer_*}
+
+proc used_spare {cell} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        if {[llength [get_ports -quiet -of_objects $net]] > 0} {
+            return 1
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            if {![regexp {^spare_.+_tie_[0-9]+$} [get_full_name [get_cells -of_objects $driver]]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
 
 proc top_class {cell} {
     set name [get_full_name $cell]
@@ -113,7 +133,7 @@ proc top_class {cell} {
         return macro
     }
     if {[string match spare_* $name]} {
-        return spares
+        return [expr {[used_spare $cell] ? "used_spares" : "spares"}]
     }
     if {[regexp {^(BUF|INV|HB|CKINV)} [get_property $cell ref_name]] && ![regexp {^_[0-9]+_$} $name]} {
         foreach pattern $::tree_patterns {
@@ -141,7 +161,7 @@ proc sum_of {sums key} {
     return [expr {[dict exists $sums $key] ? [dict get $sums $key] : 0.0}]
 }
 
-set top_classes {tree repair gates registers logic spares macro}
+set top_classes {tree repair gates registers logic used_spares spares macro}
 set power [dict create]
 set cells [dict create]
 foreach cell [get_cells *] {
@@ -214,12 +234,14 @@ foreach partition $partitions {
     }
 }
 
+set used_spares [expr {int([sum_of $cells top/used_spares])}]
 puts "INFO  top: [mw $top_cells] mW of its own standard cells (clock tree [mw [sum_of $power top/tree]],\
     repair [mw [sum_of $power top/repair]], rest [mw [expr {$top_cells - [sum_of $power top/tree] - [sum_of $power top/repair]}]]\
     of which clock gates [mw [sum_of $power top/gates]], registers [mw [sum_of $power top/registers]],\
-    logic [mw [sum_of $power top/logic]], spare cells [mw [sum_of $power top/spares]];\
+    logic [mw [sum_of $power top/logic]],[expr {$used_spares > 0 ? " used spare cells [mw [sum_of $power top/used_spares]]," : ""}]\
+    [expr {$used_spares > 0 ? "unused " : ""}]spare cells [mw [sum_of $power top/spares]];\
     [expr {int([sum_of $cells top/repair])}] repair cells, [expr {int([sum_of $cells top/tree])}] tree cells,\
-    [expr {int([sum_of $cells top/spares])}] spare cells)"
+    [expr {int([sum_of $cells top/spares])}][expr {$used_spares > 0 ? " unused and $used_spares used" : ""}] spare cells)"
 foreach partition $partitions {
     puts "INFO  $partition: [mw [sum_of $power $partition/cells]] mW of standard cells,\
         [mw [sum_of $power $partition/macro]] mW of macros"
@@ -232,10 +254,10 @@ if {[info exists ::env(MAX_TOP_MW)] && $::env(MAX_TOP_MW) ne ""} {
     if {![string is double -strict $::env(MAX_TOP_MW)]} {
         fail "top power: unreadable bound '$::env(MAX_TOP_MW)'"
     }
-    # The bound leaves out the spare cells, which only leak.
+    # The bound leaves out the unused spare cells, which only leak.
     set without_spares [expr {$top_cells - [sum_of $power top/spares]}]
     set passed [expr {$without_spares * 1e3 <= $::env(MAX_TOP_MW)}]
-    puts "[expr {$passed ? "PASS" : "FAIL"}]  top power: [mw $without_spares] mW without the spare cells\
+    puts "[expr {$passed ? "PASS" : "FAIL"}]  top power: [mw $without_spares] mW without the [expr {$used_spares > 0 ? "unused " : ""}]spare cells\
         ([mw $top_cells] mW with them), at most $::env(MAX_TOP_MW) mW"
     if {!$passed} {
         puts "top_power: FAILED"
