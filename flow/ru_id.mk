@@ -52,10 +52,11 @@ $(call stamp,$(RU_ID_DIR)/stamps/picture.txt,scripts/layout_picture.tcl $(KIT_FI
 
 final-iqc_top_ru_id:
 	$(MAKE) final-iqc_top
-	$(MAKE) gds-iqc_top_ru_id final-picture-iqc_top_ru_id
+	$(MAKE) gds-iqc_top_ru_id final-picture-iqc_top_ru_id synth-iqc_top_ru_id
 
-# The sign-off runs of the function read the copy.
+# Every sign-off run of the change reads the copy, and the whole and release runs its synthesis.
 function-iqc_top_ru_id mutants-iqc_top_ru_id coverage-iqc_top_ru_id: $(RU_ID_SRC)/applied.txt
+signoff-iqc_top_ru_id release-iqc_top_ru_id: $(RU_ID_SRC)/applied.txt $(BUILD_DIR)/iqc_top_ru_id/synth/synth.v
 
 .PHONY: ru_id-source final-iqc_top_ru_id
 
