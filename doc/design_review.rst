@@ -3,7 +3,7 @@ Kushiro-IQC design review
 
 The plan of the block was reviewed before design work, and the findings R1 to R10 are those of
 *Design review of the architecture plan*. Rows S1 to S5 come from a second reading of the plan,
-and rows V1 to V5 from the survivors of the partition's mutant runs.
+and rows V1 to V6 from the survivors of the mutant runs.
 Every finding held except R8, and the fixes are part of *Kushiro-IQC specification*,
 *Kushiro-IQC interface* and *Kushiro-IQC clocking*.
 
@@ -120,6 +120,11 @@ their test task or phase. Results are kept with the runs, not here.
      - none
      - No change. The register is loaded from the input stage's abort, which the reset clears at its first edge, and the counter clears on every edge of the reset. A synchronized reset of two or more cycles therefore leaves both at zero, and the minimum core reset gives 32.
      - ``+test=resets`` (``STATUS_MALFORMED`` read after each reset).
+   * - V6
+     - The test enable of the branch clock gate cell stuck at 1 (survivor 25 of the top's mutant runs, in release 1.2 and 1.3 alike) passed every run, because the gate probe read ``ENA`` alone. The gated clock then never stops, which costs idle power and changes no port.
+     - minor
+     - From release 1.3 the probe reads ``ENA`` or ``SE``, which is what the cell latches, and compares it with the gate model. The probe is part of the RU_ID patch, since the testbench of release 1.2 stays as released.
+     - ``make gate-ru_id`` (the gate runs on the patched copy), seen to fail with the mutant planted.
    * - L1
      - Placement interleaved the eight staging FIFOs along the north strip from x = 126 to 530 um, so ``u_branch7/bo_data[0]`` reached loads from x = 216 to 620 um, and the eight 140-bit read buses met in the middle of the strip. The top's release 1.0 layout held 9,118 repair cells, 2,310 of them on the staging read buses before the chains were restitched.
      - moderate

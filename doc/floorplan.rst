@@ -758,15 +758,16 @@ that feeds clock gates or buffers lies a level or more above the registers. On s
 first layout's copy was clocked about 60 ps at FF before the other registers of the top, and its
 link in the chain missed hold by 8 ps. With all five copies on the stream slice's leaf, that leaf
 was 4 ps slower at FF, and the hold of ``st_tready`` into the slice fell from 8.9 to 4.7 ps at
-sign-off. With two to a leaf it is 7.5 ps (run record "Release 1.3"). Each group of five goes into
-one link of the nearest chain of its clock: the ring register between ``u_ring_node.scratch[4]``
-and ``u_ring_node.ring_out_valid`` in the top's ring chain, and the copy between
-``u_stream_slice.skid_count[0]`` and ``skid_count[1]`` in a top core chain. The stage picks no link
-into or out of a reset synchronizer, because its first stage may feed nothing but the second. Each
-new flop's scan enable comes from the nearest net of the ``scan_en`` tree that still has room under
-the flow's fanout limit of 24. The first layouts took the enable of the register whose link was
-cut, and that net reached 25 loads. A path of the change that misses hold by the stage's margin of
-5 ps would get a spare buffer in front of its endpoint, and none does.
+sign-off. With two to a leaf it is 8.0 ps, and the top's worst hold at FF, 7.6 ps, is now that of
+``ring_in_data[0]`` into the first ``RU_ID`` flop (run record "Release 1.3"). Each group of five
+goes into one link of the nearest chain of its clock: the ring register between
+``u_ring_node.scratch[4]`` and ``u_ring_node.ring_out_valid`` in the top's ring chain, and the copy
+between ``u_stream_slice.skid_count[0]`` and ``skid_count[1]`` in a top core chain. The stage picks
+no link into or out of a reset synchronizer, because its first stage may feed nothing but the
+second. Each new flop's scan enable comes from the nearest net of the ``scan_en`` tree that still
+has room under the flow's fanout limit of 24. The first layouts took the enable of the register
+whose link was cut, and that net reached 25 loads. A path of the change that misses hold by the
+stage's margin of 5 ps would get a spare buffer in front of its endpoint, and none does.
 
 The change uses 78 spares: 41 of the ring cluster, 22 of the framer's and 15 buffers in the three
 clusters between. The other three clusters are untouched. The table below is written by ``make

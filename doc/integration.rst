@@ -5,7 +5,10 @@ Kushiro-IQC is delivered as one hard block, ``iqc_top``, which holds eight place
 hardened branch partition ``iqc_branch``. Chip integration places ``iqc_top`` as a macro,
 connects its pins to the front end, the transport block and the ring master, feeds its power from
 the bump array, and programs it through the register ring. Every figure below comes from the
-build of release 1.2 (run record "Release 1.2") unless it names another run.
+build of release 1.2 (run record "Release 1.2") unless it names another run. Release 1.3 changes
+the top in metal only and leaves the partition as it is. Its outline and pins are those of
+release 1.2, and section Release 1.3 describes the change with figures from the build of release
+1.3 (run record "Release 1.3").
 
 Levels and outline
 ------------------
@@ -474,11 +477,23 @@ hand-off netlist against other sources should expect these unread cells.
 Views
 -----
 
-``make handoff`` writes ``build/handoff/`` for both levels together, because the top's timing
-needs the partition's views. It starts only when both levels have a sign-off report and every
-layout file and constraint that the reports judged is unchanged, and it copies the views with a
-manifest (``manifest.csv``). The manifest gives each file's level, kind, corner, mode, source in
-the build, SHA-256 sum and a note. The tools that build each view are listed in ``tools/``.
+``make handoff`` writes the partition and one top together, because the top's timing needs the
+partition's views. The make variable ``HANDOFF_TOP`` picks the top by its sign-off level:
+``iqc_top_ru_id`` (release 1.3, the default) or ``iqc_top`` (release 1.2). Each hand-off goes to
+a folder of its own, ``build/handoff/HANDOFF_TOP/``, so both releases can be made from one
+checkout and stand side by side. ``make handoff`` starts only when both levels have a sign-off
+report, make would rebuild neither final layout, and every layout file and constraint that the
+reports judged is unchanged. It copies the views with a manifest (``manifest.csv``).
+
+Files are named after the module that the chip instantiates, not after the sign-off level. The
+top of both releases is module ``iqc_top``, so release 1.3's top comes as ``iqc_top/iqc_top.lef``,
+``iqc_top/iqc_top_ss.lib`` and so on, and replaces release 1.2's files one for one. The LEF
+macro, the Liberty cell, the netlist module and the GDS top cell are ``iqc_top`` in both, and so
+are the Liberty libraries' names (``iqc_top_ss`` and so on). The manifest gives each file's level
+(the module), kind, corner, mode, the sign-off level whose report judged the layout that the file
+comes from (``signoff``: ``iqc_branch``, ``iqc_top`` or ``iqc_top_ru_id``), source in the build,
+SHA-256 sum and a note. The sign-off report in the folder and the header of every SDC file name
+the sign-off level too. The tools that build each view are listed in ``tools/``.
 
 .. list-table::
    :header-rows: 1
@@ -528,14 +543,217 @@ no single register came within 1 ps of all three, so there is one file for each 
 back on their own, with nothing but the hand-off's netlist, Liberty and SPEF and the kit's cell
 models, they give every worst setup and hold of both levels in both modes within 0.22 ps of
 sign-off's on release 1.2 (run record "Release 1.2", and "Hand-off constraints and their
-read-back" for the method). In OpenSTA the shift mode needs the kit's SEQ
-Liberty with the ``when`` condition taken off the ICG cells' CLK to GCLK arc, as sign-off reads
-it, because otherwise the registers behind the clock gates go untimed while ``scan_en`` is high.
+read-back" for the method), and within 0.36 ps on release 1.3 (run record "Release 1.3").
+``make handoff-readback`` reads the folder of the same ``HANDOFF_TOP``. In OpenSTA the shift
+mode needs the kit's SEQ Liberty with the ``when`` condition taken off the ICG cells' CLK to GCLK
+arc, as sign-off reads it, because otherwise the registers behind the clock gates go untimed
+while ``scan_en`` is high.
 Sign-off timed the top's shift mode with the partition's functional model, the only model that
 its configuration takes for the partition. The project's flat timing of both netlists, in both
 modes, covers the shift paths across the partitions' pins (*Kushiro-IQC verification plan*,
 section Sign-off). The SRAM macros have no layout in the kit, so the GDS holds them as
 empty cells, and DRC and LVS took them as their LEF pins.
+
+Release 1.3
+-----------
+
+Release 1.3 puts a five-bit radio-unit ID in the PC_ID of every message, so that the transport
+block can merge the fronthaul of several radio units on one link. It is release 1.2's final top
+with 78 of its 544 spare cells rewired and new metal routed. No cell is added, removed, resized
+or moved, and the partition is release 1.2's. The changed top keeps the module name ``iqc_top``
+and has a sign-off level of its own, ``iqc_top_ru_id``.
+
+The ID is held in a new register of the top node:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 8 10 42
+
+   * - Register
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x001
+     - ``RU_ID``
+     - RW
+     - 0
+     - unit ID in bits 4:0, bits 15:5 read zero and ignore writes; reset by the ring reset only
+
+The framer sends the ID in bits 7:3 of the PC_ID high byte (message byte 4, ``st_tdata[39:35]``
+of the first beat) and the branch in bits 2:0. With an ID of 0 every message is bit for bit that
+of release 1.2.
+
+The framer does not read the ring register. It reads a copy on ``core_clk`` that loads on every
+core cycle while the top's synchronized core reset is asserted and holds otherwise. Software
+must therefore write ``RU_ID`` only while ``core_rst_n`` is low, and release ``core_rst_n`` only
+after the write's reply has come back on ``ring_out_*``. For example, ID 5 is written with the
+flit 0x80010005, which comes back as 0xC0010005. A write at any other time takes effect at the
+next core reset, and after a ring reset alone a read returns 0 while the messages still carry
+the old ID. *Kushiro-IQC interface*, section Top node registers, gives the full rule.
+
+The five wires from the ring register to the copy are the only new clock-domain crossing. The
+constraints bound them to 1,250 ps without clock latency and drop their hold check, and
+sign-off at SS met the bound with 646.8 ps to spare.
+
+The five copy flops are clocked from three leaves of the top's ``core_clk`` tree that also clock
+the framer and the stream slice (``clknet_leaf_31``, ``32`` and ``30``), with at most two on a
+leaf, and the five ``RU_ID`` flops from ``clknet_leaf_5`` and ``6`` of ``ring_clk``. Every one of
+these leaves clocks registers only. Each new flop takes its scan enable from the nearest net of
+the ``scan_en`` tree that has room under the fanout limit of 24. The ring flops joined the top's
+ring chain and the copy flops one of its core chains, so two chains of the scan table above
+change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 40 14 16
+
+   * - Chain
+     - Clock
+     - Content
+     - Length
+     - At ``scan_out``
+   * - 11
+     - ``core_clk``
+     - the top's own core registers and the five copy flops
+     - 1,559
+     - inverted
+   * - 13
+     - ``ring_clk``
+     - the top's own ring registers and the five ``RU_ID`` flops
+     - 56
+     - true
+
+Views against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We compared each view of the top, built from the final layouts of both releases in one checkout.
+The partition's files are the same in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Release 1.3 against release 1.2
+   * - LEF
+     - byte for byte the same (pins, outline and obstructions)
+   * - Liberty
+     - the same 572 pins and the same arcs in every file (1,086 in ``func``, 1,100 in ``shift``).
+       Values change as in the next table, and the ``func`` files lose two ``same_signal``
+       attributes.
+   * - SDC
+     - two new constraints in each of the top's six files,
+       ``set_max_delay 1250 -ignore_clock_latency`` and ``set_false_path -hold`` from
+       ``ring_clk`` to ``core_clk``. The header names the new level, layout and extraction, counts
+       6,223 instead of 6,218 ``core_clk`` registers and 56 instead of 51 ``ring_clk`` registers,
+       and gives other mean clock arrivals and reference registers. Every other line is the same
+       apart from the reference register that it names.
+   * - netlist
+     - the same ports and 28,692 instances (105,789 with the physical cells), none of another
+       cell, and 78 new nets (34 names, with a bus counted once). 90 instances have 266 pins on
+       other nets: 10 spare flops (``spare_ring_flop_0`` to ``4``, ``spare_framer_flop_0`` to
+       ``4``), 68 spare gates and buffers, the D pins of ``u_ring_node.ring_out_data[4:0]``
+       (read-back) and ``u_stream_slice.held_data[39:35]`` (ID), and the scan inputs of
+       ``u_ring_node.ring_out_valid`` and ``u_stream_slice.skid_count[1]``.
+   * - GDS
+     - the same 243 structures and outline, and every structure but the top cell the same. The
+       top cell places the same 105,789 cells. Its wiring on M2 to M7 changes (86.3 um2 of XOR)
+       with 1,068 more vias (1,564 added and 496 removed), and M1, M8, M9, the pins and the
+       layers below metal are unchanged.
+   * - SPEF
+     - 29,587 nets instead of 29,514, with 41.73 pF in all instead of 41.25 pF. It holds the 78
+       new nets and no longer the nets of five tie cells whose spares were all taken. The layout
+       flow's own extraction has the same nets, with 45.68 pF instead of 45.17 pF.
+   * - sign-off report
+     - level ``iqc_top_ru_id``, with the figures in the last table below
+
+The Liberty values that moved by more than 5 ps at some corner are these, at the smallest input
+transition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``ring_in_*`` setup, worst bit
+     - 188.7 to 343.4
+     - 94.0 to 193.1
+     - 42.2 to 111.5
+   * - ``ring_in_*`` hold, worst bit
+     - 214.9 to 237.2
+     - 179.5 to 192.3
+     - 159.7 to 167.5
+   * - ``core_clk`` minimum period
+     - 1,034.4 to 1,059.6
+     - 704.1 to 707.0
+     - 579.9 to 584.4
+   * - ``st_tdata`` clock to output, largest change
+     - +9.3
+     - +5.7
+     - +3.9
+
+The write decode of ``RU_ID`` takes the incoming flit straight from ``ring_in_*``, so the ring
+inputs need more setup, still far inside the 4 ns budget. The new flops sit on leaves that clock
+registers only, and the earliest and latest clock-tree paths of both clocks moved by at most
+0.9 ps. Pin capacitances moved by at most 0.04 fF (15 ring pins and ``core_clk``). The ``func``
+files no longer mark ``st_tdata[0]`` and ``st_tdata[23]`` as the same signal as ``st_tdata[35]``
+and ``st_tdata[38]``, which now carry bits 0 and 3 of the ID. Five stream tables come on another
+grid of loads (one at SS, one at TT and three at FF, in both modes) and were left out of the
+comparison.
+
+Sign-off's worst slacks on the final layouts (run records "Release 1.2" and "Release 1.3"), which
+the read-back of each hand-off held within 0.36 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode and corner
+     - Setup, 1.2 (ps)
+     - Setup, 1.3 (ps)
+     - Hold, 1.2 (ps)
+     - Hold, 1.3 (ps)
+   * - ``func`` SS
+     - 218.6
+     - 205.8
+     - 29.5
+     - 29.4
+   * - ``func`` TT
+     - 331.6
+     - 332.5
+     - 16.2
+     - 15.1
+   * - ``func`` FF
+     - 387.6
+     - 387.4
+     - 8.9
+     - 7.6
+   * - ``shift`` SS
+     - 809.5
+     - 646.8
+     - 29.5
+     - 29.4
+   * - ``shift`` TT
+     - 946.0
+     - 853.1
+     - 16.2
+     - 15.1
+   * - ``shift`` FF
+     - 993.8
+     - 965.9
+     - 8.9
+     - 7.6
+
+In ``func`` at SS the worst setup path is now the new term from ``u_stage4.selected`` into
+``u_stream_slice.held_data[35]``, and in ``shift`` it is the ``RU_ID`` crossing from
+``spare_ring_flop_4`` to ``spare_framer_flop_4``, which keeps its 1,250 ps bound in both modes.
+The worst hold at FF is the ``RU_ID`` write from ``ring_in_data[0]`` into ``spare_ring_flop_0``
+(+7.6 ps), just ahead of ``st_tready`` into ``u_stream_slice.in_ready`` (+8.0 ps), which was the
+worst at FF in release 1.2. At TT that ``st_tready`` path is still the worst hold.
 
 What is an estimate
 -------------------
@@ -554,7 +772,11 @@ levels with the sign-off TT extraction.
 Known misses
 ------------
 
-Both levels are SIGNOFF PASS. These items are known and stay as they are:
+Both levels of release 1.2 are SIGNOFF PASS, and so is the changed top of release 1.3, whose
+hand-off was made from that run (run record "Release 1.3"). The manifest of each hand-off notes the
+verdict with the report.
+
+These items are known and stay as they are:
 
 * Four of the partition's 30 mutants survive the sign-off benches, against a bar of 26. None
   changes a port: three are proved so, and one shortens the gate's hold after a core reset,

@@ -367,3 +367,43 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 0
      - 3,584 repair cells at the top, top's own power 8.40 mW at TT, 544 spares
      - Release 1.2
+   * - RU_ID change, first layout: nearest leaf by name, scan enable of the cut register
+     - top after the change
+     - sign-off; the design and frozen checks had wrong settings
+     - +207.3
+     - 0
+     - +5.0 ps at FF
+     - 0
+     - 0 judged; none of the four classes in the top's strips
+     - 79 spares, one of them for hold; 0 cells added or moved
+     - Release 1.3 (Layouts on the way)
+   * - RU_ID change, leaves that clock registers alone, five copies on one leaf
+     - top after the change
+     - sign-off timing
+     - +206.0
+     - 0
+     - +4.7 ps at FF
+     - 
+     - not run
+     - 78 spares
+     - Release 1.3 (Layouts on the way)
+   * - RU_ID change, two new flops to a leaf
+     - top after the change
+     - SIGNOFF PASS; the chain check failed on a scan_en net of 25 loads
+     - +206.0
+     - 0
+     - +7.5 ps at FF
+     - 0
+     - 0 judged
+     - 78 spares, 137 nets routed again
+     - Release 1.3 (Layouts on the way)
+   * - build of release 1.3, clean clone of 0d411ea with 6842402 pulled in for the change's runs, make THREADS=8 signoff, release runs, hand-off
+     - all three
+     - SIGNOFF PASS at all three, all three release runs pass, every step after the fix
+     - +48.6 / +218.6 / +205.8
+     - 0
+     - +9.4 / +8.9 / +7.6 ps at FF
+     - 0
+     - 0 judged
+     - 78 spares, 142 nets routed again, top's own power 8.407 mW at TT
+     - Release 1.3

@@ -46,11 +46,11 @@ iqc_top_ru_id,core_area_um2,117329
 iqc_top_ru_id,die_area_um2,118229
 iqc_top_ru_id,excepted_endpoints,184
 iqc_top_ru_id,exceptions,16
-iqc_top_ru_id,hold_slack_ns,0.00749
+iqc_top_ru_id,hold_slack_ns,0.007627
 iqc_top_ru_id,max_delays_ns,1.25
 iqc_top_ru_id,period_ns,1.25
 iqc_top_ru_id,power_mw,158.174
-iqc_top_ru_id,setup_slack_ns,0.205984
+iqc_top_ru_id,setup_slack_ns,0.205837
 iqc_top_ru_id,synth_cells,24331
 iqc_top_ru_id,timed_endpoints,26779
-iqc_top_ru_id,wire_length_um,272193
+iqc_top_ru_id,wire_length_um,272231
