@@ -38,14 +38,15 @@ passed::
 
     SIGNOFF PASS iqc_branch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS iqc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    SIGNOFF FAIL iqc_top_ru_id (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
-
-for the change's first release run, and the repeat after its whole run was still running when
-this was written.
+    SIGNOFF PASS iqc_top_ru_id: 31 passed; not applicable: antenna, rebuilt, faults
 
 The change's first release run, made before its whole run had been repeated, passed every check
 but record, because the failed whole run had written only 11 of its figures to
-``runs/signoff.csv``. The excerpts are ``runs/signoff-1.3-iqc_branch.txt``,
+``runs/signoff.csv``::
+
+    SIGNOFF FAIL iqc_top_ru_id (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+The release run above came after the whole run. The excerpts are ``runs/signoff-1.3-iqc_branch.txt``,
 ``runs/signoff-1.3-iqc_top.txt`` and ``runs/signoff-1.3-iqc_top_ru_id.txt``.
 
 Release 1.2 stays buildable from the same commit. The rebuilt top's final DEF, netlist and
@@ -179,9 +180,11 @@ Second clean run
 ----------------
 
 A clean clone of ``6842402`` with an empty build folder started ``make THREADS=8 signoff`` while
-the runs above went on. It had passed every step of release 1.2 (18 of 18) and made the change's
-final layout, with the same final DEF as the build above, when this was written, and its end is not
-part of this record.
+the runs above went on. When this was written it had passed every step of release 1.2 (18 of 18),
+made the change's final layout with the same final DEF as the build above, and ended the change's
+whole run with ``SIGNOFF PASS iqc_top_ru_id: 30 passed``, and the partition's and release 1.2's
+release runs had passed. The change's own checks and its release run were still running, and
+their end is not part of this record.
 
 Figures of both releases
 ------------------------
