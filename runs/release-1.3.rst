@@ -179,12 +179,17 @@ same 40 files and 50 rows, and its read-back again within 0.22 ps.
 Second clean run
 ----------------
 
-A clean clone of ``6842402`` with an empty build folder started ``make THREADS=8 signoff`` while
-the runs above went on. When this was written it had passed every step of release 1.2 (18 of 18),
-made the change's final layout with the same final DEF as the build above, and ended the change's
-whole run with ``SIGNOFF PASS iqc_top_ru_id: 30 passed``, and the partition's and release 1.2's
-release runs had passed. The change's own checks and its release run were still running, and
-their end is not part of this record.
+A clean clone of ``6842402`` with an empty build folder ran ``make THREADS=8 signoff`` from scratch
+while the runs above went on, with the release runs started as each whole run passed. It exited
+zero with every step passing::
+
+    33 passed, 0 failed
+
+Its three whole runs and three release runs ended as those above (``SIGNOFF PASS iqc_top_ru_id:
+30 passed`` and ``31 passed``). The changed top's final DEF has the same SHA-256 as in the first
+build (first 16 digits ``2b85d744a49eb6bf``), release 1.2's top the same as release 1.2's
+(``6a3e474b00815ff7``), and its ``runs/signoff.csv`` is the same as the first build's. Its own
+checks gave the same figures (idle power 4.9%, the top's own power 8.407 mW).
 
 Figures of both releases
 ------------------------

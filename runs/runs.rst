@@ -407,3 +407,13 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 0 judged
      - 78 spares, 142 nets routed again, top's own power 8.407 mW at TT
      - Release 1.3
+   * - second build of release 1.3, clean clone of 6842402, make THREADS=8 signoff and release runs
+     - all three
+     - SIGNOFF PASS at all three, all three release runs pass, 33 of 33 steps
+     - +48.6 / +218.6 / +205.8
+     - 0
+     - +9.4 / +8.9 / +7.6 ps at FF
+     - 0
+     - 0 judged
+     - the same final DEFs as the first build
+     - Release 1.3 (Second clean run)
