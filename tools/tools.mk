@@ -19,10 +19,22 @@ TOP_ONLY_RTL := rtl/iqc_top.sv rtl/iqc_stage_fifo.sv rtl/iqc_arbiter.sv rtl/iqc_
 RTL_PACKAGES := $(wildcard rtl/*_pkg.sv)
 iqc_branch_RTL ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES) $(TOP_ONLY_RTL),$(sort $(wildcard rtl/*.sv)))
 iqc_top_RTL ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+# Speed grade 983 keeps the module names, and takes each file of rtl/grade983 in place of the file
+# of the same name in rtl/. A file there with no namesake is a module of the grade alone.
+GRADE_RTL_DIR := rtl/grade983
+GRADE_RTL := $(sort $(wildcard $(GRADE_RTL_DIR)/*.sv))
+grade_rtl = $(foreach file,$(1),$(or $(filter $(GRADE_RTL_DIR)/$(notdir $(file)),$(GRADE_RTL)),$(file)))
+GRADE_NEW_RTL := $(filter-out $(addprefix $(GRADE_RTL_DIR)/,$(notdir $(wildcard rtl/*.sv))),$(GRADE_RTL))
+iqc_branch_983_RTL ?= $(call grade_rtl,$(iqc_branch_RTL)) $(filter-out $(GRADE_RTL_DIR)/iqc_top%,$(GRADE_NEW_RTL))
+iqc_top_983_RTL ?= $(call grade_rtl,$(iqc_top_RTL)) $(GRADE_NEW_RTL)
 iqc_branch_BLACKBOXES :=
 iqc_top_BLACKBOXES := iqc_branch
 iqc_branch_CLOCKS := core_clk ring_clk
 iqc_top_CLOCKS := core_clk ring_clk
+iqc_branch_983_BLACKBOXES :=
+iqc_top_983_BLACKBOXES := iqc_branch
+iqc_branch_983_CLOCKS := core_clk ring_clk
+iqc_top_983_CLOCKS := core_clk ring_clk
 EQUIV_CONSTANTS := scan_en=0
 EQUIV_BUDGET_S ?= 3600
 
@@ -39,7 +51,7 @@ level_top = $(or $($(1)_TOP),$(1))
 level_func_sdc = $(or $($(1)_FUNC_SDC),constraints/$(1).func.sdc)
 level_rtl_inputs = $(or $($(1)_RTL_INPUTS),$($(1)_RTL))
 
-$(foreach level,$(LEVELS) $(ECO_LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/synth.txt,\
+$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/synth.txt,\
 	tools/synth.tcl $(call level_func_sdc,$(level)) $(call level_rtl_inputs,$(level)) $(KIT_FILES),\
 	SYNTH SYNTH_PARAMETERS $(level)_BLACKBOXES))
 
@@ -61,7 +73,7 @@ synth-%: $(BUILD_DIR)/%/synth/synth.v
 # real folder with its inputs copied one folder below.
 EQUIV_SETTINGS = SYNTH EQUIV EQUIV_CONSTANTS EQUIV_BUDGET_S $(1)_BLACKBOXES $(1)_CLOCKS
 
-$(foreach level,$(LEVELS) $(ECO_LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/equiv.txt,\
+$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/equiv.txt,\
 	tools/eqcheck_job.tcl $(call level_rtl_inputs,$(level)) $(KIT_FILES),$(call EQUIV_SETTINGS,$(level)) SYNTH_PARAMETERS))
 
 $(BUILD_DIR)/%/equiv/summary.txt: $(BUILD_DIR)/%/stamps/equiv.txt $(BUILD_DIR)/%/synth/synth.v
@@ -86,17 +98,17 @@ equiv-%: $(BUILD_DIR)/%/equiv/summary.txt
 # Equivalence of the placed netlist, with scan stitched
 # The chains drive scan_out in the layout and the RTL ties it low, so scan_out leaves both sides
 # and scan_en is held at 0. The hints of synthesis no longer fit this netlist and are not used.
-$(foreach level,$(LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/equiv_place.txt,\
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/equiv_place.txt,\
 	tools/eqcheck_job.tcl tools/strip_ports.tcl $($(level)_RTL) $(KIT_FILES),$(call EQUIV_SETTINGS,$(level))))
 
 $(BUILD_DIR)/%/equiv_place/summary.txt: $(BUILD_DIR)/%/stamps/equiv_place.txt $(BUILD_DIR)/%/place/place.odb
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
-	$(SYNTH) ref --top $* $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$($*_BLACKBOXES)) \
+	$(SYNTH) ref --top $(call level_top,$*) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$($*_BLACKBOXES)) \
 	--remove-port scan_out --threads $(THREADS) \
 	--findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $($*_RTL) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
 	tclsh tools/strip_ports.tcl $(BUILD_DIR)/$*/place/place.v $(@D)/in/place.v scan_out
-	cd $(@D) && tclsh $(CURDIR)/tools/eqcheck_job.tcl -top $* -reference in/ref.v -boxes in/ref.v.boxes \
+	cd $(@D) && tclsh $(CURDIR)/tools/eqcheck_job.tcl -top $(call level_top,$*) -reference in/ref.v -boxes in/ref.v.boxes \
 	-netlist in/place.v -findings in/ref.findings -libs "$(SYNTH_LIBS)" -clocks "$($*_CLOCKS)" \
 	-constants "$(EQUIV_CONSTANTS)" -budget $(EQUIV_BUDGET_S) -threads $(THREADS) > job.yaml
 	cd "$$(realpath $(@D))" && start=$$(date +%s) && { $(EQUIV) --config job.yaml > run.log 2>&1; code=$$?; } ; \
