@@ -16,6 +16,14 @@ iqc_top_ru_id_FUNC_SDC := eco/ru_id/iqc_top_ru_id.func.sdc
 iqc_top_ru_id_BLACKBOXES := iqc_branch
 iqc_top_ru_id_CLOCKS := core_clk ring_clk
 
+# Speed grade 983 (release 1.4): both levels again at 1.016 ns. The modules keep their names, and
+# the level names, build folders and sign-off configurations carry the grade.
+GRADE_LEVELS := iqc_branch_983 iqc_top_983
+iqc_branch_983_TOP := iqc_branch
+iqc_top_983_TOP := iqc_top
+iqc_branch_983_BASE_SETTINGS := flow/iqc_branch.tcl
+iqc_top_983_BASE_SETTINGS := flow/iqc_top.tcl
+
 .DEFAULT_GOAL := all
 
 include flow/stamps.mk
@@ -25,6 +33,7 @@ include flow/layout.mk
 include flow/route.mk
 include scripts/checks.mk
 include flow/ru_id.mk
+include flow/grade983.mk
 
 all: final-iqc_branch final-iqc_top final-iqc_top_ru_id
 
@@ -108,16 +117,23 @@ echo "$$passed passed, $$failed failed"; \
 test $$failed -eq 0
 endef
 
+# Speed grade 983 in CI: function, mutants and coverage of both levels, the partition through
+# placement with its floorplan check and equivalence, and the early sign-off of both levels
+GRADE_CI_STEPS := function-iqc_branch_983 function-iqc_top_983 mutants-iqc_branch_983 mutants-iqc_top_983 \
+	coverage-iqc_branch_983 coverage-iqc_top_983 place-iqc_branch_983 check-floorplan-iqc_branch_983 \
+	equiv-place-iqc_branch_983 early-iqc_branch_983 synth-iqc_top_983 equiv-iqc_top_983 early-iqc_top_983
+
 # Continuous integration: function, mutants and coverage at both levels, the four-state reset run,
 # the partition through placement with its floorplan check and the equivalence of its netlist,
 # the top's synthesis and its equivalence, and the early sign-off of both levels; then the same
 # for the RU_ID change on its patched copy: the model's vectors, function, mutants, coverage, the
-# four-state run, synthesis, equivalence and early sign-off
+# four-state run, synthesis, equivalence and early sign-off; and speed grade 983's steps above
 CI_STEPS := model-test function-iqc_branch function-iqc_top mutants-iqc_branch mutants-iqc_top \
 	coverage-iqc_branch coverage-iqc_top xcheck place-iqc_branch check-floorplan-iqc_branch \
 	equiv-place-iqc_branch early-iqc_branch synth-iqc_top equiv-iqc_top early-iqc_top \
 	model-test-ru_id function-iqc_top_ru_id mutants-iqc_top_ru_id coverage-iqc_top_ru_id xcheck-iqc_top_ru_id \
-	synth-iqc_top_ru_id equiv-iqc_top_ru_id early-iqc_top_ru_id
+	synth-iqc_top_ru_id equiv-iqc_top_ru_id early-iqc_top_ru_id \
+	$(GRADE_CI_STEPS)
 
 ci:
 	+@$(call run_steps,$(CI_STEPS))
@@ -136,6 +152,12 @@ eco-check-%:
 signoff:
 	+@$(call run_steps,$(SIGNOFF_STEPS),CHECK_STAGE=final)
 
+# Speed grade 983: both levels to GDS, then the partition's whole sign-off and the top's
+GRADE_STEPS := final-iqc_top_983 signoff-iqc_branch_983 signoff-iqc_top_983
+
+grade983:
+	+@$(call run_steps,$(GRADE_STEPS),CHECK_STAGE=final)
+
 # Take a build folder made before the stamps existed as built from this checkout: every stamp is
 # written and dated 1970, so only a later change of an input rebuilds.
 adopt-build: $(STAMPS)
@@ -144,5 +166,5 @@ adopt-build: $(STAMPS)
 clean:
 	rm -rf $(BUILD_DIR)/*
 
-.PHONY: all model-test cases unit ci signoff release signoff-excerpts adopt-build clean early-iqc_branch \
+.PHONY: all model-test cases unit ci signoff grade983 release signoff-excerpts adopt-build clean early-iqc_branch \
 	early-iqc_top early-iqc_top_ru_id

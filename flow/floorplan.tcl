@@ -34,8 +34,9 @@ if {$layout(kind) eq "top"} {
     read_liberty $::env(PARTITION_LIB)
 }
 
+# A speed grade keeps the module's name under a level name of its own.
 read_verilog $::env(NETLIST)
-link_design $level
+link_design [expr {[info exists layout(module)] ? $layout(module) : $level}]
 read_sdc $::env(SDC)
 set_dont_use $kit(dont_use)
 
@@ -74,8 +75,12 @@ set margin $layout(core_margin)
 # Partition outline
 # Core area = (cells x (1 + growth) + macros) / utilization, with the die's height over its width
 # held at the aspect ratio. The width comes from that quadratic, then both sides snap up to
-# whole sites and rows.
-if {$layout(kind) eq "partition"} {
+# whole sites and rows. A level that names its core size keeps that outline instead.
+if {$layout(kind) eq "partition" && [info exists layout(core_size)]} {
+    lassign $layout(core_size) core_width core_height
+    set die_width [expr {$core_width + 2.0 * $margin}]
+    set die_height [expr {$core_height + 2.0 * $margin}]
+} elseif {$layout(kind) eq "partition"} {
     set core_target [expr {($cell_area * (1.0 + $layout(growth)) + $macro_area) / $layout(utilization)}]
     set aspect $layout(aspect)
     set b [expr {2.0 * $margin * ($aspect - 1.0)}]

@@ -27,10 +27,12 @@ iqc_top_PLACE_INPUTS := flow/long_wires.tcl flow/spare_cells.tcl
 # Every stage reads the level's own settings, flow/LEVEL.tcl. A level without a fitted RC table
 # takes the platform's values.
 LAYOUT_SETTINGS = PNR LAYOUT_RC $(1)_LAYOUT_ENV
-layout_inputs = flow/$(2).tcl $(3) flow/$(1).tcl constraints/$(1).func.sdc $(KIT_FILES)
-rc_inputs = $(LAYOUT_RC) $(wildcard flow/rc/$(1).tcl)
+# A grade's settings file reads release 1.3's of the same module first (LEVEL_BASE_SETTINGS).
+layout_inputs = flow/$(2).tcl $(3) flow/$(1).tcl $($(1)_BASE_SETTINGS) constraints/$(1).func.sdc $(KIT_FILES)
+# The fitted table is found by module name (flow/rc.tcl), so a grade takes its module's.
+rc_inputs = $(LAYOUT_RC) $(wildcard flow/rc/$(call level_top,$(1)).tcl)
 
-$(foreach level,$(LEVELS),\
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),\
 	$(call stamp,$(BUILD_DIR)/$(level)/stamps/floorplan.txt,$(call layout_inputs,$(level),floorplan,flow/scan_insert.tcl),\
 		$(call LAYOUT_SETTINGS,$(level)))\
 	$(call stamp,$(BUILD_DIR)/$(level)/stamps/pdn.txt,$(call layout_inputs,$(level),pdn),$(call LAYOUT_SETTINGS,$(level)))\
@@ -106,4 +108,4 @@ picture-%: $(BUILD_DIR)/%/place/layout.png
 .PHONY: views-iqc_branch
 
 # Synthesized netlists are inputs of their own and are never removed as intermediate files.
-.SECONDARY: $(BUILD_DIR)/iqc_branch/synth/synth.v $(BUILD_DIR)/iqc_top/synth/synth.v
+.SECONDARY: $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(BUILD_DIR)/$(level)/synth/synth.v)

@@ -17,7 +17,7 @@ iqc_top_GDS_CELLS = $(BUILD_DIR)/iqc_branch/final/final.gds
 # also reads the router's own settings of a level, which stand in tools/ where it has any.
 router_settings = $(if $(filter route,$(2)),$(wildcard tools/route_$(1).tcl))
 
-$(foreach level,$(LEVELS),\
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),\
 	$(foreach stage,cts route finish eco,$(call stamp,$(BUILD_DIR)/$(level)/stamps/$(stage).txt,\
 		$(call layout_inputs,$(level),$(stage),flow/corners.tcl $(call rc_inputs,$(level)) $(call router_settings,$(level),$(stage))),\
 		$(call LAYOUT_SETTINGS,$(level)) RCX_RULES))\

@@ -321,7 +321,9 @@ foreach net [$block getNets] {
     }
 }
 set grid_layers [lsort -unique $grid_layers]
-set allowed $kit(${level}_grid)
+# A grade's level keeps its module's layer limits.
+set module [expr {[info exists layout(module)] ? $layout(module) : $level}]
+set allowed $kit(${module}_grid)
 set stray [lmap layer $grid_layers { expr {$layer in $allowed ? [continue] : $layer} }]
 result layers:grid [expr {[llength $grid_layers] > 0 && [llength $stray] == 0}] "grid on [join $grid_layers {, }] (allowed $allowed)"
 
@@ -394,7 +396,7 @@ proc loads_through {net} {
                     continue
                 }
                 set inst [$iterm getInst]
-                if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
                     lappend next [[$inst findITerm Y] getNet]
                 } else {
                     lappend loads $iterm
@@ -488,7 +490,7 @@ while {[llength $frontier] > 0} {
             if {[$iterm isInputSignal]} {
                 incr fanout
                 set inst [$iterm getInst]
-                if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
                     lappend next [[$inst findITerm Y] getNet]
                 }
             }
