@@ -6,14 +6,19 @@
 CHECK_STAGE ?= place
 
 # Top level: iqc_top, or a level of a change in metal only on its final layout (ECO_LEVELS, from
-# the Makefile), whose results go to a folder of their own
+# the Makefile), or the top of speed grade 983, whose results go to a folder of their own. The
+# grade's top is checked with the grade's partition, and the others with release 1.3's.
 CHECK_TOP ?= iqc_top
-CHECK_LEVELS := iqc_branch $(CHECK_TOP)
+CHECK_PARTITION := $(if $(filter iqc_top_983,$(CHECK_TOP)),iqc_branch_983,iqc_branch)
+CHECK_LEVELS := $(CHECK_PARTITION) $(CHECK_TOP)
 CHECKS_DIR := $(BUILD_DIR)/checks/$(if $(filter iqc_top,$(CHECK_TOP)),,$(CHECK_TOP)/)$(CHECK_STAGE)
 stage_file = $(BUILD_DIR)/$(1)/$(CHECK_STAGE)/$(CHECK_STAGE).$(2)
 
-ifneq ($(filter-out iqc_top $(ECO_LEVELS),$(CHECK_TOP)),)
-$(error CHECK_TOP is iqc_top or one of $(ECO_LEVELS), not $(CHECK_TOP))
+# The core clock's period in the benches that the checks run
+CHECK_PERIOD_NS := $(if $(filter iqc_top_983,$(CHECK_TOP)),1.016,1.25)
+
+ifneq ($(filter-out iqc_top iqc_top_983 $(ECO_LEVELS),$(CHECK_TOP)),)
+$(error CHECK_TOP is iqc_top, iqc_top_983 or one of $(ECO_LEVELS), not $(CHECK_TOP))
 endif
 ifneq ($(filter $(ECO_LEVELS),$(CHECK_TOP)),)
 ifneq ($(CHECK_STAGE),final)
@@ -26,14 +31,15 @@ $(foreach level,$(filter-out $(CHECK_TOP),$(ECO_LEVELS)),\
 		$(error the checks of $(level) take CHECK_TOP=$(level) CHECK_STAGE=final)))
 
 # A change in metal only keeps its base level's top module, settings and earlier stages, and
-# has constraints of its own.
+# has constraints of its own. A grade keeps the module, and has settings and stages of its own.
 check_base = $(or $($(1)_TOP),$(1))
-check_settings = flow/$(call check_base,$(1)).tcl
+check_level = $(if $(wildcard flow/$(1).tcl),$(1),$(call check_base,$(1)))
+check_settings = flow/$(call check_level,$(1)).tcl
 check_sdc = $(patsubst %.func.sdc,%.$(2).sdc,$(or $($(1)_FUNC_SDC),constraints/$(1).func.sdc))
-is_top = $(filter iqc_top $(ECO_LEVELS),$(1))
+is_top = $(filter iqc_top iqc_top_983 $(ECO_LEVELS),$(1))
 
 # The partition's views of the same stage: the placed ones, or those of its final layout
-CHECK_VIEWS := $(if $(filter final,$(CHECK_STAGE)),$(FINAL_VIEWS),$(PARTITION_VIEWS))
+CHECK_VIEWS := $(if $(filter final,$(CHECK_STAGE)),$(BUILD_DIR)/$(CHECK_PARTITION)/final/views,$(BUILD_DIR)/$(CHECK_PARTITION)/views)
 PARTITION_LEF_FILE := $(CHECK_VIEWS)/iqc_branch.lef
 PARTITION_LIB_SS := $(CHECK_VIEWS)/iqc_branch_ss.lib
 CHECK_RC ?= $(LAYOUT_RC)
@@ -68,9 +74,9 @@ $(call stamp,$(CHECKS_DIR)/power/stamps/bench.txt,\
 	sim/models/fakeram_256x64.sv sim/models/fakeregfile_128x64.sv $(BENCH_FILES),\
 	SIM_GATES SIM_DUMP)
 
-$(CHECKS_DIR)/iqc_branch/estimated.spef: $(CHECKS_DIR)/iqc_branch/stamps/spef.txt $(call stage_file,iqc_branch,def)
+$(CHECKS_DIR)/$(CHECK_PARTITION)/estimated.spef: $(CHECKS_DIR)/$(CHECK_PARTITION)/stamps/spef.txt $(call stage_file,$(CHECK_PARTITION),def)
 	mkdir -p $(@D)
-	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(call stage_file,iqc_branch,def) RC_TCL=$(CHECK_RC) SPEF=$@ \
+	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(call stage_file,$(CHECK_PARTITION),def) RC_TCL=$(CHECK_RC) SPEF=$@ \
 	$(PNR) scripts/estimate_spef.tcl > $(@D)/estimate_spef.log 2>&1 || { tail -20 $(@D)/estimate_spef.log; exit 1; }
 
 $(CHECKS_DIR)/$(CHECK_TOP)/estimated.spef: $(CHECKS_DIR)/$(CHECK_TOP)/stamps/spef.txt $(call stage_file,$(CHECK_TOP),def) \
@@ -87,20 +93,20 @@ $(CHECKS_DIR)/cells.v: $(CHECKS_DIR)/stamps/cells.txt
 	mkdir -p $(@D)
 	tclsh scripts/cell_models.tcl $(CELL_MODELS) $@
 
-$(CHECKS_DIR)/iqc_branch/chains.txt: $(CHECKS_DIR)/iqc_branch/stamps/scan_chains.txt $(call stage_file,iqc_branch,def)
+$(CHECKS_DIR)/$(CHECK_PARTITION)/chains.txt: $(CHECKS_DIR)/$(CHECK_PARTITION)/stamps/scan_chains.txt $(call stage_file,$(CHECK_PARTITION),def)
 	mkdir -p $(@D)
-	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(call stage_file,iqc_branch,def) CHAINS=$@ WRAPPER=$(@D)/scan_shift_dut.sv \
+	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(call stage_file,$(CHECK_PARTITION),def) CHAINS=$@ WRAPPER=$(@D)/scan_shift_dut.sv \
 	$(PNR) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1 || { tail -20 $(@D)/scan_chains.log; exit 1; }
 
 $(CHECKS_DIR)/$(CHECK_TOP)/chains.txt: $(CHECKS_DIR)/$(CHECK_TOP)/stamps/scan_chains.txt $(call stage_file,$(CHECK_TOP),def) \
-		$(CHECKS_DIR)/iqc_branch/chains.txt
+		$(CHECKS_DIR)/$(CHECK_PARTITION)/chains.txt
 	mkdir -p $(@D)
 	KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(call stage_file,$(CHECK_TOP),def) CHAINS=$@ WRAPPER=$(@D)/scan_shift_dut.sv \
-	PARTITION_LEF=$(PARTITION_LEF_FILE) PARTITION_CHAINS=$(CHECKS_DIR)/iqc_branch/chains.txt \
+	PARTITION_LEF=$(PARTITION_LEF_FILE) PARTITION_CHAINS=$(CHECKS_DIR)/$(CHECK_PARTITION)/chains.txt \
 	$(PNR) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1 || { tail -20 $(@D)/scan_chains.log; exit 1; }
 
-iqc_branch_SCAN_NETLISTS = $(call stage_file,iqc_branch,v)
-$(CHECK_TOP)_SCAN_NETLISTS = $(call stage_file,iqc_branch,v) $(call stage_file,$(CHECK_TOP),v)
+$(CHECK_PARTITION)_SCAN_NETLISTS = $(call stage_file,$(CHECK_PARTITION),v)
+$(CHECK_TOP)_SCAN_NETLISTS = $(call stage_file,$(CHECK_PARTITION),v) $(call stage_file,$(CHECK_TOP),v)
 
 .SECONDEXPANSION:
 
@@ -116,7 +122,8 @@ check-scan-shift-%: $(CHECKS_DIR)/%/chains.txt $(CHECKS_DIR)/cells.v scripts/sca
 # Utilization and SLVT share
 check-utilization-%: $$(call stage_file,$$*,def) scripts/utilization_slvt.tcl $$(call check_settings,$$*)
 	mkdir -p $(CHECKS_DIR)/$*
-	LEVEL=$* STAGE=$(CHECK_STAGE) KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$< $(if $(call is_top,$*),PARTITION_LEF=$(PARTITION_LEF_FILE)) \
+	LEVEL=$* SETTINGS=$(call check_settings,$*) STAGE=$(CHECK_STAGE) KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$< \
+	$(if $(call is_top,$*),PARTITION_LEF=$(PARTITION_LEF_FILE)) \
 	$(PNR) scripts/utilization_slvt.tcl > $(CHECKS_DIR)/$*/utilization.log 2>&1; code=$$?; \
 	grep -E '^(PASS|FAIL|INFO|NOT MEASURED|utilization_slvt)' $(CHECKS_DIR)/$*/utilization.log; \
 	test $$code -eq 0 && grep -q '^utilization_slvt: .* passed' $(CHECKS_DIR)/$*/utilization.log
@@ -126,7 +133,7 @@ check-utilization-%: $$(call stage_file,$$*,def) scripts/utilization_slvt.tcl $$
 # the check stage, so that the routed level and a change in metal only keep to the same plan.
 check-layout-%: $$(call stage_file,$$*,def) scripts/check_floorplan.tcl $$(call check_settings,$$*)
 	mkdir -p $(CHECKS_DIR)/$*
-	LEVEL=$(call check_base,$*) STAGE=$(CHECK_STAGE) KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$< \
+	LEVEL=$(call check_level,$*) STAGE=$(CHECK_STAGE) KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$< \
 	$(if $(call is_top,$*),PARTITION_LEF=$(PARTITION_LEF_FILE)) \
 	$(PNR) scripts/check_floorplan.tcl > $(CHECKS_DIR)/$*/layout.log 2>&1; code=$$?; \
 	grep -E '^(PASS|FAIL|check_floorplan)' $(CHECKS_DIR)/$*/layout.log; \
@@ -135,11 +142,11 @@ check-layout-%: $$(call stage_file,$$*,def) scripts/check_floorplan.tcl $$(call 
 # Spare cells of the top
 check-spares-$(CHECK_TOP): $(call stage_file,$(CHECK_TOP),def) scripts/spare_cells.tcl $(call check_settings,$(CHECK_TOP))
 	mkdir -p $(CHECKS_DIR)/$(CHECK_TOP)
-	LEVEL=$(call check_base,$(CHECK_TOP)) KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$< PARTITION_LEF=$(PARTITION_LEF_FILE) \
+	LEVEL=$(call check_level,$(CHECK_TOP)) KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$< PARTITION_LEF=$(PARTITION_LEF_FILE) \
 	$(PNR) scripts/spare_cells.tcl > $(CHECKS_DIR)/$(CHECK_TOP)/spares.log 2>&1; code=$$?; \
 	grep -E '^(PASS|FAIL|INFO|spare_cells)' $(CHECKS_DIR)/$(CHECK_TOP)/spares.log; \
 	test $$code -eq 0 && tail -1 $(CHECKS_DIR)/$(CHECK_TOP)/spares.log \
-	| grep -q '^spare_cells: $(call check_base,$(CHECK_TOP)) passed$$'
+	| grep -q '^spare_cells: $(call check_level,$(CHECK_TOP)) passed$$'
 
 .PHONY: check-spares-$(CHECK_TOP)
 
@@ -151,17 +158,17 @@ FLAT_CORNERS := ss ff
 FLAT_MODES := func shift
 
 timing_env = KIT_TCL=$(KIT_DIR)/kit.tcl STAGE=$(CHECK_STAGE) CORNER=$(2) \
-	$(if $(filter flat,$(1)),DESIGN=flat NETLIST=$(call stage_file,$(CHECK_TOP),v) PARTITION_NETLIST=$(call stage_file,iqc_branch,v) \
-	SPEF=$(call spef_file,$(CHECK_TOP),$(2)) PARTITION_SPEF=$(call spef_file,iqc_branch,$(2)) \
-	PARASITICS_SOURCE=$(if $(filter estimated,$(call spef_source,$(CHECK_TOP),$(2)) $(call spef_source,iqc_branch,$(2))),estimated,extracted),\
+	$(if $(filter flat,$(1)),DESIGN=flat NETLIST=$(call stage_file,$(CHECK_TOP),v) PARTITION_NETLIST=$(call stage_file,$(CHECK_PARTITION),v) \
+	SPEF=$(call spef_file,$(CHECK_TOP),$(2)) PARTITION_SPEF=$(call spef_file,$(CHECK_PARTITION),$(2)) \
+	PARASITICS_SOURCE=$(if $(filter estimated,$(call spef_source,$(CHECK_TOP),$(2)) $(call spef_source,$(CHECK_PARTITION),$(2))),estimated,extracted),\
 	DESIGN=$(call check_base,$(1)) NETLIST=$(call stage_file,$(1),v) SPEF=$(call spef_file,$(1),$(2)) \
 	PARASITICS_SOURCE=$(call spef_source,$(1),$(2)) PARTITION_LIB=$(CHECK_VIEWS)/iqc_branch_$(2).lib)
 
 level_timing_inputs = $(foreach corner,$(CHECK_CORNERS),$(call spef_file,$(1),$(corner)))
-iqc_branch_TIMING_INPUTS = $(call level_timing_inputs,iqc_branch)
+$(CHECK_PARTITION)_TIMING_INPUTS = $(call level_timing_inputs,$(CHECK_PARTITION))
 $(CHECK_TOP)_TIMING_INPUTS = $(call level_timing_inputs,$(CHECK_TOP))
-flat_TIMING_INPUTS = $(iqc_branch_TIMING_INPUTS) $($(CHECK_TOP)_TIMING_INPUTS)
-iqc_branch_SDC_LEVEL = iqc_branch
+flat_TIMING_INPUTS = $($(CHECK_PARTITION)_TIMING_INPUTS) $($(CHECK_TOP)_TIMING_INPUTS)
+$(CHECK_PARTITION)_SDC_LEVEL = $(CHECK_PARTITION)
 $(CHECK_TOP)_SDC_LEVEL = $(CHECK_TOP)
 flat_SDC_LEVEL = $(CHECK_TOP)
 
@@ -179,7 +186,7 @@ check-clock-arrival-%: $$($$*_TIMING_INPUTS) scripts/clock_arrival.tcl scripts/l
 # The flat ones are the top's with the crossings inside the partitions. A change in metal only
 # takes them with its own top constraints, which hold its new crossing, in place of the top's.
 ifeq ($(filter $(ECO_LEVELS),$(CHECK_TOP)),)
-flat_sdc = constraints/flat.$(1).sdc
+flat_sdc = constraints/$(if $(filter iqc_top_983,$(CHECK_TOP)),flat_983,flat).$(1).sdc
 else
 flat_sdc = $(CHECKS_DIR)/flat/flat.$(1).sdc
 
@@ -206,13 +213,13 @@ check-flat-timing: $(flat_TIMING_INPUTS) $(foreach mode,$(FLAT_MODES),$(call fla
 
 # IR drop of both levels together, from their sign-off reports
 check-ir-split:
-	tclsh scripts/ir_split.tcl $(BUILD_DIR)/signoff/iqc_branch/report.json $(BUILD_DIR)/signoff/$(CHECK_TOP)/report.json
+	tclsh scripts/ir_split.tcl $(BUILD_DIR)/signoff/$(CHECK_PARTITION)/report.json $(BUILD_DIR)/signoff/$(CHECK_TOP)/report.json
 
 # Idle power
 # The top-level testbench runs on the flat netlists, with a dump of its idle and workload runs.
 # The dumps are large (0.5 GB for the idle run and 9 GB for the workload run on the final
 # netlists) and stay in the build folder.
-POWER_NETLISTS = $(call stage_file,iqc_branch,v) $(call stage_file,$(CHECK_TOP),v)
+POWER_NETLISTS = $(call stage_file,$(CHECK_PARTITION),v) $(call stage_file,$(CHECK_TOP),v)
 
 $(CHECKS_DIR)/power/%.vcd: $(CHECKS_DIR)/power/stamps/bench.txt $(CHECKS_DIR)/cells.v $(POWER_NETLISTS) \
 		$(if $(BENCH_SOURCE),$(BENCH_SOURCE)applied.txt)
@@ -220,11 +227,11 @@ $(CHECKS_DIR)/power/%.vcd: $(CHECKS_DIR)/power/stamps/bench.txt $(CHECKS_DIR)/ce
 	mkdir -p $(@D)
 	printf '%s\n' $(CHECKS_DIR)/cells.v sim/models/fakeram_256x64.sv sim/models/fakeregfile_128x64.sv \
 	$(POWER_NETLISTS) $(BENCH_FILES) > $(@D)/bench.f
-	$(SIM_GATES) -f $(@D)/bench.f --top iqc_top_tb $(SIM_DUMP) $@ +test=$* +period_ns=1.25 > $(@D)/$*.log 2>&1 \
+	$(SIM_GATES) -f $(@D)/bench.f --top iqc_top_tb $(SIM_DUMP) $@ +test=$* +period_ns=$(CHECK_PERIOD_NS) > $(@D)/$*.log 2>&1 \
 	|| { tail -5 $(@D)/$*.log; rm -f $@; exit 1; }
 
 check-idle-power: $(CHECKS_DIR)/power/idle.vcd $(CHECKS_DIR)/power/workload.vcd $(call spef_file,$(CHECK_TOP),tt) \
-	$(call spef_file,iqc_branch,tt) scripts/idle_power.tcl scripts/load_timing.tcl
+	$(call spef_file,$(CHECK_PARTITION),tt) scripts/idle_power.tcl scripts/load_timing.tcl
 	$(call timing_env,flat,tt) SDC=$(call check_sdc,$(CHECK_TOP),func) VCD_SCOPE=iqc_top_tb/dut \
 	IDLE_LOG=$(CHECKS_DIR)/power/idle.log IDLE_VCD=$(CHECKS_DIR)/power/idle.vcd \
 	WORKLOAD_LOG=$(CHECKS_DIR)/power/workload.log WORKLOAD_VCD=$(CHECKS_DIR)/power/workload.vcd \
@@ -240,7 +247,7 @@ check-idle-power: $(CHECKS_DIR)/power/idle.vcd $(CHECKS_DIR)/power/workload.vcd 
 TOP_POWER_MAX_MW ?= 8.418
 
 ifeq ($(CHECK_STAGE),final)
-check-top-power: $(CHECKS_DIR)/power/workload.vcd $(call spef_file,$(CHECK_TOP),tt) $(call spef_file,iqc_branch,tt) \
+check-top-power: $(CHECKS_DIR)/power/workload.vcd $(call spef_file,$(CHECK_TOP),tt) $(call spef_file,$(CHECK_PARTITION),tt) \
 		scripts/top_power.tcl scripts/load_timing.tcl
 	$(call timing_env,flat,tt) SDC=$(call check_sdc,$(CHECK_TOP),func) VCD_SCOPE=iqc_top_tb/dut \
 	WORKLOAD_LOG=$(CHECKS_DIR)/power/workload.log WORKLOAD_VCD=$(CHECKS_DIR)/power/workload.vcd \
@@ -298,7 +305,7 @@ $(CHECKS_DIR)/%/endpoints_extracted.rpt: $(CHECKS_DIR)/%/stamps/endpoints.txt $(
 	$(PNR) scripts/endpoint_slacks.tcl > $(@D)/endpoint_slacks.log 2>&1 || { tail -5 $(@D)/endpoint_slacks.log; exit 1; }
 
 check-stage-margins-%: $(CHECKS_DIR)/%/endpoints_extracted.rpt scripts/stage_margins.tcl
-	tclsh scripts/stage_margins.tcl $(call check_settings,$*) $(call stage_reports,$(call check_base,$*)) extracted:$<
+	tclsh scripts/stage_margins.tcl $(call check_settings,$*) $(call stage_reports,$(call check_level,$*)) extracted:$<
 
 # Files the checks make on the way are kept, so that a restored build folder keeps them too.
 .PRECIOUS: $(CHECKS_DIR)/%/estimated.spef $(CHECKS_DIR)/%/chains.txt $(CHECKS_DIR)/power/%.vcd \
@@ -339,4 +346,4 @@ rc-table-%: $(CHECKS_DIR)/%/fitted_rc.tcl
 # a missing one.
 drc-regions-%: scripts/drc_regions.py
 	$(PYTHON) scripts/drc_regions.py $(BUILD_DIR)/signoff/$*/drc/violations.txt $(BUILD_DIR)/$*/final/final.def \
-	$(if $(call is_top,$*),$(FINAL_VIEWS)/iqc_branch.lef)
+	$(if $(call is_top,$*),$(BUILD_DIR)/$(CHECK_PARTITION)/final/views/iqc_branch.lef)

@@ -64,13 +64,13 @@ if {$cells == 0 || $core_area <= 0} {
 # still to come, so the figure is shown and the item counts as not measured, which fails.
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 set utilization_text "[format %.2f $utilization]% (cells [format %.1f $cell_area], taps [format %.0f $tap_area], macros [format %.0f $macro_area] over [format %.0f $core_area] um2)"
-if {$::env(LEVEL) ne "iqc_branch"} {
+source $::env(SETTINGS)
+if {$layout(kind) ne "partition"} {
     puts "INFO  utilization: $utilization_text, no target at this level"
 } elseif {$stage ne "final"} {
     puts "NOT MEASURED  utilization: $utilization_text at $stage, judged on the final layout only"
     incr failures
 } else {
-    source [file join [file dirname [file normalize [info script]]] .. flow $::env(LEVEL).tcl]
     lassign [lmap value $layout(utilization_band) { expr {100.0 * $value} }] low high
     result utilization [expr {$utilization >= $low && $utilization <= $high}] \
         "$utilization_text, band [format %.2f $low] to [format %.2f $high]"
