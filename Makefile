@@ -152,8 +152,23 @@ eco-check-%:
 signoff:
 	+@$(call run_steps,$(SIGNOFF_STEPS),CHECK_STAGE=final)
 
-# Speed grade 983: both levels to GDS, then the partition's whole sign-off and the top's
-GRADE_STEPS := final-iqc_top_983 signoff-iqc_branch_983 signoff-iqc_top_983
+# Speed grade 983: both levels to GDS, the partition's whole sign-off and the top's, then our own
+# checks of both grade levels on their final layouts
+GRADE_CHECKS := check-scan-shift-iqc_branch_983 check-scan-shift-iqc_top_983 check-layout-iqc_branch_983 \
+	check-layout-iqc_top_983 check-utilization-iqc_branch_983 check-utilization-iqc_top_983 \
+	check-clock-arrival-iqc_branch_983 check-clock-arrival-flat check-flat-timing check-ir-split check-idle-power \
+	check-top-power check-rc-fit-iqc_branch_983 check-rc-fit-iqc_top_983 check-stage-margins-iqc_branch_983 \
+	check-stage-margins-iqc_top_983 check-spares-iqc_top_983
+GRADE_STEPS := final-iqc_top_983 signoff-iqc_branch_983 signoff-iqc_top_983 \
+	$(patsubst check-%,grade-check-%,$(GRADE_CHECKS))
+
+# The bound on the top's own power at full load is release 1.3's 8.407 mW, scaled by 983.04/800,
+# plus 10%, as the limits take the power of both levels.
+GRADE_TOP_POWER_MAX_MW := 11.36
+
+# One own check of the grade, as a step of its own
+grade-check-%:
+	$(MAKE) --no-print-directory CHECK_TOP=iqc_top_983 CHECK_STAGE=final TOP_POWER_MAX_MW=$(GRADE_TOP_POWER_MAX_MW) check-$*
 
 grade983:
 	+@$(call run_steps,$(GRADE_STEPS),CHECK_STAGE=final)

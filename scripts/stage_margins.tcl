@@ -24,9 +24,16 @@ if {![file readable $settings_file]} {
     puts "FAIL  settings: cannot read $settings_file"
     exit 1
 }
+# A grade's settings file sources release 1.3's first, so the groups of both are read.
 set channel [open $settings_file r]
-set groups [regexp -all -inline {(?:[^\n]+\n?)+} [read $channel]]
+set text [read $channel]
 close $channel
+foreach {line base} [regexp -all -inline -line {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $text] {
+    set channel [open [file join [file dirname $settings_file] $base] r]
+    set text "[read $channel]\n$text"
+    close $channel
+}
+set groups [regexp -all -inline {(?:[^\n]+\n?)+} $text]
 set margins 0
 foreach group $groups {
     foreach {line name value} [regexp -all -inline -line {^set layout\((\w+_setup_margin)\)\s+(\S+)} $group] {
