@@ -97,6 +97,11 @@ check-floorplan-%: $(BUILD_DIR)/%/place/place.odb scripts/check_floorplan.tcl
 	LEVEL=$* KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(BUILD_DIR)/$*/place/place.def STAGE=place $($*_LAYOUT_ENV) \
 	$(PNR) scripts/check_floorplan.tcl
 
+# Worst setup paths of a placed level at SS, by endpoint group, for the run records
+path-groups-%: $(BUILD_DIR)/%/place/place.odb scripts/path_groups.tcl
+	KIT_TCL=$(KIT_DIR)/kit.tcl DB_IN=$< SDC=constraints/$*.func.sdc RC_TCL=$(LAYOUT_RC) $($*_LAYOUT_ENV) \
+	$(PNR) scripts/path_groups.tcl | grep -v -e '^\[' -e '^generated-by'
+
 # Picture of a placed level
 $(BUILD_DIR)/%/place/layout.png: $(BUILD_DIR)/%/stamps/picture.txt $(BUILD_DIR)/%/place/place.odb
 	QT_QPA_PLATFORM=offscreen KIT_TCL=$(KIT_DIR)/kit.tcl DEF=$(BUILD_DIR)/$*/place/place.def IMAGE=$@ \
