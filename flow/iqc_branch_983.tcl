@@ -5,9 +5,10 @@ source [file join [file dirname [info script]] iqc_branch.tcl]
 set layout(module) iqc_branch
 
 # Floorplan
-# Release 1.3's core, so that the grade's partition drops into the same top outline. The final
-# layout must still land inside the utilization band (floorplan document, speed grade 983).
-set layout(core_size) {72.738 146.610}
+# On release 1.3's core the grade's final layout reached 53.86%, above that outline's band, since
+# synthesis at 1.016 ns gives 3,345 um2 of cells where release 1.3 had 3,261. The outline is
+# therefore derived again by release 1.3's rule, from the grade's synthesized area and the same
+# growth (floorplan document, speed grade 983).
 
 # Routing under the deck's line-end rules, as at the top, so that the partition leaves no
 # M4.S.3/4/5 markers of its own
