@@ -10,13 +10,13 @@
   "rtl/iqc_clock_gate.sv",
   "rtl/iqc_front.sv",
   "rtl/iqc_gate_ctrl.sv",
-  "rtl/iqc_halfband.sv",
+  "rtl/grade983/iqc_halfband.sv",
   "rtl/iqc_history_ctrl.sv",
   "rtl/iqc_input_stage.sv",
   "rtl/iqc_out_queue.sv",
   "rtl/iqc_packer.sv",
-  "rtl/iqc_quantizer.sv",
-  "rtl/iqc_qz_rail.sv",
+  "rtl/grade983/iqc_quantizer.sv",
+  "rtl/grade983/iqc_qz_rail.sv",
   "rtl/iqc_reset_sync.sv",
   "rtl/iqc_rf_128x64.sv",
   "rtl/iqc_ring_node.sv",
