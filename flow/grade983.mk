@@ -62,3 +62,52 @@ early-$(GRADE_TOP): $(BUILD_DIR)/$(GRADE_TOP)/synth/synth.v
 
 .PHONY: final-views-$(GRADE_PARTITION) final-$(GRADE_PARTITION) final-$(GRADE_TOP) place-$(GRADE_TOP) \
 	early-$(GRADE_PARTITION) early-$(GRADE_TOP)
+
+# Resets between clocks (design review G2)
+# Our own benches start each reset kind in every core cycle of a configuration transfer, one
+# core period apart, on the grade's RTL and on its netlists. The simulator exits 0 on a failed
+# bench, so the verdict is read from the log, and the count of covered cycles must be printed.
+RESET_STEP_DIR := $(BUILD_DIR)/reset_step
+RESET_STEP_PERIOD_NS := 1.016
+RESET_STEP_MODELS := sim/models/fakeram_256x64.sv sim/models/fakeregfile_128x64.sv
+RESET_STEP_FORMS := rtl synth final
+
+reset_step_netlist = $(BUILD_DIR)/$(1)/$(if $(filter synth,$(2)),synth/synth.v,final/final.v)
+reset_step_files_iqc_branch_983 = $(if $(filter rtl,$(1)),$(iqc_branch_983_RTL) $(wildcard sim/models/*.sv),\
+	$(RESET_STEP_DIR)/cells.v $(RESET_STEP_MODELS) $(call reset_step_netlist,iqc_branch_983,$(1)) rtl/iqc_halfband_pkg.sv)
+reset_step_files_iqc_top_983 = $(if $(filter rtl,$(1)),$(iqc_top_983_RTL) $(wildcard sim/models/*.sv),\
+	$(RESET_STEP_DIR)/cells.v $(RESET_STEP_MODELS) $(call reset_step_netlist,iqc_branch_983,$(1)) \
+	$(call reset_step_netlist,iqc_top_983,$(1)) rtl/iqc_halfband_pkg.sv)
+
+$(call stamp,$(RESET_STEP_DIR)/stamps/cells.txt,scripts/cell_models.tcl,CELL_MODELS)
+
+$(RESET_STEP_DIR)/cells.v: $(RESET_STEP_DIR)/stamps/cells.txt
+	mkdir -p $(@D)
+	tclsh scripts/cell_models.tcl $(CELL_MODELS) $@
+
+define reset_step_rule
+reset-step-$(1)-$(2): $(call reset_step_files_$(1),$(2)) tb/grade983/$(1:_983=)_reset_step.f
+	mkdir -p $(RESET_STEP_DIR)
+	$(SIM) sim --threads $(THREADS) -f tb/grade983/$(1:_983=)_reset_step.f $(call reset_step_files_$(1),$(2)) \
+	--top $(1:_983=)_reset_step_tb +period_ns=$(RESET_STEP_PERIOD_NS) $(RESET_STEP_ARGS) > $(RESET_STEP_DIR)/$(1)-$(2).log 2>&1; \
+	grep -E '^(RESET_STEP|BENCH)' $(RESET_STEP_DIR)/$(1)-$(2).log; \
+	test "$$$$(grep -c '^RESET_STEP .*: \([0-9]*\) of \1 core cycles of the transfer covered' $(RESET_STEP_DIR)/$(1)-$(2).log)" -eq 2 \
+	&& test "$$$$(grep -E '^BENCH (PASS|FAIL)' $(RESET_STEP_DIR)/$(1)-$(2).log | tail -1)" = "BENCH PASS"
+
+.PHONY: reset-step-$(1)-$(2)
+endef
+
+$(foreach level,$(GRADE_PARTITION) $(GRADE_TOP),$(foreach form,$(RESET_STEP_FORMS),$(eval $(call reset_step_rule,$(level),$(form)))))
+
+reset-step: $(foreach level,$(GRADE_PARTITION) $(GRADE_TOP),$(foreach form,$(RESET_STEP_FORMS),reset-step-$(level)-$(form)))
+
+# The count must fail when a step is left out: step 40 is skipped, and the run must say so.
+reset-step-skip:
+	mkdir -p $(RESET_STEP_DIR)
+	$(SIM) sim --threads $(THREADS) -f tb/grade983/iqc_branch_reset_step.f $(call reset_step_files_iqc_branch_983,rtl) \
+	--top iqc_branch_reset_step_tb +period_ns=$(RESET_STEP_PERIOD_NS) +skip=40 > $(RESET_STEP_DIR)/skip.log 2>&1; \
+	grep -E '^(RESET_STEP|BENCH)' $(RESET_STEP_DIR)/skip.log; \
+	grep -q '^RESET_STEP core: no reset start in cycle 40$$' $(RESET_STEP_DIR)/skip.log \
+	&& test "$$(grep -E '^BENCH (PASS|FAIL)' $(RESET_STEP_DIR)/skip.log | tail -1)" = "BENCH FAIL"
+
+.PHONY: reset-step reset-step-skip
