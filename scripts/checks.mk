@@ -70,8 +70,13 @@ $(call stamp,$(CHECKS_DIR)/stamps/cells.txt,scripts/cell_models.tcl,CELL_MODELS)
 # The bench of a change in metal only is its patched copy under the build folder.
 BENCH_SOURCE := $(if $(filter $(ECO_LEVELS),$(CHECK_TOP)),$(BUILD_DIR)/$(CHECK_TOP)/src/)
 BENCH_FILES := $(BENCH_SOURCE)rtl/iqc_halfband_pkg.sv $(BENCH_SOURCE)tb/iqc_tb_pkg.sv $(BENCH_SOURCE)tb/iqc_top_tb.sv
+
+# The cell models set a precision of 10 ps, which the bench inherits behind them: its half period
+# of 0.625 ns rounds to 0.63 ns, so the power runs of release 1.3 and earlier clocked the core at
+# 1.26 ns. The grade's runs put a precision of 1 ps in front of the bench, so that 1.016 ns holds.
+BENCH_TIMESCALE := $(if $(filter iqc_top_983,$(CHECK_TOP)),sim/bench_timescale.sv)
 $(call stamp,$(CHECKS_DIR)/power/stamps/bench.txt,\
-	sim/models/fakeram_256x64.sv sim/models/fakeregfile_128x64.sv $(BENCH_FILES),\
+	sim/models/fakeram_256x64.sv sim/models/fakeregfile_128x64.sv $(BENCH_TIMESCALE) $(BENCH_FILES),\
 	SIM_GATES SIM_DUMP)
 
 $(CHECKS_DIR)/$(CHECK_PARTITION)/estimated.spef: $(CHECKS_DIR)/$(CHECK_PARTITION)/stamps/spef.txt $(call stage_file,$(CHECK_PARTITION),def)
@@ -226,7 +231,7 @@ $(CHECKS_DIR)/power/%.vcd: $(CHECKS_DIR)/power/stamps/bench.txt $(CHECKS_DIR)/ce
 	$(if $(SIM_GATES),,$(error SIM_GATES, the gate-level simulation command, is not set))
 	mkdir -p $(@D)
 	printf '%s\n' $(CHECKS_DIR)/cells.v sim/models/fakeram_256x64.sv sim/models/fakeregfile_128x64.sv \
-	$(POWER_NETLISTS) $(BENCH_FILES) > $(@D)/bench.f
+	$(POWER_NETLISTS) $(BENCH_TIMESCALE) $(BENCH_FILES) > $(@D)/bench.f
 	$(SIM_GATES) -f $(@D)/bench.f --top iqc_top_tb $(SIM_DUMP) $@ +test=$* +period_ns=$(CHECK_PERIOD_NS) > $(@D)/$*.log 2>&1 \
 	|| { tail -5 $(@D)/$*.log; rm -f $@; exit 1; }
 
