@@ -9,7 +9,7 @@
   "rtl/iqc_burst_fifo.sv",
   "rtl/iqc_cfg_receiver.sv",
   "rtl/iqc_clock_gate.sv",
-  "rtl/iqc_framer.sv",
+  "rtl/grade983/iqc_framer.sv",
   "rtl/iqc_front.sv",
   "rtl/iqc_gate_ctrl.sv",
   "rtl/grade983/iqc_halfband.sv",
@@ -24,12 +24,12 @@
   "rtl/iqc_ring_node.sv",
   "rtl/iqc_seq_table.sv",
   "rtl/iqc_sram_256x64.sv",
-  "rtl/iqc_stage_fifo.sv",
+  "rtl/grade983/iqc_stage_fifo.sv",
   "rtl/iqc_status_sender.sv",
-  "rtl/iqc_stream_slice.sv",
+  "rtl/grade983/iqc_stream_slice.sv",
   "rtl/iqc_sync.sv",
-  "rtl/iqc_top.sv",
-  "rtl/iqc_top_ring_node.sv"
+  "rtl/grade983/iqc_top.sv",
+  "rtl/grade983/iqc_top_ring_node.sv"
  ],
  "inc": [],
  "clocks": [
