@@ -75,6 +75,22 @@ $(BUILD_DIR)/signoff/%_1250.toml: signoff/%.toml designs/%_1250.json
 	grep -q '^design = "designs/$*_1250.json"$$' $@.tmp || { echo "FAIL  $<: no design line to replace"; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 
+# Release 1.3's RU_ID tests on the grade's top: the bench and vectors of the patched copy
+# (eco/ru_id) run on the grade's RTL, at 1.016 ns and at 1.25 ns
+define ru_id_config_rule
+$(BUILD_DIR)/signoff/iqc_top_983_ru_id$(1).toml: signoff/iqc_top_983.toml designs/iqc_top_983_ru_id$(1).json
+	mkdir -p $$(@D)
+	sed 's#^design = "designs/iqc_top_983.json"$$$$#design = "designs/iqc_top_983_ru_id$(1).json"#' $$< > $$@.tmp
+	grep -q '^design = "designs/iqc_top_983_ru_id$(1).json"$$$$' $$@.tmp || { echo "FAIL  $$<: no design line to replace"; rm -f $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+endef
+
+$(foreach suffix,_1016 _1250,$(eval $(call ru_id_config_rule,$(subst _1016,,$(suffix)))))
+
+ru-id-983: $(RU_ID_SRC)/applied.txt $(BUILD_DIR)/signoff/iqc_top_983_ru_id.toml $(BUILD_DIR)/signoff/iqc_top_983_ru_id_1250.toml
+	$(SIGNOFF) run $(BUILD_DIR)/signoff/iqc_top_983_ru_id.toml --only design,bench --out $(BUILD_DIR)/signoff/iqc_top_983_ru_id
+	$(SIGNOFF) run $(BUILD_DIR)/signoff/iqc_top_983_ru_id_1250.toml --only design,bench --out $(BUILD_DIR)/signoff/iqc_top_983_ru_id_1250
+
 mutants-1250-%: $(BUILD_DIR)/signoff/%_1250.toml
 	$(SIGNOFF) run $< --only mutants -j $(MUTANT_JOBS) --out $(BUILD_DIR)/signoff/$*.mutants_1250
 
@@ -135,11 +151,13 @@ test $$failed -eq 0
 endef
 
 # Speed grade 983 in CI: function of both levels, their mutants and coverage with the bench at
-# 1.25 ns, the partition through
-# placement with its floorplan check and equivalence, and the early sign-off of both levels
+# 1.25 ns, the partition through placement with its floorplan check and equivalence, the early
+# sign-off of both levels, the top's four-state run, release 1.3's RU_ID tests on the grade's
+# top, the lockstep runs against release 1.3 and the reset sweeps on the RTL
 GRADE_CI_STEPS := function-iqc_branch_983 function-iqc_top_983 mutants-1250-iqc_branch_983 mutants-1250-iqc_top_983 \
 	coverage-1250-iqc_branch_983 coverage-1250-iqc_top_983 place-iqc_branch_983 check-floorplan-iqc_branch_983 \
-	equiv-place-iqc_branch_983 early-iqc_branch_983 synth-iqc_top_983 equiv-iqc_top_983 early-iqc_top_983
+	equiv-place-iqc_branch_983 early-iqc_branch_983 synth-iqc_top_983 equiv-iqc_top_983 early-iqc_top_983 \
+	xcheck-iqc_top_983 ru-id-983 lockstep reset-step-iqc_branch_983-rtl reset-step-iqc_top_983-rtl reset-step-skip
 
 # Continuous integration: function, mutants and coverage at both levels, the four-state reset run,
 # the partition through placement with its floorplan check and the equivalence of its netlist,
@@ -171,14 +189,15 @@ signoff:
 	+@$(call run_steps,$(SIGNOFF_STEPS),CHECK_STAGE=final)
 
 # Speed grade 983: both levels to GDS, the partition's whole sign-off and the top's, then our own
-# checks of both grade levels on their final layouts
+# checks of both grade levels on their final layouts, the reset sweeps on RTL and netlists,
+# release 1.3's RU_ID tests on the grade's top and the lockstep runs
 GRADE_CHECKS := check-scan-shift-iqc_branch_983 check-scan-shift-iqc_top_983 check-layout-iqc_branch_983 \
 	check-layout-iqc_top_983 check-utilization-iqc_branch_983 check-utilization-iqc_top_983 \
 	check-clock-arrival-iqc_branch_983 check-clock-arrival-flat check-flat-timing check-ir-split check-idle-power \
 	check-top-power check-rc-fit-iqc_branch_983 check-rc-fit-iqc_top_983 check-stage-margins-iqc_branch_983 \
 	check-stage-margins-iqc_top_983 check-spares-iqc_top_983
 GRADE_STEPS := final-iqc_top_983 signoff-iqc_branch_983 signoff-iqc_top_983 \
-	$(patsubst check-%,grade-check-%,$(GRADE_CHECKS))
+	$(patsubst check-%,grade-check-%,$(GRADE_CHECKS)) reset-step reset-step-skip ru-id-983 lockstep
 
 # The bound on the top's own power at full load is release 1.3's 8.407 mW, scaled by 983.04/800,
 # plus 10%, as the limits take the power of both levels.
@@ -199,5 +218,5 @@ adopt-build: $(STAMPS)
 clean:
 	rm -rf $(BUILD_DIR)/*
 
-.PHONY: all model-test cases unit ci signoff grade983 release signoff-excerpts adopt-build clean early-iqc_branch \
+.PHONY: all model-test cases unit ci signoff grade983 ru-id-983 release signoff-excerpts adopt-build clean early-iqc_branch \
 	early-iqc_top early-iqc_top_ru_id

@@ -111,3 +111,18 @@ reset-step-skip:
 	&& test "$$(grep -E '^BENCH (PASS|FAIL)' $(RESET_STEP_DIR)/skip.log | tail -1)" = "BENCH FAIL"
 
 .PHONY: reset-step reset-step-skip
+
+# Four-state reset run of the grade's top, from tb/iqc_xcheck.f with the grade's files in place
+# of their namesakes. The locked bench keeps its own 1.25 ns clock.
+$(BUILD_DIR)/$(GRADE_TOP)/xcheck.f: tb/iqc_xcheck.f $(GRADE_RTL)
+	mkdir -p $(@D)
+	for file in $$(cat $<); do \
+		if [ -f $(GRADE_RTL_DIR)/$$(basename $$file) ] && [ "$${file#rtl/}" != "$$file" ]; then \
+			echo $(GRADE_RTL_DIR)/$$(basename $$file); else echo $$file; fi; \
+	done > $@
+
+# Lockstep runs of the grade's partition and quantizer beside release 1.3's
+lockstep:
+	LOCKSTEP_BUILD=$(BUILD_DIR)/lockstep bash tb/grade983/run_lockstep.sh
+
+.PHONY: lockstep
