@@ -91,11 +91,18 @@ ru-id-983: $(RU_ID_SRC)/applied.txt $(BUILD_DIR)/signoff/iqc_top_983_ru_id.toml 
 	$(SIGNOFF) run $(BUILD_DIR)/signoff/iqc_top_983_ru_id.toml --only design,bench --out $(BUILD_DIR)/signoff/iqc_top_983_ru_id
 	$(SIGNOFF) run $(BUILD_DIR)/signoff/iqc_top_983_ru_id_1250.toml --only design,bench --out $(BUILD_DIR)/signoff/iqc_top_983_ru_id_1250
 
-mutants-1250-%: $(BUILD_DIR)/signoff/%_1250.toml
-	$(SIGNOFF) run $< --only mutants -j $(MUTANT_JOBS) --out $(BUILD_DIR)/signoff/$*.mutants_1250
+# Named for each level, since make would otherwise take mutants-% before it makes the configuration
+define check_1250_rule
+mutants-1250-$(1): $(BUILD_DIR)/signoff/$(1)_1250.toml
+	$$(SIGNOFF) run $$< --only mutants -j $$(MUTANT_JOBS) --out $$(BUILD_DIR)/signoff/$(1).mutants_1250
 
-coverage-1250-%: $(BUILD_DIR)/signoff/%_1250.toml
-	$(SIGNOFF) run $< --only coverage -j $(THREADS) --out $(BUILD_DIR)/signoff/$*.coverage_1250
+coverage-1250-$(1): $(BUILD_DIR)/signoff/$(1)_1250.toml
+	$$(SIGNOFF) run $$< --only coverage -j $$(THREADS) --out $$(BUILD_DIR)/signoff/$(1).coverage_1250
+
+.PHONY: mutants-1250-$(1) coverage-1250-$(1)
+endef
+
+$(foreach level,$(GRADE_LEVELS),$(eval $(call check_1250_rule,$(level))))
 
 # Early sign-off: constraints and taps on the placed partition, constraints on the top's netlist
 early-iqc_branch: $(BUILD_DIR)/iqc_branch/place/place.odb

@@ -16,6 +16,23 @@ iqc_branch,setup_slack_ns,0.048596
 iqc_branch,synth_cells,18772
 iqc_branch,timed_endpoints,27546
 iqc_branch,wire_length_um,104614
+iqc_branch_983,bench_block_latency_cycles,32
+iqc_branch_983,bench_branch_msps,492.126
+iqc_branch_983,bench_idle_from_ns,793.5
+iqc_branch_983,bench_idle_to_ns,3638.3
+iqc_branch_983,cell_area_um2,4023.95
+iqc_branch_983,core_area_um2,10894
+iqc_branch_983,die_area_um2,11134.6
+iqc_branch_983,excepted_endpoints,818
+iqc_branch_983,exceptions,16
+iqc_branch_983,hold_slack_ns,0.008728
+iqc_branch_983,max_delays_ns,1.016
+iqc_branch_983,period_ns,1.016
+iqc_branch_983,power_mw,23.4336
+iqc_branch_983,setup_slack_ns,0.079997
+iqc_branch_983,synth_cells,19845
+iqc_branch_983,timed_endpoints,27838
+iqc_branch_983,wire_length_um,114299
 iqc_top,bench_branch_msps,400
 iqc_top,bench_idle_from_ns,2272.5
 iqc_top,bench_idle_to_ns,5772.5
