@@ -251,3 +251,56 @@ In ``shift`` both clocks run at 100 MHz on their own ports and ``scan_en`` is hi
 gates take ``scan_en`` on their test enable, so the gated trees run during shift. The chains
 stay within one clock domain, so the two clocks need no relation in shift either. ``scan_en``
 gets a buffer tree of its own, because it reaches all scan flip-flops of the block.
+
+Speed grade 983
+---------------
+
+Grade 983 clocks the core at 983.04 MHz and constrains it at 1.016 ns, with the same corners,
+derates and uncertainty. The ring clock and scan shift stay at 100 MHz. Its constraints are
+release 1.3's with the period and every one-cycle bound at 1016 ps.
+
+The port budgets do not scale with the period. The front end still abuts the block and the
+transport block's wire across the die is as long as before, so the top keeps 500 ps on ``bi*``,
+625 ps each way on ``st_*`` and 4 ns on the ring ports and in shift. The partition's budgets are
+derived again in the same way, and since each term is a wire, a buffer or a register's
+clock-to-output, they come out as before: 540 ps on ``bi_*``, 150 ps on ``bo_*`` both ways and
+4 ns on the ring ports. What the shorter cycle takes is the logic's share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Budget outside
+     - Left inside at 1.25 ns
+     - Left inside at 1.016 ns
+   * - ``st_tready`` into the stream slice
+     - 625 ps
+     - 590 ps
+     - 356 ps
+   * - stream slice to ``st_*``
+     - 625 ps
+     - 590 ps
+     - 356 ps
+   * - ``bi_*`` into the partition's input stage
+     - 540 ps
+     - 675 ps
+     - 441 ps
+   * - partition to ``bo_*``, and ``bo_ready`` in
+     - 150 ps
+     - 1,065 ps
+     - 831 ps
+
+The inside figures take the 35 ps of setup uncertainty off the period.
+
+The stream's 356 ps is the tightest budget of the grade. Release 1.3's top needed 371 ps from
+``st_tready`` through the slice's load enables, so the grade's slice forms each next value from
+registers and lets ``st_tready`` select between them at the end, over nine lane enables of its
+own (*Kushiro-IQC specification*, Speed grade 983).
+
+Every path between the two clocks, and from a reset pin to its synchronizer, is held to
+1.016 ns. So is the grade's ``RU_ID`` crossing, from ``u_ring_node.ru_id`` on ``ring_clk`` to the
+framer's copy ``u_framer.unit_id`` on ``core_clk``. The copy loads only while the synchronized
+core reset is asserted, and software writes ``RU_ID`` only while it holds the core in reset, so
+the five bits are static whenever the copy samples them. One core cycle bounds their skew, and
+the crossing has no hold check.

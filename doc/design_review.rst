@@ -187,10 +187,36 @@ their test task or phase. Results are kept with the runs, not here.
      - serious
      - Each new flop takes the scan enable on its SE pin, and each group of five is stitched into one link of the nearest chain of its own clock, in metal (*Kushiro-IQC floorplan*, Change in metal only). The chain check now skips only spare flops whose clock pin is still tied.
      - ``check-scan-shift-iqc_top_ru_id`` (every chain at its new length) and ``check-layout-iqc_top_ru_id`` (the chain check, seen to fail on a used spare left off its chain). Run record "Release 1.3".
+   * - G1
+     - Port budgets scaled with the period would give the transport block 509 ps in place of the specification's 625 ps. Release 1.3's worst top path, ``st_tready`` into the stream slice, takes 371 ps on chip. With 625 ps outside, 356 ps is left at 1.016 ns and the path misses by 15 ps, while at 509 ps it passes by 101 ps untouched, so sign-off would pass a top that shortens the transport block's wire.
+     - serious
+     - The grade keeps 500 ps on ``bi*`` and 625 ps each way on ``st_*`` (the grade's limits), and the stream slice forms each next value from registers, so that ``st_tready`` only selects between them, over nine lane enables of its own (*Kushiro-IQC specification*, Speed grade 983).
+     - The grade top's whole sign-off at these budgets, and flat timing, with the ``st_tready`` paths' slack. Run record "Grade 983, first full pass".
+   * - G2
+     - ``test_transfer`` starts reset k at a ring edge plus 1.25k + 0.1 ns for k = 0 to 83. At 1.016 ns these starts span 103 core cycles and 19 of them get no reset start, for both kinds and both benches.
+     - serious
+     - The locked test runs unchanged. Our own benches step the reset start by one core period at the grade's clock, at both levels, so every core cycle of a transfer sees each kind of reset, and they count the cycles covered.
+     - ``make reset-step`` (both levels, on the RTL and the synthesized and final netlists, 75 of 75 cycles for each kind) and ``make reset-step-skip`` (a run without step 40 fails on the count). Run record "Grade 983, first full pass".
+   * - G3
+     - The locked benches declare ``iqc_branch dut`` and ``iqc_top dut``. A grade module named ``iqc_branch_983`` is not found, and with release 1.3's ``iqc_branch`` also in the file list the bench would simulate the 800 MHz RTL.
+     - serious
+     - The grade's modules keep their names, and only the levels, design files, build folders and configurations carry ``_983``. A grade file replaces its namesake in the file list (*Kushiro-IQC specification*, Speed grade 983).
+     - The bench and gate-level runs of the grade's whole sign-offs, whose ``dut`` item names the grade's module. Run record "Grade 983, first full pass".
+   * - G4
+     - Release 1.3's worst partition path takes 1,166 ps at sign-off against 981 ps at 1.016 ns, so a 15% cut leaves -9 ps. Release 1.3 lost about 30 ps from placement to sign-off, so a placement at -51 ps ends near -80 ps.
+     - serious
+     - At least 185 ps less on that path, and at least +30 ps at placement at SS before the tree is built. Synthesis at 1.016 ns already placed release 1.3's RTL at +72.5 to +88.2 ps. The RTL changes of the grade then cut the quantizer's stage-2 sum and loop, the halfband's line select and the top's ``st_tready`` and read-select paths.
+     - Placed and signed-off slack of both levels, with the 20 worst path groups before and after the RTL changes. Run records "Grade 983, trial netlist" and "Grade 983, RTL timing".
+   * - G5
+     - In ``func`` the last flop of each chain toggles with functional data, and chain order and length follow each layout, so ``scan_out`` cannot be cycle-exact with release 1.3.
+     - minor
+     - Cycle-exactness covers the functional ports in ``func``, and the grade's chains are its own.
+     - ``check-scan-shift-iqc_branch_983`` and ``check-scan-shift-iqc_top_983`` with the grade's chain lengths, and ``make lockstep``, which compares every functional output of the partition with release 1.3's on every cycle. Run record "Grade 983, first full pass".
 
 Rows L1 to L5 are the causes of repair and power at the top that release 1.1 fixes. Rows T1 to T4
 make the top of release 1.2 a base for changes in metal only. Rows E1 to E3 are the findings of
-the review of the RU_ID change of release 1.3, made in metal only on those spares.
+the review of the RU_ID change of release 1.3, made in metal only on those spares. Rows G1 to G5
+are the findings of the review of speed grade 983's plan.
 
 Later findings, and any later change to the architecture, are reviewed in the same way and
 added as new rows.

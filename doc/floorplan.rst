@@ -804,3 +804,64 @@ grid.
 Each SRAM is taken as 2 mW, so the macros account for 6 mW per partition and 48 mW for the die.
 That figure is an estimate, because the SRAM Liberty is typical-only, and so are the IR-drop results
 that depend on it.
+
+Speed grade 983
+---------------
+
+Grade 983 keeps the floorplan rules of the block: 53% utilization of the final layout, a die
+twice as tall as wide, release 1.3's pin edges, pin order and shares of each edge, the macros on
+the same edges at the same shares of the core, and one row of eight partitions with the same
+channels and strips at the top. Only the outline follows the grade's own cells.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The grade was first laid out on release 1.3's core of 72.738 x 146.610 um, which would have made
+it a drop-in for release 1.3's top. Its final layout reached 53.86% there, above the band of 52.58
+to 53.24%, because synthesis at 1.016 ns gives more cells (3,345 um2 against 3,261 um2 on the same
+RTL). The outline is therefore derived again by the rule of the Partition outline section, from
+the grade's synthesized cells and the same growth of 21.35%, which the grade's layouts confirm
+(21.3% from synthesis to the final cells and taps on release 1.3's RTL).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3
+     - Grade 983
+   * - Cells at the floorplan
+     - 3,260.6 um2
+     - 3,361.4 um2
+   * - Core
+     - 72.738 x 146.610 um
+     - 73.494 x 148.230 um
+   * - Die
+     - 73.818 x 147.690 um, 10,902 um2
+     - 74.574 x 149.310 um, 11,135 um2
+   * - Final cells, taps and macros
+     - 3,921.6 + 47 + 1,685 um2
+     - 4,023.9 + 48 + 1,685 um2
+   * - Final utilization
+     - 53.02%
+     - 52.85%
+
+The partition is routed under the kit's line-end rules (``layout(strict_line_ends)``), as the top
+is, so its own wiring leaves none of the markers M4.S.3, M4.S.4 and M4.S.5 that release 1.3's
+partition has.
+
+Top outline
+~~~~~~~~~~~
+
+The top's outline follows from the partition's by the rule of the Top outline section. With the
+grade's partition the pitch is 82.944 um and the channel 8.370 um, and the die is 660.366 x
+182.520 um, 120,530 um2. The staging FIFOs, their fences, the long-wire repeaters, the port
+buffers, the ring return and the spare plan (544 spares in eight clusters, same reach) are
+release 1.3's settings, placed by the same scripts on the wider row.
+
+Die area for the limits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the grade's RTL freeze the die areas are 11,135 um2 for ``iqc_branch_983`` and 120,530 um2
+for ``iqc_top_983``. With the same room for rounding that release 1.3's bounds left (0.44% and
+0.48%), the limits would take at most 11,185 um2 and 121,110 um2.

@@ -706,3 +706,167 @@ utilization of the frozen design's cells, taps and macros, and at most 118,800 u
    * - ``iqc_top``
      - 653.562 x 180.900 um, 118,229 um2
      - one row of eight partitions with 8.26 um channels, a 4 um south strip and a 28 um north strip
+
+Speed grade 983
+---------------
+
+Radio units with four 100 MHz NR carriers on a branch need 4 x 122.88 = 491.52 Msps after
+decimation, and at one input sample a cycle that takes a core clock of 983.04 MHz. Speed grade
+983 is the same block at that clock, constrained at 1.016 ns. Its function, ports, pins and
+functional cycle behaviour are those of release 1.3, ``RU_ID`` included, and both levels are
+implemented again. Release 1.3, the 800 MHz grade, stays as released and is rebuilt from the
+same commit.
+
+Names and shared files
+~~~~~~~~~~~~~~~~~~~~~~
+
+The modules keep the names ``iqc_branch`` and ``iqc_top``, because the locked benches instantiate
+those. Only the levels carry the grade, in their sign-off configurations, design files, build
+folders and layout settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Grade 983
+   * - Levels
+     - ``iqc_branch_983`` and ``iqc_top_983`` (modules ``iqc_branch`` and ``iqc_top``)
+   * - RTL
+     - every file of ``rtl/``, with a file of the same name in ``rtl/grade983/`` taken in its
+       place. Only changed modules stand there, and ``rtl/`` itself is release 1.3's
+   * - Layout settings
+     - ``flow/LEVEL.tcl`` of the grade reads release 1.3's settings of its module and then
+       changes only what the grade needs. Every stage script is shared
+   * - Constraints
+     - ``constraints/iqc_branch_983.*.sdc`` and ``constraints/iqc_top_983.*.sdc``, release 1.3's
+       with the core period and the one-cycle bounds at 1016 ps
+   * - Sign-off
+     - ``signoff/iqc_branch_983.toml`` and ``signoff/iqc_top_983.toml``, each including the
+       grade's locked limits
+   * - Build
+     - ``make grade983`` builds both levels to GDS, runs both whole sign-offs and our own checks
+       of the grade. ``make signoff`` remains release 1.3's
+
+Targets
+~~~~~~~
+
+The grade's limits differ from the block's only where the clock sets them. Everything not listed
+here is as in the Targets section above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Limit at grade 983
+   * - Core clock
+     - 983.04 MHz, constrained at 1.016 ns, at SS 0.63 V 100 C with OCV, hold also met at FF,
+       35 ps and 8 ps of uncertainty. The ring clock and scan shift stay at 100 MHz
+   * - Throughput
+     - 491.5 Msps after decimation on every branch at once, 72.7 Gb/s at the top
+   * - Block latency
+     - 32 cycles, exactly as in release 1.3
+   * - Port budgets
+     - unchanged: 500 ps on the branch inputs, 625 ps each way on the stream, 4 ns on the ring
+       ports and on every port in shift. Crossings and asynchronous inputs are bound by one core
+       cycle, 1.016 ns, the ``RU_ID`` crossing included
+   * - Power
+     - at TT and full load at most 25.8 mW for a partition, with each SRAM taken as 2.5 mW, and
+       214 mW for the top. That is release 1.3's figure scaled by 983.04/800, plus 10%. Idle
+       power at most 15% of full load
+   * - IR drop
+     - at most 1.0% in a partition and 1.5% at the top, 2.5% per rail over both levels
+   * - Partition layout
+     - routed under the kit's line-end rules, as the top already is
+   * - Floorplan
+     - the rules of the block: 53% utilization, twice as tall as wide, release 1.3's pin edges
+       and order, one row of eight with channels of at most 12 um
+
+Cycle behaviour
+~~~~~~~~~~~~~~~
+
+For the same inputs, every functional output of the grade gives the same value on the same cycle
+as release 1.3 in ``func``. The grade's RTL changes move logic across existing registers and
+form terms a cycle ahead, and none adds a register on a path between ports. Scan chains, their
+lengths and ``scan_out`` follow the grade's own layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File in ``rtl/grade983``
+     - Change
+   * - ``iqc_quantizer.sv``
+     - The next block's error sources (carry-over from the block ahead, or the carrier's stored
+       errors) are chosen while its first sample is still at the quantizer input, and
+       registered. A write-back that lands on the same edge is taken by a bypass
+   * - ``iqc_qz_rail.sv``
+     - The rails add 12-bit terms. An inverted term's upper bits are all ones, worth -4096 in
+       the 20-bit sum, and that part is folded into the block constant, which grows from 13 to
+       15 bits. The loop's carry out of bit 11 picks the upper bits or their increment, each
+       with its range check already done
+   * - ``iqc_halfband.sv``
+     - The line source of each word (live line, shadow or zero) is decoded when the pair is
+       registered, one select pair per word, in place of two flip-flops that fanned out to
+       about 700 multiplexer inputs
+   * - ``iqc_stream_slice.sv``
+     - Every next value is formed from registers for both levels of ``st_tready``, which only
+       selects at the end, and the output register is split into nine lanes (eight of 16 data
+       bits, one for ``st_tkeep`` and ``st_tlast``), each with its own copy of ``st_tvalid`` and
+       its own load enable
+   * - ``iqc_stage_fifo.sv``
+     - The first and second read selects are registered from the next read pointer, so each
+       read multiplexer takes its select straight from a flip-flop
+   * - ``iqc_top.sv``, ``iqc_framer.sv``, ``iqc_top_ring_node.sv``
+     - ``RU_ID`` as in release 1.3 (Unit ID above), written in the RTL rather than drawn on
+       spare cells
+
+The block latency stays 32 cycles, and the throughput at 1.016 ns is 492.13 Msps a branch and
+72.835 Gb/s at the top on the locked benches.
+
+Resets at the grade's clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset rules of the Resets section hold unchanged. The 40 ns minimum is 39.4 core cycles at
+1.016 ns, still far more than the core side needs. After a core reset alone, the ring node has
+usually raised its request while the core was still in reset, so the configuration is in force
+again from edge 4. A burst sampled at edge 3 is dropped, and one sampled at edge 4 or later is
+taken, exactly as in release 1.3 at either clock.
+
+RTL freeze of grade 983
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's RTL is frozen at commit ``f3aadbd``, the top's changes, which followed the
+partition's at ``21c4a67``. The first full pass of both levels called for no further RTL change
+(run record "Grade 983, first full pass"). From then on every change of a grade file needs a
+reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 10 18 24 16
+
+   * - Level
+     - Cells (um2)
+     - Taps (um2)
+     - Macros (um2)
+     - Die
+     - Utilization
+   * - ``iqc_branch_983``
+     - 4,023.9
+     - 48
+     - 1,685.4
+     - 74.574 x 149.310 um, 11,135 um2
+     - 52.85% of the core
+   * - ``iqc_top_983``
+     - 4,589.5 of its own
+     - 53
+     - 89,077 (eight partitions)
+     - 660.366 x 182.520 um, 120,530 um2
+     - 78.35% of the core
+
+Release 1.3's outlines do not hold as a drop-in. On release 1.3's partition core the grade's
+final layout reached 53.86%, above the band, so both outlines are derived again by the rules of
+*Kushiro-IQC floorplan* (Speed grade 983), and the die areas above are those that the grade's
+limits should take, with the same room for rounding as release 1.3's: at most 11,185 um2 for
+``iqc_branch_983`` and 121,110 um2 for ``iqc_top_983``.

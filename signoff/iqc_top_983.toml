@@ -96,3 +96,10 @@ from = ["scan_in"]
 to = ["u_branch0.scan_in"]
 modes = ["func"]
 reason = "scan data, read by the partition's chains only while scan_en is high; scan_en is held low in functional mode"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ring_node.ru_id"]
+to = ["u_framer.unit_id"]
+modes = ["func"]
+reason = "RU_ID is written only while core_rst_n is low, and the framer's copy loads only while the synchronized core reset is asserted, so the ring register is static whenever the copy samples it (interface document, RU_ID)"
