@@ -381,11 +381,13 @@ proc clock_root {inst} {
 }
 
 # Loads of a net, through the buffers and inverters that repair adds
+# The grade's top put 17 of them in series on its ring chain's scan input, which runs 900 um
+# from the north edge to the ring node, so the walk goes 64 deep.
 proc loads_through {net} {
     set loads {}
     set frontier [list $net]
     set ports {}
-    for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $frontier] > 0} {incr depth} {
         set next {}
         foreach net $frontier {
             foreach bterm [$net getBTerms] {
