@@ -417,3 +417,43 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 0 judged
      - the same final DEFs as the first build
      - Release 1.3 (Second clean run)
+   * - grade 983 trial, release 1.3's RTL synthesized at 1.016 ns, on release 1.3's outline
+     - partition / top
+     - placement
+     - +88.2 / +93.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 19,930 / 24,271 cells after synthesis
+     - Grade 983, trial netlist
+   * - grade 983 trial carried to sign-off, release 1.3's RTL, release 1.3's core
+     - partition
+     - SIGNOFF FAIL (bench resets runs, with gatesim, mutants and coverage)
+     - +42.5
+     - 0
+     - +9.1 ps at FF
+     - 0
+     - 0 judged, no M4.S.3/4/5
+     - 53.86% on the old core, outside the band
+     - Grade 983, trial netlist
+   * - grade 983 RTL timing, release 1.3's RTL and the grade's, on the grade's outline
+     - partition / top
+     - routed in the flow
+     - +40.2 to +75.1 / -5.4 to +27.0 (routed); +72.5 to +82.7 / +98.1 to +108.6 (placed)
+     - 0 after
+     - +9.2 / +11.8 ps in the flow
+     - 0
+     - not run
+     - 19,848 cells (partition), +137 registers (top)
+     - Grade 983, RTL timing
+   * - grade 983 first full pass, RTL freeze f3aadbd
+     - partition / top
+     - SIGNOFF OPEN / FAIL (crossings unlisted; passes once listed)
+     - +80.0 / +46.4, flat +13.3
+     - 0
+     - +8.7 / +11.4 ps at FF, flat +8.7
+     - 0
+     - 0 judged, no M4.S.3/4/5 or M5.S.5
+     - 74.574 x 149.310 / 660.366 x 182.520 um dies, 23.43 / 194.05 mW
+     - Grade 983, first full pass
