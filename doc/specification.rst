@@ -29,7 +29,9 @@ Names
    * - Item
      - Name
    * - Levels (module and sign-off name)
-     - ``iqc_branch``, ``iqc_top``
+     - ``iqc_branch``, ``iqc_top``; from release 1.3 also ``iqc_top_ru_id`` (module ``iqc_top``),
+       and from release 1.4 ``iqc_branch_983`` and ``iqc_top_983`` (modules ``iqc_branch`` and
+       ``iqc_top``) for speed grade 983, below
    * - Partition instances in the top
      - ``u_branch0`` to ``u_branch7``, branch 0 at the west
    * - Clocks (port and SDC clock)
