@@ -163,6 +163,12 @@ Own checks
      - 75 of 75 core cycles of a transfer for each reset kind at both levels, on the RTL and the netlists; the run without step 40 fails on the count
    * - lockstep against release 1.3
      - 12 runs passed; the broken copy failed all 8 it runs
+   * - IR split
+     - 1.886% over both levels, limit 2.5%
+   * - idle power (bench at 1.016 ns, 1 ps precision)
+     - 4.3% of full load at TT (3.420 against 80.393 mW of standard cells), limit 15%
+   * - top power at full load
+     - the top's own cells 11.055 mW without the unused spares, bound 11.36 mW (release 1.3's 8.407 mW scaled by 983.04/800, plus 10%); the partitions' cells 69.339 mW over eight
 
 The staging FIFOs took 1,226 placement buffers (922 in release 1.3), counted by
 ``scripts/repair_buffers.tcl`` on the final top. Their cause was not traced in this pass.
@@ -227,8 +233,11 @@ Release 1.3 from the same checkout
 ----------------------------------
 
 A clean clone of ``bf3f409``, after the grade's make changes and the floorplan script's new
-settings, ran ``make THREADS=8 signoff``. Its final DEFs and netlists have the same SHA-256 as
-release 1.3's build:
+settings, ran ``make THREADS=8 signoff``, which exited zero: ``33 passed, 0 failed``, with SIGNOFF
+PASS at ``iqc_branch`` (28 passed), ``iqc_top`` (29) and ``iqc_top_ru_id`` (30) and every own
+check passing, the top's own power at 8.396 and 8.407 mW as released. The later commits change
+no input of release 1.3's stages (``make -n final-iqc_top final-iqc_top_ru_id`` has nothing to do
+in the working build). Its final DEFs and netlists have the same SHA-256 as release 1.3's build:
 
 .. list-table::
    :header-rows: 1
