@@ -50,3 +50,11 @@ max = 32
 [[goal]]
 figure = "power_mw"
 max = 25.8
+
+# Outline at the grade's RTL freeze: the partition's core derived again at 53% from the grade's own
+# synthesized cells (4,024 um2 of cells, 48 um2 of taps and 1,685 um2 of macros on the final
+# layout), a core of 73.494 x 148.230 um and a die of 74.574 x 149.310 um, 11,135 um2; the bound
+# leaves the same room for row and site rounding as release 1.3's.
+[[goal]]
+figure = "die_area_um2"
+max = 11185

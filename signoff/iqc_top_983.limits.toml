@@ -84,3 +84,10 @@ min = 72.7
 [[goal]]
 figure = "power_mw"
 max = 214
+
+# Outline at the grade's RTL freeze: one row of eight partitions at the grade's 53% outline, with
+# release 1.3's 8.4 um channels and its strips, a die of 660.366 x 182.520 um, 120,530 um2; the
+# bound leaves the same room for rounding as release 1.3's.
+[[goal]]
+figure = "die_area_um2"
+max = 121110
