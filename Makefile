@@ -104,6 +104,37 @@ endef
 
 $(foreach level,$(GRADE_LEVELS),$(eval $(call check_1250_rule,$(level))))
 
+# Draft revision of the sign-off benches
+# tb/revised holds the draft of the benches' next revision. Its runs take a level's configuration
+# with a design file written here that names the draft in place of tb/, as trial runs and not as
+# sign-off. NAME_1016 runs release 1.3's RTL at the grade's period.
+DRAFT_DIR := $(BUILD_DIR)/draft
+DRAFT_CHECKS := bench gatesim mutants coverage
+
+define draft_rule
+$(DRAFT_DIR)/$(1).json: $(3) scripts/draft_design.py $(wildcard tb/revised/*.sv)
+	mkdir -p $$(@D)
+	$$(PYTHON) scripts/draft_design.py $(3) $(4) > $$@.tmp
+	mv $$@.tmp $$@
+
+$(DRAFT_DIR)/$(1).toml: $(2) $(DRAFT_DIR)/$(1).json
+	sed 's#^design = "$(3)"$$$$#design = "$(DRAFT_DIR)/$(1).json"#' $(2) > $$@.tmp
+	grep -q '^design = "$(DRAFT_DIR)/$(1).json"$$$$' $$@.tmp || { echo "FAIL  $(2): no design line to replace"; rm -f $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+
+$(foreach check,$(DRAFT_CHECKS),draft-$(check)-$(1)): draft-%-$(1): $(DRAFT_DIR)/$(1).toml
+	$$(SIGNOFF) run $$< --only $$* -j $$(if $$(filter mutants,$$*),$$(MUTANT_JOBS),$$(THREADS)) --out $(DRAFT_DIR)/$(1).$$*
+
+.PHONY: $(foreach check,$(DRAFT_CHECKS),draft-$(check)-$(1))
+endef
+
+$(eval $(call draft_rule,iqc_branch,signoff/iqc_branch.toml,designs/iqc_branch.json,))
+$(eval $(call draft_rule,iqc_top,signoff/iqc_top.toml,designs/iqc_top.json,))
+$(eval $(call draft_rule,iqc_branch_983,signoff/iqc_branch_983.toml,designs/iqc_branch_983.json,))
+$(eval $(call draft_rule,iqc_top_983,signoff/iqc_top_983.toml,designs/iqc_top_983.json,))
+$(eval $(call draft_rule,iqc_branch_1016,signoff/iqc_branch.toml,designs/iqc_branch.json,--period 1.016))
+$(eval $(call draft_rule,iqc_top_1016,signoff/iqc_top.toml,designs/iqc_top.json,--period 1.016))
+
 # Early sign-off: constraints and taps on the placed partition, constraints on the top's netlist
 early-iqc_branch: $(BUILD_DIR)/iqc_branch/place/place.odb
 	$(SIGNOFF) run signoff/iqc_branch.toml --early $(BUILD_DIR)/iqc_branch/place/place.def
