@@ -4,6 +4,12 @@ RU_ID_DIR := $(BUILD_DIR)/iqc_top_ru_id
 RU_ID_PATCH := eco/ru_id/ru_id.patch
 RU_ID_CASES := $(sort $(wildcard eco/ru_id/cases/*))
 
+# Patch applied with no fuzz
+# A hunk that lands at an offset or with fuzz may sit at a similar step of the bench and still
+# exit 0, so either fails the copy.
+apply_patch = patch -p1 -F0 --no-backup-if-mismatch -d $(2) < $(1) > $(3) || { cat $(3); exit 1; }; \
+	! grep -E 'offset|fuzz' $(3) || { echo "FAIL  $(1): a hunk applied at an offset or with fuzz"; exit 1; }
+
 # Patched copy of the RTL, bench, model and vectors
 # The committed files stay as released in 1.2. The copy takes the patch and the vectors that the
 # patched model wrote for a nonzero unit ID.
@@ -16,7 +22,7 @@ $(RU_ID_SRC)/applied.txt: $(RU_ID_DIR)/stamps/src.txt
 	mkdir -p $(RU_ID_SRC)/tests
 	cp -r rtl tb model $(RU_ID_SRC)/
 	cp -r tests/cases $(RU_ID_SRC)/tests/
-	patch -p1 --no-backup-if-mismatch -d $(RU_ID_SRC) < $(RU_ID_PATCH) > $(RU_ID_DIR)/patch.log
+	$(call apply_patch,$(RU_ID_PATCH),$(RU_ID_SRC),$(RU_ID_DIR)/patch.log)
 	$(if $(RU_ID_CASES),cp $(RU_ID_CASES) $(RU_ID_SRC)/tests/cases/)
 	cp $(RU_ID_DIR)/stamps/src.txt $@
 
