@@ -111,12 +111,14 @@ $(foreach level,$(GRADE_LEVELS),$(eval $(call check_1250_rule,$(level))))
 DRAFT_DIR := $(BUILD_DIR)/draft
 DRAFT_CHECKS := bench gatesim mutants coverage
 
-define draft_rule
-$(DRAFT_DIR)/$(1).json: $(3) scripts/draft_design.py $(wildcard tb/revised/*.sv)
+define draft_design_rule
+$(DRAFT_DIR)/$(1).json: $(2) scripts/draft_design.py $(wildcard tb/revised/*.sv)
 	mkdir -p $$(@D)
-	$$(PYTHON) scripts/draft_design.py $(3) $(4) > $$@.tmp
+	$$(PYTHON) scripts/draft_design.py $(2) $(3) > $$@.tmp
 	mv $$@.tmp $$@
+endef
 
+define draft_rule
 $(DRAFT_DIR)/$(1).toml: $(2) $(DRAFT_DIR)/$(1).json
 	sed 's#^design = "$(3)"$$$$#design = "$(DRAFT_DIR)/$(1).json"#' $(2) > $$@.tmp
 	grep -q '^design = "$(DRAFT_DIR)/$(1).json"$$$$' $$@.tmp || { echo "FAIL  $(2): no design line to replace"; rm -f $$@.tmp; exit 1; }
@@ -128,12 +130,50 @@ $(foreach check,$(DRAFT_CHECKS),draft-$(check)-$(1)): draft-%-$(1): $(DRAFT_DIR)
 .PHONY: $(foreach check,$(DRAFT_CHECKS),draft-$(check)-$(1))
 endef
 
-$(eval $(call draft_rule,iqc_branch,signoff/iqc_branch.toml,designs/iqc_branch.json,))
-$(eval $(call draft_rule,iqc_top,signoff/iqc_top.toml,designs/iqc_top.json,))
-$(eval $(call draft_rule,iqc_branch_983,signoff/iqc_branch_983.toml,designs/iqc_branch_983.json,))
-$(eval $(call draft_rule,iqc_top_983,signoff/iqc_top_983.toml,designs/iqc_top_983.json,))
-$(eval $(call draft_rule,iqc_branch_1016,signoff/iqc_branch.toml,designs/iqc_branch.json,--period 1.016))
-$(eval $(call draft_rule,iqc_top_1016,signoff/iqc_top.toml,designs/iqc_top.json,--period 1.016))
+$(eval $(call draft_design_rule,iqc_branch,designs/iqc_branch.json,))
+$(eval $(call draft_rule,iqc_branch,signoff/iqc_branch.toml,designs/iqc_branch.json))
+$(eval $(call draft_design_rule,iqc_top,designs/iqc_top.json,))
+$(eval $(call draft_rule,iqc_top,signoff/iqc_top.toml,designs/iqc_top.json))
+$(eval $(call draft_design_rule,iqc_branch_983,designs/iqc_branch_983.json,))
+$(eval $(call draft_rule,iqc_branch_983,signoff/iqc_branch_983.toml,designs/iqc_branch_983.json))
+$(eval $(call draft_design_rule,iqc_top_983,designs/iqc_top_983.json,))
+$(eval $(call draft_rule,iqc_top_983,signoff/iqc_top_983.toml,designs/iqc_top_983.json))
+$(eval $(call draft_design_rule,iqc_branch_1016,designs/iqc_branch.json,--period 1.016))
+$(eval $(call draft_rule,iqc_branch_1016,signoff/iqc_branch.toml,designs/iqc_branch.json))
+$(eval $(call draft_design_rule,iqc_top_1016,designs/iqc_top.json,--period 1.016))
+$(eval $(call draft_rule,iqc_top_1016,signoff/iqc_top.toml,designs/iqc_top.json))
+
+# Release 1.3's RU_ID patch made again on the draft, applied to a copy whose benches are the draft's
+# The copy's RTL must equal that of the RU_ID copy, so that its synthesis and equivalence stand.
+DRAFT_RU_ID_PATCH := eco/ru_id/ru_id.revised.patch
+DRAFT_RU_ID_SRC := $(DRAFT_DIR)/ru_id/src
+
+$(DRAFT_RU_ID_SRC)/applied.txt: $(RU_ID_BASE_FILES) $(wildcard tb/revised/*.sv) $(DRAFT_RU_ID_PATCH) $(RU_ID_CASES)
+	rm -rf $(DRAFT_RU_ID_SRC)
+	mkdir -p $(DRAFT_RU_ID_SRC)/tests
+	cp -r rtl tb model $(DRAFT_RU_ID_SRC)/
+	cp tb/revised/*.sv $(DRAFT_RU_ID_SRC)/tb/
+	cp -r tests/cases $(DRAFT_RU_ID_SRC)/tests/
+	$(call apply_patch,$(DRAFT_RU_ID_PATCH),$(DRAFT_RU_ID_SRC),$(DRAFT_DIR)/ru_id/patch.log)
+	$(if $(RU_ID_CASES),cp $(RU_ID_CASES) $(DRAFT_RU_ID_SRC)/tests/cases/)
+	touch $@
+
+RU_ID_RTL_NAMES := $(shell sed -n 's#^ *"build/iqc_top_ru_id/src/rtl/\([^"]*\)",*$$#\1#p' designs/iqc_top_ru_id.json)
+
+draft-ru-id-rtl: $(DRAFT_RU_ID_SRC)/applied.txt $(RU_ID_SRC)/applied.txt
+	test -n "$(RU_ID_RTL_NAMES)"
+	for name in $(RU_ID_RTL_NAMES); do cmp $(RU_ID_SRC)/rtl/$$name $(DRAFT_RU_ID_SRC)/rtl/$$name || exit 1; done
+	diff -r $(RU_ID_SRC)/model $(DRAFT_RU_ID_SRC)/model
+	@echo "draft-ru-id-rtl: $(words $(RU_ID_RTL_NAMES)) RTL files and the model equal the RU_ID copy's"
+
+$(DRAFT_DIR)/iqc_top_ru_id.json: designs/iqc_top_ru_id.json scripts/draft_design.py $(DRAFT_RU_ID_SRC)/applied.txt
+	mkdir -p $(@D)
+	$(PYTHON) scripts/draft_design.py $< --locked build/iqc_top_ru_id/src/tb --revised $(DRAFT_RU_ID_SRC)/tb > $@.tmp
+	mv $@.tmp $@
+
+$(eval $(call draft_rule,iqc_top_ru_id,signoff/iqc_top_ru_id.toml,designs/iqc_top_ru_id.json))
+
+.PHONY: draft-ru-id-rtl
 
 # Early sign-off: constraints and taps on the placed partition, constraints on the top's netlist
 early-iqc_branch: $(BUILD_DIR)/iqc_branch/place/place.odb
