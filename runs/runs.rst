@@ -457,3 +457,13 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 0 judged, no M4.S.3/4/5 or M5.S.5
      - 74.574 x 149.310 / 660.366 x 182.520 um dies, 23.43 / 194.05 mW
      - Grade 983, first full pass
+   * - grade 983 carry-over proofs, ``tb/formal`` on the grade's RTL
+     - partition
+     - proved (five proofs, 68 s with the three earlier ones)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - Grade 983, proof of the carry-over survivor
