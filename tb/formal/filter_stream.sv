@@ -61,6 +61,7 @@ module filter_stream (
     end
   end
 
+  // Pairs as the FIFO's proof gives them
   stream_rules #(
     .ASSUME  (1'b1),
     .CARRIER (1'b0)
