@@ -59,6 +59,11 @@ with the property. The other three parts are quick for PDR. ``sh tb/formal/run_p
     quantizer_carry_over_no_spacing ... failed assertion ... quantizer_carry_over.sv:67.7-67.72 step 34
 
 ``run_proofs.sh --broken`` passes on that failure of the writer's proof without the spacing rule.
+To see how close the FIFO comes, a cover run of ``fifo_spacing`` (not kept) asked for the longest
+run of pairs behind a block's last pair. At step 62 a burst whose first pair waited the full 30
+cycles left the FIFO on 16 cycles in a row, and the next burst, started right behind it, followed
+with 14 pairs in a row before its 15th pair was written. That is two pairs short of the block
+that the mutant needs.
 Three more checks failed as they should, once each in a scratch copy: the input stage's proof with
 ``in_wake``, ``push`` and ``abort`` taken out of the gate's activity (step 19), the filter's proof
 without the spacing rule on its input (step 37), and the admission bound at 29.
