@@ -175,6 +175,15 @@ $(eval $(call draft_rule,iqc_top_ru_id,signoff/iqc_top_ru_id.toml,designs/iqc_to
 
 .PHONY: draft-ru-id-rtl
 
+# Proofs of tb/formal, and the carry-over proof without its spacing rule, which must fail
+proofs:
+	PROOF_BUILD=$(abspath $(BUILD_DIR)/formal) sh tb/formal/run_proofs.sh
+
+proofs-broken:
+	PROOF_BUILD=$(abspath $(BUILD_DIR)/formal) sh tb/formal/run_proofs.sh --broken
+
+.PHONY: proofs proofs-broken
+
 # Early sign-off: constraints and taps on the placed partition, constraints on the top's netlist
 early-iqc_branch: $(BUILD_DIR)/iqc_branch/place/place.odb
 	$(SIGNOFF) run signoff/iqc_branch.toml --early $(BUILD_DIR)/iqc_branch/place/place.def
@@ -231,11 +240,13 @@ endef
 # Speed grade 983 in CI: function of both levels, their mutants and coverage with the bench at
 # 1.25 ns, the partition through placement with its floorplan check and equivalence, the early
 # sign-off of both levels, the top's four-state run, release 1.3's RU_ID tests on the grade's
-# top, the lockstep runs against release 1.3 and the reset sweeps on the RTL
+# top, the lockstep runs against release 1.3, the reset sweeps on the RTL, and the proofs with the
+# broken carry-over proof
 GRADE_CI_STEPS := function-iqc_branch_983 function-iqc_top_983 mutants-1250-iqc_branch_983 mutants-1250-iqc_top_983 \
 	coverage-1250-iqc_branch_983 coverage-1250-iqc_top_983 place-iqc_branch_983 check-floorplan-iqc_branch_983 \
 	equiv-place-iqc_branch_983 early-iqc_branch_983 synth-iqc_top_983 equiv-iqc_top_983 early-iqc_top_983 \
-	xcheck-iqc_top_983 ru-id-983 lockstep reset-step-iqc_branch_983-rtl reset-step-iqc_top_983-rtl reset-step-skip
+	xcheck-iqc_top_983 ru-id-983 lockstep reset-step-iqc_branch_983-rtl reset-step-iqc_top_983-rtl reset-step-skip \
+	proofs proofs-broken
 
 # Continuous integration: function, mutants and coverage at both levels, the four-state reset run,
 # the partition through placement with its floorplan check and the equivalence of its netlist,
