@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Fails when a tool of the flow is missing from PATH
 missing=0
-for tool in signoff gatesyn laypnr eqcheck poppy openroad verilator yosys tclsh make python3; do
+for tool in signoff gatesyn laypnr eqcheck poppy openroad verilator yosys sby z3 tclsh make python3; do
     if ! command -v "$tool" > /dev/null; then
         echo "missing tool: $tool"
         missing=1
