@@ -13,7 +13,7 @@ apply_patch = patch -p1 -F0 --no-backup-if-mismatch -d $(2) < $(1) > $(3) || { c
 # Patched copy of the RTL, bench, model and vectors
 # The committed files stay as released in 1.2. The copy takes the patch and the vectors that the
 # patched model wrote for a nonzero unit ID.
-RU_ID_BASE_FILES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f model/* tests/cases/*))
+RU_ID_BASE_FILES := $(sort $(wildcard rtl/*.sv rtl/grade983/*.sv tb/*.sv tb/*.f tb/formal/* tb/unit/* model/* tests/cases/*))
 
 $(call stamp,$(RU_ID_DIR)/stamps/src.txt,$(RU_ID_BASE_FILES) $(RU_ID_PATCH) $(RU_ID_CASES),)
 
