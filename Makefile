@@ -135,6 +135,81 @@ $(eval $(call draft_rule,iqc_top_983,signoff/iqc_top_983.toml,designs/iqc_top_98
 $(eval $(call draft_rule,iqc_branch_1016,signoff/iqc_branch.toml,designs/iqc_branch.json,--period 1.016))
 $(eval $(call draft_rule,iqc_top_1016,signoff/iqc_top.toml,designs/iqc_top.json,--period 1.016))
 
+# Input traces of the locked benches and the draft, run by run on release 1.3's RTL at 1.25 ns.
+# A monitor beside the bench writes the core-side inputs at every core edge, and a draft run must
+# drive the same ones as the locked run up to the edge where the locked test returns. The
+# simulator exits 0 on a bench that prints BENCH FAIL, so the comparison reads each log.
+TRACE_DIR := $(DRAFT_DIR)/trace
+TRACE_PERIOD_NS := 1.25
+trace_runs = $(shell $(PYTHON) scripts/compare_traces.py --list --design designs/$(1).json)
+trace_files = $($(1)_RTL) $(wildcard sim/models/*.sv)
+
+define trace_rule
+draft-trace-$(1): $$(call trace_files,$(1)) tb/$(1)_tb.sv tb/revised/$(1)_tb.sv tb/trace/$(1)_trace.sv \
+		scripts/compare_traces.py
+	rm -rf $(TRACE_DIR)/$(1)
+	mkdir -p $(TRACE_DIR)/$(1)/locked $(TRACE_DIR)/$(1)/draft
+	for run in $$(call trace_runs,$(1)); do \
+		for side in locked draft; do \
+			bench=tb; test $$$$side = draft && bench=tb/revised; \
+			$$(SIM_RTL) $$(call trace_files,$(1)) $$$$bench/iqc_tb_pkg.sv $$$$bench/$(1)_tb.sv tb/trace/$(1)_trace.sv \
+			$$(call sim_tops,$(1)_tb $(1)_trace) +$$$$(echo $$$$run | sed 's/,/ +/g') +period_ns=$(TRACE_PERIOD_NS) \
+			+trace=$(TRACE_DIR)/$(1)/$$$$side/$$$$run.trace > $(TRACE_DIR)/$(1)/$$$$side/$$$$run.log 2>&1; \
+		done; \
+	done
+	$$(PYTHON) scripts/compare_traces.py $(TRACE_DIR)/$(1) --design designs/$(1).json
+
+.PHONY: draft-trace-$(1)
+endef
+
+$(eval $(call trace_rule,iqc_branch))
+$(eval $(call trace_rule,iqc_top))
+
+draft-trace: draft-trace-iqc_branch draft-trace-iqc_top
+
+# The comparison must fail on a copy of the locked partition bench whose core reset in mid-traffic
+# comes one cycle later
+draft-trace-fail: $(call trace_files,iqc_branch) tb/iqc_branch_tb.sv tb/trace/iqc_branch_trace.sv scripts/compare_traces.py
+	rm -rf $(TRACE_DIR)/shifted
+	mkdir -p $(TRACE_DIR)/shifted/locked $(TRACE_DIR)/shifted/draft $(TRACE_DIR)/shifted/bench
+	sed '0,/core_cycles(150);/s//core_cycles(151);/' tb/iqc_branch_tb.sv > $(TRACE_DIR)/shifted/bench/iqc_branch_tb.sv
+	! cmp -s tb/iqc_branch_tb.sv $(TRACE_DIR)/shifted/bench/iqc_branch_tb.sv
+	for side in locked draft; do \
+		bench=tb/iqc_branch_tb.sv; test $$side = draft && bench=$(TRACE_DIR)/shifted/bench/iqc_branch_tb.sv; \
+		$(SIM_RTL) $(call trace_files,iqc_branch) tb/iqc_tb_pkg.sv $$bench tb/trace/iqc_branch_trace.sv \
+		$(call sim_tops,iqc_branch_tb iqc_branch_trace) +test=resets +seed=1 +period_ns=$(TRACE_PERIOD_NS) \
+		+trace=$(TRACE_DIR)/shifted/$$side/test=resets,seed=1.trace > $(TRACE_DIR)/shifted/$$side/test=resets,seed=1.log 2>&1; \
+	done
+	$(PYTHON) scripts/compare_traces.py $(TRACE_DIR)/shifted --runs test=resets,seed=1 > $(TRACE_DIR)/shifted/compare.txt; \
+	cat $(TRACE_DIR)/shifted/compare.txt; \
+	grep -q '^FAIL  test=resets,seed=1: first difference at edge' $(TRACE_DIR)/shifted/compare.txt
+
+# The draft's own checks on broken copies, at 1.016 ns on the grade's partition RTL: the burst
+# meant for edge 3 after a core release queued one cycle late, and the transfer sweep without
+# step 40. Each target passes only when its run fails on the check that it plants against.
+BROKEN_DIR := $(DRAFT_DIR)/broken
+BROKEN_FILES = $(iqc_branch_983_RTL) $(wildcard sim/models/*.sv) tb/revised/iqc_tb_pkg.sv
+
+define broken_rule
+draft-$(1)-fail: $$(BROKEN_FILES) tb/revised/iqc_branch_tb.sv
+	rm -rf $(BROKEN_DIR)/$(1)
+	mkdir -p $(BROKEN_DIR)/$(1)
+	sed '$(2)' tb/revised/iqc_branch_tb.sv > $(BROKEN_DIR)/$(1)/iqc_branch_tb.sv
+	! cmp -s tb/revised/iqc_branch_tb.sv $(BROKEN_DIR)/$(1)/iqc_branch_tb.sv
+	$$(SIM_RTL) $$(BROKEN_FILES) $(BROKEN_DIR)/$(1)/iqc_branch_tb.sv $$(call sim_tops,iqc_branch_tb) $(3) \
+	+period_ns=1.016 > $(BROKEN_DIR)/$(1)/run.log 2>&1; \
+	grep -E '^(ERROR|BENCH|transfer)' $(BROKEN_DIR)/$(1)/run.log | head -8; \
+	grep -q '$(4)' $(BROKEN_DIR)/$(1)/run.log \
+	&& test "$$$$(grep -E '^BENCH (PASS|FAIL)' $(BROKEN_DIR)/$(1)/run.log | tail -1)" = "BENCH FAIL"
+
+.PHONY: draft-$(1)-fail
+endef
+
+$(eval $(call broken_rule,slip,s/queue_deferred(1);/queue_deferred(2);/,+test=resets +seed=1,the burst meant for edge 3 after the release had not started by then))
+$(eval $(call broken_rule,skip,s/for (int k = 0; k < offsets; k++) begin/for (int k = 0; k < offsets; k = k + ((k == 39) ? 2 : 1)) begin/,+test=transfer,transfer core: no reset start in cycle 40$$$$))
+
+.PHONY: draft-trace draft-trace-fail
+
 # Early sign-off: constraints and taps on the placed partition, constraints on the top's netlist
 early-iqc_branch: $(BUILD_DIR)/iqc_branch/place/place.odb
 	$(SIGNOFF) run signoff/iqc_branch.toml --early $(BUILD_DIR)/iqc_branch/place/place.def
