@@ -107,7 +107,9 @@ $(foreach level,$(GRADE_LEVELS),$(eval $(call check_1250_rule,$(level))))
 # Draft revision of the sign-off benches
 # tb/revised holds the draft of the benches' next revision. Its runs take a level's configuration
 # with a design file written here that names the draft in place of tb/, as trial runs and not as
-# sign-off. NAME_1016 runs release 1.3's RTL at the grade's period.
+# sign-off. NAME_1016 runs release 1.3's RTL at the grade's period. The configuration's file is
+# named draft_NAME, so the open rows of signoff/pending, which describe the locked benches, do not
+# apply to the draft.
 DRAFT_DIR := $(BUILD_DIR)/draft
 DRAFT_CHECKS := bench gatesim mutants coverage
 
@@ -117,12 +119,12 @@ $(DRAFT_DIR)/$(1).json: $(3) scripts/draft_design.py $(wildcard tb/revised/*.sv)
 	$$(PYTHON) scripts/draft_design.py $(3) $(4) > $$@.tmp
 	mv $$@.tmp $$@
 
-$(DRAFT_DIR)/$(1).toml: $(2) $(DRAFT_DIR)/$(1).json
+$(DRAFT_DIR)/draft_$(1).toml: $(2) $(DRAFT_DIR)/$(1).json
 	sed 's#^design = "$(3)"$$$$#design = "$(DRAFT_DIR)/$(1).json"#' $(2) > $$@.tmp
 	grep -q '^design = "$(DRAFT_DIR)/$(1).json"$$$$' $$@.tmp || { echo "FAIL  $(2): no design line to replace"; rm -f $$@.tmp; exit 1; }
 	mv $$@.tmp $$@
 
-$(foreach check,$(DRAFT_CHECKS),draft-$(check)-$(1)): draft-%-$(1): $(DRAFT_DIR)/$(1).toml
+$(foreach check,$(DRAFT_CHECKS),draft-$(check)-$(1)): draft-%-$(1): $(DRAFT_DIR)/draft_$(1).toml
 	$$(SIGNOFF) run $$< --only $$* -j $$(if $$(filter mutants,$$*),$$(MUTANT_JOBS),$$(THREADS)) --out $(DRAFT_DIR)/$(1).$$*
 
 .PHONY: $(foreach check,$(DRAFT_CHECKS),draft-$(check)-$(1))
