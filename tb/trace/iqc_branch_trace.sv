@@ -4,8 +4,8 @@ module iqc_branch_trace;
   string trace_file;
   int handle = 0;
   longint edges = 0;
-  logic [39:0] sampled;
-  logic [39:0] last_written = '1;
+  logic [40:0] sampled;
+  logic [40:0] last_written = '1;
 
   initial begin
     if ($value$plusargs("trace=%s", trace_file)) begin
