@@ -457,3 +457,13 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 0 judged, no M4.S.3/4/5 or M5.S.5
      - 74.574 x 149.310 / 660.366 x 182.520 um dies, 23.43 / 194.05 mW
      - Grade 983, first full pass
+   * - sign-off bench revision, draft at 1.25 ns on release 1.3 and at 1.016 ns on the grade
+     - partition / top
+     - trial bench, gate-level runs, mutants and coverage of the draft
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Sign-off bench revision
