@@ -5,8 +5,9 @@ The draft of the sign-off benches' next revision, ``tb/revised``, fixes two faul
 of the locked benches that show only at the grade's 1.016 ns clock: the ``resets`` runs put the
 burst that they mean for edge 3 on edge 4, and the ``transfer`` run leaves cycles of a
 configuration transfer without a reset start. Both are faults of the benches, not of the design.
-Every figure below comes from the draft of commit ``7fa83c0`` (bench files as of ``0b9572b``),
-run with ``make THREADS=4 MUTANT_JOBS=4`` and the target named beside it. These are trial runs
+Every figure below comes from the draft benches of commit ``0b9572b``, which no later commit of
+this record changes, run with ``make THREADS=4 MUTANT_JOBS=4`` and the target named beside it, as
+the Makefile has them from ``af85fa0`` and with the trace monitors of ``7fa83c0``. These are trial runs
 of the draft and not sign-off.
 
 The faults
@@ -250,7 +251,7 @@ Open and not run
 ----------------
 
 * The grade's top misses the bar of 26 by one at 1.016 ns with the draft
-  (``draft-mutants-iqc_top_983`` at ``7fa83c0``), as it did at 1.25 ns with the locked bench.
+  (``draft-mutants-iqc_top_983``), as it did at 1.25 ns with the locked bench.
   Its survivors are the grade's ``block_clear`` stuck at 0 in the quantizer rail, which no port
   reaches, and the five of release 1.3's top (the block writer's ``first_ready``, the gate's hold
   count, the output queue's ``ren_in``, the branch clock gate's ``SE`` and the history control's
