@@ -467,3 +467,13 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - not run
      - 
      - Grade 983, proof of the carry-over survivor
+   * - sign-off bench revision, draft at 1.25 ns on release 1.3 and at 1.016 ns on the grade
+     - partition / top
+     - trial bench, gate-level runs, mutants and coverage of the draft
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Sign-off bench revision
