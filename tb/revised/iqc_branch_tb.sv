@@ -1204,6 +1204,48 @@ module iqc_branch_tb;
       drain(1000);
     endtask
 
+    // The same write with the gate held open by a stray sample that an edge 4 to 7 edges before
+    // edge k takes. Only the full hold of 8 cycles after that sample keeps the gate open in cycle
+    // k+1, so the new enable is in force from edge k+2, and one edge later with a shorter hold.
+    task early_stray_probe(input int carrier, input int offset);
+      logic [31:0] flits [$];
+      logic [31:0] replies [$];
+      longint stray_edge = 0;
+      longint seen_edge = 0;
+
+      drain(1000);
+      wait_config_idle();
+      core_cycles(16);
+      enable_register[0][carrier] = ~enable_register[0][carrier];
+      flits.push_back(make_flit(1'b1, FIRST_BRANCH_HOP, REG_CARRIER_ENABLE, enable_register[0]));
+      fork
+        begin
+          ring_batch(flits, replies);
+        end
+        begin
+          wait (ring_in_valid === 1'b1);
+          @(posedge ring_clk);
+          stray_edge = cycle + 5;
+          after_edge(stray_edge - 1);
+          push_samples(0, (carrier + 8) % CARRIERS, 1, 1'b0);
+          @(posedge ring_clk);
+          seen_edge = cycle + 2;
+          if (seen_edge - stray_edge < 4 || seen_edge - stray_edge > 7) begin
+            fail($sformatf("stray sample at edge %0d, %0d edges before the request at edge %0d", stray_edge,
+                           seen_edge - stray_edge, seen_edge));
+          end
+          after_edge(seen_edge + 1 + offset);
+          push_burst(0, carrier);
+          after_edge(seen_edge + 1);
+          apply_config_to_models();
+        end
+      join
+      if (!reply_ok(flits[0], replies[0], 1'b1)) begin
+        fail($sformatf("CARRIER_ENABLE write %h came back as %h", flits[0], replies[0]));
+      end
+      drain(1000);
+    endtask
+
     // R2, R10 and an enable while a write-back is pending
     task test_gate();
       power_on();
@@ -1337,6 +1379,13 @@ module iqc_branch_tb;
       config_probe(5, 1'b1, 0);
       config_probe(5, 1'b1, -1);
       config_probe(5, 1'b1, -1);
+      check_status();
+
+      // Gate held open by an earlier stray
+      early_stray_probe(5, 0);
+      early_stray_probe(5, 0);
+      early_stray_probe(5, -1);
+      early_stray_probe(5, -1);
       check_status();
     endtask
 

@@ -1175,8 +1175,84 @@ module iqc_top_tb;
       traffic_check(4);
     endtask
 
+    // Returns a quarter period after core edge number target
+    task after_core_edge(input longint target);
+      while (cycle < target) begin
+        @(posedge core_clk);
+        #(period_ns * 0.25 * 1ns);
+      end
+      if (cycle != target) begin
+        fail($sformatf("a step planned after edge %0d came at edge %0d", target, cycle));
+      end
+    endtask
+
+    typedef enum {
+      GATE_CLOSED,
+      STRAY_AT_REQUEST,
+      STRAY_BEFORE_REQUEST
+    } probe_wake_t;
+
+    // A CARRIER_ENABLE write to one branch that flips carrier, and a burst of that carrier whose
+    // first sample is sampled at edge k+2+offset, where edge k sees the request. The new enable is
+    // in force from edge k+3 with the gate closed, and from edge k+2 with the gate held open by a
+    // stray sample at edge k or 4 to 7 edges before it. The second case needs the full hold of 8
+    // cycles after the stray.
+    task config_probe(input int branch, input int carrier, input probe_wake_t wake, input int offset);
+      logic [31:0] flits [$];
+      logic [31:0] replies [$];
+      int hop = branch + FIRST_BRANCH_HOP;
+      longint stray_edge = 0;
+      longint seen_edge = 0;
+      longint force_edge = 0;
+
+      drain(1000);
+      wait_config_idle();
+      core_cycles(16);
+      enable_register[branch][carrier] = ~enable_register[branch][carrier];
+      flits.push_back(make_flit(1'b1, hop, REG_CARRIER_ENABLE, enable_register[branch]));
+      fork
+        begin
+          ring_batch(flits, replies);
+        end
+        begin
+          // Every node registers the flit, so the node at hop h performs the write at the
+          // (h+1)th ring edge and raises the request at the next one.
+          wait (ring_in_valid === 1'b1);
+          repeat (hop + 1) @(posedge ring_clk);
+          if (wake == STRAY_BEFORE_REQUEST) begin
+            stray_edge = cycle + 5;
+            after_core_edge(stray_edge - 1);
+            push_samples(branch, (carrier + 8) % CARRIERS, 1, 1'b0);
+          end
+          @(posedge ring_clk);
+          seen_edge = cycle + 2;
+          force_edge = seen_edge + ((wake == GATE_CLOSED) ? 3 : 2);
+          if (wake == STRAY_AT_REQUEST) begin
+            after_core_edge(seen_edge - 1);
+            push_samples(branch, (carrier + 8) % CARRIERS, 1, 1'b0);
+          end
+          if (wake == STRAY_BEFORE_REQUEST && (seen_edge - stray_edge < 4 || seen_edge - stray_edge > 7)) begin
+            fail($sformatf("branch %0d: stray sample at edge %0d, %0d edges before the request at edge %0d", branch,
+                           stray_edge, seen_edge - stray_edge, seen_edge));
+          end
+          after_core_edge(seen_edge + 1 + offset);
+          push_burst(branch, carrier);
+          after_core_edge(force_edge - 1);
+          apply_config_to_models();
+        end
+      join
+      if (!reply_ok(flits[0], replies[0], 1'b1)) begin
+        fail($sformatf("CARRIER_ENABLE write %h came back as %h", flits[0], replies[0]));
+      end
+      drain(1000);
+    endtask
+
     // R2, R10 and an enable while a write-back is pending
     task test_gate();
+      probe_wake_t probe_wakes [6] = '{GATE_CLOSED, GATE_CLOSED, STRAY_AT_REQUEST, STRAY_AT_REQUEST,
+                                       STRAY_BEFORE_REQUEST, STRAY_BEFORE_REQUEST};
+      int probe_offsets [6] = '{0, 1, 0, -1, 0, -1};
+
       power_on();
       choose_carriers(3);
       configure_all();
@@ -1296,6 +1372,16 @@ module iqc_top_tb;
           push_burst(b, carriers[b][0]);
         end
         drain(1000);
+      end
+      check_status();
+
+      // The configuration probe of every branch, whose node is one ring hop further on each time.
+      // Each kind of probe runs twice, so the carrier is enabled at the edge once and disabled once.
+      for (int b = 0; b < BRANCHES; b++) begin
+        for (int i = 0; i < 6; i++) begin
+          config_probe(b, (2 * b + 5) % CARRIERS, probe_wakes[i], probe_offsets[i]);
+          config_probe(b, (2 * b + 5) % CARRIERS, probe_wakes[i], probe_offsets[i]);
+        end
       end
       check_status();
     endtask
