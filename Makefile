@@ -135,6 +135,33 @@ $(eval $(call draft_rule,iqc_top_983,signoff/iqc_top_983.toml,designs/iqc_top_98
 $(eval $(call draft_rule,iqc_branch_1016,signoff/iqc_branch.toml,designs/iqc_branch.json,--period 1.016))
 $(eval $(call draft_rule,iqc_top_1016,signoff/iqc_top.toml,designs/iqc_top.json,--period 1.016))
 
+# Survivor 101 of release 1.3's top, in u_branch4 alone of a copy of the RTL: busy of the history
+# control held high through next_pending, so that branch's gate never closes. The target passes
+# only when the draft's gate run fails on it and every other run passes. The copy picks the
+# instance by its path in the testbench, which the RTL itself may not do.
+SURVIVOR_101_DIR := $(DRAFT_DIR)/survivor101
+SURVIVOR_101_INSTANCE := iqc_top_tb.dut.u_branch4.u_front.u_history
+
+$(SURVIVOR_101_DIR)/iqc_top.toml: $(DRAFT_DIR)/iqc_top.toml $(DRAFT_DIR)/iqc_top.json $(iqc_top_RTL)
+	rm -rf $(@D)
+	mkdir -p $(@D)/rtl
+	cp $(iqc_top_RTL) $(@D)/rtl/
+	sed -i 's/^  assign busy = next_pending | swap_now/  logic planted;\n  initial planted = $$sformatf("%m") == "$(SURVIVOR_101_INSTANCE)";\n  assign busy = (next_pending | planted) | swap_now/' \
+		$(@D)/rtl/iqc_history_ctrl.sv
+	grep -q '(next_pending | planted) | swap_now' $(@D)/rtl/iqc_history_ctrl.sv || { echo "FAIL  rtl/iqc_history_ctrl.sv: no busy line to plant the mutant in"; exit 1; }
+	sed 's#"rtl/#"$(@D)/rtl/#' $(DRAFT_DIR)/iqc_top.json > $(@D)/iqc_top.json
+	sed 's#^design = "$(DRAFT_DIR)/iqc_top.json"$$#design = "$(@D)/iqc_top.json"#' $(DRAFT_DIR)/iqc_top.toml > $@.tmp
+	grep -q '^design = "$(@D)/iqc_top.json"$$' $@.tmp || { echo "FAIL  $(DRAFT_DIR)/iqc_top.toml: no design line to replace"; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+draft-survivor101-iqc_top: $(SURVIVOR_101_DIR)/iqc_top.toml
+	$(SIGNOFF) run $< --only bench -j $(THREADS) --out $(SURVIVOR_101_DIR)/bench > $(SURVIVOR_101_DIR)/bench.log 2>&1; \
+	grep -E '^(PASS|FAIL|OPEN) |^ +fail ' $(SURVIVOR_101_DIR)/bench.log | cut -c1-200; \
+	test "$$(grep -c '^ *fail ' $(SURVIVOR_101_DIR)/bench.log)" -eq 1 \
+	&& grep -q '^ *fail run/test=gate: .*branch 4 ' $(SURVIVOR_101_DIR)/bench.log
+
+.PHONY: draft-survivor101-iqc_top
+
 # Early sign-off: constraints and taps on the placed partition, constraints on the top's netlist
 early-iqc_branch: $(BUILD_DIR)/iqc_branch/place/place.odb
 	$(SIGNOFF) run signoff/iqc_branch.toml --early $(BUILD_DIR)/iqc_branch/place/place.def
