@@ -107,7 +107,8 @@ $(foreach level,$(GRADE_LEVELS),$(eval $(call check_1250_rule,$(level))))
 # Draft revision of the sign-off benches
 # tb/revised holds the draft of the benches' next revision. Its runs take a level's configuration
 # with a design file written here that names the draft in place of tb/, as trial runs and not as
-# sign-off. NAME_1016 runs release 1.3's RTL at the grade's period.
+# sign-off. NAME_1016 runs release 1.3's RTL at the grade's period, and NAME_983_1250 the grade's
+# RTL at release 1.3's period, where the draft's resets runs pass.
 DRAFT_DIR := $(BUILD_DIR)/draft
 DRAFT_CHECKS := bench gatesim mutants coverage
 
@@ -134,6 +135,8 @@ $(eval $(call draft_rule,iqc_branch_983,signoff/iqc_branch_983.toml,designs/iqc_
 $(eval $(call draft_rule,iqc_top_983,signoff/iqc_top_983.toml,designs/iqc_top_983.json,))
 $(eval $(call draft_rule,iqc_branch_1016,signoff/iqc_branch.toml,designs/iqc_branch.json,--period 1.016))
 $(eval $(call draft_rule,iqc_top_1016,signoff/iqc_top.toml,designs/iqc_top.json,--period 1.016))
+$(eval $(call draft_rule,iqc_branch_983_1250,signoff/iqc_branch_983.toml,designs/iqc_branch_983.json,--period 1.25))
+$(eval $(call draft_rule,iqc_top_983_1250,signoff/iqc_top_983.toml,designs/iqc_top_983.json,--period 1.25))
 
 # Survivor 101 of release 1.3's top, in u_branch4 alone of a copy of the RTL: busy of the history
 # control held high through next_pending, so that branch's gate never closes. The target passes
