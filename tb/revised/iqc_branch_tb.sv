@@ -1204,9 +1204,9 @@ module iqc_branch_tb;
       drain(1000);
     endtask
 
-    // The same write with the gate held open by a stray sample that an edge 4 to 7 edges before
-    // edge k takes. Only the full hold of 8 cycles after that sample keeps the gate open in cycle
-    // k+1, so the new enable is in force from edge k+2, and one edge later with a shorter hold.
+    // The same write with the gate held open by a stray sample taken 4 to 7 edges before edge k.
+    // Only the full hold of 8 cycles after that sample keeps the gate open in cycle k+1 and brings
+    // the new enable in at edge k+2. With a shorter hold it comes in one edge later.
     task early_stray_probe(input int carrier, input int offset);
       logic [31:0] flits [$];
       logic [31:0] replies [$];

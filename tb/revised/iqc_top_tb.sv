@@ -1195,8 +1195,8 @@ module iqc_top_tb;
     // A CARRIER_ENABLE write to one branch that flips carrier, and a burst of that carrier whose
     // first sample is sampled at edge k+2+offset, where edge k sees the request. The new enable is
     // in force from edge k+3 with the gate closed, and from edge k+2 with the gate held open by a
-    // stray sample at edge k or 4 to 7 edges before it. The second case needs the full hold of 8
-    // cycles after the stray.
+    // stray sample at edge k or 4 to 7 edges before it. The earlier stray holds the gate open that
+    // long only with the full hold of 8 cycles after it.
     task config_probe(input int branch, input int carrier, input probe_wake_t wake, input int offset);
       logic [31:0] flits [$];
       logic [31:0] replies [$];
