@@ -145,6 +145,14 @@ one edge early and the block comes out. With the locked bench on the same copy a
 passed, and the target's check failed as it should. The same plant at 1.016 ns, and survivor 12
 planted in ``u_branch2`` at both periods, failed the revised ``gate`` run in a scratch build.
 
+Release 1.3's RU_ID patch
+-------------------------
+
+The patch of release 1.3 applies to the revised top bench without fuzz, but hunks 20 to 25 land 86
+lines later than written, because the new tasks stand before ``update_models``. It has to be made
+again on the merged revision, as the review asks. On a scratch copy patched that way, with the
+patched RTL, the ``gate`` run passed at 1.25 and 1.016 ns with all 1,752 messages carrying ID 0.
+
 Open and not checked
 --------------------
 
