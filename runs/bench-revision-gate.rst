@@ -26,8 +26,8 @@ verification plan describes the probe in section Configuration probe.
 Both additions come after the existing sequence of the run. To show that every existing run still
 drives the same core-side inputs, we built both benches in a scratch folder with a monitor that
 prints the core resets, all branch inputs and ``st_tready`` or ``bo_ready`` at every core edge, and
-ran the ``gate`` run at 1.25 ns. The locked bench's trace (63,699 edges at the top, 37,635 at the
-partition) is an exact prefix of the revised one. No other run was changed.
+ran the ``gate`` run at 1.25 ns. At both levels the locked bench's trace is an exact prefix of
+the revised one. No other run was changed.
 
 Results
 -------
@@ -74,9 +74,13 @@ first full pass.
      - 97.26%, 97.105%
      - ``draft-coverage-iqc_branch``
    * - top's ``gate`` run at 1.25 ns
-     - 63,699 cycles
-     - 102,882 cycles, 0.64 s
+     - 63,698 cycles, 1,704 messages
+     - 102,882 cycles, 1,752 messages
      - ``draft-bench-iqc_top``
+   * - partition's ``gate`` run at 1.25 ns
+     - 37,634 cycles, 217 blocks
+     - 38,690 cycles, 219 blocks
+     - ``draft-bench-iqc_branch``
 
 The mutant check reports the two new catches at the top as::
 
@@ -111,7 +115,7 @@ Bench runs of the draft (``draft-bench-LEVEL``):
      - 2.4 s
    * - ``iqc_branch`` (1.25 ns)
      - 11 of 11
-     - 0.4 s
+     - 0.35 s
    * - ``iqc_top_983`` (1.016 ns)
      - 10 of 12, both ``resets`` runs failing
      - 2.7 s
@@ -150,7 +154,7 @@ Release 1.3's RU_ID patch
 
 The patch of release 1.3 applies to the revised top bench without fuzz, but hunks 20 to 25 land 86
 lines later than written, because the new tasks stand before ``update_models``. It has to be made
-again on the merged revision, as the review asks. On a scratch copy patched that way, with the
+again on the merged revision, as *Kushiro-IQC design review* asks in row G9. On a scratch copy patched that way, with the
 patched RTL, the ``gate`` run passed at 1.25 and 1.016 ns with all 1,752 messages carrying ID 0.
 
 Open and not checked
@@ -158,5 +162,5 @@ Open and not checked
 
 * Mutants and coverage at 1.016 ns are not measured, because the mutant check draws nothing while
   the ``resets`` runs fail. They wait for the revised resets.
-* The partition's survivors 10 and 106 act only around a core reset and are left to the revised
-  ``resets`` runs.
+* The partition's survivor 10 and the status sender's survivor (106 of release 1.3, 104 of the
+  grade) act only around a core reset and are left to the revised ``resets`` runs.
