@@ -107,9 +107,9 @@ $(foreach level,$(GRADE_LEVELS),$(eval $(call check_1250_rule,$(level))))
 # Draft revision of the sign-off benches
 # tb/revised holds the draft of the benches' next revision. Its runs take a level's configuration
 # with a design file written here that names the draft in place of tb/, as trial runs and not as
-# sign-off. NAME_1016 runs release 1.3's RTL at the grade's period. The configuration's file is
-# named draft_NAME, so the open rows of signoff/pending, which describe the locked benches, do not
-# apply to the draft.
+# sign-off. NAME_1016 runs release 1.3's RTL at the grade's period, and NAME_983_1250 the grade's
+# RTL at release 1.3's period. The configuration's file is named draft_NAME, so the open rows of
+# signoff/pending, which describe the locked benches, do not apply to the draft.
 DRAFT_DIR := $(BUILD_DIR)/draft
 DRAFT_CHECKS := bench gatesim mutants coverage
 
@@ -144,6 +144,10 @@ $(eval $(call draft_design_rule,iqc_branch_1016,designs/iqc_branch.json,--period
 $(eval $(call draft_rule,iqc_branch_1016,signoff/iqc_branch.toml,designs/iqc_branch.json))
 $(eval $(call draft_design_rule,iqc_top_1016,designs/iqc_top.json,--period 1.016))
 $(eval $(call draft_rule,iqc_top_1016,signoff/iqc_top.toml,designs/iqc_top.json))
+$(eval $(call draft_design_rule,iqc_branch_983_1250,designs/iqc_branch_983.json,--period 1.25))
+$(eval $(call draft_rule,iqc_branch_983_1250,signoff/iqc_branch_983.toml,designs/iqc_branch_983.json))
+$(eval $(call draft_design_rule,iqc_top_983_1250,designs/iqc_top_983.json,--period 1.25))
+$(eval $(call draft_rule,iqc_top_983_1250,signoff/iqc_top_983.toml,designs/iqc_top_983.json))
 
 # Release 1.3's RU_ID patch made again on the draft, applied to a copy whose benches are the draft's
 # The copy's RTL must equal that of the RU_ID copy, so that its synthesis and equivalence stand.
@@ -260,6 +264,33 @@ $(eval $(call broken_rule,slip,s/queue_deferred(1);/queue_deferred(2);/,+test=re
 $(eval $(call broken_rule,skip,s/for (int k = 0; k < offsets; k++) begin/for (int k = 0; k < offsets; k = k + ((k == 39) ? 2 : 1)) begin/,+test=transfer,transfer core: no reset start in cycle 40$$$$))
 
 .PHONY: draft-trace draft-trace-fail
+
+# Survivor 101 of release 1.3's top, in u_branch4 alone of a copy of the RTL: busy of the history
+# control held high through next_pending, so that branch's gate never closes. The target passes
+# only when the draft's gate run fails on it and every other run passes. The copy picks the
+# instance by its path in the testbench, which the RTL itself may not do.
+SURVIVOR_101_DIR := $(DRAFT_DIR)/survivor101
+SURVIVOR_101_INSTANCE := iqc_top_tb.dut.u_branch4.u_front.u_history
+
+$(SURVIVOR_101_DIR)/draft_iqc_top.toml: $(DRAFT_DIR)/draft_iqc_top.toml $(DRAFT_DIR)/iqc_top.json $(iqc_top_RTL)
+	rm -rf $(@D)
+	mkdir -p $(@D)/rtl
+	cp $(iqc_top_RTL) $(@D)/rtl/
+	sed -i 's/^  assign busy = next_pending | swap_now/  logic planted;\n  initial planted = $$sformatf("%m") == "$(SURVIVOR_101_INSTANCE)";\n  assign busy = (next_pending | planted) | swap_now/' \
+		$(@D)/rtl/iqc_history_ctrl.sv
+	grep -q '(next_pending | planted) | swap_now' $(@D)/rtl/iqc_history_ctrl.sv || { echo "FAIL  rtl/iqc_history_ctrl.sv: no busy line to plant the mutant in"; exit 1; }
+	sed 's#"rtl/#"$(@D)/rtl/#' $(DRAFT_DIR)/iqc_top.json > $(@D)/iqc_top.json
+	sed 's#^design = "$(DRAFT_DIR)/iqc_top.json"$$#design = "$(@D)/iqc_top.json"#' $(DRAFT_DIR)/draft_iqc_top.toml > $@.tmp
+	grep -q '^design = "$(@D)/iqc_top.json"$$' $@.tmp || { echo "FAIL  $(DRAFT_DIR)/draft_iqc_top.toml: no design line to replace"; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+draft-survivor101-iqc_top: $(SURVIVOR_101_DIR)/draft_iqc_top.toml
+	$(SIGNOFF) run $< --only bench -j $(THREADS) --out $(SURVIVOR_101_DIR)/bench > $(SURVIVOR_101_DIR)/bench.log 2>&1; \
+	grep -E '^(PASS|FAIL|OPEN) |^ +fail ' $(SURVIVOR_101_DIR)/bench.log | cut -c1-200; \
+	test "$$(grep -c '^ *fail ' $(SURVIVOR_101_DIR)/bench.log)" -eq 1 \
+	&& grep -q '^ *fail run/test=gate: .*branch 4 ' $(SURVIVOR_101_DIR)/bench.log
+
+.PHONY: draft-survivor101-iqc_top
 
 # Early sign-off: constraints and taps on the placed partition, constraints on the top's netlist
 early-iqc_branch: $(BUILD_DIR)/iqc_branch/place/place.odb
