@@ -220,7 +220,23 @@ endef
 $(eval $(call trace_rule,iqc_branch))
 $(eval $(call trace_rule,iqc_top))
 
-draft-trace: draft-trace-iqc_branch draft-trace-iqc_top
+# The RU_ID copy's locked bench against the draft's RU_ID copy, on the RU_ID RTL with its vectors
+draft-trace-iqc_top_ru_id: $(RU_ID_SRC)/applied.txt $(DRAFT_RU_ID_SRC)/applied.txt tb/trace/iqc_top_trace.sv \
+		scripts/compare_traces.py
+	rm -rf $(TRACE_DIR)/iqc_top_ru_id
+	mkdir -p $(TRACE_DIR)/iqc_top_ru_id/locked $(TRACE_DIR)/iqc_top_ru_id/draft
+	for run in $(call trace_runs,iqc_top_ru_id); do \
+		for side in locked draft; do \
+			source=$(RU_ID_SRC); test $$side = draft && source=$(DRAFT_RU_ID_SRC); \
+			$(SIM_RTL) $(iqc_top_ru_id_RTL) $(wildcard sim/models/*.sv) $$source/tb/iqc_tb_pkg.sv $$source/tb/iqc_top_tb.sv \
+			tb/trace/iqc_top_trace.sv $(call sim_tops,iqc_top_tb iqc_top_trace) +$$(echo $$run | sed 's/,/ +/g') \
+			+period_ns=$(TRACE_PERIOD_NS) +cases=$$source/tests/cases \
+			+trace=$(TRACE_DIR)/iqc_top_ru_id/$$side/$$run.trace > $(TRACE_DIR)/iqc_top_ru_id/$$side/$$run.log 2>&1; \
+		done; \
+	done
+	$(PYTHON) scripts/compare_traces.py $(TRACE_DIR)/iqc_top_ru_id --design designs/iqc_top_ru_id.json
+
+draft-trace: draft-trace-iqc_branch draft-trace-iqc_top draft-trace-iqc_top_ru_id
 
 # The comparison must fail on a copy of the locked partition bench whose core reset in mid-traffic
 # comes one cycle later
@@ -263,7 +279,7 @@ endef
 $(eval $(call broken_rule,slip,s/queue_deferred(1);/queue_deferred(2);/,+test=resets +seed=1,the burst meant for edge 3 after the release had not started by then))
 $(eval $(call broken_rule,skip,s/for (int k = 0; k < offsets; k++) begin/for (int k = 0; k < offsets; k = k + ((k == 39) ? 2 : 1)) begin/,+test=transfer,transfer core: no reset start in cycle 40$$$$))
 
-.PHONY: draft-trace draft-trace-fail
+.PHONY: draft-trace draft-trace-fail draft-trace-iqc_top_ru_id
 
 # Survivor 101 of release 1.3's top, in u_branch4 alone of a copy of the RTL: busy of the history
 # control held high through next_pending, so that branch's gate never closes. The target passes
