@@ -153,8 +153,36 @@ if {[info exists layout(output_buffers)]} {
     }
 }
 
+# Nets held from the timed placement's repair
+# The timed placement buffers and sizes nets while cells are still far from their places, and
+# keeps what it put in. A level's settings can name nets, or the driver pins of nets, that it must
+# leave alone. They are held only for that step and get their repair after placement, from the
+# final places. A pattern that matches nothing stops the stage.
+set held_nets {}
+if {[info exists layout(place_held_nets)]} {
+    foreach pattern $layout(place_held_nets) {
+        set nets [get_nets -quiet $pattern]
+        if {![llength $nets]} { error "place: no net matches $pattern" }
+        lappend held_nets {*}$nets
+    }
+}
+if {[info exists layout(place_held_drivers)]} {
+    foreach pattern $layout(place_held_drivers) {
+        set pins [get_pins -quiet $pattern]
+        if {![llength $pins]} { error "place: no pin matches $pattern" }
+        lappend held_nets {*}[get_nets -of_objects $pins]
+    }
+}
+if {[llength $held_nets]} {
+    puts "place: [llength $held_nets] nets held from the timed placement's repair"
+    set_dont_touch $held_nets
+}
+
 # Timed placement
 global_placement -timing_driven -density $layout(place_density) -skip_initial_place
+if {[llength $held_nets]} {
+    unset_dont_touch $held_nets
+}
 dict for {branch group} $fences {
     set region [$group getRegion]
     odb::dbGroup_destroy $group
