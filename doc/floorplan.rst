@@ -859,6 +859,13 @@ grade's partition the pitch is 82.944 um and the channel 8.370 um, and the die i
 buffers, the ring return and the spare plan (544 spares in eight clusters, same reach) are
 release 1.3's settings, placed by the same scripts on the wider row.
 
+One placement setting differs. The read buses between the FIFOs and the nets of the read selects
+are held from the repair inside the timed placement, and get their buffers after placement. At
+1.016 ns the read bus is the top's worst group at placement, and the timed placement put a buffer
+on nearly every hop of it before the cells had settled. Held, the hops keep 24 buffers
+instead of 804, and the read bus into the framer gains about 50 ps at placement (run record
+"Grade 983, staging buffers").
+
 Die area for the limits
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -457,3 +457,13 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 0 judged, no M4.S.3/4/5 or M5.S.5
      - 74.574 x 149.310 / 660.366 x 182.520 um dies, 23.43 / 194.05 mW
      - Grade 983, first full pass
+   * - grade 983 staging buffers, read buses and read selects held from the timed placement
+     - top
+     - routed in the flow, sign-off slack and electrical checks
+     - +137.3 placed, +0.0 final (stream outputs), sign-off +34.3
+     - 0
+     - +11.0 ps in the flow, +9.3 at sign-off
+     - 0
+     - not run
+     - 4,507.5 um2 of the top's own cells, 379 staging repair cells (1,407 before)
+     - Grade 983, staging buffers
