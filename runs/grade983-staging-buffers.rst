@@ -147,6 +147,12 @@ The hops now get 24 buffers in all, and the select nets get their fanout trees f
    * - sign-off slack check, setup at SS / hold at FF
      - +46.4 / +11.4 ps
      - +34.3 / +9.3 ps
+   * - flat hierarchy, setup at SS / hold at FF (``func``)
+     - +13.3 ps (``st_tdata[15]``) / +8.7 ps
+     - +6.8 ps (``st_tdata[53]``) / +8.7 ps
+   * - flat clock arrival at SS, skew / insertion
+     - 81.9 / 457.8 ps
+     - 75.9 / 456.0 ps
    * - read bus into the stream slice, worst path: placed / after the tree / final
      - +108.6 / +77.6 / +174.3 ps
      - +158.7 / +128.8 / +199.0 ps
@@ -161,44 +167,66 @@ The read bus is faster at every stage, and from every FIFO. The worst final path
 (0 to 7) moved from +194, +174, +195, +185, +255, +178, +185, +176 ps to +199, +249, +255,
 +307, +347, +265, +216, +215 ps.
 
-The seed trials, without the change and with it (final layout after the ECO round, flow figures):
+The seed trials, without the change and with it. The flow figures are those of the final layout
+after the ECO round, and the last two columns come from sign-off's slack check and from flat
+timing on sign-off's extraction, both at SS in ``func``.
 
 .. list-table::
    :header-rows: 1
 
    * - seed
-     - staging repair cells, before / after
-     - read bus worst, before / after
-     - top's worst, before / after
+     - staging repair cells
+     - read bus worst
+     - top's worst, flow
+     - top's setup, sign-off
+     - flat setup (stream outputs)
    * - 1
      - 1,407 / 379
      - +174.3 / +199.0 ps
      - +27.0 / +0.0 ps
+     - +46.4 / +34.3 ps
+     - +13.3 / +6.8 ps
    * - 2
      - 1,090 / 363
      - +125.4 / +188.2 ps
      - +10.9 / +11.6 ps
+     - +24.1 / +37.5 ps
+     - -7.3 / -9.3 ps
    * - 3
      - 974 / 368
      - +188.2 / +193.0 ps
      - +43.5 / +5.1 ps
+     - +43.5 / +43.3 ps
+     - +33.4 / -6.1 ps
 
 Open and not checked
 --------------------
 
-The stream paths lose margin. The worst paths before and after the change are ``st_tready``
-into the slice and the slice to ``st_tdata``, whose budgets count from the top's mean clock
-arrival. In the sign-off check the register that stands for the mean arrives 11 ps later after
-the change (427.5 against 416.1 ps), and the worst endpoint moved from ``in_ready`` at +46.4 ps to
-``occupancy[1]`` at +34.3 ps. The stream outputs read +61.7 ps before and +36.0 ps after. Their
-routed figure in the flow went from +27.0 to -8.1 ps, which the ECO round took to +0.0 ps, and it
-moves by some 30 ps between seeds with or without the change. These paths belong to the top's
-clock aim and its extra output hold, which are being changed apart from this work, and they
-should be measured again on that change.
+The stream paths lose margin on this layout. Their budgets count from the top's mean clock
+arrival, and the worst paths before and after the change are ``st_tready`` into the slice and the
+slice to ``st_tdata``. In the sign-off check the register that stands for the mean arrives 11 ps
+later after the change (427.5 against 416.1 ps), and the worst endpoint moved from ``in_ready`` at
++46.4 ps to ``occupancy[1]`` at +34.3 ps. Over the three seeds the sign-off figure is the same on
+average (+38.0 and +38.4 ps), but flat setup on the stream outputs is lower with the change
+(+13.1 against -2.9 ps on average), and two of its three seeds miss, as one seed without the
+change does. On ``st_tdata[53]`` the flow's output hold put three hold cells (146 ps) where the
+layout before had two (59 ps)::
+
+    before  420.8 ^ u_stream_slice.st_tdata[53]$_DFFE_PP_/CLK   hold4340, hold4345 (HB1xp67)
+            661.0   data arrival time    723.7   data required time    62.7   slack
+    after   428.0 ^ u_stream_slice.st_tdata[53]$_DFFE_PP_/CLK   hold2833, hold2503, hold2504
+            747.5   data arrival time    754.3   data required time     6.8   slack
+
+These hold cells come from the flow's 60 ps of extra output hold, measured against the mean
+arrival of the top's own tree at FF, which the change of the top's clock aim and output-hold
+margin replaces. The stream outputs must be measured again on that change. If they still lose
+margin there, the two settings of the placement section can be removed and the stage runs as
+before.
 
 Also checked on the new layout: the floorplan and scan check of the placed top, the equivalence
 of the placed netlist with the RTL (``make equiv-place-iqc_top_983``, equivalent in 10 s), the
-stage margins and the RC fit of the top (median 0.8%, 95th percentile 1.8%), and sign-off's slack
-and electrical checks (``signoff run ... --only slack,electrical``, both passed). Not run: the
-whole sign-off, flat timing across the hierarchy, the clock arrival check, power, IR drop, DRC and
-LVS of the GDS, and the scan shift simulation.
+stage margins and the RC fit of the top (median 0.8%, 95th percentile 1.8%), sign-off's slack
+and electrical checks (``signoff run ... --only slack,electrical``, both passed), and flat timing
+and the flat clock arrival with both levels' sign-off extraction (``check-flat-timing`` passed in
+both modes, ``check-clock-arrival-flat`` passed). Not run: the whole sign-off, power, IR drop, DRC
+and LVS of the GDS, and the scan shift simulation.

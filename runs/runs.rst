@@ -459,8 +459,8 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - Grade 983, first full pass
    * - grade 983 staging buffers, read buses and read selects held from the timed placement
      - top
-     - routed in the flow, sign-off slack and electrical checks
-     - +137.3 placed, +0.0 final (stream outputs), sign-off +34.3
+     - routed in the flow, sign-off slack and electrical checks, flat timing
+     - +137.3 placed, +0.0 final (stream outputs), sign-off +34.3, flat +6.8
      - 0
      - +11.0 ps in the flow, +9.3 at sign-off
      - 0
