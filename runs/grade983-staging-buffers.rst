@@ -98,8 +98,9 @@ The settings of the grade's top name the read-bus nets (``read_first_n``, ``read
 (``layout(place_held_nets)`` and ``layout(place_held_drivers)`` in the placement section of
 ``flow/iqc_top_983.tcl``). The placement script marks these 1,248 nets ``set_dont_touch`` for
 the timed placement alone and clears the mark after it, so ``repair_design`` and ``repair_timing``
-repair them from the final places. A pattern that matches nothing stops the stage, as a trial
-with an extra ``no_such_bus*`` showed (``place: no net matches no_such_bus*``). Without these
+repair them from the final places. A pattern that matches nothing stops the stage, as trials
+with an extra net ``no_such_bus*`` and an extra pin ``u_nowhere*/QN`` showed
+(``place: no net matches no_such_bus*``, ``place: no pin matches u_nowhere*/QN``). Without these
 settings the script runs as before. Release 1.3's three levels were laid out again from it
 (``make THREADS=4 final-iqc_top_ru_id``), and their final DEFs and netlists have the same SHA-256
 as in the first full pass. The grade's partition was laid out again too, to the same final DEF,
