@@ -23,6 +23,8 @@ iqc_branch_983_TOP := iqc_branch
 iqc_top_983_TOP := iqc_top
 iqc_branch_983_BASE_SETTINGS := flow/iqc_branch.tcl
 iqc_top_983_BASE_SETTINGS := flow/iqc_top.tcl
+iqc_top_983_PARTITION := iqc_branch_983
+iqc_top_983_HANDOFF_CLOCK := 983.04 MHz, timed at 1.016 ns
 
 .DEFAULT_GOAL := all
 
@@ -248,6 +250,16 @@ grade-check-%:
 grade983:
 	+@$(call run_steps,$(GRADE_STEPS),CHECK_STAGE=final)
 
+# Release 1.4: release 1.3's three levels beside speed grade 983's two
+# Every step of make signoff and make grade983, then the release run of all five levels on the
+# same build, then the hand-offs of release 1.3's top and the grade's top, each with its read-back.
+RELEASE_LEVELS := $(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS)
+RELEASE_STEPS := $(SIGNOFF_STEPS) $(GRADE_STEPS) $(addprefix release-,$(RELEASE_LEVELS)) \
+	handoff-iqc_top_ru_id handoff-readback-iqc_top_ru_id handoff-iqc_top_983 handoff-readback-iqc_top_983
+
+release-1.4:
+	+@$(call run_steps,$(RELEASE_STEPS),CHECK_STAGE=final)
+
 # Take a build folder made before the stamps existed as built from this checkout: every stamp is
 # written and dated 1970, so only a later change of an input rebuilds.
 adopt-build: $(STAMPS)
@@ -256,5 +268,5 @@ adopt-build: $(STAMPS)
 clean:
 	rm -rf $(BUILD_DIR)/*
 
-.PHONY: all model-test cases unit ci signoff grade983 ru-id-983 release signoff-excerpts adopt-build clean early-iqc_branch \
+.PHONY: all model-test cases unit ci signoff grade983 release-1.4 ru-id-983 release signoff-excerpts adopt-build clean early-iqc_branch \
 	early-iqc_top early-iqc_top_ru_id

@@ -104,10 +104,19 @@ final-picture-%: $(BUILD_DIR)/%/final/layout.png
 TOP_LEVELS := iqc_top $(ECO_LEVELS)
 view_sdc = $(patsubst %.func.sdc,%.$(2).sdc,$(or $($(1)_FUNC_SDC),constraints/$(1).func.sdc))
 
-final_views_script_iqc_branch := flow/views.tcl
-$(foreach level,$(TOP_LEVELS),$(eval final_views_script_$(level) := flow/top_views.tcl))
+# A grade's top holds the partition that LEVEL_PARTITION names, and release 1.3's tops hold
+# iqc_branch. A partition's views are named after its module, as the top reads them, and a top's
+# after its level.
+GRADE_TOP_LEVELS := $(strip $(foreach level,$(GRADE_LEVELS),$(if $($(level)_PARTITION),$(level))))
+HANDOFF_TOPS := $(TOP_LEVELS) $(GRADE_TOP_LEVELS)
+HANDOFF_PARTITIONS := iqc_branch $(foreach level,$(GRADE_TOP_LEVELS),$($(level)_PARTITION))
+top_partition = $(or $($(1)_PARTITION),iqc_branch)
+partition_lib = $(BUILD_DIR)/$(call top_partition,$(1))/final/views/$(call level_top,$(call top_partition,$(1)))_$(2).lib
 
-$(foreach level,$(LEVELS) $(ECO_LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/final_views.txt,\
+final_views_script_iqc_branch := flow/views.tcl
+$(foreach level,$(HANDOFF_TOPS),$(eval final_views_script_$(level) := flow/top_views.tcl))
+
+$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_TOP_LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/final_views.txt,\
 	$(final_views_script_$(level)) $(call view_sdc,$(level),func) $(call rc_inputs,$(level)) $(KIT_FILES),PNR LAYOUT_RC))
 
 # Partition views from the final layout
@@ -161,10 +170,10 @@ $(BUILD_DIR)/$(1)/final/views/routed.sdc: $(BUILD_DIR)/$(1)/stamps/final_views.t
 	{ echo 'set ::clock_tree_built 1'; cat $(call view_sdc,$(1),func); } > $$@
 
 $(BUILD_DIR)/$(1)/final/views/$(1)_%.lib: $(BUILD_DIR)/$(1)/stamps/final_views.txt $(BUILD_DIR)/$(1)/final/views/routed.sdc \
-		$(BUILD_DIR)/$(1)/final/final.odb $(FINAL_VIEWS)/iqc_branch_%.lib
+		$(BUILD_DIR)/$(1)/final/final.odb $(call partition_lib,$(1),%)
 	mkdir -p $$(@D)
 	KIT_TCL=$$(KIT_DIR)/kit.tcl VIEW=$$* VIEW_FILE=$$@ DB_IN=$(BUILD_DIR)/$(1)/final/final.odb \
-	SDC=$(BUILD_DIR)/$(1)/final/views/routed.sdc SPEF=$(BUILD_DIR)/$(1)/final/final.spef PARTITION_LIB=$$(FINAL_VIEWS)/iqc_branch_$$*.lib \
+	SDC=$(BUILD_DIR)/$(1)/final/views/routed.sdc SPEF=$(BUILD_DIR)/$(1)/final/final.spef PARTITION_LIB=$(call partition_lib,$(1),$$*) \
 	$$(PNR) flow/top_views.tcl > $$(@D)/$$*.log 2>&1 || { tail -20 $$(@D)/$$*.log; exit 1; }
 
 final-views-$(1): $(foreach view,$(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib,$(BUILD_DIR)/$(1)/final/views/$(view))
@@ -173,7 +182,7 @@ final-views-$(1): $(foreach view,$(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib,$(
 .PHONY: final-views-$(1)
 endef
 
-$(foreach level,$(TOP_LEVELS),$(eval $(call top_views_rule,$(level))))
+$(foreach level,$(HANDOFF_TOPS),$(eval $(call top_views_rule,$(level))))
 
 # Final netlist without physical cells, for simulation and timing outside the layout
 $(foreach level,$(ECO_LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/netlist.txt,flow/netlist.tcl,PNR))
@@ -189,58 +198,67 @@ $(BUILD_DIR)/%/final/final_logical.v: $(BUILD_DIR)/%/stamps/netlist.txt $(BUILD_
 # The views are taken from the final layouts that the sign-off reports name, and the SPEF is the
 # sign-off run's own extraction. A layout that make would rebuild stops the hand-off before
 # anything is made, and scripts/handoff.tcl compares every build file with the report's sums.
-# HANDOFF_TOP picks the top: iqc_top_ru_id for release 1.3, iqc_top for release 1.2. Both keep
-# the module name iqc_top, so each hand-off has a folder of its own.
+# HANDOFF_TOP picks the top: iqc_top_ru_id for release 1.3, iqc_top for release 1.2 and
+# iqc_top_983 for speed grade 983, which comes with the grade's partition. Every top keeps the
+# module name iqc_top, so each hand-off has a folder of its own.
 HANDOFF_TOP ?= iqc_top_ru_id
-HANDOFF_LEVELS := iqc_branch $(HANDOFF_TOP)
+HANDOFF_PARTITION := $(call top_partition,$(HANDOFF_TOP))
+HANDOFF_LEVELS := $(HANDOFF_PARTITION) $(HANDOFF_TOP)
 HANDOFF_DIR := $(BUILD_DIR)/handoff/$(HANDOFF_TOP)
 HANDOFF_LAYOUTS := $(foreach level,$(HANDOFF_LEVELS),$(BUILD_DIR)/$(level)/final/final.odb $(BUILD_DIR)/$(level)/final/final.gds)
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 handoff_spef = $(BUILD_DIR)/signoff/$(1)/parasitics/$(2).spef
 
+# The functional views' core clock, as the manifest gives it
+handoff_clock = $(or $($(1)_HANDOFF_CLOCK),800 MHz)
+
 # Shift-mode views of every level
 # They have a folder and stamps of their own, because the top's layout reads the functional views
 # and must not follow these. The constraints are read behind the tree, as for the functional views.
-SHIFT_VIEWS_iqc_branch := $(BUILD_DIR)/iqc_branch/final/views_shift
-$(foreach level,$(TOP_LEVELS),$(eval SHIFT_VIEWS_$(level) := $(BUILD_DIR)/$(level)/final/views_shift))
+$(foreach level,$(HANDOFF_PARTITIONS) $(HANDOFF_TOPS),$(eval SHIFT_VIEWS_$(level) := $(BUILD_DIR)/$(level)/final/views_shift))
+view_name = $(if $(filter $(1),$(HANDOFF_TOPS)),$(1),$(call level_top,$(1)))
 
-$(foreach level,$(LEVELS) $(ECO_LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/shift_views.txt,\
+$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(call stamp,$(BUILD_DIR)/$(level)/stamps/shift_views.txt,\
 	scripts/handoff_liberty.tcl $(call view_sdc,$(level),shift) $(KIT_FILES),PNR))
 
 $(BUILD_DIR)/%/final/views_shift/routed.sdc: $(BUILD_DIR)/%/stamps/shift_views.txt
 	mkdir -p $(@D)
 	{ echo 'set ::clock_tree_built 1'; cat $(call view_sdc,$*,shift); } > $@
 
-$(SHIFT_VIEWS_iqc_branch)/iqc_branch_%.lib: $(BUILD_DIR)/iqc_branch/stamps/shift_views.txt \
-		$(SHIFT_VIEWS_iqc_branch)/routed.sdc $(BUILD_DIR)/iqc_branch/final/final.odb
-	KIT_TCL=$(KIT_DIR)/kit.tcl CORNER=$* VIEW_FILE=$@ DB_IN=$(BUILD_DIR)/iqc_branch/final/final.odb \
-	SDC=$(SHIFT_VIEWS_iqc_branch)/routed.sdc SPEF=$(BUILD_DIR)/iqc_branch/final/final.spef \
-	$(PNR) scripts/handoff_liberty.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
-
-define top_shift_views_rule
-$(SHIFT_VIEWS_$(1))/$(1)_%.lib: $(BUILD_DIR)/$(1)/stamps/shift_views.txt $(SHIFT_VIEWS_$(1))/routed.sdc \
-		$(BUILD_DIR)/$(1)/final/final.odb $(SHIFT_VIEWS_iqc_branch)/iqc_branch_%.lib
+define partition_shift_views_rule
+$(SHIFT_VIEWS_$(1))/$(call view_name,$(1))_%.lib: $(BUILD_DIR)/$(1)/stamps/shift_views.txt \
+		$(SHIFT_VIEWS_$(1))/routed.sdc $(BUILD_DIR)/$(1)/final/final.odb
 	KIT_TCL=$$(KIT_DIR)/kit.tcl CORNER=$$* VIEW_FILE=$$@ DB_IN=$(BUILD_DIR)/$(1)/final/final.odb \
 	SDC=$(SHIFT_VIEWS_$(1))/routed.sdc SPEF=$(BUILD_DIR)/$(1)/final/final.spef \
-	PARTITION_LIB=$$(SHIFT_VIEWS_iqc_branch)/iqc_branch_$$*.lib \
 	$$(PNR) scripts/handoff_liberty.tcl > $$(@D)/$$*.log 2>&1 || { tail -20 $$(@D)/$$*.log; exit 1; }
 endef
 
-$(foreach level,$(TOP_LEVELS),$(eval $(call top_shift_views_rule,$(level))))
+$(foreach level,$(HANDOFF_PARTITIONS),$(eval $(call partition_shift_views_rule,$(level))))
+
+define top_shift_views_rule
+$(SHIFT_VIEWS_$(1))/$(1)_%.lib: $(BUILD_DIR)/$(1)/stamps/shift_views.txt $(SHIFT_VIEWS_$(1))/routed.sdc \
+		$(BUILD_DIR)/$(1)/final/final.odb $(SHIFT_VIEWS_$(2))/$(call view_name,$(2))_%.lib
+	KIT_TCL=$$(KIT_DIR)/kit.tcl CORNER=$$* VIEW_FILE=$$@ DB_IN=$(BUILD_DIR)/$(1)/final/final.odb \
+	SDC=$(SHIFT_VIEWS_$(1))/routed.sdc SPEF=$(BUILD_DIR)/$(1)/final/final.spef \
+	PARTITION_LIB=$(SHIFT_VIEWS_$(2))/$(call view_name,$(2))_$$*.lib \
+	$$(PNR) scripts/handoff_liberty.tcl > $$(@D)/$$*.log 2>&1 || { tail -20 $$(@D)/$$*.log; exit 1; }
+endef
+
+$(foreach level,$(HANDOFF_TOPS),$(eval $(call top_shift_views_rule,$(level),$(call top_partition,$(level)))))
 
 # Standalone constraints of each level, mode and corner
 # Each is resolved on the final layout with sign-off's extraction, and the top with the partition's
 # functional views, as sign-off timed it. The port budgets count from the register that sign-off's
 # session of that mode and corner took for the mean arrival, which its record of the constraints
 # names.
-$(foreach level,$(LEVELS) $(ECO_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call stamp,$(BUILD_DIR)/$(level)/stamps/handoff_sdc_$(mode).txt,\
+$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call stamp,$(BUILD_DIR)/$(level)/stamps/handoff_sdc_$(mode).txt,\
 	scripts/handoff_sdc.tcl $(call view_sdc,$(level),$(mode)) $(KIT_FILES),PNR)))
 
-$(foreach level,$(TOP_LEVELS),\
-	$(eval $(level)_HANDOFF_SDC_INPUTS := $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_VIEWS)/iqc_branch_$(corner).lib))\
-	$(eval $(level)_HANDOFF_SDC_ENV := PARTITION_LIB_SS=$(FINAL_VIEWS)/iqc_branch_ss.lib PARTITION_LIB_TT=$(FINAL_VIEWS)/iqc_branch_tt.lib \
-		PARTITION_LIB_FF=$(FINAL_VIEWS)/iqc_branch_ff.lib))
+$(foreach level,$(HANDOFF_TOPS),\
+	$(eval $(level)_HANDOFF_SDC_INPUTS := $(foreach corner,$(HANDOFF_CORNERS),$(call partition_lib,$(level),$(corner))))\
+	$(eval $(level)_HANDOFF_SDC_ENV := PARTITION_LIB_SS=$(call partition_lib,$(level),ss) PARTITION_LIB_TT=$(call partition_lib,$(level),tt) \
+		PARTITION_LIB_FF=$(call partition_lib,$(level),ff)))
 handoff_signoff_sdc = $(BUILD_DIR)/signoff/$(1)/timing/$(2)/$(3)/effective.sdc
 
 define handoff_sdc_rule
@@ -255,32 +273,35 @@ $(BUILD_DIR)/$(1)/final/sdc/$(1).$(2).$(3).sdc: $(BUILD_DIR)/$(1)/stamps/handoff
 	grep -h '^handoff_sdc: .* budgets' $$(@D)/$(1).$(2).$(3).log
 endef
 
-$(foreach level,$(LEVELS) $(ECO_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,\
+$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,\
 	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
 
 handoff_files = $(foreach level,$(1),$(BUILD_DIR)/$(level)/final/final_logical.v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(SHIFT_VIEWS_$(level))/$(level)_$(corner).lib) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(SHIFT_VIEWS_$(level))/$(call view_name,$(level))_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,$(BUILD_DIR)/$(level)/final/sdc/$(level).$(mode).$(corner).sdc)))
 HANDOFF_FILES := $(call handoff_files,$(HANDOFF_LEVELS))
 
-.PRECIOUS: $(call handoff_files,$(LEVELS) $(ECO_LEVELS))
+.PRECIOUS: $(call handoff_files,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS))
 
 # The hand-off itself
 # The path check runs on the finished folder: no view may load or name a file outside it.
 handoff:
-	$(if $(filter $(HANDOFF_TOP),$(TOP_LEVELS)),,$(error HANDOFF_TOP is $(HANDOFF_TOP), which is none of $(TOP_LEVELS)))
+	$(if $(filter $(HANDOFF_TOP),$(HANDOFF_TOPS)),,$(error HANDOFF_TOP is $(HANDOFF_TOP), which is none of $(HANDOFF_TOPS)))
 	+@$(MAKE) --no-print-directory -q $(HANDOFF_LAYOUTS) || \
 	{ echo "handoff: the final layouts are out of date with this checkout; run make signoff first"; exit 1; }
 	+$(MAKE) --no-print-directory handoff-views
-	tclsh scripts/handoff.tcl $(BUILD_DIR) $(HANDOFF_DIR) $(HANDOFF_LEVELS)
+	CORE_CLOCK='$(call handoff_clock,$(HANDOFF_TOP))' tclsh scripts/handoff.tcl $(BUILD_DIR) $(HANDOFF_DIR) $(HANDOFF_LEVELS)
 	tclsh scripts/handoff_paths.tcl $(HANDOFF_DIR)
 
-handoff-views: final-views-iqc_branch final-views-$(HANDOFF_TOP) $(HANDOFF_FILES)
+handoff-views: final-views-$(HANDOFF_PARTITION) final-views-$(HANDOFF_TOP) $(HANDOFF_FILES)
 	@:
 
-# The top's timing needs the partition's views, so a level's hand-off is the whole hand-off.
-handoff-%: handoff
-	@:
+# Hand-off and read-back of the top that the stem names, each as a step of its own
+handoff-readback-%:
+	+$(MAKE) --no-print-directory HANDOFF_TOP=$* handoff-readback
+
+handoff-%:
+	+$(MAKE) --no-print-directory HANDOFF_TOP=$* handoff
 
 # Read-back of the hand-off
 # Each level, mode and corner is timed in a session of its own from the hand-off folder, and its
@@ -295,7 +316,7 @@ READBACK_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODE
 handoff_module = $(or $($(1)_TOP),$(1))
 readback_env = KIT_TCL=$(KIT_DIR)/kit.tcl HANDOFF_DIR=$(HANDOFF_DIR) CELL=$(call handoff_module,$(word 1,$(1))) CORNER=$(word 3,$(1)) \
 	SDC_NAME=$(call handoff_module,$(word 1,$(1))).$(word 2,$(1)).$(word 3,$(1)).sdc RESULT=$(READBACK_DIR)/$(2).txt \
-	$(if $(filter-out iqc_branch,$(word 1,$(1))),PARTITION_LIB_NAME=iqc_branch_$(if $(word 4,$(1)),shift_)$(word 3,$(1)).lib)
+	$(if $(filter-out $(HANDOFF_PARTITION),$(word 1,$(1))),PARTITION_LIB_NAME=$(call handoff_module,$(HANDOFF_PARTITION))_$(if $(word 4,$(1)),shift_)$(word 3,$(1)).lib)
 readback_run = rm -f $(READBACK_DIR)/$(1).txt; \
 	$(call readback_env,$(subst ., ,$(1)),$(1)) $(PNR) scripts/handoff_readback.tcl > $(READBACK_DIR)/$(1).log 2>&1; \
 	if grep -q '^handoff_readback: worst' $(READBACK_DIR)/$(1).log; then \
@@ -305,7 +326,8 @@ handoff-readback:
 	test -f $(HANDOFF_DIR)/manifest.csv || { echo "handoff-readback: no hand-off in $(HANDOFF_DIR); run make handoff first"; exit 1; }
 	mkdir -p $(READBACK_DIR)
 	@$(foreach run,$(READBACK_RUNS),$(call readback_run,$(run)))
-	tclsh scripts/handoff_compare.tcl $(BUILD_DIR)/signoff $(READBACK_DIR) $(READBACK_RUNS) > $(READBACK_DIR)/summary.txt; \
+	PARTITION=$(HANDOFF_PARTITION) tclsh scripts/handoff_compare.tcl $(BUILD_DIR)/signoff $(READBACK_DIR) $(READBACK_RUNS) \
+	> $(READBACK_DIR)/summary.txt; \
 	code=$$?; cat $(READBACK_DIR)/summary.txt; test $$code -eq 0
 
 .PHONY: handoff handoff-views handoff-readback

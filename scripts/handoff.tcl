@@ -5,7 +5,7 @@ package require json
 package require csv
 
 if {[llength $argv] != 4} {
-    puts stderr "usage: handoff.tcl BUILD_DIR OUTPUT_DIR PARTITION_LEVEL TOP_LEVEL"
+    puts stderr "usage: CORE_CLOCK='F MHz' handoff.tcl BUILD_DIR OUTPUT_DIR PARTITION_LEVEL TOP_LEVEL"
     exit 2
 }
 lassign $argv build_dir out_dir partition top
@@ -28,8 +28,8 @@ proc sha256 {path} {
     lindex [exec sha256sum $path] 0
 }
 
-if {$partition ne "iqc_branch" || $top eq $partition} {
-    fail "the top's timing needs the partition's views, so iqc_branch and one top are handed off together"
+if {$top eq $partition} {
+    fail "the top's timing needs the partition's views, so one partition and one top are handed off together"
 }
 
 # A hand-off that stops leaves no folder behind.
@@ -47,6 +47,7 @@ foreach level $levels {
     set report [json::json2dict [read_text $report_file]]
     set verdict($level) [dict get $report verdict]
     set cell($level) [dict get $report top]
+    set period($level) [dict get $report figures period_core_clk_ns]
     set checked 0
     dict for {path sum} [dict get $report inputs] {
         if {![string match build/* $path] && ![string match constraints/* $path] && ![string match eco/* $path]} continue
@@ -63,6 +64,33 @@ foreach level $levels {
     }
     puts "handoff: $level, module $cell($level), sign-off verdict $verdict($level), $checked judged files unchanged"
 }
+
+# Core clock and SRAM power of the notes
+# The clock is given as "F MHz" or "F MHz, timed at P ns", and the period that it names must be
+# the one that both sign-off runs timed. The SRAMs' power comes from the partition's limits.
+if {![info exists ::env(CORE_CLOCK)]} {
+    fail "CORE_CLOCK, the functional views' core clock, is not set"
+}
+set core_clock $::env(CORE_CLOCK)
+if {![regexp {^([0-9.]+) MHz(?:, timed at ([0-9.]+) ns)?$} $core_clock -> megahertz timed]} {
+    fail "core clock \"$core_clock\" is neither \"F MHz\" nor \"F MHz, timed at P ns\""
+}
+set timed [expr {$timed ne "" ? $timed : 1000.0 / $megahertz}]
+foreach level $levels {
+    if {abs($period($level) - $timed) > 1e-6} {
+        fail "sign-off timed $level at $period($level) ns, not at the $timed ns of $core_clock"
+    }
+}
+
+set limits_file [file join signoff $partition.limits.toml]
+if {![file isfile $limits_file]} {
+    fail "no limits file $limits_file"
+}
+set sram_values [lsort -unique -real [lmap {line value} [regexp -all -inline -line {^macro_mw\.\S+\s*=\s*([0-9.]+)} [read_text $limits_file]] {set value}]]
+if {[llength $sram_values] != 1} {
+    fail "$limits_file gives [llength $sram_values] different SRAM powers, where one is expected"
+}
+set sram_mw [format %g [lindex $sram_values 0]]
 
 # Files are named after the module, which the chip instantiates, and the manifest gives the
 # sign-off level that each comes from. A change in metal only keeps its top's module name, so
@@ -86,7 +114,7 @@ set instance_text "[lindex $instances 0] to [lindex $instances end]"
 # Views
 set sram_note "rests on the SRAMs' typical-only model"
 set sram_corner_note "$sram_note, so the SRAM arcs are estimates at this corner"
-set mode_note(func) "for the functional mode (scan_en held low, core_clk at 800 MHz)"
+set mode_note(func) "for the functional mode (scan_en held low, core_clk at $core_clock)"
 set mode_note(shift) "for scan shift only (scan_en held high, both clocks at 100 MHz)"
 set rows {}
 proc add {file level kind corner mode signoff source note} {
@@ -96,11 +124,14 @@ proc add {file level kind corner mode signoff source note} {
 
 # Timing models
 # The build keeps each mode's models in a folder of their own under the same names, and the
-# hand-off names the shift models apart.
+# hand-off names the shift models apart. A partition's views carry its module's name, as the
+# top's layout reads them, and a top's views its level's.
+set view_name($partition) $cell($partition)
+set view_name($top) $top
 proc model_source {level mode corner} {
-    global build_dir
+    global build_dir view_name
     set folder [expr {$mode eq "func" ? "views" : "views_shift"}]
-    file join $build_dir $level final $folder ${level}_[string tolower $corner].lib
+    file join $build_dir $level final $folder $view_name($level)_[string tolower $corner].lib
 }
 proc model_name {name mode corner} {
     set infix [expr {$mode eq "func" ? "" : "shift_"}]
@@ -113,8 +144,8 @@ foreach level $levels {
     set partition_note [expr {$level eq $top ? "the partitions enter through $cell($partition)'s views of the same mode; " : ""}]
 
     add $name/$name.gds $name gds "" "" $level $final/final.gds \
-        "power grid judged for static IR drop with each SRAM taken as 2 mW (an estimate)"
-    add $name/$name.lef $name lef "" "" $level $final/views/$level.lef ""
+        "power grid judged for static IR drop with each SRAM taken as $sram_mw mW (an estimate)"
+    add $name/$name.lef $name lef "" "" $level $final/views/$view_name($level).lef ""
 
     foreach mode {func shift} {
         foreach corner $corners {

@@ -3,11 +3,12 @@
 
 package require json
 
-if {[llength $argv] < 3} {
-    puts stderr "usage: handoff_compare.tcl SIGNOFF_DIR READBACK_DIR RUN..."
+if {[llength $argv] < 3 || ![info exists ::env(PARTITION)]} {
+    puts stderr "usage: PARTITION=LEVEL handoff_compare.tcl SIGNOFF_DIR READBACK_DIR RUN..."
     exit 2
 }
 set runs [lassign $argv signoff_dir readback_dir]
+set partition $::env(PARTITION)
 
 # Sign-off and read-back agree to this many ps, which is the timer's rounding and little more.
 set tolerance 1.0
@@ -63,13 +64,14 @@ foreach run $runs {
         if {$status eq "FAIL"} {
             incr failures
         }
-        set model [expr {$level eq "iqc_branch" ? "" : $variant eq "" ? "func" : "shift"}]
+        set model [expr {$level eq $partition ? "" : $variant eq "" ? "func" : "shift"}]
         lappend rows [list $status $level $mode $upper $model $check $signed_ps $read $difference]
     }
 }
 
 # Table, in ps
-set layout "%-6s %-13s %-5s %-6s %-9s %-5s %9s %9s %10s"
+set width [tcl::mathfunc::max 13 {*}[lmap row $rows {string length [lindex $row 1]}]]
+set layout "%-6s %-${width}s %-5s %-6s %-9s %-5s %9s %9s %10s"
 puts [format $layout status level mode corner partition check sign-off read-back difference]
 foreach row $rows {
     lassign $row status level mode corner model check signed read difference
