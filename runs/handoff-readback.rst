@@ -274,6 +274,183 @@ The largest difference, 0.45 ps on the top's hold at SS, is the layout tool's ti
 sign-off's on the same reference register. The summary of all 30 figures is
 ``build/handoff_readback/summary.txt`` of that build.
 
+Speed grade 983, first full pass
+--------------------------------
+
+``make handoff HANDOFF_TOP=iqc_top_983`` hands off the grade's top with the grade's partition,
+``iqc_branch_983``, into ``build/handoff/iqc_top_983/``. The files keep the module names, so the
+folder has the same 40 files and 50 manifest rows as release 1.3's, and the manifest's ``signoff``
+column names the grade's levels. The notes give the core clock as 983.04 MHz timed at 1.016 ns and
+each SRAM as 2.5 mW, and ``scripts/handoff.tcl`` stops when the period it is given differs from the
+one that either sign-off report timed. Given the grade's clock on release 1.3's reports, it stopped
+with ``sign-off timed iqc_branch at 1.25 ns, not at the 1.016 ns of 983.04 MHz, timed at 1.016
+ns``. The path check passed (41 files, 32 distinct texts).
+
+Release 1.3's hand-off is unchanged by this. This build folder holds no sign-off run of release
+1.3's levels, so both scripts were run before and after the change on a copy of the two reports
+that release 1.3's hand-off folder carries, with the sums of this folder's layout files written
+into them. The 40 files and the manifest came out byte for byte the same, and so did the read-back
+summary of release 1.3's sessions. ``make -n`` names the same commands for release 1.3's and
+release 1.2's views and read-back as before.
+
+The build is the grade's first full pass (run record "Grade 983, first full pass"), whose whole
+sign-offs ended OPEN at the partition and FAIL at the top, so the manifest notes both reports as
+not signed off. ``make -q`` was up to date on both final layouts, and every build file and
+constraint that the reports judged was unchanged. The commands were ``make handoff
+HANDOFF_TOP=iqc_top_983 THREADS=4`` and ``make handoff-readback HANDOFF_TOP=iqc_top_983
+THREADS=4`` on commit ``38eb8d1``. The session logs and ``summary.txt`` are in
+``build/handoff_readback/iqc_top_983/``. All figures in ps:
+
+.. list-table:: ``iqc_branch_983``
+   :header-rows: 1
+
+   * - mode, corner
+     - setup sign-off
+     - setup read-back
+     - difference
+     - hold sign-off
+     - hold read-back
+     - difference
+   * - func SS
+     - 79.997
+     - 79.902
+     - -0.095
+     - 25.811
+     - 25.823
+     - +0.012
+   * - func TT
+     - 267.741
+     - 267.836
+     - +0.095
+     - 17.481
+     - 17.471
+     - -0.010
+   * - func FF
+     - 315.698
+     - 315.641
+     - -0.057
+     - 8.728
+     - 8.725
+     - -0.003
+   * - shift SS
+     - 787.103
+     - 787.124
+     - +0.021
+     - 25.811
+     - 25.823
+     - +0.012
+   * - shift TT
+     - 867.771
+     - 867.758
+     - -0.013
+     - 17.481
+     - 17.471
+     - -0.010
+   * - shift FF
+     - 909.478
+     - 909.462
+     - -0.016
+     - 8.728
+     - 8.725
+     - -0.003
+
+.. list-table:: ``iqc_top_983``, with the partition's functional views as sign-off read them
+   :header-rows: 1
+
+   * - mode, corner
+     - setup sign-off
+     - setup read-back
+     - difference
+     - hold sign-off
+     - hold read-back
+     - difference
+   * - func SS
+     - 46.395
+     - 28.552
+     - -17.843, FAIL
+     - 26.433
+     - 26.459
+     - +0.025
+   * - func TT
+     - 139.363
+     - 139.252
+     - -0.111
+     - 18.451
+     - 18.448
+     - -0.003
+   * - func FF
+     - 185.035
+     - 184.978
+     - -0.057
+     - 11.390
+     - 11.386
+     - -0.004
+   * - shift SS
+     - 523.060
+     - 522.899
+     - -0.161
+     - 26.433
+     - 26.459
+     - +0.025
+   * - shift TT
+     - 646.063
+     - 645.995
+     - -0.068
+     - 18.451
+     - 18.448
+     - -0.003
+   * - shift FF
+     - 716.556
+     - 716.508
+     - -0.048
+     - 11.390
+     - 11.386
+     - -0.004
+
+23 of the 24 figures agree within 0.17 ps, and the target fails on the top's setup in ``func`` at
+SS::
+
+    FAIL   iqc_top_983    func  SS     func      setup    46.395    28.552    -17.843
+    handoff_compare: FAILED, 1 figures missing or more than 1.0 ps from sign-off
+
+The top's shift mode read with the partition's shift model gives the same figures as with the
+functional model at every corner, as on release 1.3.
+
+The failing session's worst path is the stream output ``u_stream_slice.st_tdata[15]`` to
+``st_tdata[15]``, which sign-off reads at 61.737 ps, not sign-off's worst path (``st_tready`` into
+``u_stream_slice.in_ready``, 46.395 ps). The launch side is the same in both to the picosecond
+(data at the port at 710.4 ps). The output delay counts from the reference register
+``u_stream_slice.st_tdata[26]``, which hangs on another branch of the tree below
+``clkbuf_0_core_clk``, and the two timers take its clock arrival differently::
+
+    sign-off     1.4321 ^ u_stream_slice.st_tdata[26]$_DFFE_PP_/CLK
+                 0.0000   clock reconvergence pessimism
+                 0.7721   data required time            slack 0.0617 ns
+    read-back  1371.611 ^ u_stream_slice.st_tdata[26]$_DFFE_PP_/CLK
+                 27.317   clock reconvergence pessimism
+                738.928   data required time            slack 28.552 ps
+
+Sign-off counts the output delay from the reference's late arrival. The layout tool counts it
+from the early arrival, 60.5 ps sooner, and gives back 27.3 ps of reconvergence pessimism down to
+``clkbuf_0_core_clk``, so it reads the output paths 33.2 ps below sign-off. Release 1.3's top in
+this build folder keeps its output paths 93 ps above its worst path at SS (299.9 against 207.3 ps
+in the sign-off report of its hand-off), so this never showed there. On the grade they are
+15.3 ps above it at SS and 20.7 ps at TT, where the read-back still agreed. The SDC holds the
+budget against the register that sign-off resolved, so the files are right and the difference
+lies in the timer.
+
+OpenSTA (``sta``) read the grade's hand-off with the same script outside the make target. With the
+kit's SEQ Liberty it reproduces sign-off's figures in ``func`` to 0.001 ps at both levels and
+every corner (46.3951 and 26.4326 ps at the top at SS). In ``shift`` it misses by up to 58 ps, as
+on release 1.0, because it times no register behind the kit's clock gates while ``scan_en`` is
+high (845.100 against 787.103 ps of setup at the partition at SS). Its logs are in
+``build/handoff_readback/iqc_top_983/sta_kit/``.
+
+No fix was made in this pass, and the miss stands in ``signoff/pending``. A read-back that
+matches sign-off in both modes needs a timer that resolves the reference register as sign-off does
+and times the gated registers in shift. OpenSTA with a copy of the SEQ Liberty whose ICG arc has no
+``when`` condition did that on release 1.0. The figures will move with the grade's closure runs.
+
 Commands
 --------
 
@@ -281,6 +458,8 @@ Commands
 
    make handoff THREADS=4             # views, standalone SDCs, manifest and the path check
    make handoff-readback THREADS=4    # 15 sessions, then the comparison with both sign-off reports
+   make handoff HANDOFF_TOP=iqc_top_983 THREADS=4            # the grade's hand-off
+   make handoff-readback HANDOFF_TOP=iqc_top_983 THREADS=4   # and its read-back
    tclsh scripts/handoff_paths.tcl build/handoff_bad   # the failing check on the altered copy
 
 Not checked

@@ -457,3 +457,13 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 0 judged, no M4.S.3/4/5 or M5.S.5
      - 74.574 x 149.310 / 660.366 x 182.520 um dies, 23.43 / 194.05 mW
      - Grade 983, first full pass
+   * - grade 983 hand-off and read-back on the first full pass's layouts, make handoff HANDOFF_TOP=iqc_top_983
+     - partition / top
+     - 40 files, path check passed; standalone SDCs timed from the hand-off alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 23 of 24 figures within 0.17 ps of sign-off; the top's setup in func at SS 17.843 ps low (layout tool), exact in OpenSTA
+     - Hand-off constraints and their read-back
