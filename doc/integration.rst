@@ -8,7 +8,8 @@ the bump array, and programs it through the register ring. Every figure below co
 build of release 1.2 (run record "Release 1.2") unless it names another run. Release 1.3 changes
 the top in metal only and leaves the partition as it is. Its outline and pins are those of
 release 1.2, and section Release 1.3 describes the change with figures from the build of release
-1.3 (run record "Release 1.3").
+1.3 (run record "Release 1.3"). Section Speed grade 983 describes the same block at 983.04 MHz,
+laid out again at both levels for release 1.4.
 
 Levels and outline
 ------------------
@@ -479,7 +480,8 @@ Views
 
 ``make handoff`` writes the partition and one top together, because the top's timing needs the
 partition's views. The make variable ``HANDOFF_TOP`` picks the top by its sign-off level:
-``iqc_top_ru_id`` (release 1.3, the default) or ``iqc_top`` (release 1.2). Each hand-off goes to
+``iqc_top_ru_id`` (release 1.3, the default), ``iqc_top`` (release 1.2) or ``iqc_top_983`` (speed
+grade 983, which comes with the grade's partition ``iqc_branch_983``). Each hand-off goes to
 a folder of its own, ``build/handoff/HANDOFF_TOP/``, so both releases can be made from one
 checkout and stand side by side. ``make handoff`` starts only when both levels have a sign-off
 report, make would rebuild neither final layout, and every layout file and constraint that the
@@ -755,6 +757,210 @@ The worst hold at FF is the ``RU_ID`` write from ``ring_in_data[0]`` into ``spar
 (+7.6 ps), just ahead of ``st_tready`` into ``u_stream_slice.in_ready`` (+8.0 ps), which was the
 worst at FF in release 1.2. At TT that ``st_tready`` path is still the worst hold.
 
+Speed grade 983
+---------------
+
+Grade 983 is the same block with a core clock of 983.04 MHz, for four 100 MHz NR carriers a
+branch. It has release 1.3's function, ports, pin order and registers, ``RU_ID`` included, and
+every functional output gives the same value on the same cycle as in release 1.3 (*Kushiro-IQC
+specification*, section Speed grade 983). Both levels are laid out again as the sign-off levels
+``iqc_branch_983`` and ``iqc_top_983``, while the modules keep the names ``iqc_branch`` and
+``iqc_top``. A chip therefore takes one grade or the other, because the views of both grades
+name the same cells and libraries.
+
+The figures of this section come from the grade's first full pass (run record "Grade 983, first
+full pass"), whose sign-off runs ended OPEN at the partition and FAIL at the top. The grade is
+not signed off.
+
+Outline
+~~~~~~~
+
+The grade's cells fill release 1.3's partition core beyond 53%, so both outlines were derived
+again (*Kushiro-IQC floorplan*, section Speed grade 983), and the grade does not drop into a
+place made for release 1.3's top. The arrangement is release 1.3's: one row of eight partitions
+with ``u_branch0`` at the west, the port buffers in the south strip, the staging FIFOs, arbiter,
+framer and ring in the north strip, and about 2 um at each end. Layers and the grid are as in
+section Levels and outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.3
+     - Grade 983
+   * - partition die
+     - 73.818 x 147.690 um, 10,902 um2
+     - 74.574 x 149.310 um, 11,135 um2
+   * - top die
+     - 653.562 x 180.900 um, 118,229 um2
+     - 660.366 x 182.520 um, 120,530 um2
+   * - partition pitch, channel
+     - 82.08 um, 8.26 um
+     - 82.944 um, 8.370 um
+   * - south strip, north strip
+     - 4 um, 28 um
+     - 4.05 um, 28.08 um
+
+Pins
+~~~~
+
+The pins keep release 1.3's edges, layers, order and share of each edge, so their positions
+follow the larger die. Positions are read from the grade top's LEF and measured from the die's
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 10 8 44
+
+   * - Group
+     - Pins
+     - Edge
+     - Layer
+     - Place
+   * - ``bi<b>_*`` (b = 0 to 7)
+     - 8 x 38
+     - south
+     - M5
+     - under partition b (``bi0_*`` at x = 30.5 to 46.2 um, each later group 82.944 um further east)
+   * - ``st_*``
+     - 147
+     - north
+     - M5
+     - x = 322.6 to 348.3 um
+   * - ``core_clk``
+     - 1
+     - north
+     - M5
+     - x = 328.9 um
+   * - ``core_rst_n``
+     - 1
+     - north
+     - M5
+     - x = 224.5 um
+   * - ``ring_in_*``, ``ring_out_*``
+     - 66
+     - west
+     - M4
+     - y = 149.9 to 159.3 um
+   * - ``ring_clk``, ``ring_rst_n``
+     - 2
+     - west
+     - M4
+     - y = 168.1 um
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 29
+     - east
+     - M4
+     - y = 73.0 to 168.9 um
+
+Clocks
+~~~~~~
+
+``core_clk`` runs at 983.04 MHz in ``func`` and is timed at 1.016 ns, a little tighter than its
+period. ``ring_clk`` and both clocks in ``shift`` stay at 100 MHz. The core clock's trunk along
+the north strip has seven buffers, as in release 1.3, and a chain of six delay buffers ahead of
+the top's own tree brings the top's registers to the partitions' register latency. The flat
+clock-arrival check measured the core clock from the top's pin over every core register of the
+hierarchy, and the top's sign-off gives the mean late arrival at the top's own registers, from
+which the port budgets count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - ``core_clk`` insertion (ps)
+     - ``core_clk`` skew (ps)
+     - mean arrival at the top's registers (ps)
+   * - SS
+     - 457.8
+     - 81.9
+     - 385.8
+   * - TT
+     - 349.9
+     - 62.9
+     - 287.0
+   * - FF
+     - 289.7
+     - 52.9
+     - 230.7
+
+The limits stay at 595 ps of insertion and 100 ps of skew. The port budgets are release 1.3's
+(section Port budgets and loads), because the wires outside the block do not shrink with the
+period. Inside the top they leave 356 ps of the cycle on the stream ports, which is the grade's
+tightest budget (*Kushiro-IQC clocking*, section Speed grade 983).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The grid and the bump model are release 1.3's on the new outlines. Each partition draws 23.43 mW
+at TT in its own workload run at 1.016 ns, 16.6 mW of it in the three SRAMs, which count 2.5 mW
+each on top of their Liberty (the 2 mW estimate scaled by the clock). The whole block draws
+194.05 mW in the top's workload run, of which the top's own cells take 11.055 mW. With all
+branches idle the standard cells draw 4.3% of their full-load power.
+
+At these figures both levels draw about 1.35 times release 1.3's current, which would have taken
+the partition over its old share of 0.8%. The 2.5% limit is therefore split 1.0% to the partition
+and 1.5% to the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Level
+     - Share of the limit
+     - Worst drop
+     - Where
+   * - ``iqc_branch_983``
+     - 1.0%
+     - 0.915% (VSS), 0.796% (VDD)
+     - at the output queue, fed from the partition's M7 pins
+   * - ``iqc_top_983``
+     - 1.5%
+     - 0.970% (VSS), 0.869% (VDD)
+     - at ``u_branch0``, counted with the power of all eight partitions
+   * - both levels
+     - 2.5%
+     - 1.886%
+     - sum of the two worst figures
+
+RU_ID
+~~~~~
+
+The grade's top carries release 1.3's ``RU_ID`` change in its RTL. The register, its reset, the
+header bits and the software rule are those of section Release 1.3: software writes ``RU_ID``
+only while ``core_rst_n`` is low and releases the core reset only after the write's reply has
+come back on ``ring_out_*``. What differs is the implementation. The ring register
+``u_ring_node.ru_id`` and the framer's copy ``u_framer.unit_id`` are ordinary registers of the
+top node and the framer, placed and clocked with the rest and scanned in the top's own chains, and
+all 544 spare cells stay unused. The five wires between them are the only crossing that the
+change adds. They are bounded to one core cycle, 1,016 ps, without clock latency and without a
+hold check, and sign-off at SS met the bound with 587.0 ps to spare. Release 1.3's ``RU_ID``
+tests pass on the grade's top at 1.25 ns. At 1.016 ns all but the two ``resets`` runs pass, and
+those stop before their ``RU_ID`` steps at the sign-off bench's own reset timing.
+
+Scan
+~~~~
+
+Scan has release 1.3's 14 chains, with the grade's lengths: eight joined chains of 6,264 to 6,280
+flip-flops through the partitions, the partitions' ring chain of 3,072, four chains of 1,590
+through the top's own core registers and the top's ring chain of 56. The shift simulation of both
+levels passed a pattern through every chain in exactly that many cycles.
+
+Views
+~~~~~
+
+``make handoff HANDOFF_TOP=iqc_top_983`` writes the grade's hand-off to
+``build/handoff/iqc_top_983/``. It has release 1.3's folders and file names (``iqc_branch/`` and
+``iqc_top/``), its manifest names ``iqc_branch_983`` and ``iqc_top_983`` as the sign-off levels,
+and its notes give the core clock and the SRAMs' 2.5 mW. Read back from that folder alone, 23 of
+the 24 worst setup and hold figures of both levels came within 0.17 ps of sign-off's. The top's
+setup in ``func`` at SS read 17.8 ps low, because the layout tool counts the stream outputs'
+budget from the reference register's early clock arrival where sign-off takes the late one.
+OpenSTA read sign-off's figures in ``func`` from the same files (run record "Hand-off constraints
+and their read-back"). The manifest notes both sign-off reports as not signed off.
+
 What is an estimate
 -------------------
 
@@ -764,7 +970,7 @@ These figures rest on models rather than on the final layout alone:
   Liberty is typical-only, so their arcs at SS and FF are estimates (timing puts a 10% derate on
   them),
 * the power and IR-drop figures of both levels, and the power grid in the GDS that they judged,
-  because each SRAM counts 2 mW on top of what that same Liberty gives.
+  because each SRAM counts 2 mW (2.5 mW at grade 983) on top of what that same Liberty gives.
 
 The idle-power ratio, 4.9% of full load at TT, was measured on the final routed netlists of both
 levels with the sign-off TT extraction.
@@ -773,8 +979,8 @@ Known misses
 ------------
 
 Both levels of release 1.2 are SIGNOFF PASS, and so is the changed top of release 1.3, whose
-hand-off was made from that run (run record "Release 1.3"). The manifest of each hand-off notes the
-verdict with the report.
+hand-off was made from that run (run record "Release 1.3"). The levels of speed grade 983 are not
+signed off yet. The manifest of each hand-off notes the verdict with the report.
 
 These items are known and stay as they are:
 
