@@ -167,9 +167,10 @@ release-%:
 release: release-iqc_branch release-iqc_top release-iqc_top_ru_id
 
 # Excerpts in runs/, cut from the logs of the whole and the release runs of one release
+# Release 1.4 adds the grade's levels (RELEASE_1.4_LEVELS, below).
 signoff-excerpts:
 	$(if $(RELEASE),,$(error RELEASE, the version whose build this is, is not set))
-	for level in $(LEVELS) $(ECO_LEVELS); do \
+	for level in $(or $(RELEASE_$(RELEASE)_LEVELS),$(LEVELS) $(ECO_LEVELS)); do \
 		tclsh scripts/signoff_excerpt.tcl $$level $(BUILD_DIR)/signoff/$$level.log \
 		$(BUILD_DIR)/signoff/$$level.release.log runs/signoff-$(RELEASE)-$$level.txt || exit 1; \
 	done
@@ -253,8 +254,8 @@ grade983:
 # Release 1.4: release 1.3's three levels beside speed grade 983's two
 # Every step of make signoff and make grade983, then the release run of all five levels on the
 # same build, then the hand-offs of release 1.3's top and the grade's top, each with its read-back.
-RELEASE_LEVELS := $(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS)
-RELEASE_STEPS := $(SIGNOFF_STEPS) $(GRADE_STEPS) $(addprefix release-,$(RELEASE_LEVELS)) \
+RELEASE_1.4_LEVELS := $(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS)
+RELEASE_STEPS := $(SIGNOFF_STEPS) $(GRADE_STEPS) $(addprefix release-,$(RELEASE_1.4_LEVELS)) \
 	handoff-iqc_top_ru_id handoff-readback-iqc_top_ru_id handoff-iqc_top_983 handoff-readback-iqc_top_983
 
 release-1.4:
