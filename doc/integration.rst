@@ -779,8 +779,8 @@ The grade's cells fill release 1.3's partition core beyond 53%, so both outlines
 again (*Kushiro-IQC floorplan*, section Speed grade 983), and the grade does not drop into a
 place made for release 1.3's top. The arrangement is release 1.3's: one row of eight partitions
 with ``u_branch0`` at the west, the port buffers in the south strip, the staging FIFOs, arbiter,
-framer and ring in the north strip, and about 2 um at each end. Layers and the grid are as in
-section Levels and outline.
+framer and ring in the north strip, and about 2 um at each end. The layers are used as section
+Levels and outline describes.
 
 .. list-table::
    :header-rows: 1
