@@ -263,5 +263,23 @@ in the working build). Its final DEFs and netlists have the same SHA-256 as rele
    * - ``iqc_top_ru_id/final/final.v``
      - ``5aeac62c6b001a5b``
 
-Not run in this pass: the grade's hand-off views and their read-back, ``signoff run --release``,
-and any ECO of the grade.
+Release runs and hand-off on the same layouts
+---------------------------------------------
+
+Later, on a copy of this build, ``make release-iqc_branch_983`` and ``make release-iqc_top_983``
+(``signoff run --release``, THREADS=4) judged the same layouts. Both ended ``SIGNOFF FAIL`` with
+24 checks passed. Every failure goes back to the two ``resets`` runs above, which a release run
+does not excuse as pending: the runs themselves (bench), the same runs on both netlists (gatesim),
+and the mutant and coverage checks that they stop. The top's ``levels`` check also failed,
+because it reads the partition's release report::
+
+    SIGNOFF FAIL iqc_branch_983 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL iqc_top_983 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, levels; not applicable: lock, frozen, antenna, rebuilt, faults
+    fail levels/iqc_branch: build/signoff/iqc_branch_983.release/report.json says FAIL
+
+The runs took 19 and 47 minutes. Their lock check was not applicable, since the checkout they ran in
+has no lock folder beside it. The partition's release run must come before the top's, as
+``make release-1.4`` orders them. The grade's hand-off and its read-back are recorded in "Hand-off
+constraints and their read-back".
+
+Not run in this pass: any ECO of the grade.

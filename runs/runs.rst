@@ -467,3 +467,13 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 
      - 23 of 24 figures within 0.17 ps of sign-off; the top's setup in func at SS 17.843 ps low (layout tool), exact in OpenSTA
      - Hand-off constraints and their read-back
+   * - grade 983 release runs on the first full pass's layouts, make release-iqc_branch_983 and release-iqc_top_983
+     - partition / top
+     - SIGNOFF FAIL at both, 24 checks passed each (bench resets runs with gatesim, mutants and coverage; levels at the top)
+     - +80.0 / +46.4
+     - 0
+     - +8.7 / +11.4 ps at FF
+     - 0
+     - 0 judged
+     - as the first full pass
+     - Grade 983, first full pass
