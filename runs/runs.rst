@@ -477,6 +477,16 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 
      - 
      - Sign-off bench revision
+   * - grade 983 hand-off and read-back on the first full pass's layouts, make handoff HANDOFF_TOP=iqc_top_983
+     - partition / top
+     - 40 files, path check passed; standalone SDCs timed from the hand-off alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 23 of 24 figures within 0.17 ps of sign-off; the top's setup in func at SS 17.843 ps low (layout tool), exact in OpenSTA
+     - Hand-off constraints and their read-back
    * - grade 983 staging buffers, read buses and read selects held from the timed placement
      - top
      - routed in the flow, sign-off slack and electrical checks, flat timing
@@ -487,3 +497,13 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - not run
      - 4,507.5 um2 of the top's own cells, 379 staging repair cells (1,407 before)
      - Grade 983, staging buffers
+   * - grade 983 release runs on the first full pass's layouts, make release-iqc_branch_983 and release-iqc_top_983
+     - partition / top
+     - SIGNOFF FAIL at both, 24 checks passed each (bench resets runs with gatesim, mutants and coverage; levels at the top)
+     - +80.0 / +46.4
+     - 0
+     - +8.7 / +11.4 ps at FF
+     - 0
+     - 0 judged
+     - as the first full pass
+     - Grade 983, first full pass
