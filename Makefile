@@ -364,16 +364,24 @@ echo "$$passed passed, $$failed failed"; \
 test $$failed -eq 0
 endef
 
+# The draft revision of the sign-off benches on RTL: every run at both grade levels and on release
+# 1.3's three levels, the input traces against the locked benches, and the broken copies and the
+# planted survivor, each of which must fail
+DRAFT_CI_STEPS := draft-bench-iqc_branch_983 draft-bench-iqc_top_983 draft-bench-iqc_branch draft-bench-iqc_top \
+	draft-bench-iqc_top_ru_id draft-ru-id-rtl draft-trace draft-trace-fail draft-slip-fail draft-skip-fail \
+	draft-survivor101-iqc_top
+
 # Speed grade 983 in CI: function of both levels, their mutants and coverage with the bench at
 # 1.25 ns, the partition through placement with its floorplan check and equivalence, the early
 # sign-off of both levels, the top's four-state run, release 1.3's RU_ID tests on the grade's
-# top, the lockstep runs against release 1.3, the reset sweeps on the RTL, and the proofs with the
-# broken carry-over proof
+# top, the lockstep runs against release 1.3, the reset sweeps on the RTL, the proofs with the
+# broken carry-over proof, and the draft benches on RTL
 GRADE_CI_STEPS := function-iqc_branch_983 function-iqc_top_983 mutants-1250-iqc_branch_983 mutants-1250-iqc_top_983 \
 	coverage-1250-iqc_branch_983 coverage-1250-iqc_top_983 place-iqc_branch_983 check-floorplan-iqc_branch_983 \
 	equiv-place-iqc_branch_983 early-iqc_branch_983 synth-iqc_top_983 equiv-iqc_top_983 early-iqc_top_983 \
 	xcheck-iqc_top_983 ru-id-983 lockstep reset-step-iqc_branch_983-rtl reset-step-iqc_top_983-rtl reset-step-skip \
-	proofs proofs-broken
+	proofs proofs-broken $(DRAFT_CI_STEPS)
+
 
 # Continuous integration: function, mutants and coverage at both levels, the four-state reset run,
 # the partition through placement with its floorplan check and the equivalence of its netlist,
