@@ -217,6 +217,30 @@ proc mean_arrival {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
+# Late arrival at one corner, for the log
+proc mean_arrival_at {pins scene} {
+    set total 0.0
+    foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+        if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+            error "cts: no arrival at [get_full_name $pin] in $scene"
+        }
+        set total [expr {$total + $late}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Loads of the clock's root net, the trunk aside
+proc root_loads {net skipped} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $skipped} {
+            lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $loads
+}
+
 # The partition's latency is measured behind an ideal edge at its clock pin, but the trunk's edge
 # there is slow, and the partition's first buffer sits behind a long wire. Its timing model holds
 # that slope in the clock-to-output arcs, so the latency is taken again at the trunk's slew as
@@ -252,25 +276,76 @@ if {[llength $trunk_pins]} {
     foreach pin $partition_pins {
         set slew_delay [expr {$slew_delay + [slew_latency $pin] / [llength $partition_pins]}]
     }
+    set trunk_names [lmap cell $trunk_cells { $cell getName }]
+
+    # Wire ahead of the top's tree
+    # The chain's cells speed up by about 40% at FF and the trunk's wires barely do, so with cells
+    # alone the top's registers come early at FF. A strong buffer at the top's root drives a wire
+    # along the north edge to a second one, which drives it back to the root, so that part of the
+    # top's delay is wire as on the trunk. Both legs need a strong driver, since a weak one makes
+    # the wire's delay mostly its own, which speeds up like a cell.
+    set wire_length [setting trunk_delay_wire 0]
+    if {$wire_length > 0} {
+        set wire_cell [setting trunk_wire_cell BUFx24_ASAP7_75t_L]
+        set loads [root_loads $trunk_root_net $trunk_names]
+        set anchor [$block findInst [get_full_name [get_property [lindex $loads 0] instance]]]
+        lassign [$anchor getOrigin] anchor_x anchor_y
+        insert_buffer -buffer_cell $wire_cell -load_pins $loads \
+            -buffer_name ${trunk_clock}_wire_far -net_name ${trunk_clock}_wire_back
+        set far [$block findInst [get_full_name [lindex [get_cells ${trunk_clock}_wire_far*] 0]]]
+        insert_buffer -buffer_cell $wire_cell -load_pins [get_pins [$far getName]/A] \
+            -buffer_name ${trunk_clock}_wire_near -net_name ${trunk_clock}_wire_out
+        set near [$block findInst [get_full_name [lindex [get_cells ${trunk_clock}_wire_near*] 0]]]
+        [[$far findITerm A] getNet] setSigType CLOCK
+        [[$far findITerm Y] getNet] setSigType CLOCK
+        $near setLocation $anchor_x $anchor_y
+        $near setPlacementStatus PLACED
+        set core_x [[$block getCoreArea] xMin]
+        set longest [expr {min(2.0 * $wire_length, ($anchor_x - $core_x) / double($dbu))}]
+        $far setLocation [expr {$anchor_x - round(min($wire_length, $longest) * $dbu)}] $anchor_y
+        $far setPlacementStatus PLACED
+        estimate_parasitics -placement
+    }
+
     set delay_cell [setting trunk_delay_cell BUFx4_ASAP7_75t_L]
     set step 0
     set delay_cells {}
     while {1} {
-        set target [expr {[mean_arrival $partition_pins] + $partition_latency + $slew_delay}]
+        set target [expr {[mean_arrival $partition_pins] + $partition_latency + $slew_delay + [setting trunk_aim_offset 0]}]
         set top_mean [mean_arrival $top_pins]
         if {$target - $top_mean <= $step / 2} break
-        set loads {}
-        foreach iterm [$trunk_root_net getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni [lmap cell $trunk_cells { $cell getName }]} {
-                lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            }
-        }
+        set loads [root_loads $trunk_root_net $trunk_names]
         set index [llength $delay_cells]
         lappend delay_cells [insert_buffer -buffer_cell $delay_cell -load_pins $loads \
             -buffer_name ${trunk_clock}_delay_buffer_$index -net_name ${trunk_clock}_delay_$index]
         estimate_parasitics -placement
         set step [expr {[mean_arrival $top_pins] - $top_mean}]
     }
+
+    # Trim by the wire
+    # The chain meets the aim to half a cell. The far buffer then moves along the edge until the
+    # top's mean meets it, within the core and twice the planned length.
+    if {$wire_length > 0} {
+        set shortest 0.0
+        for {set iteration 0} {$iteration < 10} {incr iteration} {
+            set length [expr {($shortest + $longest) / 2}]
+            $far setLocation [expr {$anchor_x - round($length * $dbu)}] $anchor_y
+            estimate_parasitics -placement
+            if {[mean_arrival $top_pins] > $target} {
+                set longest $length
+            } else {
+                set shortest $length
+            }
+        }
+        $far setLocation [expr {$anchor_x - round($shortest * $dbu)}] $anchor_y
+        estimate_parasitics -placement
+        set top_mean [mean_arrival $top_pins]
+        set_dont_touch [get_cells ${trunk_clock}_wire_*]
+        set_dont_touch [get_nets ${trunk_clock}_wire_*]
+        puts [format "cts: wire of 2 x %.1f um ahead of the top's tree, top registers at %.1f ps at SS and %.1f ps at FF, partition pins at %.1f ps at FF" \
+            $shortest $top_mean [mean_arrival_at $top_pins ff] [mean_arrival_at $partition_pins ff]]
+    }
+
     # Repair must leave the trunk and the chain as they were balanced.
     set_dont_touch [get_cells "${trunk_clock}_trunk_buffer_* ${trunk_clock}_delay_buffer_*"]
     set_dont_touch [get_nets "${trunk_clock}_trunk_* ${trunk_clock}_delay_*"]
