@@ -216,6 +216,23 @@ check-flat-timing: $(flat_TIMING_INPUTS) $(foreach mode,$(FLAT_MODES),$(call fla
 	failed=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_timing_run,$(mode),$(corner)))) \
 	test $$failed -eq 0
 
+# Stream port slack and clock arrival by register group
+# A report for the run records of the top's clock, so it is not among the checks. It times the
+# flat hierarchy, and the top alone with the partition's views as sign-off does.
+stream_clock_run = $(call timing_env,$(1),$(3)) MODE=$(2) \
+	SDC=$(if $(filter flat,$(1)),$(call flat_sdc,$(2)),$(call check_sdc,$(CHECK_TOP),$(2))) \
+	$(PNR) scripts/stream_clock.tcl > $(CHECKS_DIR)/flat/stream_clock_$(1)_$(2)_$(3).log 2>&1 \
+	&& grep -E '^(STREAM|CLOCK|LEAVES|NOTE)' $(CHECKS_DIR)/flat/stream_clock_$(1)_$(2)_$(3).log \
+	|| { tail -5 $(CHECKS_DIR)/flat/stream_clock_$(1)_$(2)_$(3).log; exit 1; };
+
+stream-clock: $(flat_TIMING_INPUTS) $(foreach mode,$(FLAT_MODES),$(call flat_sdc,$(mode))) scripts/stream_clock.tcl \
+		scripts/load_timing.tcl
+	mkdir -p $(CHECKS_DIR)/flat
+	$(foreach design,flat $(CHECK_TOP),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(CHECK_CORNERS),\
+		$(call stream_clock_run,$(design),$(mode),$(corner)))))
+
+.PHONY: stream-clock
+
 # IR drop of both levels together, from their sign-off reports
 check-ir-split:
 	tclsh scripts/ir_split.tcl $(BUILD_DIR)/signoff/$(CHECK_PARTITION)/report.json $(BUILD_DIR)/signoff/$(CHECK_TOP)/report.json
