@@ -304,3 +304,23 @@ framer's copy ``u_framer.unit_id`` on ``core_clk``. The copy loads only while th
 core reset is asserted, and software writes ``RU_ID`` only while it holds the core in reset, so
 the five bits are static whenever the copy samples them. One core cycle bounds their skew, and
 the crossing has no hold check.
+
+The grade's top keeps its registers at the partitions' mean register arrival at both corners. With
+the delay chain alone they came out 16 ps early at SS and 25 ps early at FF on the routed
+hierarchy, because the chain's cells speed up at FF and the trunk's wire does not. Part of the
+top's delay is therefore a wire of about 100 um out along the north edge and back, between two
+``BUFx24_ASAP7_75t_L`` buffers, which the router lays on M6 like the trunk. The chain of
+``BUFx4_ASAP7_75t_L`` cells goes in as before, and the far buffer's distance then trims the aim,
+which is raised by 24 ps for the placement estimate's error on the top's tree. The grade's top
+has three delay cells and 2 x 108 um of wire, and its registers sit 1.6 ps after the partitions'
+at SS and 2.1 ps before them at FF (run record "Grade 983, the top's clock").
+
+The flow repairs hold at the grade's stream outputs 45 ps beyond their budget, where release 1.3
+uses 60 ps. This is the most by which flat timing at FF reads a stream output below the flow. On
+``st_tdata[61]`` it is 1.3 ps of clock offset between the two views, 32.8 ps of reconvergence credit
+that the flow gets because its reference register shares the slice's tree down to a leaf buffer, and
+9.2 ps by which the flow reads the slice's output path longer than sign-off's extraction gives in
+shift, where the stream ports carry 4 fF instead of 10 fF and their buffers are faster. The flow
+times only the functional constraints, so it misses that. The clock offset term only holds while the
+top stays at the partitions' mean, since sign-off's window for port registers (5% of the period)
+would allow a slice up to 50.8 ps away.

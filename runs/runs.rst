@@ -457,3 +457,13 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 0 judged, no M4.S.3/4/5 or M5.S.5
      - 74.574 x 149.310 / 660.366 x 182.520 um dies, 23.43 / 194.05 mW
      - Grade 983, first full pass
+   * - grade 983 top clock, wire ahead of the top's tree, aim +24 ps, output hold 45 ps
+     - top
+     - routed, with sign-off's slack, electrical and clock checks only
+     - +58.3 (+46.4 before), flat +36.8 (+13.3)
+     - 0
+     - +10.3 ps at FF, flat +8.7
+     - 0
+     - 0 router violations, deck not run
+     - design area 93,708 um2 (93,719 before)
+     - Grade 983, the top's clock
