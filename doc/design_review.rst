@@ -216,17 +216,17 @@ their test task or phase. Results are kept with the runs, not here.
      - Each step of the transfer test starts from a falling ring edge, and 10 ns is 9.84 core periods at 1.016 ns, so the ring edge's core phase moves 160 ps a cycle. A start stepped by one core period still lands a cycle early or late about one step in seven, and some transfer cycles get none.
      - serious
      - The revised transfer test anchors each reset start to core edges counted from the launching ring edge, counts the transfer cycles that received a start of each kind, and fails on a gap.
-     - The draft's ``transfer`` runs at 1.25 and 1.016 ns with the count printed, and ``make draft-transfer-skip`` (a run that leaves one step out must fail). Run record "Sign-off bench revision".
+     - The draft's ``transfer`` runs at 1.25 and 1.016 ns with the count printed, and ``make draft-skip-fail`` (a run that leaves one step out must fail). Run record "Sign-off bench revision".
    * - G7
      - Rounding the 40 ns reset up to 40 whole periods would make the core sample the reset low at 40 edges where a 40.0 ns reset gives 39, so a design that needed 40 would pass against the specification's minimum. The slip itself comes from the bench queuing core-side inputs in the same time step as the release.
      - serious
      - The reset pins keep 40.0 ns and stay asynchronous. The revised bench waits for edge 1 after the release, queues from there, and checks the edge at which the model takes the first sample of the edge-3 burst, with a burst at edge 4 on the other side and a release in the second half of a cycle.
-     - The draft's ``resets`` runs at both periods, and ``make draft-resets-slip`` (a one-cycle slip of the edge-3 burst must fail). Run record "Sign-off bench revision".
+     - The draft's ``resets`` runs at both periods, and ``make draft-slip-fail`` (a one-cycle slip of the edge-3 burst must fail). Run record "Sign-off bench revision".
    * - G8
      - The ring clock stays at 10 ns and the random stream that draws ``st_tready`` also draws the bursts, so mutant counts taken at 1.25 ns say little about 1.016 ns. The top missed 26 of 30 by one, and its bench never places a burst of a carrier at the edge where that carrier's enable changes (release 1.3's survivor 101).
      - serious
      - Every RTL change of the grade comes first. The top bench gets the partition bench's configuration probe with each branch's ring hops and bursts on both sides of the enable's edge, and the draft is measured at 1.016 ns at both grade levels before it is locked.
-     - ``make draft-mutants-iqc_branch_983 draft-mutants-iqc_top_983`` and the coverage runs, and survivor 101 planted by hand at the top. Run record "Sign-off bench revision".
+     - ``make draft-mutants-iqc_branch_983 draft-mutants-iqc_top_983`` and the coverage runs, and ``make draft-survivor101-iqc_top`` (survivor 101 planted by hand at the top must fail). Run record "Sign-off bench revision".
    * - G9
      - Release 1.3's RU_ID patch of the top bench has hunks in the tests that the revision edits, and ``patch`` with its default fuzz can apply a hunk at a similar step and exit 0.
      - serious
