@@ -10,8 +10,9 @@ All runs used 4 threads on a copy of the dev build. Layouts come from ``make THR
 final-iqc_top_983``, sign-off figures from ``signoff run signoff/iqc_top_983.toml --only
 slack,electrical,clocks -j 4`` on each layout (with the partition's from ``--only slack,electrical``
 on its unchanged layout), and flat figures from ``make CHECK_TOP=iqc_top_983 CHECK_STAGE=final
-stream-clock check-flat-timing check-clock-arrival-flat``. The layout before is the first pass's,
-built from ``35d59c8``, and the layout after is built from ``9f13832``.
+stream-clock check-flat-timing check-clock-arrival-flat``. The final layout also had a sign-off run
+of every check but coverage and mutants, and our own checks as ``make grade-check-NAME``. The layout
+before is the first pass's, built from ``35d59c8``, and the layout after is built from ``9f13832``.
 
 Cause
 -----
@@ -258,7 +259,11 @@ Sign-off's clock check passed on every layout, with the port registers within 7.
 mean. The flat clock arrival check passed at every corner and flat timing in both modes. The worst
 flat hold (+8.7 ps) stays inside a partition, and the worst flat setup is now ``st_tdata[5]`` at
 +36.8 ps. On the final layout the stage margin check, the floorplan and chain check, utilization and
-SLVT (1.7%), spares and the RC fit (1.3% median, 4.8% at the 95th percentile) passed.
+SLVT (1.7%), spares, the RC fit (1.3% median, 4.8% at the 95th percentile) and the scan shift
+simulation (14 chains) passed. A sign-off run of the top with every check but coverage and mutants,
+whose RTL did not change, ended ``SIGNOFF PARTIAL iqc_top_983 (not signed off): 23 passed; open:
+bench, gatesim``, where the open items are the locked bench's two ``resets`` runs already pending.
+DRC passed on its 255 windows and LVS on the traced pins.
 
 Hold cells moved with the clock. We counted them by the register or port that each one's net leads
 to:
@@ -292,10 +297,12 @@ staging registers now capture at the partitions' mean instead of 24 ps before it
 Not checked
 -----------
 
-Only sign-off's slack, electrical and clock checks ran on the new layouts. DRC, LVS, IR drop, power,
-the scan shift simulation, the four-state run and both whole sign-offs were not run. The staging
-FIFOs' new hold cells were counted, not traced one by one, and their area and power were not
-measured. Our own session of the top alone, with sign-off's constraints and extraction, reads the
-stream outputs about 19 ps below sign-off's figures, and that difference was not traced. The wire
-figures of the fix (71 and 45 ps, 46 and 37 ps for 100 um) are placement estimates on the first
-pass's tree database.
+Only sign-off's slack, electrical and clock checks ran on the first and second runs. On the final
+layout the partition had no whole run of its own in this build, so the top's power and IR drop
+counted the partitions by their Liberty views alone (6.6 mW in all) and cannot be compared with the
+first pass, and ``levels`` did not run. The top's own power and idle power were not measured, and
+neither was the four-state run. The staging FIFOs' new hold cells were counted, not traced one by
+one, and their area and power were not measured. Our own session of the top alone, with sign-off's
+constraints and extraction, reads the stream outputs about 19 ps below sign-off's figures, and that
+difference was not traced. The wire figures of the fix (71 and 45 ps, 46 and 37 ps for 100 um) are
+placement estimates on the first pass's tree database.

@@ -459,11 +459,11 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - Grade 983, first full pass
    * - grade 983 top clock, wire ahead of the top's tree, aim +24 ps, output hold 45 ps
      - top
-     - routed, with sign-off's slack, electrical and clock checks only
+     - SIGNOFF PARTIAL (coverage and mutants not run, bench and gatesim open as before)
      - +58.3 (+46.4 before), flat +36.8 (+13.3)
      - 0
      - +10.3 ps at FF, flat +8.7
      - 0
-     - 0 router violations, deck not run
+     - 0 judged
      - design area 93,708 um2 (93,719 before)
      - Grade 983, the top's clock
