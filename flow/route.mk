@@ -288,7 +288,7 @@ HANDOFF_FILES := $(call handoff_files,$(HANDOFF_LEVELS))
 handoff:
 	$(if $(filter $(HANDOFF_TOP),$(HANDOFF_TOPS)),,$(error HANDOFF_TOP is $(HANDOFF_TOP), which is none of $(HANDOFF_TOPS)))
 	+@$(MAKE) --no-print-directory -q $(HANDOFF_LAYOUTS) || \
-	{ echo "handoff: the final layouts are out of date with this checkout; run make signoff first"; exit 1; }
+	{ echo "handoff: the final layouts are out of date with this checkout; run make signoff or make grade983 first"; exit 1; }
 	+$(MAKE) --no-print-directory handoff-views
 	CORE_CLOCK='$(call handoff_clock,$(HANDOFF_TOP))' tclsh scripts/handoff.tcl $(BUILD_DIR) $(HANDOFF_DIR) $(HANDOFF_LEVELS)
 	tclsh scripts/handoff_paths.tcl $(HANDOFF_DIR)
