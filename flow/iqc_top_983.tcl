@@ -24,8 +24,10 @@ set layout(trunk_delay_wire) 100
 set layout(trunk_aim_offset) 24
 
 # Output hold in the flow
-# The flow repairs hold at the stream outputs 45 ps beyond their budget, the most by which flat
-# timing at FF reads them below the flow: about 1 ps of clock offset, 33 ps of reconvergence
-# credit from the flow's reference register sharing the slice's tree, and 9 ps that the flow
-# reads more on the slice's output path than sign-off's extraction gives in shift.
-set layout(flow_output_hold) {45 {st_tvalid st_tdata* st_tkeep* st_tlast}}
+# The flow repairs hold at the stream outputs 25 ps beyond their budget. Its reference register for
+# the budget, u_stage0.u_seq_table.read_step[0], shares the top's tree with the stream slice down
+# to the tree's root buffer, which gives the flow 18 ps of reconvergence credit at FF that flat
+# timing, whose reference sits in a partition, does not give. With no extra hold, flat timing read
+# st_tdata[55] at -9.3 ps at FF in shift, and with 45 ps it padded the outputs so far that flat
+# setup at SS read -11.6 ps on st_tkeep[5] (run record "Grade 983, closure").
+set layout(flow_output_hold) {25 {st_tvalid st_tdata* st_tkeep* st_tlast}}
