@@ -313,15 +313,19 @@ top's delay is therefore a wire of about 100 um out along the north edge and bac
 ``BUFx24_ASAP7_75t_L`` buffers, which the router lays on M6 like the trunk. The chain of
 ``BUFx4_ASAP7_75t_L`` cells goes in as before, and the far buffer's distance then trims the aim,
 which is raised by 24 ps for the placement estimate's error on the top's tree. The grade's top
-has three delay cells and 2 x 108 um of wire, and its registers sit 1.6 ps after the partitions'
-at SS and 2.1 ps before them at FF (run record "Grade 983, the top's clock").
+has three delay cells and 2 x 108 um of wire. On the layout of the clock change alone its registers
+sat 1.6 ps after the partitions' at SS and 2.1 ps before them at FF (run record "Grade 983, the
+top's clock"), and on the final layout, with the staging FIFOs' held nets, 7.8 ps after them at SS
+and 1.1 ps after them at FF (run record "Grade 983, closure").
 
-The flow repairs hold at the grade's stream outputs 45 ps beyond their budget, where release 1.3
-uses 60 ps. This is the most by which flat timing at FF reads a stream output below the flow. On
-``st_tdata[61]`` it is 1.3 ps of clock offset between the two views, 32.8 ps of reconvergence credit
-that the flow gets because its reference register shares the slice's tree down to a leaf buffer, and
-9.2 ps by which the flow reads the slice's output path longer than sign-off's extraction gives in
-shift, where the stream ports carry 4 fF instead of 10 fF and their buffers are faster. The flow
-times only the functional constraints, so it misses that. The clock offset term only holds while the
-top stays at the partitions' mean, since sign-off's window for port registers (5% of the period)
-would allow a slice up to 50.8 ps away.
+The flow repairs hold at the grade's stream outputs 25 ps beyond their budget, where release 1.3
+uses 60 ps. The budget counts from the reference register that ``at_mean_arrival`` picks, and the
+flow takes reconvergence credit for the part of the tree that this register shares with the slice,
+while flat timing, whose reference sits in a partition, takes none. On the grade's layout the
+reference shares the tree down to its root buffer, for 18 ps of credit at FF. Without extra hold,
+flat timing read the worst stream output at -9.3 ps at FF in shift, where the stream ports carry
+4 fF in place of the functional 10 fF and their buffers are faster, and the hold cells move flat
+hold by about 0.7 ps for each picosecond of margin. With 25 ps it reads +11.1 ps, and flat setup
+at SS +20.7 ps. A layout whose reference register sits in the slice's own subtree would get about
+15 ps more credit, so the margin holds only for the reference that it was derived with, and the
+flat timing check is what shows it (run record "Grade 983, closure").

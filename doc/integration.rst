@@ -768,9 +768,9 @@ specification*, section Speed grade 983). Both levels are laid out again as the 
 ``iqc_top``. A chip therefore takes one grade or the other, because the views of both grades
 name the same cells and libraries.
 
-The figures of this section come from the grade's first full pass (run record "Grade 983, first
-full pass"), whose sign-off runs ended OPEN at the partition and FAIL at the top. The grade is
-not signed off.
+The figures of this section come from the grade's closed layouts (run record "Grade 983,
+closure"), whose sign-off runs end OPEN at both levels, only on the rows that the locked benches'
+reset timing causes at 1.016 ns. The grade is not signed off.
 
 Outline
 ~~~~~~~
@@ -859,11 +859,12 @@ Clocks
 
 ``core_clk`` runs at 983.04 MHz in ``func`` and is timed at 1.016 ns, a little tighter than its
 period. ``ring_clk`` and both clocks in ``shift`` stay at 100 MHz. The core clock's trunk along
-the north strip has seven buffers, as in release 1.3, and a chain of six delay buffers ahead of
-the top's own tree brings the top's registers to the partitions' register latency. The flat
-clock-arrival check measured the core clock from the top's pin over every core register of the
-hierarchy, and the top's sign-off gives the mean late arrival at the top's own registers, from
-which the port budgets count.
+the north strip has seven buffers, as in release 1.3. Ahead of the top's own tree, three delay
+buffers and a wire of about 2 x 108 um along the north edge bring the top's registers to the
+partitions' register latency at both corners. The flat clock-arrival check measured the core
+clock from the top's pin over every core register of the hierarchy, and the last column gives the
+mean arrival at the top's own registers with sign-off's extraction, from which the port budgets
+count.
 
 .. list-table::
    :header-rows: 1
@@ -874,17 +875,17 @@ which the port budgets count.
      - ``core_clk`` skew (ps)
      - mean arrival at the top's registers (ps)
    * - SS
-     - 457.8
-     - 81.9
-     - 385.8
+     - 453.4
+     - 78.2
+     - 436.7
    * - TT
-     - 349.9
-     - 62.9
-     - 287.0
+     - 346.4
+     - 59.8
+     - 331.2
    * - FF
-     - 289.7
-     - 52.9
-     - 230.7
+     - 287.4
+     - 51.1
+     - 271.3
 
 The limits stay at 595 ps of insertion and 100 ps of skew. The port budgets are release 1.3's
 (section Port budgets and loads), because the wires outside the block do not shrink with the
@@ -897,8 +898,8 @@ Power and IR drop
 The grid and the bump model are release 1.3's on the new outlines. Each partition draws 23.43 mW
 at TT in its own workload run at 1.016 ns, 16.6 mW of it in the three SRAMs, which count 2.5 mW
 each on top of their Liberty (the 2 mW estimate scaled by the clock). The whole block draws
-194.05 mW in the top's workload run, of which the top's own cells take 11.055 mW. With all
-branches idle the standard cells draw 4.3% of their full-load power.
+194.01 mW in the top's workload run, of which the top's own cells take 10.989 mW. With all
+branches idle the standard cells draw 4.2% of their full-load power.
 
 At these figures both levels draw about 1.35 times release 1.3's current, which would have taken
 the partition over its old share of 0.8%. The 2.5% limit is therefore split 1.0% to the partition
@@ -922,7 +923,7 @@ and 1.5% to the top:
      - at ``u_branch0``, counted with the power of all eight partitions
    * - both levels
      - 2.5%
-     - 1.886%
+     - 1.885%
      - sum of the two worst figures
 
 RU_ID
@@ -936,7 +937,7 @@ come back on ``ring_out_*``. What differs is the implementation. The ring regist
 top node and the framer, placed and clocked with the rest and scanned in the top's own chains, and
 all 544 spare cells stay unused. The five wires between them are the only crossing that the
 change adds. They are bounded to one core cycle, 1,016 ps, without clock latency and without a
-hold check, and sign-off at SS met the bound with 587.0 ps to spare. Release 1.3's ``RU_ID``
+hold check, and sign-off at SS met the bound with 504.6 ps to spare. Release 1.3's ``RU_ID``
 tests pass on the grade's top at 1.25 ns. At 1.016 ns all but the two ``resets`` runs pass, and
 those stop before their ``RU_ID`` steps at the sign-off bench's own reset timing.
 
@@ -955,11 +956,11 @@ Views
 ``build/handoff/iqc_top_983/``. It has release 1.3's folders and file names (``iqc_branch/`` and
 ``iqc_top/``), its manifest names ``iqc_branch_983`` and ``iqc_top_983`` as the sign-off levels,
 and its notes give the core clock and the SRAMs' 2.5 mW. Read back from that folder alone, 23 of
-the 24 worst setup and hold figures of both levels came within 0.17 ps of sign-off's. The top's
-setup in ``func`` at SS read 17.8 ps low, because the layout tool counts the stream outputs'
-budget from the reference register's early clock arrival where sign-off takes the late one.
-OpenSTA read sign-off's figures in ``func`` from the same files (run record "Hand-off constraints
-and their read-back"). The manifest notes both sign-off reports as not signed off.
+the 24 worst setup and hold figures of both levels came within 0.3 ps of sign-off's. The top's
+setup in ``func`` at SS read 9.0 ps low (58.758 against 67.756 ps), because the layout tool counts
+the stream outputs' budget from the reference register's early clock arrival where sign-off takes
+the late one. On the first pass OpenSTA read sign-off's figures in ``func`` from the same files
+(run records "Hand-off constraints and their read-back" and "Grade 983, closure"). The manifest notes both sign-off reports as not signed off.
 
 What is an estimate
 -------------------

@@ -517,3 +517,13 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 0 judged
      - design area 93,708 um2 (93,719 before)
      - Grade 983, the top's clock
+   * - grade 983 closure, the top's clock and staging nets merged, 25 ps of flow output hold, whole sign-offs of both levels
+     - partition / top
+     - SIGNOFF OPEN at both, 24 checks passed each (locked benches' resets runs with gatesim, mutants and coverage; levels at the top)
+     - +80.0 / +67.8, flat +20.7
+     - 0
+     - +8.7 / +9.7 ps at FF, flat +8.7
+     - 0
+     - 0 judged
+     - 11,134.6 / 120,530.0 um2 dies, 23.43 / 194.01 mW
+     - Grade 983, closure
