@@ -109,9 +109,11 @@ the mean came out at 154 ps in place of 268 ps and the constraint bound nothing:
 the same layout, which is the layout with no extra hold at all. That change was not kept. It did
 give the margin's size, though. With no extra hold the worst stream output reads -9.3 ps, and the
 hold cells move flat hold by about 0.7 ps for each picosecond of margin, so 25 ps leaves about
-10 ps, which the third run confirmed (+11.1 ps). The terms behind the 9.3 ps are the 18 ps of
-credit, the stream ports' 4 fF in shift against 10 fF in the flow's functional timing (up to
-8.6 ps), less the flow's own hold repair margin of 10 ps and the hold cells' step.
+10 ps, which the third run confirmed (+11.1 ps). The -9.3 ps follow from the flow's own view:
+it repairs every output to its hold margin of 10 ps, and flat timing reads that 18 ps lower for
+the credit and up to 8.6 ps lower in shift, where the stream ports carry 4 fF in place of the
+functional 10 fF that the flow times. That puts the worst output near -16 ps, and the hold cells'
+step left it at -9.3 ps.
 
 The margin depends on the reference register that ``at_mean_arrival`` picks. A layout that picks a
 slice register again gets about 15 ps more credit, and flat hold at FF would then fall to about
