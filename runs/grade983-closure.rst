@@ -252,7 +252,9 @@ synthesized netlists, final DEFs and final netlists have the SHA-256 of release 
    * - ``iqc_top_ru_id/final/final.v``
      - ``5aeac62c6b001a5b``
 
-With that, 22 of the 33 steps of ``make signoff`` had passed when this record was written, none had failed, and all three levels gave SIGNOFF PASS (28, 29 and 30 checks passed); the steps left were the own checks of the RU_ID change. The later commits change no file that release 1.3's stages read
+Its ``make signoff`` exited zero with ``33 passed, 0 failed``: SIGNOFF PASS at all three levels
+(28, 29 and 30 checks passed) and every own check passing, the RU_ID copy's proofs now with the
+grade's five carry-over proofs among them. The later commits change no file that release 1.3's stages read
 (``git diff --stat 887b68c`` lists only the grade's settings, documents and run records).
 
 Not run or open
