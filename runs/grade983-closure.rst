@@ -255,7 +255,7 @@ synthesized netlists, final DEFs and final netlists have the SHA-256 of release 
 Its ``make signoff`` exited zero with ``33 passed, 0 failed``: SIGNOFF PASS at all three levels
 (28, 29 and 30 checks passed) and every own check passing, the RU_ID copy's proofs now with the
 grade's five carry-over proofs among them. The later commits change no file that release 1.3's stages read
-(``git diff --stat 887b68c`` lists only the grade's settings, documents and run records).
+(``git diff --stat 887b68c`` lists only the grade's settings and pending rows, documents and run records).
 
 Not run or open
 ---------------
