@@ -66,122 +66,16 @@ mutants-%:
 coverage-%:
 	$(SIGNOFF) run signoff/$*.toml --only coverage -j $(THREADS) --out $(BUILD_DIR)/signoff/$*.coverage
 
-# Mutants and coverage of a grade level with the locked bench at release 1.3's period
-# Two runs of that bench fail at 1.016 ns by its own timing, and the mutant check then draws
-# nothing (run record "Grade 983, first full pass"). These runs take the level's configuration
-# with a design file whose core clock is 1.25 ns, under the name LEVEL_1250, so that the level's
-# pending rows do not cover them.
-$(BUILD_DIR)/signoff/%_1250.toml: signoff/%.toml designs/%_1250.json
-	mkdir -p $(@D)
-	sed 's#^design = "designs/$*.json"$$#design = "designs/$*_1250.json"#' $< > $@.tmp
-	grep -q '^design = "designs/$*_1250.json"$$' $@.tmp || { echo "FAIL  $<: no design line to replace"; rm -f $@.tmp; exit 1; }
-	mv $@.tmp $@
-
 # Release 1.3's RU_ID tests on the grade's top: the bench and vectors of the patched copy
-# (eco/ru_id) run on the grade's RTL, at 1.016 ns and at 1.25 ns
-define ru_id_config_rule
-$(BUILD_DIR)/signoff/iqc_top_983_ru_id$(1).toml: signoff/iqc_top_983.toml designs/iqc_top_983_ru_id$(1).json
-	mkdir -p $$(@D)
-	sed 's#^design = "designs/iqc_top_983.json"$$$$#design = "designs/iqc_top_983_ru_id$(1).json"#' $$< > $$@.tmp
-	grep -q '^design = "designs/iqc_top_983_ru_id$(1).json"$$$$' $$@.tmp || { echo "FAIL  $$<: no design line to replace"; rm -f $$@.tmp; exit 1; }
-	mv $$@.tmp $$@
-endef
-
-$(foreach suffix,_1016 _1250,$(eval $(call ru_id_config_rule,$(subst _1016,,$(suffix)))))
-
-ru-id-983: $(RU_ID_SRC)/applied.txt $(BUILD_DIR)/signoff/iqc_top_983_ru_id.toml $(BUILD_DIR)/signoff/iqc_top_983_ru_id_1250.toml
-	$(SIGNOFF) run $(BUILD_DIR)/signoff/iqc_top_983_ru_id.toml --only design,bench --out $(BUILD_DIR)/signoff/iqc_top_983_ru_id
-	$(SIGNOFF) run $(BUILD_DIR)/signoff/iqc_top_983_ru_id_1250.toml --only design,bench --out $(BUILD_DIR)/signoff/iqc_top_983_ru_id_1250
-
-# Named for each level, since make would otherwise take mutants-% before it makes the configuration
-define check_1250_rule
-mutants-1250-$(1): $(BUILD_DIR)/signoff/$(1)_1250.toml
-	$$(SIGNOFF) run $$< --only mutants -j $$(MUTANT_JOBS) --out $$(BUILD_DIR)/signoff/$(1).mutants_1250
-
-coverage-1250-$(1): $(BUILD_DIR)/signoff/$(1)_1250.toml
-	$$(SIGNOFF) run $$< --only coverage -j $$(THREADS) --out $$(BUILD_DIR)/signoff/$(1).coverage_1250
-
-.PHONY: mutants-1250-$(1) coverage-1250-$(1)
-endef
-
-$(foreach level,$(GRADE_LEVELS),$(eval $(call check_1250_rule,$(level))))
-
-# Draft revision of the sign-off benches
-# tb/revised holds the draft of the benches' next revision. Its runs take a level's configuration
-# with a design file written here that names the draft in place of tb/, as trial runs and not as
-# sign-off. NAME_1016 runs release 1.3's RTL at the grade's period, and NAME_983_1250 the grade's
-# RTL at release 1.3's period. The configuration's file is named draft_NAME, so the open rows of
-# signoff/pending, which describe the locked benches, do not apply to the draft.
-DRAFT_DIR := $(BUILD_DIR)/draft
-DRAFT_CHECKS := bench gatesim mutants coverage
-
-define draft_design_rule
-$(DRAFT_DIR)/$(1).json: $(2) scripts/draft_design.py $(wildcard tb/revised/*.sv)
-	mkdir -p $$(@D)
-	$$(PYTHON) scripts/draft_design.py $(2) $(3) > $$@.tmp
-	mv $$@.tmp $$@
-endef
-
-define draft_rule
-$(DRAFT_DIR)/draft_$(1).toml: $(2) $(DRAFT_DIR)/$(1).json
-	sed 's#^design = "$(3)"$$$$#design = "$(DRAFT_DIR)/$(1).json"#' $(2) > $$@.tmp
-	grep -q '^design = "$(DRAFT_DIR)/$(1).json"$$$$' $$@.tmp || { echo "FAIL  $(2): no design line to replace"; rm -f $$@.tmp; exit 1; }
-	mv $$@.tmp $$@
-
-$(foreach check,$(DRAFT_CHECKS),draft-$(check)-$(1)): draft-%-$(1): $(DRAFT_DIR)/draft_$(1).toml
-	$$(SIGNOFF) run $$< --only $$* -j $$(if $$(filter mutants,$$*),$$(MUTANT_JOBS),$$(THREADS)) --out $(DRAFT_DIR)/$(1).$$*
-
-.PHONY: $(foreach check,$(DRAFT_CHECKS),draft-$(check)-$(1))
-endef
-
-$(eval $(call draft_design_rule,iqc_branch,designs/iqc_branch.json,))
-$(eval $(call draft_rule,iqc_branch,signoff/iqc_branch.toml,designs/iqc_branch.json))
-$(eval $(call draft_design_rule,iqc_top,designs/iqc_top.json,))
-$(eval $(call draft_rule,iqc_top,signoff/iqc_top.toml,designs/iqc_top.json))
-$(eval $(call draft_design_rule,iqc_branch_983,designs/iqc_branch_983.json,))
-$(eval $(call draft_rule,iqc_branch_983,signoff/iqc_branch_983.toml,designs/iqc_branch_983.json))
-$(eval $(call draft_design_rule,iqc_top_983,designs/iqc_top_983.json,))
-$(eval $(call draft_rule,iqc_top_983,signoff/iqc_top_983.toml,designs/iqc_top_983.json))
-$(eval $(call draft_design_rule,iqc_branch_1016,designs/iqc_branch.json,--period 1.016))
-$(eval $(call draft_rule,iqc_branch_1016,signoff/iqc_branch.toml,designs/iqc_branch.json))
-$(eval $(call draft_design_rule,iqc_top_1016,designs/iqc_top.json,--period 1.016))
-$(eval $(call draft_rule,iqc_top_1016,signoff/iqc_top.toml,designs/iqc_top.json))
-$(eval $(call draft_design_rule,iqc_branch_983_1250,designs/iqc_branch_983.json,--period 1.25))
-$(eval $(call draft_rule,iqc_branch_983_1250,signoff/iqc_branch_983.toml,designs/iqc_branch_983.json))
-$(eval $(call draft_design_rule,iqc_top_983_1250,designs/iqc_top_983.json,--period 1.25))
-$(eval $(call draft_rule,iqc_top_983_1250,signoff/iqc_top_983.toml,designs/iqc_top_983.json))
-
-# Release 1.3's RU_ID patch made again on the draft, applied to a copy whose benches are the draft's
-# The copy's RTL must equal that of the RU_ID copy, so that its synthesis and equivalence stand.
-DRAFT_RU_ID_PATCH := eco/ru_id/ru_id.revised.patch
-DRAFT_RU_ID_SRC := $(DRAFT_DIR)/ru_id/src
-
-$(DRAFT_RU_ID_SRC)/applied.txt: $(RU_ID_BASE_FILES) $(wildcard tb/revised/*.sv) $(DRAFT_RU_ID_PATCH) $(RU_ID_CASES)
-	rm -rf $(DRAFT_RU_ID_SRC)
-	mkdir -p $(DRAFT_RU_ID_SRC)/tests
-	cp -r rtl tb model $(DRAFT_RU_ID_SRC)/
-	cp tb/revised/*.sv $(DRAFT_RU_ID_SRC)/tb/
-	cp -r tests/cases $(DRAFT_RU_ID_SRC)/tests/
-	$(call apply_patch,$(DRAFT_RU_ID_PATCH),$(DRAFT_RU_ID_SRC),$(DRAFT_DIR)/ru_id/patch.log)
-	$(if $(RU_ID_CASES),cp $(RU_ID_CASES) $(DRAFT_RU_ID_SRC)/tests/cases/)
-	touch $@
-
-RU_ID_RTL_NAMES := $(shell sed -n 's#^ *"build/iqc_top_ru_id/src/rtl/\([^"]*\)",*$$#\1#p' designs/iqc_top_ru_id.json)
-
-draft-ru-id-rtl: $(DRAFT_RU_ID_SRC)/applied.txt $(RU_ID_SRC)/applied.txt
-	test -n "$(RU_ID_RTL_NAMES)"
-	for name in $(RU_ID_RTL_NAMES); do cmp $(RU_ID_SRC)/rtl/$$name $(DRAFT_RU_ID_SRC)/rtl/$$name || exit 1; done
-	diff -r $(RU_ID_SRC)/model $(DRAFT_RU_ID_SRC)/model
-	@echo "draft-ru-id-rtl: $(words $(RU_ID_RTL_NAMES)) RTL files and the model equal the RU_ID copy's"
-
-$(DRAFT_DIR)/iqc_top_ru_id.json: designs/iqc_top_ru_id.json scripts/draft_design.py $(DRAFT_RU_ID_SRC)/applied.txt
+# (eco/ru_id) run on the grade's RTL at 1.016 ns
+$(BUILD_DIR)/signoff/iqc_top_983_ru_id.toml: signoff/iqc_top_983.toml designs/iqc_top_983_ru_id.json
 	mkdir -p $(@D)
-	$(PYTHON) scripts/draft_design.py $< --locked build/iqc_top_ru_id/src/tb --revised $(DRAFT_RU_ID_SRC)/tb > $@.tmp
+	sed 's#^design = "designs/iqc_top_983.json"$$#design = "designs/iqc_top_983_ru_id.json"#' $< > $@.tmp
+	grep -q '^design = "designs/iqc_top_983_ru_id.json"$$' $@.tmp || { echo "FAIL  $<: no design line to replace"; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 
-$(eval $(call draft_rule,iqc_top_ru_id,signoff/iqc_top_ru_id.toml,designs/iqc_top_ru_id.json))
-
-.PHONY: draft-ru-id-rtl
+ru-id-983: $(RU_ID_SRC)/applied.txt $(BUILD_DIR)/signoff/iqc_top_983_ru_id.toml
+	$(SIGNOFF) run $(BUILD_DIR)/signoff/iqc_top_983_ru_id.toml --only design,bench --out $(BUILD_DIR)/signoff/iqc_top_983_ru_id
 
 # Proofs of tb/formal, and the carry-over proof without its spacing rule, which must fail
 proofs:
@@ -190,25 +84,26 @@ proofs:
 proofs-broken:
 	PROOF_BUILD=$(abspath $(BUILD_DIR)/formal) sh tb/formal/run_proofs.sh --broken
 
-.PHONY: proofs proofs-broken
+.PHONY: ru-id-983 proofs proofs-broken
 
-# Input traces of the locked benches and the draft, run by run on release 1.3's RTL at 1.25 ns.
-# A monitor beside the bench writes the core-side inputs at every core edge, and a draft run must
-# drive the same ones as the locked run up to the edge where the locked test returns. The
-# simulator exits 0 on a bench that prints BENCH FAIL, so the comparison reads each log.
-TRACE_DIR := $(DRAFT_DIR)/trace
+# Input traces of the sign-off benches against a revision of them, for the next revision of the lock
+# A monitor beside the bench writes the core-side inputs at every core edge, run by run on release
+# 1.3's RTL at 1.25 ns. Each run of the revision in REVISION must drive the same inputs as the
+# bench in tb/ up to the edge where the tb/ run's test returns. The simulator exits 0 on a bench
+# that prints BENCH FAIL, so the comparison reads each log. Not part of CI.
+TRACE_DIR := $(BUILD_DIR)/trace
 TRACE_PERIOD_NS := 1.25
 trace_runs = $(shell $(PYTHON) scripts/compare_traces.py --list --design designs/$(1).json)
 trace_files = $($(1)_RTL) $(wildcard sim/models/*.sv)
 
 define trace_rule
-draft-trace-$(1): $$(call trace_files,$(1)) tb/$(1)_tb.sv tb/revised/$(1)_tb.sv tb/trace/$(1)_trace.sv \
-		scripts/compare_traces.py
+trace-$(1): $$(call trace_files,$(1)) tb/$(1)_tb.sv tb/trace/$(1)_trace.sv scripts/compare_traces.py
+	$$(if $$(REVISION),,$$(error REVISION, the folder of the revised benches, is not set))
 	rm -rf $(TRACE_DIR)/$(1)
 	mkdir -p $(TRACE_DIR)/$(1)/locked $(TRACE_DIR)/$(1)/draft
 	for run in $$(call trace_runs,$(1)); do \
 		for side in locked draft; do \
-			bench=tb; test $$$$side = draft && bench=tb/revised; \
+			bench=tb; test $$$$side = draft && bench=$$(REVISION); \
 			$$(SIM_RTL) $$(call trace_files,$(1)) $$$$bench/iqc_tb_pkg.sv $$$$bench/$(1)_tb.sv tb/trace/$(1)_trace.sv \
 			$$(call sim_tops,$(1)_tb $(1)_trace) +$$$$(echo $$$$run | sed 's/,/ +/g') +period_ns=$(TRACE_PERIOD_NS) \
 			+trace=$(TRACE_DIR)/$(1)/$$$$side/$$$$run.trace > $(TRACE_DIR)/$(1)/$$$$side/$$$$run.log 2>&1; \
@@ -216,33 +111,15 @@ draft-trace-$(1): $$(call trace_files,$(1)) tb/$(1)_tb.sv tb/revised/$(1)_tb.sv 
 	done
 	$$(PYTHON) scripts/compare_traces.py $(TRACE_DIR)/$(1) --design designs/$(1).json
 
-.PHONY: draft-trace-$(1)
+.PHONY: trace-$(1)
 endef
 
 $(eval $(call trace_rule,iqc_branch))
 $(eval $(call trace_rule,iqc_top))
 
-# The RU_ID copy's locked bench against the draft's RU_ID copy, on the RU_ID RTL with its vectors
-draft-trace-iqc_top_ru_id: $(RU_ID_SRC)/applied.txt $(DRAFT_RU_ID_SRC)/applied.txt tb/trace/iqc_top_trace.sv \
-		scripts/compare_traces.py
-	rm -rf $(TRACE_DIR)/iqc_top_ru_id
-	mkdir -p $(TRACE_DIR)/iqc_top_ru_id/locked $(TRACE_DIR)/iqc_top_ru_id/draft
-	for run in $(call trace_runs,iqc_top_ru_id); do \
-		for side in locked draft; do \
-			source=$(RU_ID_SRC); test $$side = draft && source=$(DRAFT_RU_ID_SRC); \
-			$(SIM_RTL) $(iqc_top_ru_id_RTL) $(wildcard sim/models/*.sv) $$source/tb/iqc_tb_pkg.sv $$source/tb/iqc_top_tb.sv \
-			tb/trace/iqc_top_trace.sv $(call sim_tops,iqc_top_tb iqc_top_trace) +$$(echo $$run | sed 's/,/ +/g') \
-			+period_ns=$(TRACE_PERIOD_NS) +cases=$$source/tests/cases \
-			+trace=$(TRACE_DIR)/iqc_top_ru_id/$$side/$$run.trace > $(TRACE_DIR)/iqc_top_ru_id/$$side/$$run.log 2>&1; \
-		done; \
-	done
-	$(PYTHON) scripts/compare_traces.py $(TRACE_DIR)/iqc_top_ru_id --design designs/iqc_top_ru_id.json
-
-draft-trace: draft-trace-iqc_branch draft-trace-iqc_top draft-trace-iqc_top_ru_id
-
-# The comparison must fail on a copy of the locked partition bench whose core reset in mid-traffic
-# comes one cycle later
-draft-trace-fail: $(call trace_files,iqc_branch) tb/iqc_branch_tb.sv tb/trace/iqc_branch_trace.sv scripts/compare_traces.py
+# The comparison must fail on a copy of the partition bench whose core reset in mid-traffic comes
+# one cycle later
+trace-fail: $(call trace_files,iqc_branch) tb/iqc_branch_tb.sv tb/trace/iqc_branch_trace.sv scripts/compare_traces.py
 	rm -rf $(TRACE_DIR)/shifted
 	mkdir -p $(TRACE_DIR)/shifted/locked $(TRACE_DIR)/shifted/draft $(TRACE_DIR)/shifted/bench
 	sed '0,/core_cycles(150);/s//core_cycles(151);/' tb/iqc_branch_tb.sv > $(TRACE_DIR)/shifted/bench/iqc_branch_tb.sv
@@ -257,58 +134,59 @@ draft-trace-fail: $(call trace_files,iqc_branch) tb/iqc_branch_tb.sv tb/trace/iq
 	cat $(TRACE_DIR)/shifted/compare.txt; \
 	grep -q '^FAIL  test=resets,seed=1: first difference at edge' $(TRACE_DIR)/shifted/compare.txt
 
-# The draft's own checks on broken copies, at 1.016 ns on the grade's partition RTL: the burst
-# meant for edge 3 after a core release queued one cycle late, and the transfer sweep without
-# step 40. Each target passes only when its run fails on the check that it plants against.
-BROKEN_DIR := $(DRAFT_DIR)/broken
-BROKEN_FILES = $(iqc_branch_983_RTL) $(wildcard sim/models/*.sv) tb/revised/iqc_tb_pkg.sv
+# The sign-off bench's own timing checks on broken copies, at 1.016 ns on the grade's partition
+# RTL: the burst meant for edge 3 after a core release queued one cycle late, and the transfer
+# sweep without step 40. Each target passes only when its run fails on the check that it plants
+# against. Not part of CI.
+BROKEN_DIR := $(BUILD_DIR)/broken
+BROKEN_FILES = $(iqc_branch_983_RTL) $(wildcard sim/models/*.sv) tb/iqc_tb_pkg.sv
 
 define broken_rule
-draft-$(1)-fail: $$(BROKEN_FILES) tb/revised/iqc_branch_tb.sv
+bench-$(1)-fail: $$(BROKEN_FILES) tb/iqc_branch_tb.sv
 	rm -rf $(BROKEN_DIR)/$(1)
 	mkdir -p $(BROKEN_DIR)/$(1)
-	sed '$(2)' tb/revised/iqc_branch_tb.sv > $(BROKEN_DIR)/$(1)/iqc_branch_tb.sv
-	! cmp -s tb/revised/iqc_branch_tb.sv $(BROKEN_DIR)/$(1)/iqc_branch_tb.sv
+	sed '$(2)' tb/iqc_branch_tb.sv > $(BROKEN_DIR)/$(1)/iqc_branch_tb.sv
+	! cmp -s tb/iqc_branch_tb.sv $(BROKEN_DIR)/$(1)/iqc_branch_tb.sv
 	$$(SIM_RTL) $$(BROKEN_FILES) $(BROKEN_DIR)/$(1)/iqc_branch_tb.sv $$(call sim_tops,iqc_branch_tb) $(3) \
 	+period_ns=1.016 > $(BROKEN_DIR)/$(1)/run.log 2>&1; \
 	grep -E '^(ERROR|BENCH|transfer)' $(BROKEN_DIR)/$(1)/run.log | head -8; \
 	grep -q '$(4)' $(BROKEN_DIR)/$(1)/run.log \
 	&& test "$$$$(grep -E '^BENCH (PASS|FAIL)' $(BROKEN_DIR)/$(1)/run.log | tail -1)" = "BENCH FAIL"
 
-.PHONY: draft-$(1)-fail
+.PHONY: bench-$(1)-fail
 endef
 
 $(eval $(call broken_rule,slip,s/queue_deferred(1);/queue_deferred(2);/,+test=resets +seed=1,the burst meant for edge 3 after the release had not started by then))
 $(eval $(call broken_rule,skip,s/for (int k = 0; k < offsets; k++) begin/for (int k = 0; k < offsets; k = k + ((k == 39) ? 2 : 1)) begin/,+test=transfer,transfer core: no reset start in cycle 40$$$$))
 
-.PHONY: draft-trace draft-trace-fail draft-trace-iqc_top_ru_id
+.PHONY: trace-fail
 
 # Survivor 101 of release 1.3's top, in u_branch4 alone of a copy of the RTL: busy of the history
 # control held high through next_pending, so that branch's gate never closes. The target passes
-# only when the draft's gate run fails on it and every other run passes. The copy picks the
-# instance by its path in the testbench, which the RTL itself may not do.
-SURVIVOR_101_DIR := $(DRAFT_DIR)/survivor101
+# only when the bench's gate run fails on it and every other run passes. The copy picks the
+# instance by its path in the testbench, which the RTL itself may not do. Not part of CI.
+SURVIVOR_101_DIR := $(BUILD_DIR)/survivor101
 SURVIVOR_101_INSTANCE := iqc_top_tb.dut.u_branch4.u_front.u_history
 
-$(SURVIVOR_101_DIR)/draft_iqc_top.toml: $(DRAFT_DIR)/draft_iqc_top.toml $(DRAFT_DIR)/iqc_top.json $(iqc_top_RTL)
+$(SURVIVOR_101_DIR)/iqc_top.toml: signoff/iqc_top.toml designs/iqc_top.json $(iqc_top_RTL)
 	rm -rf $(@D)
 	mkdir -p $(@D)/rtl
 	cp $(iqc_top_RTL) $(@D)/rtl/
 	sed -i 's/^  assign busy = next_pending | swap_now/  logic planted;\n  initial planted = $$sformatf("%m") == "$(SURVIVOR_101_INSTANCE)";\n  assign busy = (next_pending | planted) | swap_now/' \
 		$(@D)/rtl/iqc_history_ctrl.sv
 	grep -q '(next_pending | planted) | swap_now' $(@D)/rtl/iqc_history_ctrl.sv || { echo "FAIL  rtl/iqc_history_ctrl.sv: no busy line to plant the mutant in"; exit 1; }
-	sed 's#"rtl/#"$(@D)/rtl/#' $(DRAFT_DIR)/iqc_top.json > $(@D)/iqc_top.json
-	sed 's#^design = "$(DRAFT_DIR)/iqc_top.json"$$#design = "$(@D)/iqc_top.json"#' $(DRAFT_DIR)/draft_iqc_top.toml > $@.tmp
-	grep -q '^design = "$(@D)/iqc_top.json"$$' $@.tmp || { echo "FAIL  $(DRAFT_DIR)/draft_iqc_top.toml: no design line to replace"; rm -f $@.tmp; exit 1; }
+	sed 's#"rtl/#"$(@D)/rtl/#' designs/iqc_top.json > $(@D)/iqc_top.json
+	sed 's#^design = "designs/iqc_top.json"$$#design = "$(@D)/iqc_top.json"#' signoff/iqc_top.toml > $@.tmp
+	grep -q '^design = "$(@D)/iqc_top.json"$$' $@.tmp || { echo "FAIL  signoff/iqc_top.toml: no design line to replace"; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 
-draft-survivor101-iqc_top: $(SURVIVOR_101_DIR)/draft_iqc_top.toml
+survivor101-iqc_top: $(SURVIVOR_101_DIR)/iqc_top.toml
 	$(SIGNOFF) run $< --only bench -j $(THREADS) --out $(SURVIVOR_101_DIR)/bench > $(SURVIVOR_101_DIR)/bench.log 2>&1; \
 	grep -E '^(PASS|FAIL|OPEN) |^ +fail ' $(SURVIVOR_101_DIR)/bench.log | cut -c1-200; \
 	test "$$(grep -c '^ *fail ' $(SURVIVOR_101_DIR)/bench.log)" -eq 1 \
 	&& grep -q '^ *fail run/test=gate: .*branch 4 ' $(SURVIVOR_101_DIR)/bench.log
 
-.PHONY: draft-survivor101-iqc_top
+.PHONY: survivor101-iqc_top
 
 # Early sign-off: constraints and taps on the placed partition, constraints on the top's netlist
 early-iqc_branch: $(BUILD_DIR)/iqc_branch/place/place.odb
@@ -337,112 +215,130 @@ release-%:
 	2>&1 | tee $(BUILD_DIR)/signoff/$*.release.log
 	grep '^SIGNOFF ' $(BUILD_DIR)/signoff/$*.release.log | tail -1 | grep -q '^SIGNOFF PASS'
 
-release: release-iqc_branch release-iqc_top release-iqc_top_ru_id
-
 # Excerpts in runs/, cut from the logs of the whole and the release runs of one release
-# Release 1.4 adds the grade's levels (RELEASE_1.4_LEVELS, below).
 signoff-excerpts:
 	$(if $(RELEASE),,$(error RELEASE, the version whose build this is, is not set))
-	for level in $(or $(RELEASE_$(RELEASE)_LEVELS),$(LEVELS) $(ECO_LEVELS)); do \
+	for level in $(if $(filter 1.4,$(RELEASE)),$(RELEASE_LEVELS),$(LEVELS) $(ECO_LEVELS)); do \
 		tclsh scripts/signoff_excerpt.tcl $$level $(BUILD_DIR)/signoff/$$level.log \
 		$(BUILD_DIR)/signoff/$$level.release.log runs/signoff-$(RELEASE)-$$level.txt || exit 1; \
 	done
 
-# Steps of ci and signoff
-# Each step is a make of its own. Every step runs, and the last line counts them.
-define run_steps
-passed=0; failed=0; \
-for step in $(1); do \
-	echo "=== $$step"; start=$$(date +%s); \
-	if $(MAKE) --no-print-directory $(2) $$step; then \
-		passed=$$((passed + 1)); echo "=== $$step passed in $$(( $$(date +%s) - start )) s"; \
-	else \
-		failed=$$((failed + 1)); echo "=== $$step FAILED in $$(( $$(date +%s) - start )) s"; \
-	fi; \
-done; \
-echo "$$passed passed, $$failed failed"; \
-test $$failed -eq 0
-endef
+# Steps of ci, signoff, release and handoff
+# Each step is a make of its own, started by scripts/run_steps.py once the steps that it names
+# after .after have passed, within STEP_CORES cores. A step takes THREADS threads, or the count in
+# its .threads. Whole sign-off runs form the pool 'signoff': one runs at a time, because each
+# rewrites runs/signoff.csv. A step whose need failed is not run and counts as failed. The last
+# lines give the wall time and the counts, and BUILD_DIR/steps/NAME/summary.txt each step's time.
+STEP_CORES ?= $(shell nproc)
+empty :=
+space := $(empty) $(empty)
+step_spec = $(2)$(if $(strip $($(1).$(2).after)),:$(subst $(space),+,$(strip $($(1).$(2).after))))$(if $($(1).$(2).pool),@$($(1).$(2).pool))$(if $($(1).$(2).cores),%$($(1).$(2).cores))$(if $($(1).$(2).threads),^$($(1).$(2).threads))
+run_steps = $(PYTHON) scripts/run_steps.py --make '$(MAKE)' --cores $(STEP_CORES) --threads $(THREADS) --pool signoff=1 \
+	--log-dir $(BUILD_DIR)/steps/$(1) $(addprefix --make-arg ,$(3)) $(foreach step,$(2),$(call step_spec,$(1),$(step)))
 
-# The draft revision of the sign-off benches on RTL: every run at both grade levels and on release
-# 1.3's three levels, the input traces against the locked benches, and the broken copies and the
-# planted survivor, each of which must fail
-DRAFT_CI_STEPS := draft-bench-iqc_branch_983 draft-bench-iqc_top_983 draft-bench-iqc_branch draft-bench-iqc_top \
-	draft-bench-iqc_top_ru_id draft-ru-id-rtl draft-trace draft-trace-fail draft-slip-fail draft-skip-fail \
-	draft-survivor101-iqc_top
+# Continuous integration
+# Function, mutants and coverage of all five levels; the four-state reset runs of the three tops;
+# the main partition of both releases through placement with its floorplan check and the
+# equivalence of its netlist; the tops' synthesis and equivalence; the early sign-off of every
+# level; the RU_ID change's model vectors on its patched copy; release 1.3's RU_ID tests on the
+# grade's top; the lockstep runs against release 1.3; the reset sweeps on the grade's RTL with
+# the sweep that must fail; and the proofs with the proof that must fail.
+CI_STEPS := kit ru_id-source model-test model-test-ru_id proofs proofs-broken lockstep \
+	function-iqc_branch function-iqc_top function-iqc_top_ru_id function-iqc_branch_983 function-iqc_top_983 \
+	mutants-iqc_branch mutants-iqc_top mutants-iqc_top_ru_id mutants-iqc_branch_983 mutants-iqc_top_983 \
+	coverage-iqc_branch coverage-iqc_top coverage-iqc_top_ru_id coverage-iqc_branch_983 coverage-iqc_top_983 \
+	xcheck xcheck-iqc_top_ru_id xcheck-iqc_top_983 \
+	place-iqc_branch check-floorplan-iqc_branch equiv-place-iqc_branch early-iqc_branch \
+	place-iqc_branch_983 check-floorplan-iqc_branch_983 equiv-place-iqc_branch_983 early-iqc_branch_983 \
+	synth-iqc_top equiv-iqc_top early-iqc_top synth-iqc_top_ru_id equiv-iqc_top_ru_id early-iqc_top_ru_id \
+	synth-iqc_top_983 equiv-iqc_top_983 early-iqc_top_983 \
+	ru-id-983 reset-step-iqc_branch_983-rtl reset-step-iqc_top_983-rtl reset-step-skip
 
-# Speed grade 983 in CI: function of both levels, their mutants and coverage with the bench at
-# 1.25 ns, the partition through placement with its floorplan check and equivalence, the early
-# sign-off of both levels, the top's four-state run, release 1.3's RU_ID tests on the grade's
-# top, the lockstep runs against release 1.3, the reset sweeps on the RTL, the proofs with the
-# broken carry-over proof, and the draft benches on RTL
-GRADE_CI_STEPS := function-iqc_branch_983 function-iqc_top_983 mutants-1250-iqc_branch_983 mutants-1250-iqc_top_983 \
-	coverage-1250-iqc_branch_983 coverage-1250-iqc_top_983 place-iqc_branch_983 check-floorplan-iqc_branch_983 \
-	equiv-place-iqc_branch_983 early-iqc_branch_983 synth-iqc_top_983 equiv-iqc_top_983 early-iqc_top_983 \
-	xcheck-iqc_top_983 ru-id-983 lockstep reset-step-iqc_branch_983-rtl reset-step-iqc_top_983-rtl reset-step-skip \
-	proofs proofs-broken $(DRAFT_CI_STEPS)
-
-
-# Continuous integration: function, mutants and coverage at both levels, the four-state reset run,
-# the partition through placement with its floorplan check and the equivalence of its netlist,
-# the top's synthesis and its equivalence, and the early sign-off of both levels; then the same
-# for the RU_ID change on its patched copy: the model's vectors, function, mutants, coverage, the
-# four-state run, synthesis, equivalence and early sign-off; and speed grade 983's steps above
-CI_STEPS := model-test function-iqc_branch function-iqc_top mutants-iqc_branch mutants-iqc_top \
-	coverage-iqc_branch coverage-iqc_top xcheck place-iqc_branch check-floorplan-iqc_branch \
-	equiv-place-iqc_branch early-iqc_branch synth-iqc_top equiv-iqc_top early-iqc_top \
-	model-test-ru_id function-iqc_top_ru_id mutants-iqc_top_ru_id coverage-iqc_top_ru_id xcheck-iqc_top_ru_id \
-	synth-iqc_top_ru_id equiv-iqc_top_ru_id early-iqc_top_ru_id \
-	$(GRADE_CI_STEPS)
+# Needs of the CI steps
+# The kit and the RU_ID copy are shared, so each is made once, ahead of the steps that read it.
+# The mutant runs take MUTANT_JOBS cores.
+$(foreach step,model-test-ru_id function-iqc_top_ru_id mutants-iqc_top_ru_id coverage-iqc_top_ru_id \
+	xcheck-iqc_top_ru_id ru-id-983,$(eval ci.$(step).after := ru_id-source))
+$(foreach step,place-iqc_branch place-iqc_branch_983 synth-iqc_top synth-iqc_top_983,$(eval ci.$(step).after := kit))
+ci.synth-iqc_top_ru_id.after := kit ru_id-source
+$(foreach level,iqc_branch iqc_branch_983,$(foreach step,check-floorplan equiv-place early,$(eval ci.$(step)-$(level).after := place-$(level))))
+$(foreach level,iqc_top iqc_top_ru_id iqc_top_983,$(foreach step,equiv early,$(eval ci.$(step)-$(level).after := synth-$(level))))
+$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(eval ci.mutants-$(level).cores := $(MUTANT_JOBS)))
+ci.proofs-broken.after := proofs
+ci.reset-step-skip.after := reset-step-iqc_branch_983-rtl
 
 ci:
-	+@$(call run_steps,$(CI_STEPS))
+	+@$(call run_steps,ci,$(CI_STEPS))
 
-# Sign-off: both levels to GDS through the ECO round, the partition's whole sign-off, then the
-# top's on the partition's views and report, then our own checks on the final layouts; then the
-# RU_ID change on release 1.2's top, its whole sign-off, the partition's gate runs and proofs on
-# its patched copy, and our own checks of it
-SIGNOFF_STEPS := final-iqc_top signoff-iqc_branch signoff-iqc_top $(CHECKS) \
-	final-iqc_top_ru_id signoff-iqc_top_ru_id gate-ru_id proofs-ru_id $(patsubst check-%,eco-check-%,$(ECO_CHECKS))
-
-# One own check of the RU_ID change, as a step of its own
-eco-check-%:
-	$(MAKE) --no-print-directory CHECK_TOP=iqc_top_ru_id CHECK_STAGE=final check-$*
-
-signoff:
-	+@$(call run_steps,$(SIGNOFF_STEPS),CHECK_STAGE=final)
-
-# Speed grade 983: both levels to GDS, the partition's whole sign-off and the top's, then our own
-# checks of both grade levels on their final layouts, the reset sweeps on RTL and netlists,
-# release 1.3's RU_ID tests on the grade's top and the lockstep runs
+# Sign-off of release 1.4
+# All five levels to GDS, release 1.3's RU_ID change included; each level's whole sign-off; then
+# every own check of both partitions and the three tops on their final layouts; the four-state
+# reset runs, the reset sweeps on the grade's RTL and netlists, the RU_ID change's gate runs and
+# proofs on its copy, release 1.3's RU_ID tests on the grade's top, and the lockstep runs.
 GRADE_CHECKS := check-scan-shift-iqc_branch_983 check-scan-shift-iqc_top_983 check-layout-iqc_branch_983 \
 	check-layout-iqc_top_983 check-utilization-iqc_branch_983 check-utilization-iqc_top_983 \
 	check-clock-arrival-iqc_branch_983 check-clock-arrival-flat check-flat-timing check-ir-split check-idle-power \
 	check-top-power check-rc-fit-iqc_branch_983 check-rc-fit-iqc_top_983 check-stage-margins-iqc_branch_983 \
 	check-stage-margins-iqc_top_983 check-spares-iqc_top_983
-GRADE_STEPS := final-iqc_top_983 signoff-iqc_branch_983 signoff-iqc_top_983 \
-	$(patsubst check-%,grade-check-%,$(GRADE_CHECKS)) reset-step reset-step-skip ru-id-983 lockstep
 
-# The bound on the top's own power at full load is release 1.3's 8.407 mW, scaled by 983.04/800,
-# plus 10%, as the limits take the power of both levels.
+# The bound on the grade top's own power at full load is release 1.3's 8.407 mW, scaled by
+# 983.04/800, plus 10%, as the limits take the power of both levels.
 GRADE_TOP_POWER_MAX_MW := 11.36
 
-# One own check of the grade, as a step of its own
+# One own check of the RU_ID change or of the grade, as a step of its own
+eco-check-%:
+	$(MAKE) --no-print-directory CHECK_TOP=iqc_top_ru_id CHECK_STAGE=final check-$*
+
 grade-check-%:
 	$(MAKE) --no-print-directory CHECK_TOP=iqc_top_983 CHECK_STAGE=final TOP_POWER_MAX_MW=$(GRADE_TOP_POWER_MAX_MW) check-$*
 
-grade983:
-	+@$(call run_steps,$(GRADE_STEPS),CHECK_STAGE=final)
+SIGNOFF_STEPS := kit final-iqc_top final-iqc_top_ru_id final-iqc_top_983 \
+	signoff-iqc_branch signoff-iqc_top signoff-iqc_top_ru_id signoff-iqc_branch_983 signoff-iqc_top_983 \
+	$(CHECKS) $(patsubst check-%,eco-check-%,$(ECO_CHECKS)) $(patsubst check-%,grade-check-%,$(GRADE_CHECKS)) \
+	xcheck xcheck-iqc_top_ru_id xcheck-iqc_top_983 gate-ru_id proofs-ru_id ru-id-983 lockstep reset-step reset-step-skip
 
-# Release 1.4: release 1.3's three levels beside speed grade 983's two
-# Every step of make signoff and make grade983, then the release run of all five levels on the
-# same build, then the hand-offs of release 1.3's top and the grade's top, each with its read-back.
-RELEASE_1.4_LEVELS := $(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS)
-RELEASE_STEPS := $(SIGNOFF_STEPS) $(GRADE_STEPS) $(addprefix release-,$(RELEASE_1.4_LEVELS)) \
-	handoff-iqc_top_ru_id handoff-readback-iqc_top_ru_id handoff-iqc_top_983 handoff-readback-iqc_top_983
+# Needs of the sign-off steps
+# A top's run reads its partition's report, and the own checks read the extraction and the reports
+# of the whole runs. Checks of one top that make the same file on the way run one after another.
+$(foreach step,final-iqc_top final-iqc_top_983,$(eval signoff.$(step).after := kit))
+signoff.final-iqc_top_ru_id.after := final-iqc_top
+$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(eval signoff.signoff-$(level).pool := signoff))
+signoff.signoff-iqc_branch.after := final-iqc_top
+signoff.signoff-iqc_top.after := final-iqc_top signoff-iqc_branch
+signoff.signoff-iqc_top_ru_id.after := final-iqc_top_ru_id signoff-iqc_branch
+signoff.signoff-iqc_branch_983.after := final-iqc_top_983
+signoff.signoff-iqc_top_983.after := final-iqc_top_983 signoff-iqc_branch_983
+$(foreach step,$(CHECKS),$(eval signoff.$(step).after := signoff-iqc_top))
+$(foreach step,$(ECO_CHECKS),$(eval signoff.eco-$(step).after := signoff-iqc_top_ru_id))
+$(foreach step,$(GRADE_CHECKS),$(eval signoff.grade-$(step).after := signoff-iqc_top_983))
+signoff.check-top-power.after += check-idle-power
+signoff.eco-check-top-power.after += eco-check-idle-power
+signoff.grade-check-top-power.after += grade-check-idle-power
+signoff.check-flat-timing.after += check-clock-arrival-flat
+signoff.eco-check-flat-timing.after += eco-check-clock-arrival-flat
+signoff.grade-check-flat-timing.after += grade-check-clock-arrival-flat
+signoff.check-scan-shift-iqc_top.after += check-scan-shift-iqc_branch
+signoff.grade-check-scan-shift-iqc_top_983.after += grade-check-scan-shift-iqc_branch_983
+signoff.xcheck-iqc_top_ru_id.after := final-iqc_top_ru_id
+$(foreach step,gate-ru_id proofs-ru_id ru-id-983,$(eval signoff.$(step).after := final-iqc_top_ru_id))
+signoff.xcheck-iqc_top_983.after := final-iqc_top_983
+signoff.reset-step.after := final-iqc_top_983
+signoff.reset-step-skip.after := reset-step
 
+signoff:
+	+@$(call run_steps,signoff,$(SIGNOFF_STEPS),CHECK_STAGE=final)
+
+# Release runs of all five levels on the build that make signoff judged
+RELEASE_LEVELS := $(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS)
+
+release:
+	+@$(call run_steps,release,$(addprefix release-,$(RELEASE_LEVELS)))
+
+# Release 1.4: make signoff, then make release and make handoff on the same build
 release-1.4:
-	+@$(call run_steps,$(RELEASE_STEPS),CHECK_STAGE=final)
+	+$(MAKE) --no-print-directory signoff
+	+$(MAKE) --no-print-directory release
+	+$(MAKE) --no-print-directory handoff
 
 # Take a build folder made before the stamps existed as built from this checkout: every stamp is
 # written and dated 1970, so only a later change of an input rebuilds.
@@ -452,5 +348,5 @@ adopt-build: $(STAMPS)
 clean:
 	rm -rf $(BUILD_DIR)/*
 
-.PHONY: all model-test cases unit ci signoff grade983 release-1.4 ru-id-983 release signoff-excerpts adopt-build clean early-iqc_branch \
+.PHONY: all model-test cases unit ci signoff release-1.4 ru-id-983 release signoff-excerpts adopt-build clean early-iqc_branch \
 	early-iqc_top early-iqc_top_ru_id

@@ -285,10 +285,10 @@ HANDOFF_FILES := $(call handoff_files,$(HANDOFF_LEVELS))
 
 # The hand-off itself
 # The path check runs on the finished folder: no view may load or name a file outside it.
-handoff:
+handoff-folder:
 	$(if $(filter $(HANDOFF_TOP),$(HANDOFF_TOPS)),,$(error HANDOFF_TOP is $(HANDOFF_TOP), which is none of $(HANDOFF_TOPS)))
 	+@$(MAKE) --no-print-directory -q $(HANDOFF_LAYOUTS) || \
-	{ echo "handoff: the final layouts are out of date with this checkout; run make signoff or make grade983 first"; exit 1; }
+	{ echo "handoff: the final layouts are out of date with this checkout; run make signoff first"; exit 1; }
 	+$(MAKE) --no-print-directory handoff-views
 	CORE_CLOCK='$(call handoff_clock,$(HANDOFF_TOP))' tclsh scripts/handoff.tcl $(BUILD_DIR) $(HANDOFF_DIR) $(HANDOFF_LEVELS)
 	tclsh scripts/handoff_paths.tcl $(HANDOFF_DIR)
@@ -298,10 +298,26 @@ handoff-views: final-views-$(HANDOFF_PARTITION) final-views-$(HANDOFF_TOP) $(HAN
 
 # Hand-off and read-back of the top that the stem names, each as a step of its own
 handoff-readback-%:
-	+$(MAKE) --no-print-directory HANDOFF_TOP=$* handoff-readback
+	+$(MAKE) --no-print-directory HANDOFF_TOP=$* readback-folder
 
 handoff-%:
-	+$(MAKE) --no-print-directory HANDOFF_TOP=$* handoff
+	+$(MAKE) --no-print-directory HANDOFF_TOP=$* handoff-folder
+
+# Both releases' hand-offs, each read back, unless HANDOFF_TOP names one top
+HANDOFF_STEPS := handoff-iqc_top_ru_id handoff-readback-iqc_top_ru_id handoff-iqc_top_983 handoff-readback-iqc_top_983
+handoff.handoff-readback-iqc_top_ru_id.after := handoff-iqc_top_ru_id
+handoff.handoff-readback-iqc_top_983.after := handoff-iqc_top_983
+
+ifeq ($(origin HANDOFF_TOP),command line)
+handoff: handoff-folder
+handoff-readback: readback-folder
+else
+handoff:
+	+@$(call run_steps,handoff,$(HANDOFF_STEPS))
+
+handoff-readback:
+	+@$(call run_steps,handoff_readback,$(filter handoff-readback-%,$(HANDOFF_STEPS)))
+endif
 
 # Read-back of the hand-off
 # Each level, mode and corner is timed in a session of its own from the hand-off folder, and its
@@ -322,7 +338,7 @@ readback_run = rm -f $(READBACK_DIR)/$(1).txt; \
 	if grep -q '^handoff_readback: worst' $(READBACK_DIR)/$(1).log; then \
 	sed -n 's/^handoff_readback: worst/$(1): worst/p' $(READBACK_DIR)/$(1).log; else tail -5 $(READBACK_DIR)/$(1).log; fi;
 
-handoff-readback:
+readback-folder:
 	test -f $(HANDOFF_DIR)/manifest.csv || { echo "handoff-readback: no hand-off in $(HANDOFF_DIR); run make handoff first"; exit 1; }
 	mkdir -p $(READBACK_DIR)
 	@$(foreach run,$(READBACK_RUNS),$(call readback_run,$(run)))
@@ -330,4 +346,4 @@ handoff-readback:
 	> $(READBACK_DIR)/summary.txt; \
 	code=$$?; cat $(READBACK_DIR)/summary.txt; test $$code -eq 0
 
-.PHONY: handoff handoff-views handoff-readback
+.PHONY: handoff handoff-folder handoff-views handoff-readback readback-folder

@@ -334,7 +334,8 @@ check-stage-margins-%: $(CHECKS_DIR)/%/endpoints_extracted.rpt scripts/stage_mar
 	$(CHECKS_DIR)/%/fitted_rc.tcl $(CHECKS_DIR)/%/endpoints_extracted.rpt
 
 # The top's own registers are part of the flat hierarchy, whose clock arrival is the target.
-CHECKS := check-scan-shift-iqc_branch check-scan-shift-iqc_top check-utilization-iqc_branch \
+CHECKS := check-scan-shift-iqc_branch check-scan-shift-iqc_top check-layout-iqc_branch check-layout-iqc_top \
+	check-utilization-iqc_branch \
 	check-utilization-iqc_top check-clock-arrival-iqc_branch check-clock-arrival-flat \
 	check-flat-timing check-ir-split check-idle-power check-top-power check-rc-fit-iqc_branch \
 	check-rc-fit-iqc_top check-stage-margins-iqc_branch check-stage-margins-iqc_top check-spares-iqc_top

@@ -96,6 +96,11 @@ module iqc_top_tb;
   longint ring_cycle = 0;
   logic [2:0] core_seen = 3'b000;
   logic [2:0] ring_seen = 3'b000;
+  real core_rise_ns = -1.0;
+  real ring_rise_ns = -1.0;
+
+  // Reset starts of each kind in each core cycle of the transfer sweep
+  int transfer_starts [2][$];
 
   // Models, one per branch
   iqc_scoreboard board [BRANCHES];
@@ -104,6 +109,7 @@ module iqc_top_tb;
   // Branch input drivers
   sample_t stimulus [BRANCHES][$];
   sample_t driven [BRANCHES];
+  sample_t deferred [BRANCHES][$];
 
   // Stream monitor
   int ready_percent;
@@ -172,6 +178,17 @@ module iqc_top_tb;
 
     task ring_cycles(input int count);
       repeat (count) @(posedge ring_clk);
+    endtask
+
+    // Returns a quarter period after core edge number target, once the models have taken it
+    task after_edge(input longint target);
+      while (cycle < target) begin
+        @(posedge core_clk);
+        #(period_ns * 0.25 * 1ns);
+      end
+      if (cycle != target) begin
+        fail($sformatf("a step planned after edge %0d came at edge %0d", target, cycle));
+      end
     endtask
 
     // A beat once offered is held until it moves
@@ -540,6 +557,57 @@ module iqc_top_tb;
       ring_rst_n = 1'b1;
     endtask
 
+    // Core reset of the minimum length whose release falls at release_phase of a core cycle,
+    // counted from the rising edge
+    task core_reset_at(input real release_phase);
+      real start_phase;
+      start_phase = release_phase - (40.0 / period_ns - $floor(40.0 / period_ns));
+      if (start_phase < 0.05) begin
+        start_phase = start_phase + 1.0;
+      end
+      @(posedge core_clk);
+      #(period_ns * start_phase * 1ns);
+      core_rst_n = 1'b0;
+      #(40.0 * 1ns);
+      core_rst_n = 1'b1;
+    endtask
+
+    // Samples drawn at a release go into the queue only after edge 1. They are drawn at the
+    // release itself so that the random stream keeps the order it had when they were queued there.
+    function void defer_inputs();
+      for (int b = 0; b < BRANCHES; b++) begin
+        deferred[b] = stimulus[b];
+        stimulus[b].delete();
+      end
+    endfunction
+
+    function void queue_deferred(input int idle);
+      for (int b = 0; b < BRANCHES; b++) begin
+        push_idle(b, idle);
+        foreach (deferred[b][i]) begin
+          stimulus[b].push_back(deferred[b][i]);
+        end
+        deferred[b].delete();
+      end
+    endfunction
+
+    // The burst queued for edge target after a core release must start in every model at that
+    // edge, and is taken only when the configuration is in force again
+    function void check_reset_burst(input longint first_edge, input longint target, input logic taken);
+      for (int b = 0; b < BRANCHES; b++) begin
+        if (model[b].start_edge < first_edge) begin
+          fail($sformatf("branch %0d: the burst meant for edge %0d after the release had not started by then", b,
+                         target - first_edge + 1));
+        end else if (model[b].start_edge != target) begin
+          fail($sformatf("branch %0d: the burst meant for edge %0d after the release started at edge %0d", b,
+                         target - first_edge + 1, model[b].start_edge - first_edge + 1));
+        end else if (model[b].accepted != taken) begin
+          fail($sformatf("branch %0d: the burst at edge %0d after the release was %s", b, target - first_edge + 1,
+                         taken ? "dropped" : "taken"));
+        end
+      end
+    endfunction
+
     task both_resets(input real length_ns);
       @(posedge core_clk);
       #(period_ns * 0.25 * 1ns);
@@ -815,22 +883,29 @@ module iqc_top_tb;
     task test_resets();
       logic [31:0] flits [$];
       logic [31:0] replies [$];
+      longint first_edge;
       power_on();
       choose_carriers(3);
       configure_all();
       traffic_check(6);
 
-      // Core reset alone in mid-traffic, and a burst sampled at the third edge after it. That
-      // burst finds the core's configuration still cleared, so it is dropped.
+      // Core reset alone in mid-traffic, and a burst sampled at edge 3 after it, where edge 1 is
+      // the first rising edge that samples the reset high. That burst finds the core's
+      // configuration still cleared, so it is dropped.
       push_full_load(12);
       core_cycles(150);
       core_reset(40.0);
+      first_edge = cycle + 1;
       for (int b = 0; b < BRANCHES; b++) begin
         stimulus[b].delete();
-        push_idle(b, 2);
         push_burst(b, carriers[b][0]);
       end
-      core_cycles(40);
+      defer_inputs();
+      after_edge(first_edge);
+      queue_deferred(1);
+      after_edge(first_edge + 2);
+      check_reset_burst(first_edge, first_edge + 2, 1'b0);
+      core_cycles(37);
       wait_config_idle();
       apply_config_to_models();
       check_ring_registers();
@@ -931,6 +1006,45 @@ module iqc_top_tb;
       check_status();
       flits.delete();
       replies.delete();
+
+      // Both sides of the edge at which the configuration returns, with the release in the
+      // first and in the second half of a cycle
+      reset_release_case(0.25, 3);
+      reset_release_case(0.25, 4);
+      reset_release_case(0.75, 3);
+      reset_release_case(0.75, 4);
+      check_status();
+    endtask
+
+    // A core reset alone in mid-traffic, released at release_phase of a cycle, and a burst whose
+    // first sample is sampled at edge target after the release. The ring node raised its request
+    // during the reset, so the configuration is in force again from edge 4. A burst at edge 3 is
+    // dropped and one at edge 4 is taken.
+    task reset_release_case(input real release_phase, input int target);
+      longint first_edge;
+      push_full_load(6);
+      core_cycles(100);
+      core_reset_at(release_phase);
+      first_edge = cycle + 1;
+      for (int b = 0; b < BRANCHES; b++) begin
+        stimulus[b].delete();
+      end
+      after_edge(first_edge);
+      for (int b = 0; b < BRANCHES; b++) begin
+        push_idle(b, target - 2);
+        push_burst(b, carriers[b][0]);
+      end
+      after_edge(first_edge + 2);
+      if (target == 4) begin
+        apply_config_to_models();
+      end
+      after_edge(first_edge + target - 1);
+      check_reset_burst(first_edge, first_edge + target - 1, target == 4);
+      core_cycles(40);
+      wait_config_idle();
+      apply_config_to_models();
+      check_ring_registers();
+      traffic_check(2);
     endtask
 
     // Resets at every offset through a configuration transfer
@@ -940,13 +1054,23 @@ module iqc_top_tb;
       choose_carriers(2);
       configure_all();
       traffic_check(2);
-      // One reset per core cycle over about ten ring cycles from the write, which covers the
-      // whole four-phase transfer on both sides
-      offsets = 84;
+      // One reset per core cycle over ten and a half ring cycles from the write's arrival at its
+      // node, which covers the whole four-phase transfer on both sides. Each start is a quarter
+      // period after a core edge counted from the launching ring edge, because the phase between
+      // the clocks drifts at a period that does not divide 10 ns.
+      offsets = int'($floor(105.0 / period_ns + 0.5));
+      for (int kind = 0; kind < 2; kind++) begin
+        transfer_starts[kind].delete();
+        repeat (offsets) begin
+          transfer_starts[kind].push_back(0);
+        end
+      end
       for (int kind = 0; kind < 2; kind++) begin
         for (int k = 0; k < offsets; k++) begin
           int branch;
           int carrier;
+          int arrival;
+          longint launch_edge;
           logic [31:0] flits [$];
           branch = (k + 3 * kind) % BRANCHES;
           carrier = (2 * branch + 7) % CARRIERS;
@@ -955,7 +1079,10 @@ module iqc_top_tb;
           ring_received.delete();
           @(negedge ring_clk);
           ring_send.push_back({1'b1, flits[0]});
-          #((real'(branch + FIRST_BRANCH_HOP + 1) * 10.0 + real'(k) * 1.25 + 0.1) * 1ns);
+          launch_edge = cycle;
+          arrival = int'($floor((real'(branch + FIRST_BRANCH_HOP + 1) * 10.0 + 0.1) / period_ns));
+          after_edge(launch_edge + arrival + k);
+          count_transfer_start(kind, int'(cycle - launch_edge) - arrival);
           if (kind == 0) begin
             core_rst_n = 1'b0;
             #(40.0 * 1ns);
@@ -993,7 +1120,38 @@ module iqc_top_tb;
         end
       end
       check_status();
+      report_transfer_starts();
     endtask
+
+    function void count_transfer_start(input int kind, input int index);
+      if (index < 0 || index >= transfer_starts[kind].size()) begin
+        fail($sformatf("a transfer step started in cycle %0d of a sweep of %0d", index, transfer_starts[kind].size()));
+      end else begin
+        transfer_starts[kind][index]++;
+      end
+    endfunction
+
+    function void report_transfer_starts();
+      for (int kind = 0; kind < 2; kind++) begin
+        int covered;
+        string missing;
+        covered = 0;
+        missing = "";
+        foreach (transfer_starts[kind][c]) begin
+          if (transfer_starts[kind][c] > 0) begin
+            covered++;
+          end else begin
+            missing = {missing, $sformatf(" %0d", c)};
+          end
+        end
+        $display("transfer %s: %0d of %0d core cycles of the sweep got a reset start (cycles 0 to %0d %s)",
+                 (kind == 0) ? "core" : "ring", covered, transfer_starts[kind].size(), transfer_starts[kind].size() - 1,
+                 "after the write reaches its node");
+        if (covered != transfer_starts[kind].size()) begin
+          fail($sformatf("transfer %s: no reset start in cycle%s", (kind == 0) ? "core" : "ring", missing));
+        end
+      end
+    endfunction
 
     // R5: each kind of malformed burst, followed at once by back-to-back bursts of other carriers
     task test_malformed();
@@ -1175,8 +1333,84 @@ module iqc_top_tb;
       traffic_check(4);
     endtask
 
+    // Returns a quarter period after core edge number target
+    task after_core_edge(input longint target);
+      while (cycle < target) begin
+        @(posedge core_clk);
+        #(period_ns * 0.25 * 1ns);
+      end
+      if (cycle != target) begin
+        fail($sformatf("a step planned after edge %0d came at edge %0d", target, cycle));
+      end
+    endtask
+
+    typedef enum {
+      GATE_CLOSED,
+      STRAY_AT_REQUEST,
+      STRAY_BEFORE_REQUEST
+    } probe_wake_t;
+
+    // A CARRIER_ENABLE write to one branch that flips carrier, and a burst of that carrier whose
+    // first sample is sampled at edge k+2+offset, where edge k sees the request. The new enable is
+    // in force from edge k+3 with the gate closed, and from edge k+2 with the gate held open by a
+    // stray sample at edge k or 4 to 7 edges before it. The earlier stray holds the gate open that
+    // long only with the full hold of 8 cycles after it.
+    task config_probe(input int branch, input int carrier, input probe_wake_t wake, input int offset);
+      logic [31:0] flits [$];
+      logic [31:0] replies [$];
+      int hop = branch + FIRST_BRANCH_HOP;
+      longint stray_edge = 0;
+      longint seen_edge = 0;
+      longint force_edge = 0;
+
+      drain(1000);
+      wait_config_idle();
+      core_cycles(16);
+      enable_register[branch][carrier] = ~enable_register[branch][carrier];
+      flits.push_back(make_flit(1'b1, hop, REG_CARRIER_ENABLE, enable_register[branch]));
+      fork
+        begin
+          ring_batch(flits, replies);
+        end
+        begin
+          // Every node registers the flit, so the node at hop h performs the write at the
+          // (h+1)th ring edge and raises the request at the next one.
+          wait (ring_in_valid === 1'b1);
+          repeat (hop + 1) @(posedge ring_clk);
+          if (wake == STRAY_BEFORE_REQUEST) begin
+            stray_edge = cycle + 5;
+            after_core_edge(stray_edge - 1);
+            push_samples(branch, (carrier + 8) % CARRIERS, 1, 1'b0);
+          end
+          @(posedge ring_clk);
+          seen_edge = cycle + 2;
+          force_edge = seen_edge + ((wake == GATE_CLOSED) ? 3 : 2);
+          if (wake == STRAY_AT_REQUEST) begin
+            after_core_edge(seen_edge - 1);
+            push_samples(branch, (carrier + 8) % CARRIERS, 1, 1'b0);
+          end
+          if (wake == STRAY_BEFORE_REQUEST && (seen_edge - stray_edge < 4 || seen_edge - stray_edge > 7)) begin
+            fail($sformatf("branch %0d: stray sample at edge %0d, %0d edges before the request at edge %0d", branch,
+                           stray_edge, seen_edge - stray_edge, seen_edge));
+          end
+          after_core_edge(seen_edge + 1 + offset);
+          push_burst(branch, carrier);
+          after_core_edge(force_edge - 1);
+          apply_config_to_models();
+        end
+      join
+      if (!reply_ok(flits[0], replies[0], 1'b1)) begin
+        fail($sformatf("CARRIER_ENABLE write %h came back as %h", flits[0], replies[0]));
+      end
+      drain(1000);
+    endtask
+
     // R2, R10 and an enable while a write-back is pending
     task test_gate();
+      probe_wake_t probe_wakes [6] = '{GATE_CLOSED, GATE_CLOSED, STRAY_AT_REQUEST, STRAY_AT_REQUEST,
+                                       STRAY_BEFORE_REQUEST, STRAY_BEFORE_REQUEST};
+      int probe_offsets [6] = '{0, 1, 0, -1, 0, -1};
+
       power_on();
       choose_carriers(3);
       configure_all();
@@ -1298,6 +1532,16 @@ module iqc_top_tb;
         drain(1000);
       end
       check_status();
+
+      // The configuration probe of every branch, whose node is one ring hop further on each time.
+      // Each kind of probe runs twice, so the carrier is enabled at the edge once and disabled once.
+      for (int b = 0; b < BRANCHES; b++) begin
+        for (int i = 0; i < 6; i++) begin
+          config_probe(b, (2 * b + 5) % CARRIERS, probe_wakes[i], probe_offsets[i]);
+          config_probe(b, (2 * b + 5) % CARRIERS, probe_wakes[i], probe_offsets[i]);
+        end
+      end
+      check_status();
     endtask
 
     // Full load with st_tready held low for a while, then a closing round that makes every
@@ -1383,6 +1627,22 @@ module iqc_top_tb;
         end
       end
     join_none
+  end
+
+  // A ring edge on a core edge would leave what each side samples to the order in which the
+  // simulator runs the two, so a seed and period that give one are refused
+  always @(posedge core_clk) begin
+    core_rise_ns = $realtime;
+    if (started && core_rise_ns == ring_rise_ns) begin
+      run.fail("a ring edge meets a core edge at this seed and period");
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    ring_rise_ns = $realtime;
+    if (started && ring_rise_ns == core_rise_ns) begin
+      run.fail("a ring edge meets a core edge at this seed and period");
+    end
   end
 
   // Model update at the edge that samples the inputs. A port takes a transfer from the
@@ -1523,7 +1783,13 @@ module iqc_top_tb;
     last_message_cycle = 0;
     window_armed = 1'b0;
     file_compare = 1'b0;
+    core_rise_ns = -1.0;
+    ring_rise_ns = -1.0;
+    for (int kind = 0; kind < 2; kind++) begin
+      transfer_starts[kind].delete();
+    end
     for (int b = 0; b < BRANCHES; b++) begin
+      deferred[b].delete();
       driven[b] = IDLE_SAMPLE;
       bi_valid[b] = 1'b0;
       bi_first[b] = 1'b0;

@@ -477,7 +477,7 @@ diff -ruN a/tb/iqc_tb_pkg.sv b/tb/iqc_tb_pkg.sv
 diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
 --- a/tb/iqc_top_tb.sv
 +++ b/tb/iqc_top_tb.sv
-@@ -143,6 +143,11 @@
+@@ -149,6 +149,11 @@
    logic [15:0] scratch [NODES];
    logic [15:0] enable_register [BRANCHES];
    logic [7:0] profile_register [BRANCHES][CARRIERS];
@@ -489,7 +489,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
  
    // Carriers that the traffic generators use
    int carriers [BRANCHES][$];
-@@ -211,13 +216,20 @@
+@@ -228,13 +233,20 @@
          fail($sformatf("eCPRI header %h not 10 00 00 29 .. .. .. 80", message_bytes[63:0]));
          return;
        end
@@ -513,7 +513,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
        if (file_compare) begin
          compare_file(branch);
        end
-@@ -555,6 +567,7 @@
+@@ -623,6 +635,7 @@
        for (int n = 0; n < NODES; n++) begin
          scratch[n] = 16'd0;
        end
@@ -521,7 +521,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
        for (int b = 0; b < BRANCHES; b++) begin
          enable_register[b] = 16'd0;
          for (int c = 0; c < CARRIERS; c++) begin
-@@ -563,6 +576,42 @@
+@@ -631,6 +644,42 @@
        end
      endfunction
  
@@ -564,7 +564,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
      // Read back every configuration register of every branch
      task check_ring_registers();
        logic [31:0] flits [$];
-@@ -618,7 +667,11 @@
+@@ -686,7 +735,11 @@
        real slowest;
  
        power_on();
@@ -577,7 +577,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
  
        choose_carriers(3);
        configure_all();
-@@ -669,20 +722,40 @@
+@@ -737,20 +790,40 @@
        check_status();
      endtask
  
@@ -621,7 +621,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
  
        for (int i = 0; i < BRANCHES * 17; i++) begin
          config_lines[i] = 16'hFFFF;
-@@ -716,11 +789,11 @@
+@@ -784,11 +857,11 @@
        for (int i = 0; i < MESSAGE_LINES; i++) begin
          message_lines[i] = {152{1'b1}};
        end
@@ -635,7 +635,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
  
        file_compare = 1'b1;
        for (int i = 0; i < count; i++) begin
-@@ -769,7 +842,10 @@
+@@ -837,7 +910,10 @@
      endtask
  
      task test_random();
@@ -646,7 +646,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
        choose_carriers(2 + seed % 3);
        configure_all();
  
-@@ -794,9 +870,15 @@
+@@ -862,9 +938,15 @@
            end
          end
        end
@@ -662,7 +662,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
        end
        wait_inputs_sent();
        ready_percent = 100;
-@@ -810,16 +892,34 @@
+@@ -878,17 +960,35 @@
        end
        drain(4000);
        check_status();
@@ -684,6 +684,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
        logic [31:0] flits [$];
        logic [31:0] replies [$];
 +      logic [UNIT_ID_BITS-1:0] unit_id;
+       longint first_edge;
        power_on();
        choose_carriers(3);
        configure_all();
@@ -694,10 +695,10 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
 +      set_unit_id(unit_id);
 +      traffic_check(2);
 +
-       // Core reset alone in mid-traffic, and a burst sampled at the third edge after it. That
-       // burst finds the core's configuration still cleared, so it is dropped.
-       push_full_load(12);
-@@ -834,6 +934,7 @@
+       // Core reset alone in mid-traffic, and a burst sampled at edge 3 after it, where edge 1 is
+       // the first rising edge that samples the reset high. That burst finds the core's
+       // configuration still cleared, so it is dropped.
+@@ -909,6 +1009,7 @@
        wait_config_idle();
        apply_config_to_models();
        check_ring_registers();
@@ -705,7 +706,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
        traffic_check(6);
        check_status();
  
-@@ -863,6 +964,13 @@
+@@ -938,6 +1039,13 @@
        ring_received.delete();
        scratch[NODES - 1] = 16'h2222;
        check_scratch();
@@ -719,7 +720,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
        drain(4000);
        wait_config_idle();
        apply_config_to_models();
-@@ -890,12 +998,14 @@
+@@ -965,12 +1073,14 @@
            wait_config_idle();
            apply_config_to_models();
            check_ring_registers();
@@ -734,7 +735,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
            // The defaults are in force: a burst of a formerly enabled carrier is dropped
            for (int b = 0; b < BRANCHES; b++) begin
              push_burst(b, carriers[b][0]);
-@@ -937,6 +1047,7 @@
+@@ -1051,6 +1161,7 @@
      task test_transfer();
        int offsets;
        power_on();
@@ -742,16 +743,17 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
        choose_carriers(2);
        configure_all();
        traffic_check(2);
-@@ -993,13 +1104,18 @@
-         end
+@@ -1121,6 +1232,9 @@
        end
        check_status();
+       report_transfer_starts();
 +
 +      // The ring resets cleared RU_ID and left the headers at the ID of the last core reset
 +      check_unit_id();
      endtask
  
-     // R5: each kind of malformed burst, followed at once by back-to-back bursts of other carriers
+     function void count_transfer_start(input int kind, input int index);
+@@ -1157,7 +1271,9 @@
      task test_malformed();
        int lengths [4] = '{1, 7, 16, 31};
        power_on();
@@ -762,7 +764,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
        choose_carriers(3);
        configure_all();
        traffic_check(3);
-@@ -1071,6 +1187,7 @@
+@@ -1229,6 +1345,7 @@
        logic [31:0] flits [$];
        logic [31:0] replies [$];
        logic [31:0] reply;
@@ -770,7 +772,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
        power_on();
  
        for (int n = 0; n < NODES; n++) begin
-@@ -1136,6 +1253,40 @@
+@@ -1294,6 +1411,40 @@
          fail($sformatf("unknown top register reads %h", replies[4]));
        end
  
@@ -811,7 +813,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
        // While the core is in reset every branch refuses: done clear, hop 15 at the refusing
        // node, then one less at each later node. The top node still performs.
        @(posedge core_clk);
-@@ -1148,6 +1299,8 @@
+@@ -1306,6 +1457,8 @@
          flits.push_back(make_flit(1'b0, b + FIRST_BRANCH_HOP, REG_CONFIG_BUSY, 16'h0000));
        end
        flits.push_back(make_flit(1'b0, 0, REG_SCRATCH, 16'd0));
@@ -820,7 +822,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
        ring_batch(flits, replies);
        for (int b = 0; b < BRANCHES; b++) begin
          for (int i = 0; i < 2; i++) begin
-@@ -1162,12 +1315,20 @@
+@@ -1320,12 +1473,20 @@
        if (!reply_ok(flits[16], replies[16], 1'b0) || replies[16][15:0] != scratch[0]) begin
          fail($sformatf("top SCRATCH read during core reset came back as %h", replies[16]));
        end
@@ -841,7 +843,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
  
        // Traffic after all of it
        choose_carriers(2);
-@@ -1320,6 +1481,7 @@
+@@ -1564,6 +1725,7 @@
      // R6: st_tready low short of the queue's capacity and past it at full load, then released
      task test_drops();
        power_on();
@@ -849,7 +851,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
        choose_carriers(3);
        carriers[0].delete();
        carriers[0].push_back(0);
-@@ -1355,6 +1517,19 @@
+@@ -1599,6 +1761,19 @@
  
    iqc_top_sequences run = new;
  
@@ -869,7 +871,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
    // Clocks: the ring clock has an odd phase that the seed moves
    initial begin
      core_clk = 1'b0;
-@@ -1362,7 +1537,7 @@
+@@ -1606,7 +1781,7 @@
      period_ns = 1.25;
      seed = 1;
      test_name = "workload";
@@ -878,7 +880,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
      void'($value$plusargs("cases=%s", cases_folder));
      void'($value$plusargs("period_ns=%f", period_ns));
      void'($value$plusargs("seed=%d", seed));
-@@ -1406,6 +1581,9 @@
+@@ -1666,6 +1841,9 @@
          model[b].step(driven[b]);
        end
      end
@@ -888,7 +890,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
      core_seen = {core_seen[1:0], core_rst_n};
    endfunction
  
-@@ -1520,6 +1698,8 @@
+@@ -1780,6 +1958,8 @@
      beat_index = 0;
      offered = 1'b0;
      messages_seen = 0;
@@ -897,7 +899,7 @@ diff -ruN a/tb/iqc_top_tb.sv b/tb/iqc_top_tb.sv
      last_message_cycle = 0;
      window_armed = 1'b0;
      file_compare = 1'b0;
-@@ -1553,8 +1733,8 @@
+@@ -1819,8 +1999,8 @@
      endcase
  
      run.core_cycles(50);
