@@ -226,10 +226,11 @@ signoff-excerpts:
 # Steps of ci, signoff, release and handoff
 # Each step is a make of its own, started by scripts/run_steps.py once the steps that it names
 # after .after have passed, within STEP_CORES cores. A step takes THREADS threads, or the count in
-# its .threads. Whole sign-off runs form the pool 'signoff': one runs at a time, because each
-# rewrites runs/signoff.csv. A step whose need failed is not run and counts as failed. The last
+# its .threads. Whole sign-off runs take SIGNOFF_THREADS and form the pool 'signoff': one runs at
+# a time, because each rewrites runs/signoff.csv. A step whose need failed is not run and counts as failed. The last
 # lines give the wall time and the counts, and BUILD_DIR/steps/NAME/summary.txt each step's time.
 STEP_CORES ?= $(shell nproc)
+SIGNOFF_THREADS ?= $(THREADS)
 empty :=
 space := $(empty) $(empty)
 step_spec = $(2)$(if $(strip $($(1).$(2).after)),:$(subst $(space),+,$(strip $($(1).$(2).after))))$(if $($(1).$(2).pool),@$($(1).$(2).pool))$(if $($(1).$(2).cores),%$($(1).$(2).cores))$(if $($(1).$(2).threads),^$($(1).$(2).threads))
@@ -302,7 +303,8 @@ SIGNOFF_STEPS := kit final-iqc_top final-iqc_top_ru_id final-iqc_top_983 \
 # of the whole runs. Checks of one top that make the same file on the way run one after another.
 $(foreach step,final-iqc_top final-iqc_top_983,$(eval signoff.$(step).after := kit))
 signoff.final-iqc_top_ru_id.after := final-iqc_top
-$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(eval signoff.signoff-$(level).pool := signoff))
+$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(eval signoff.signoff-$(level).pool := signoff)\
+	$(eval signoff.signoff-$(level).threads := $(SIGNOFF_THREADS)))
 signoff.signoff-iqc_branch.after := final-iqc_top
 signoff.signoff-iqc_top.after := final-iqc_top signoff-iqc_branch
 signoff.signoff-iqc_top_ru_id.after := final-iqc_top_ru_id signoff-iqc_branch
