@@ -180,6 +180,93 @@ foreach line $body {
     lappend lines $line
 }
 
+# Port budgets against virtual clocks
+# Timers take a -reference_pin differently. Sign-off counts a -max budget from the register's late
+# arrival and a -min budget from its early arrival, at inputs and outputs alike, where the layout
+# tool counts an output's budget from the early arrival with reconvergence credit. So each clock
+# gets two virtual clocks whose source latency is that register's arrival at this corner, late for
+# the -max budgets and early for the -min ones. Every timer takes a virtual clock's single latency
+# alike, and the budgets keep their values. The latency is set as source latency, because a layout
+# tool can drop a virtual clock's network latency once it has built a tree. Exceptions that name
+# the clock name both of its virtual clocks too, as they covered the ports' paths before.
+set virtual_clocks {}
+dict for {clock_name data} $resolved {
+    lassign [dict get $data times] early late
+    dict set virtual_clocks $clock_name -max [list ${clock_name}_late $late]
+    dict set virtual_clocks $clock_name -min [list ${clock_name}_early $early]
+}
+set clock_options {}
+set uncertainties {}
+set names_map {}
+dict for {clock_name sides} $virtual_clocks {
+    set names [list $clock_name [lindex [dict get $sides -max] 0] [lindex [dict get $sides -min] 0]]
+    lappend names_map "\[get_clocks {$clock_name}\]" "\[get_clocks {$names}\]"
+}
+
+set timed_lines {}
+set in_exception 0
+set converted 0
+foreach line $lines {
+    if {[regexp {^create_clock -name (\S+) (.*) \[get_ports \{[^\}]*\}\]$} $line -> clock_name options]} {
+        dict set clock_options $clock_name $options
+    }
+    if {[regexp {^set_clock_uncertainty ((?:-setup |-hold )?\S+) (\S+)$} $line -> uncertainty clock_name]} {
+        dict lappend uncertainties $clock_name $uncertainty
+    }
+
+    if {[regexp {^set_(false_path|multicycle_path|max_delay|min_delay|clock_groups|clock_uncertainty)\M} $line]} {
+        set in_exception 1
+    }
+    if {$in_exception} {
+        set line [string map $names_map $line]
+        set in_exception [string match {*\\} $line]
+    }
+
+    if {![regexp {^(set_(?:input|output)_delay \S+) -clock \[get_clocks \{(\S+)\}\] (.*)-reference_pin \[get_pins \{[^\}]+\}\] (.*)$} $line -> head clock_name options objects]} {
+        lappend timed_lines $line
+        continue
+    }
+    if {![dict exists $virtual_clocks $clock_name]} {
+        fail "a port budget counts from a register of $clock_name, which was not resolved: $line"
+    }
+
+    # Virtual clocks, ahead of the first budget
+    if {$converted == 0} {
+        dict for {name sides} $virtual_clocks {
+            if {![dict exists $clock_options $name]} {
+                fail "the written constraints define no clock $name ahead of its port budgets"
+            }
+            foreach side {-max -min} {
+                lassign [dict get $sides $side] virtual latency
+                lappend timed_lines "create_clock -name $virtual [dict get $clock_options $name]"
+                foreach uncertainty [expr {[dict exists $uncertainties $name] ? [dict get $uncertainties $name] : {}}] {
+                    lappend timed_lines "set_clock_uncertainty $uncertainty $virtual"
+                }
+                lappend timed_lines [format "set_clock_latency -source %.4f \[get_clocks {%s}\]" $latency $virtual]
+            }
+        }
+    }
+
+    set sides [lsearch -all -inline -regexp $options {^-(max|min)$}]
+    if {[llength $sides] == 0} {
+        set sides {-max -min}
+        set options [list {} {*}$options]
+    }
+    if {"-add_delay" ni $options} {
+        lappend options -add_delay
+    }
+    foreach side $sides {
+        set virtual [lindex [dict get $virtual_clocks $clock_name $side] 0]
+        set side_options [lmap option $options { expr {$option eq "" ? $side : $option} }]
+        lappend timed_lines "$head -clock \[get_clocks {$virtual}\] [join $side_options] $objects"
+    }
+    incr converted
+}
+if {$converted == 0} {
+    fail "the written constraints hold no port budget with a reference register"
+}
+set lines $timed_lines
+
 # Header
 set mode_text [dict get {func "functional mode" shift "scan shift mode"} $mode]
 set corner_text [string toupper $corner_name]
@@ -196,8 +283,10 @@ set header [list \
     "#" \
     "# Port budgets count from the mean clock arrival at the level's own registers (macros and clock" \
     "# gates left out). Sign-off resolves that mean at each corner as the register whose clock arrival" \
-    "# lies nearest it, and that register is the -reference_pin of the ports' delays here. Arrivals at" \
-    "# $corner_text are in ps from the clock port:" \
+    "# lies nearest it, and counts a -max budget from that register's late arrival and a -min budget" \
+    "# from its early arrival. Here every budget is set against a virtual clock whose source latency is" \
+    "# that arrival at $corner_text, CLOCK_late for the -max budgets and CLOCK_early for the -min ones." \
+    "# Arrivals at $corner_text are in ps from the clock port:" \
     "#"]
 set columns "#   %-9s %9s %11s %10s %13s %12s  %s"
 lappend header [format $columns clock registers "mean early" "mean late" "early offset" "late offset" reference]
@@ -209,6 +298,15 @@ dict for {clock_name data} $resolved {
         [dict get $data pin]]
 }
 lappend header "#"
+set columns "#   %-15s %14s  %s"
+lappend header [format $columns "virtual clock" "source latency" budgets]
+dict for {clock_name sides} $virtual_clocks {
+    foreach side {-max -min} {
+        lassign [dict get $sides $side] virtual latency
+        lappend header [format $columns $virtual [format %.4f $latency] $side]
+    }
+}
+lappend header "#"
 dict for {clock_name data} $resolved {
     lappend header "#   $clock_name reference: [dict get $data pin]"
 }
@@ -218,6 +316,8 @@ set channel [open $output w]
 puts $channel [join [concat $header $lines] "\n"]
 close $channel
 dict for {clock_name data} $resolved {
-    puts "handoff_sdc: $level $mode $corner_text, $clock_name budgets against [dict get $data pin] over [dict get $data count] registers"
+    lassign [dict get $data times] early late
+    puts [format "handoff_sdc: %s %s %s, %s budgets against %s over %d registers, late %.4f ps and early %.4f ps" \
+        $level $mode $corner_text $clock_name [dict get $data pin] [dict get $data count] $late $early]
 }
 puts "handoff_sdc: wrote $output"
