@@ -41,6 +41,36 @@ read_sdc $sdc
 read_spef $spef
 set_operating_conditions -analysis_type on_chip_variation
 
+# Latency of the virtual clocks
+# The port budgets count from the source latency of virtual clocks, and a timer can drop a virtual
+# clock's latency. Each one is read back at the worst output that the clock captures and must be
+# the value that the SDC sets.
+set stated {}
+set channel [open $sdc r]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^set_clock_latency (?:-source )?(\S+) \[get_clocks \{(\S+)\}\]$} $line -> latency name]} {
+        dict set stated $name $latency
+    }
+}
+close $channel
+foreach clock [all_clocks] {
+    if {![$clock is_virtual]} continue
+    set name [get_full_name $clock]
+    set ends [sta::find_timing_paths -to $clock -path_delay min_max -group_path_count 1 -endpoint_path_count 1]
+    if {![dict exists $stated $name] || [llength $ends] == 0} {
+        puts "handoff_readback: FAILED, [expr {[llength $ends] ? "the SDC sets no latency of $name" : "$name captures no path"}]"
+        exit 1
+    }
+    set end [lindex $ends 0]
+    set timed [sta::time_sta_ui [$end target_clk_delay]]
+    puts [format "handoff_readback: %s, source latency %.4f ps, timed %.4f ps at %s" $name [dict get $stated $name] $timed \
+        [get_full_name [$end pin]]]
+    if {abs($timed - [dict get $stated $name]) > 0.001} {
+        puts "handoff_readback: FAILED, $name is timed with another latency than its SDC sets"
+        exit 1
+    }
+}
+
 # Figures
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
