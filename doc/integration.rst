@@ -521,7 +521,7 @@ the sign-off level too. The tools that build each view are listed in ``tools/``.
      - the parasitics of sign-off's extraction of each level
    * - SDC
      - ``func`` and ``shift`` at SS, TT and FF (``LEVEL.MODE.CORNER.sdc``)
-     - standalone constraints of each level, resolved on the final layout, which give the port budgets above; each budget counts from the register that sign-off took for the mean clock arrival at that corner, which the header names with its offsets from the mean
+     - standalone constraints of each level, resolved on the final layout, which give the port budgets above; each budget is set against a virtual clock whose source latency is the arrival at that corner of the register that sign-off took for the mean clock arrival, and the header names that register with its offsets from the mean
    * - sign-off report
      - one per level
      - the verdict and the figures of each level's sign-off run
@@ -541,7 +541,12 @@ as that of SS, and the manifest says so.
 The SDC files of the hand-off stand alone and load nothing. Times are in ps and capacitances in
 fF. Each port budget counts from the register that sign-off took for the mean clock arrival at
 the file's corner. Sign-off takes a register of its own at each corner, and on release 1.1's top
-no single register came within 1 ps of all three, so there is one file for each corner. Read
+no single register came within 1 ps of all three, so there is one file for each corner. Sign-off
+counts a -max budget from that register's late clock arrival and a -min budget from its early
+one. The files give the same budgets against virtual clocks whose source latency is that arrival:
+``core_clk_late`` and ``ring_clk_late`` carry the late arrival and every -max budget, and
+``core_clk_early`` and ``ring_clk_early`` the early arrival and every -min budget. A timer that
+reads them needs no ``-reference_pin``, which timers count from different arrivals. Read
 back on their own, with nothing but the hand-off's netlist, Liberty and SPEF and the kit's cell
 models, they give every worst setup and hold of both levels in both modes within 0.22 ps of
 sign-off's on release 1.2 (run record "Release 1.2", and "Hand-off constraints and their
@@ -955,12 +960,10 @@ Views
 ``make handoff HANDOFF_TOP=iqc_top_983`` writes the grade's hand-off to
 ``build/handoff/iqc_top_983/``. It has release 1.3's folders and file names (``iqc_branch/`` and
 ``iqc_top/``), its manifest names ``iqc_branch_983`` and ``iqc_top_983`` as the sign-off levels,
-and its notes give the core clock and the SRAMs' 2.5 mW. Read back from that folder alone, 23 of
-the 24 worst setup and hold figures of both levels came within 0.3 ps of sign-off's. The top's
-setup in ``func`` at SS read 9.0 ps low (58.758 against 67.756 ps), because the layout tool counts
-the stream outputs' budget from the reference register's early clock arrival where sign-off takes
-the late one. On the first pass OpenSTA read sign-off's figures in ``func`` from the same files
-(run records "Hand-off constraints and their read-back" and "Grade 983, closure"). The manifest notes both sign-off reports as not signed off.
+and its notes give the core clock and the SRAMs' 2.5 mW. Read back from that folder alone, all 24
+worst setup and hold figures of both levels came within 0.3 ps of sign-off's, and OpenSTA read
+those in ``func`` within 0.07 ps (run record "Hand-off constraints and their read-back", section
+Virtual clocks for the port budgets). The manifest notes both sign-off reports as not signed off.
 
 What is an estimate
 -------------------

@@ -451,6 +451,117 @@ matches sign-off in both modes needs a timer that resolves the reference registe
 and times the gated registers in shift. OpenSTA with a copy of the SEQ Liberty whose ICG arc has no
 ``when`` condition did that on release 1.0. The figures will move with the grade's closure runs.
 
+Virtual clocks for the port budgets
+-----------------------------------
+
+On the grade's closure layout (run record "Grade 983, closure") the read-back still failed on one
+figure: the top's setup in ``func`` at SS read 58.758 ps against sign-off's 67.756 ps, on the
+stream output ``st_tdata[5]``. The SDC gave every budget with ``-reference_pin``, and the two
+timers count from different arrivals of that register. Sign-off's own reports at SS show how it
+counts. A -max budget starts at the register's late arrival and a -min budget at its early
+arrival, with no reconvergence credit::
+
+    setup.rpt   0.4367 ^ u_stage5.entry[325]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                0.6250    1.0617 ^ input external delay              (st_tready)
+    hold.rpt    0.3753 ^ u_stage5.entry[325]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                0.0000    0.3753 ^ input external delay              (st_tready)
+
+The reports show no stream output path, so we read those from OpenSTA on the hand-off files,
+which gives sign-off's figures to 0.001 ps there. It counts the outputs the same way as the
+inputs: the setup check of ``st_tdata[5]`` requires the data 625 ps before the late arrival
+(436.68 ps after the edge, slack 90.500 ps), and the hold check after the early arrival
+(375.32 ps, slack 211.605 ps). The layout tool does the opposite at an output. It counts the setup
+check from the early arrival and the hold check from the late one, and gives back 29.58 ps of
+reconvergence pessimism in both, which read 58.758 and 179.889 ps.
+
+``scripts/handoff_sdc.tcl`` now gives each clock two virtual clocks with the clock's period and
+uncertainty, whose source latency is the reference register's arrival at the file's corner. The
+``_late`` clock carries the late arrival and every -max budget, and the ``_early`` clock the early
+arrival and every -min budget. For example, in ``iqc_top.func.ss.sdc`` of the grade::
+
+    create_clock -name core_clk_late -period 1016.000000
+    set_clock_latency -source 436.6437 [get_clocks {core_clk_late}]
+    create_clock -name core_clk_early -period 1016.000000
+    set_clock_latency -source 375.3539 [get_clocks {core_clk_early}]
+    set_output_delay 0.000000 -clock [get_clocks {core_clk_early}] -min -add_delay [get_ports {st_tdata[5]}]
+    set_output_delay 625.000000 -clock [get_clocks {core_clk_late}] -max -add_delay [get_ports {st_tdata[5]}]
+
+A virtual clock with one latency leaves a timer nothing to choose, and no reconvergence is shared
+with the real clock. One virtual clock with a late and an early latency does not work. Both timers
+take the capture latency of a setup check from its early value, so in a trial at SS the outputs'
+setup again counted from the early arrival (29.179 ps in the layout tool, 29.185 ps in OpenSTA).
+Every budget keeps its value (all 1,090 and 1,092 port delays of the top and 386 and 388 of the
+partition were compared with the old files), and the header lists the virtual clocks with their
+latency next to the reference registers. The exceptions that name ``core_clk`` or ``ring_clk``
+name their virtual clocks too. No port path crosses between the two clocks at either level in
+either mode at SS, where a query for such paths finds the five RU_ID paths from ``ring_clk`` to
+``core_clk``, so this changes no figure.
+
+``scripts/handoff_readback.tcl`` reads each virtual clock's latency back at the worst output that
+it captures and fails the session where it differs from the SDC by more than 0.001 ps. The log
+shows it, for example::
+
+    handoff_readback: core_clk_late, source latency 436.6437 ps, timed 436.6437 ps at st_tdata[5]
+    handoff_readback: core_clk_early, source latency 375.3539 ps, timed 375.3539 ps at st_tdata[25]
+
+It failed on a copy of the partition's FF file with one more line,
+``set_clock_latency -source -early 100 [get_clocks {core_clk_late}]`` (``timed 100.0000 ps``
+against 152.2513 ps, exit 1). The layout tool dropped no latency in these sessions, also with the
+``-source`` taken off and ``set_propagated_clock [all_clocks]`` added, because no tree is built
+there. We set source latency all the same, because the layout tool drops a virtual clock's
+network latency once it has built a clock tree.
+
+The figures come from commit ``11dc3b8`` in a build folder seeded from the closure build, with
+``make -q`` up to date on both grade layouts before and after. The commands were
+``make handoff HANDOFF_TOP=iqc_top_983 THREADS=4`` and
+``make handoff-readback HANDOFF_TOP=iqc_top_983 THREADS=4``. Only the SDC files and the manifest's
+sums changed. All figures in ps:
+
+.. list-table:: ``iqc_top_983``, read-back against sign-off
+   :header-rows: 1
+
+   * - figure
+     - sign-off
+     - virtual clocks
+     - ``-reference_pin``
+   * - worst setup, ``func`` SS
+     - 67.756
+     - 67.801 (+0.045)
+     - 58.758 (-8.998, FAIL)
+   * - ``st_tdata[5]`` setup, ``func`` SS
+     - 90.500
+     - 90.463
+     - 58.758
+   * - ``st_tdata[5]`` hold, ``func`` SS
+     - 211.605
+     - 211.595
+     - 179.889
+   * - other 23 figures, largest difference
+     -
+     - 0.261 (shift SS setup)
+     - 0.261
+
+The other 23 figures of the grade read exactly as before. OpenSTA reads the new files in ``func``
+within 0.07 ps of sign-off at both levels, where the old files gave 0.001 ps. The latency holds the
+layout tool's arrival at the reference register, which lies up to 0.07 ps from sign-off's own.
+
+Release 1.3's hand-off could not be made again through ``make`` in this build folder. Its
+release 1.3 layouts are out of date with the checkout by their stamps, because ``flow/place.tcl``
+and ``flow/cts.tcl`` changed with the grade's closure, and its sign-off report of
+``iqc_top_ru_id`` judged another final DEF than the one the folder holds. So we applied the new
+form to release 1.3's existing hand-off folder, ``build/handoff/iqc_top_ru_id/``, with a trial
+script outside the repository. It loads the folder's netlist and SPEF, takes the reference
+registers' arrivals as ``handoff_sdc.tcl`` does and runs that script's own conversion on each old
+SDC. On the grade the same trial gave exactly the constraints of ``make handoff`` in all 12 files.
+Read back against the sign-off reports that the folder carries, all 24 figures came out the same
+as with the old files, within 0.236 ps of sign-off (``iqc_top_ru_id`` shift TT setup), since
+release 1.3's worst paths are not port paths. The largest OpenSTA difference in ``func`` was
+0.084 ps.
+
+Not checked: release 1.3's hand-off through ``make handoff`` and ``make handoff-readback``, which
+waits for a build whose layouts and sign-off reports agree; release 1.2's hand-off; the shift mode
+in OpenSTA, whose kit Liberty leaves the gated registers untimed as before.
+
 Commands
 --------
 

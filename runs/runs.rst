@@ -527,3 +527,13 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 0 judged
      - 11,134.6 / 120,530.0 um2 dies, 23.43 / 194.01 mW
      - Grade 983, closure
+   * - grade 983 hand-off and read-back with the port budgets against virtual clocks, make handoff HANDOFF_TOP=iqc_top_983
+     - partition / top
+     - 40 files, path check passed; standalone SDCs timed from the hand-off alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all 24 figures within 0.27 ps of sign-off; the top's setup in func at SS 67.801 against 67.756 ps (58.758 before); release 1.3's hand-off read the same 24 figures as before
+     - Hand-off constraints and their read-back
