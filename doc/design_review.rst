@@ -9,7 +9,8 @@ Every finding held except R8, and the fixes are part of *Kushiro-IQC specificati
 
 The last column names the run that covers each case. Runs of the top-level testbench
 ``tb/iqc_top_tb.sv`` are named by their ``+test=`` plusarg, and unit benches in ``tb/unit/`` by
-their test task or phase. Results are kept with the runs, not here.
+their test task or phase. ``run/test=NAME`` is such a run as an item of the bench check in a
+level's sign-off. Results are kept with the runs, not here.
 
 .. list-table::
    :header-rows: 1
@@ -216,27 +217,27 @@ their test task or phase. Results are kept with the runs, not here.
      - Each step of the transfer test starts from a falling ring edge, and 10 ns is 9.84 core periods at 1.016 ns, so the ring edge's core phase moves 160 ps a cycle. A start stepped by one core period still lands a cycle early or late about one step in seven, and some transfer cycles get none.
      - serious
      - The revised transfer test anchors each reset start to core edges counted from the launching ring edge, counts the transfer cycles that received a start of each kind, and fails on a gap.
-     - The draft's ``transfer`` runs at 1.25 and 1.016 ns with the count printed, and ``make draft-skip-fail`` (a run that leaves one step out must fail). Run record "Sign-off bench revision".
+     - ``run/test=transfer`` of the locked benches in the sign-off of every level, at 1.25 and 1.016 ns with the count printed, and ``make bench-skip-fail`` (a run that leaves one step out must fail). Run record "Sign-off bench revision".
    * - G7
      - Rounding the 40 ns reset up to 40 whole periods would make the core sample the reset low at 40 edges where a 40.0 ns reset gives 39, so a design that needed 40 would pass against the specification's minimum. The slip itself comes from the bench queuing core-side inputs in the same time step as the release.
      - serious
      - The reset pins keep 40.0 ns and stay asynchronous. The revised bench waits for edge 1 after the release, queues from there, and checks the edge at which the model takes the first sample of the edge-3 burst, with a burst at edge 4 on the other side and a release in the second half of a cycle.
-     - The draft's ``resets`` runs at both periods, and ``make draft-slip-fail`` (a one-cycle slip of the edge-3 burst must fail). Run record "Sign-off bench revision".
+     - ``run/test=resets`` (seeds 1 and 2) of the locked benches in the sign-off of every level, at both periods, and ``make bench-slip-fail`` (a one-cycle slip of the edge-3 burst must fail). Run record "Sign-off bench revision".
    * - G8
      - The ring clock stays at 10 ns and the random stream that draws ``st_tready`` also draws the bursts, so mutant counts taken at 1.25 ns say little about 1.016 ns. The top missed 26 of 30 by one, and its bench never places a burst of a carrier at the edge where that carrier's enable changes (release 1.3's survivor 101).
      - serious
      - Every RTL change of the grade comes first. The top bench gets the partition bench's configuration probe with each branch's ring hops and bursts on both sides of the enable's edge, and the draft is measured at 1.016 ns at both grade levels before it is locked.
-     - ``make draft-mutants-iqc_branch_983 draft-mutants-iqc_top_983`` and the coverage runs, and ``make draft-survivor101-iqc_top`` (survivor 101 planted by hand at the top must fail). Run record "Sign-off bench revision".
+     - The mutant and coverage checks of both grade levels at 1.016 ns with the locked benches (``make mutants-iqc_branch_983 mutants-iqc_top_983`` and the coverage runs), ``run/test=gate`` with the probe at the top, and ``make survivor101-iqc_top`` (survivor 101 planted by hand at the top must fail). Run record "Sign-off bench revision".
    * - G9
      - Release 1.3's RU_ID patch of the top bench has hunks in the tests that the revision edits, and ``patch`` with its default fuzz can apply a hunk at a similar step and exit 0.
      - serious
      - The patch is applied with no fuzz and fails on any offset. It is made again on the draft as a patch of its own, and the draft's RU_ID copy must give the RU_ID copy's RTL and model byte for byte.
-     - ``make draft-ru-id-rtl`` and ``make draft-bench-iqc_top_ru_id``, the strict application seen to fail on a bench with one added line, and release 1.3's rebuild with its SHA-256 table. Run record "Sign-off bench revision".
+     - The RU_ID copy made with ``eco/ru_id/ru_id.patch`` on the locked benches, whose RTL and model equal those of the copy made with the earlier patch, with every ``run/test`` of ``iqc_top_ru_id``'s sign-off and ``make ru-id-983`` on it, the strict application seen to fail on a bench with one added line, and ``make final-iqc_top_ru_id`` against release 1.3's SHA-256 table. Run records "Sign-off bench revision" and "Grade 983, closure".
    * - G10
      - The top's trunk is mostly wire, about as slow at FF as at SS, while delay cells speed up about 40% at FF, so a cell that closes a 15 ps FF gap adds about 25 ps at SS, past the +13.3 ps of ``st_tdata[15]``. The flow's 60 ps of output hold covers about 15 ps of clock offset, 21 ps of reconvergence and 23 ps of flow-to-sign-off difference, so taking only the offset from it would miss flat hold.
      - serious
      - The top's registers are kept near the partitions' mean arrival at both corners with a delay of wire, and the output-hold margin is derived again from flat hold at FF in both modes, with each term stated (*Kushiro-IQC clocking*, Speed grade 983).
-     - Flat setup at SS and hold at FF in both modes on the stream ports, before and after, and the grade top's whole sign-off. Run record "Grade 983, closure".
+     - Flat setup at SS and hold at FF in both modes on the stream ports (``check-flat-timing`` with ``CHECK_TOP=iqc_top_983``), before and after, and the grade top's whole sign-off. Run record "Grade 983, closure".
 
 Rows L1 to L5 are the causes of repair and power at the top that release 1.1 fixes. Rows T1 to T4
 make the top of release 1.2 a base for changes in metal only. Rows E1 to E3 are the findings of
