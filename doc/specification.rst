@@ -747,8 +747,8 @@ folders and layout settings.
      - ``signoff/iqc_branch_983.toml`` and ``signoff/iqc_top_983.toml``, each including the
        grade's locked limits
    * - Build
-     - ``make grade983`` builds both levels to GDS, runs both whole sign-offs and our own checks
-       of the grade. ``make signoff`` remains release 1.3's
+     - ``make signoff`` builds both levels to GDS beside release 1.3's three, and runs both whole
+       sign-offs and our own checks of the grade
 
 Targets
 ~~~~~~~
