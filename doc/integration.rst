@@ -478,12 +478,13 @@ hand-off netlist against other sources should expect these unread cells.
 Views
 -----
 
-``make handoff`` writes the partition and one top together, because the top's timing needs the
-partition's views. The make variable ``HANDOFF_TOP`` picks the top by its sign-off level:
-``iqc_top_ru_id`` (release 1.3, the default), ``iqc_top`` (release 1.2) or ``iqc_top_983`` (speed
-grade 983, which comes with the grade's partition ``iqc_branch_983``). Each hand-off goes to
-a folder of its own, ``build/handoff/HANDOFF_TOP/``, so both releases can be made from one
-checkout and stand side by side. ``make handoff`` starts only when both levels have a sign-off
+A hand-off holds the partition and one top together, because the top's timing needs the
+partition's views. ``make handoff HANDOFF_TOP=TOP`` writes one, and picks the top by its sign-off
+level: ``iqc_top_ru_id`` (release 1.3), ``iqc_top`` (release 1.2) or ``iqc_top_983`` (speed grade
+983, which comes with the grade's partition ``iqc_branch_983``). Without ``HANDOFF_TOP``,
+``make handoff`` writes the hand-offs of ``iqc_top_ru_id`` and ``iqc_top_983`` and reads each
+back. Each hand-off goes to a folder of its own, ``build/handoff/TOP/``, so the releases can be
+made from one checkout and stand side by side. A hand-off starts only when both levels have a sign-off
 report, make would rebuild neither final layout, and every layout file and constraint that the
 reports judged is unchanged. It copies the views with a manifest (``manifest.csv``).
 
@@ -769,8 +770,8 @@ specification*, section Speed grade 983). Both levels are laid out again as the 
 name the same cells and libraries.
 
 The figures of this section come from the grade's closed layouts (run record "Grade 983,
-closure"), whose sign-off runs end OPEN at both levels, only on the rows that the locked benches'
-reset timing causes at 1.016 ns. The grade is not signed off.
+closure"), whose sign-off runs end OPEN at both levels, only on the rows that the reset timing of
+the earlier lock's benches caused at 1.016 ns. The grade is not signed off.
 
 Outline
 ~~~~~~~
@@ -937,9 +938,10 @@ come back on ``ring_out_*``. What differs is the implementation. The ring regist
 top node and the framer, placed and clocked with the rest and scanned in the top's own chains, and
 all 544 spare cells stay unused. The five wires between them are the only crossing that the
 change adds. They are bounded to one core cycle, 1,016 ps, without clock latency and without a
-hold check, and sign-off at SS met the bound with 504.6 ps to spare. Release 1.3's ``RU_ID``
-tests pass on the grade's top at 1.25 ns. At 1.016 ns all but the two ``resets`` runs pass, and
-those stop before their ``RU_ID`` steps at the sign-off bench's own reset timing.
+hold check, and sign-off at SS met the bound with 504.6 ps to spare. With the earlier lock's
+benches, release 1.3's ``RU_ID`` tests passed on the grade's top at 1.25 ns, and at 1.016 ns all
+but the two ``resets`` runs passed, which stopped before their ``RU_ID`` steps at the bench's own
+reset timing. ``make ru-id-983`` now runs them at 1.016 ns only, on the locked revision.
 
 Scan
 ~~~~
