@@ -45,8 +45,19 @@ proc read_flow_sdc {source target} {
     }
 
     # Extra hold at output ports, in the flow only
+    # A margin is sized for the reconvergence credit of one reference register, so a level can
+    # name that register for the stages after the tree in place of at_mean_arrival's pick.
     lassign [setting flow_output_hold {}] margin ports
-    if {$margin ne ""} {
+    set reference [setting flow_output_hold_reference ""]
+    set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+    if {$margin ne "" && $reference ne "" && $tree_built} {
+        set found [llength [get_pins -quiet $reference]]
+        if {$found != 1} {
+            close $channel
+            error "read_flow_sdc: flow_output_hold_reference $reference matches $found pins, where one is expected"
+        }
+        puts $channel "set_output_delay -clock core_clk -reference_pin \[get_pins {$reference}\] -min -$margin \[get_ports {$ports}\]"
+    } elseif {$margin ne ""} {
         puts $channel "set_output_delay {*}\[at_mean_arrival core_clk\] -min -$margin \[get_ports {$ports}\]"
     }
     close $channel

@@ -200,9 +200,10 @@ if {[llength $trunk_pins]} {
 }
 
 # Constraints behind the tree
-# Port budgets count from the registers' mean clock arrival once the tree stands.
+# Port budgets count from the registers' mean clock arrival once the tree stands. The flow's
+# constraints are written again, because their extra output hold can take its reference only now.
 set ::clock_tree_built 1
-read_sdc [file join $out_dir flow.sdc]
+read_flow_sdc $::env(SDC) [file join $out_dir flow.sdc]
 estimate_parasitics -placement
 
 # Top leaves

@@ -30,4 +30,7 @@ set layout(trunk_aim_offset) 24
 # timing, whose reference sits in a partition, does not give. With no extra hold, flat timing read
 # st_tdata[55] at -9.3 ps at FF in shift, and with 45 ps it padded the outputs so far that flat
 # setup at SS read -11.6 ps on st_tkeep[5] (run record "Grade 983, closure").
+# The margin is only right for that register, so it is named here. A register in the slice's own
+# subtree would give about 15 ps more credit.
 set layout(flow_output_hold) {25 {st_tvalid st_tdata* st_tkeep* st_tlast}}
+set layout(flow_output_hold_reference) {u_stage0.u_seq_table.read_step[0]$_DFFE_PP_/CLK}
