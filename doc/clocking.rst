@@ -319,13 +319,17 @@ top's clock"), and on the final layout, with the staging FIFOs' held nets, 7.8 p
 and 1.1 ps after them at FF (run record "Grade 983, closure").
 
 The flow repairs hold at the grade's stream outputs 25 ps beyond their budget, where release 1.3
-uses 60 ps. The budget counts from the reference register that ``at_mean_arrival`` picks, and the
-flow takes reconvergence credit for the part of the tree that this register shares with the slice,
-while flat timing, whose reference sits in a partition, takes none. On the grade's layout the
-reference shares the tree down to its root buffer, for 18 ps of credit at FF. Without extra hold,
-flat timing read the worst stream output at -9.3 ps at FF in shift, where the stream ports carry
-4 fF in place of the functional 10 fF and their buffers are faster, and the hold cells move flat
-hold by about 0.7 ps for each picosecond of margin. With 25 ps it reads +11.1 ps, and flat setup
-at SS +20.7 ps. A layout whose reference register sits in the slice's own subtree would get about
-15 ps more credit, so the margin holds only for the reference that it was derived with, and the
-flat timing check is what shows it (run record "Grade 983, closure").
+uses 60 ps. The budget counts from a reference register, and the flow takes reconvergence credit
+for the part of the tree that this register shares with the slice, while flat timing, whose
+reference sits in a partition, takes none. On the grade's layout the reference is
+``u_stage0.u_seq_table.read_step[0]``, which shares the tree down to its root buffer, for 18 ps of
+credit at FF. Without extra hold, flat timing read the worst stream output at -9.3 ps at FF in
+shift, where the stream ports carry 4 fF in place of the functional 10 fF and their buffers are
+faster, and the hold cells move flat hold by about 0.7 ps for each picosecond of margin. With
+25 ps it reads +11.1 ps, and flat setup at SS +20.7 ps (run record "Grade 983, closure").
+
+A reference register in the slice's own subtree would get about 15 ps more credit, so the margin
+holds only for the register that it was derived with. The grade's settings therefore name that
+register (``flow_output_hold_reference``) for the stages after the clock tree, and release 1.3
+keeps the one that ``at_mean_arrival`` picks near the mean arrival. Our flat timing check
+(``make grade-check-flat-timing``) still guards the stream outputs' hold.
