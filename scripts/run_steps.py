@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import signal
 import subprocess
 import sys
 import time
@@ -65,6 +66,18 @@ def main():
     running = {}
     results = {}
 
+    # A stopped run stops its steps too, each with the tools that it started.
+    def stop(number, frame):
+        for pid in running:
+            try:
+                os.killpg(pid, signal.SIGTERM)
+            except ProcessLookupError:
+                pass
+        sys.exit(f"run_steps: stopped by signal {number}")
+
+    signal.signal(signal.SIGTERM, stop)
+    signal.signal(signal.SIGINT, stop)
+
     def cores_of(step):
         return step["cores"] or step["threads"] or options.threads
 
@@ -91,7 +104,8 @@ def main():
                 command.append(f"THREADS={step['threads']}")
             command.append(step["name"])
             log = open(os.path.join(options.log_dir, step["name"] + ".log"), "w")
-            process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, env=environment)
+            process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, env=environment,
+                                       start_new_session=True)
             running[process.pid] = {"step": step, "start": time.time(), "log": log, "process": process}
             waiting.remove(step)
             used += cores_of(step)
