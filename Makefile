@@ -227,14 +227,15 @@ signoff-excerpts:
 # Each step is a make of its own, started by scripts/run_steps.py once the steps that it names
 # after .after have passed, within STEP_CORES cores. A step takes THREADS threads, or the count in
 # its .threads. Whole sign-off runs take SIGNOFF_THREADS and form the pool 'signoff': one runs at
-# a time, because each rewrites runs/signoff.csv. A step whose need failed is not run and counts as failed. The last
+# a time, because each rewrites runs/signoff.csv. The power checks run on one core in about 11 GB
+# each, so they count one core and form the pool 'power' of two. A step whose need failed is not run and counts as failed. The last
 # lines give the wall time and the counts, and BUILD_DIR/steps/NAME/summary.txt each step's time.
 STEP_CORES ?= $(shell nproc)
 SIGNOFF_THREADS ?= $(THREADS)
 empty :=
 space := $(empty) $(empty)
 step_spec = $(2)$(if $(strip $($(1).$(2).after)),:$(subst $(space),+,$(strip $($(1).$(2).after))))$(if $($(1).$(2).pool),@$($(1).$(2).pool))$(if $($(1).$(2).cores),%$($(1).$(2).cores))$(if $($(1).$(2).threads),^$($(1).$(2).threads))
-run_steps = $(PYTHON) scripts/run_steps.py --make '$(MAKE)' --cores $(STEP_CORES) --threads $(THREADS) --pool signoff=1 \
+run_steps = $(PYTHON) scripts/run_steps.py --make '$(MAKE)' --cores $(STEP_CORES) --threads $(THREADS) --pool signoff=1 --pool power=2 \
 	--log-dir $(BUILD_DIR)/steps/$(1) $(addprefix --make-arg ,$(3)) $(foreach step,$(2),$(call step_spec,$(1),$(step)))
 
 # Continuous integration
@@ -243,10 +244,11 @@ run_steps = $(PYTHON) scripts/run_steps.py --make '$(MAKE)' --cores $(STEP_CORES
 # equivalence of its netlist; the tops' synthesis and equivalence; the early sign-off of every
 # level; the RU_ID change's model vectors on its patched copy; release 1.3's RU_ID tests on the
 # grade's top; the lockstep runs against release 1.3; the reset sweeps on the grade's RTL with
-# the sweep that must fail; and the proofs with the proof that must fail.
-CI_STEPS := kit ru_id-source model-test model-test-ru_id proofs proofs-broken lockstep \
+# the sweep that must fail; and the proofs with the proof that must fail. The longest steps come
+# first, since the list's order decides which ready step starts.
+CI_STEPS := kit ru_id-source mutants-iqc_top mutants-iqc_top_ru_id mutants-iqc_top_983 mutants-iqc_branch \
+	mutants-iqc_branch_983 model-test model-test-ru_id proofs proofs-broken lockstep \
 	function-iqc_branch function-iqc_top function-iqc_top_ru_id function-iqc_branch_983 function-iqc_top_983 \
-	mutants-iqc_branch mutants-iqc_top mutants-iqc_top_ru_id mutants-iqc_branch_983 mutants-iqc_top_983 \
 	coverage-iqc_branch coverage-iqc_top coverage-iqc_top_ru_id coverage-iqc_branch_983 coverage-iqc_top_983 \
 	xcheck xcheck-iqc_top_ru_id xcheck-iqc_top_983 \
 	place-iqc_branch check-floorplan-iqc_branch equiv-place-iqc_branch early-iqc_branch \
@@ -313,6 +315,8 @@ signoff.signoff-iqc_top_983.after := final-iqc_top_983 signoff-iqc_branch_983
 $(foreach step,$(CHECKS),$(eval signoff.$(step).after := signoff-iqc_top))
 $(foreach step,$(ECO_CHECKS),$(eval signoff.eco-$(step).after := signoff-iqc_top_ru_id))
 $(foreach step,$(GRADE_CHECKS),$(eval signoff.grade-$(step).after := signoff-iqc_top_983))
+$(foreach step,check-idle-power check-top-power eco-check-idle-power eco-check-top-power grade-check-idle-power \
+	grade-check-top-power,$(eval signoff.$(step).pool := power)$(eval signoff.$(step).cores := 1))
 signoff.check-top-power.after += check-idle-power
 signoff.eco-check-top-power.after += eco-check-idle-power
 signoff.grade-check-top-power.after += grade-check-idle-power
