@@ -192,52 +192,52 @@ level's sign-off. Results are kept with the runs, not here.
      - Port budgets scaled with the period would give the transport block 509 ps in place of the specification's 625 ps. Release 1.3's worst top path, ``st_tready`` into the stream slice, takes 371 ps on chip. With 625 ps outside, 356 ps is left at 1.016 ns and the path misses by 15 ps, while at 509 ps it passes by 101 ps untouched, so sign-off would pass a top that shortens the transport block's wire.
      - serious
      - The grade keeps 500 ps on ``bi*`` and 625 ps each way on ``st_*`` (the grade's limits), and the stream slice forms each next value from registers, so that ``st_tready`` only selects between them, over nine lane enables of its own (*Kushiro-IQC specification*, Speed grade 983).
-     - The grade top's whole sign-off at these budgets, and flat timing, with the ``st_tready`` paths' slack. Run record "Grade 983, first full pass".
+     - The grade top's whole sign-off at these budgets, and flat timing, with the ``st_tready`` paths' slack. Run records "Grade 983, first full pass" and "Release 1.4".
    * - G2
      - ``test_transfer`` starts reset k at a ring edge plus 1.25k + 0.1 ns for k = 0 to 83. At 1.016 ns these starts span 103 core cycles and 19 of them get no reset start, for both kinds and both benches.
      - serious
      - The locked test runs unchanged. Our own benches step the reset start by one core period at the grade's clock, at both levels, so every core cycle of a transfer sees each kind of reset, and they count the cycles covered.
-     - ``make reset-step`` (both levels, on the RTL and the synthesized and final netlists, 75 of 75 cycles for each kind) and ``make reset-step-skip`` (a run without step 40 fails on the count). Run record "Grade 983, first full pass".
+     - ``make reset-step`` (both levels, on the RTL and the synthesized and final netlists, 75 of 75 cycles for each kind) and ``make reset-step-skip`` (a run without step 40 fails on the count). Run records "Grade 983, first full pass" and "Release 1.4".
    * - G3
      - The locked benches declare ``iqc_branch dut`` and ``iqc_top dut``. A grade module named ``iqc_branch_983`` is not found, and with release 1.3's ``iqc_branch`` also in the file list the bench would simulate the 800 MHz RTL.
      - serious
      - The grade's modules keep their names, and only the levels, design files, build folders and configurations carry ``_983``. A grade file replaces its namesake in the file list (*Kushiro-IQC specification*, Speed grade 983).
-     - The bench and gate-level runs of the grade's whole sign-offs, whose ``dut`` item names the grade's module. Run record "Grade 983, first full pass".
+     - The bench and gate-level runs of the grade's whole sign-offs, whose ``dut`` item names the grade's module. Run records "Grade 983, first full pass" and "Release 1.4".
    * - G4
      - Release 1.3's worst partition path takes 1,166 ps at sign-off against 981 ps at 1.016 ns, so a 15% cut leaves -9 ps. Release 1.3 lost about 30 ps from placement to sign-off, so a placement at -51 ps ends near -80 ps.
      - serious
      - At least 185 ps less on that path, and at least +30 ps at placement at SS before the tree is built. Synthesis at 1.016 ns already placed release 1.3's RTL at +72.5 to +88.2 ps. The RTL changes of the grade then cut the quantizer's stage-2 sum and loop, the halfband's line select and the top's ``st_tready`` and read-select paths.
-     - Placed and signed-off slack of both levels, with the 20 worst path groups before and after the RTL changes. Run records "Grade 983, trial netlist" and "Grade 983, RTL timing".
+     - Placed and signed-off slack of both levels, with the 20 worst path groups before and after the RTL changes. Run records "Grade 983, trial netlist", "Grade 983, RTL timing" and "Release 1.4".
    * - G5
      - In ``func`` the last flop of each chain toggles with functional data, and chain order and length follow each layout, so ``scan_out`` cannot be cycle-exact with release 1.3.
      - minor
      - Cycle-exactness covers the functional ports in ``func``, and the grade's chains are its own.
-     - ``check-scan-shift-iqc_branch_983`` and ``check-scan-shift-iqc_top_983`` with the grade's chain lengths, and ``make lockstep``, which compares every functional output of the partition with release 1.3's on every cycle. Run record "Grade 983, first full pass".
+     - ``check-scan-shift-iqc_branch_983`` and ``check-scan-shift-iqc_top_983`` with the grade's chain lengths, and ``make lockstep``, which compares every functional output of the partition with release 1.3's on every cycle. Run records "Grade 983, first full pass" and "Release 1.4".
    * - G6
      - Each step of the transfer test starts from a falling ring edge, and 10 ns is 9.84 core periods at 1.016 ns, so the ring edge's core phase moves 160 ps a cycle. A start stepped by one core period still lands a cycle early or late about one step in seven, and some transfer cycles get none.
      - serious
      - The revised transfer test anchors each reset start to core edges counted from the launching ring edge, counts the transfer cycles that received a start of each kind, and fails on a gap.
-     - ``run/test=transfer`` of the locked benches in the sign-off of every level, at 1.25 and 1.016 ns with the count printed, and ``make bench-skip-fail`` (a run that leaves one step out must fail). Run record "Sign-off bench revision".
+     - ``run/test=transfer`` of the locked benches in the sign-off of every level, at 1.25 and 1.016 ns with the count printed, and ``make bench-skip-fail`` (a run that leaves one step out must fail). Run records "Sign-off bench revision" and "Release 1.4".
    * - G7
      - Rounding the 40 ns reset up to 40 whole periods would make the core sample the reset low at 40 edges where a 40.0 ns reset gives 39, so a design that needed 40 would pass against the specification's minimum. The slip itself comes from the bench queuing core-side inputs in the same time step as the release.
      - serious
      - The reset pins keep 40.0 ns and stay asynchronous. The revised bench waits for edge 1 after the release, queues from there, and checks the edge at which the model takes the first sample of the edge-3 burst, with a burst at edge 4 on the other side and a release in the second half of a cycle.
-     - ``run/test=resets`` (seeds 1 and 2) of the locked benches in the sign-off of every level, at both periods, and ``make bench-slip-fail`` (a one-cycle slip of the edge-3 burst must fail). Run record "Sign-off bench revision".
+     - ``run/test=resets`` (seeds 1 and 2) of the locked benches in the sign-off of every level, at both periods, and ``make bench-slip-fail`` (a one-cycle slip of the edge-3 burst must fail). Run records "Sign-off bench revision" and "Release 1.4".
    * - G8
      - The ring clock stays at 10 ns and the random stream that draws ``st_tready`` also draws the bursts, so mutant counts taken at 1.25 ns say little about 1.016 ns. The top missed 26 of 30 by one, and its bench never places a burst of a carrier at the edge where that carrier's enable changes (release 1.3's survivor 101).
      - serious
      - Every RTL change of the grade comes first. The top bench gets the partition bench's configuration probe with each branch's ring hops and bursts on both sides of the enable's edge, and the draft is measured at 1.016 ns at both grade levels before it is locked.
-     - The mutant and coverage checks of both grade levels at 1.016 ns with the locked benches (``make mutants-iqc_branch_983 mutants-iqc_top_983`` and the coverage runs), ``run/test=gate`` with the probe at the top, and ``make survivor101-iqc_top`` (survivor 101 planted by hand at the top must fail). Run record "Sign-off bench revision".
+     - The mutant and coverage checks of both grade levels at 1.016 ns with the locked benches (``make mutants-iqc_branch_983 mutants-iqc_top_983`` and the coverage runs), ``run/test=gate`` with the probe at the top, and ``make survivor101-iqc_top`` (survivor 101 planted by hand at the top must fail). Run records "Sign-off bench revision" and "Release 1.4".
    * - G9
      - Release 1.3's RU_ID patch of the top bench has hunks in the tests that the revision edits, and ``patch`` with its default fuzz can apply a hunk at a similar step and exit 0.
      - serious
      - The patch is applied with no fuzz and fails on any offset. It is made again on the draft as a patch of its own, and the draft's RU_ID copy must give the RU_ID copy's RTL and model byte for byte.
-     - The RU_ID copy made with ``eco/ru_id/ru_id.patch`` on the locked benches, whose RTL and model equal those of the copy made with the earlier patch, with every ``run/test`` of ``iqc_top_ru_id``'s sign-off and ``make ru-id-983`` on it, the strict application seen to fail on a bench with one added line, and ``make final-iqc_top_ru_id`` against release 1.3's SHA-256 table. Run records "Sign-off bench revision" and "Grade 983, closure".
+     - The RU_ID copy made with ``eco/ru_id/ru_id.patch`` on the locked benches, whose RTL and model equal those of the copy made with the earlier patch, with every ``run/test`` of ``iqc_top_ru_id``'s sign-off and ``make ru-id-983`` on it, the strict application seen to fail on a bench with one added line, and ``make final-iqc_top_ru_id`` against release 1.3's SHA-256 table. Run records "Sign-off bench revision", "Grade 983, closure" and "Release 1.4".
    * - G10
      - The top's trunk is mostly wire, about as slow at FF as at SS, while delay cells speed up about 40% at FF, so a cell that closes a 15 ps FF gap adds about 25 ps at SS, past the +13.3 ps of ``st_tdata[15]``. The flow's 60 ps of output hold covers about 15 ps of clock offset, 21 ps of reconvergence and 23 ps of flow-to-sign-off difference, so taking only the offset from it would miss flat hold.
      - serious
      - The top's registers are kept near the partitions' mean arrival at both corners with a delay of wire, and the output-hold margin is derived again from flat hold at FF in both modes, with each term stated (*Kushiro-IQC clocking*, Speed grade 983).
-     - Flat setup at SS and hold at FF in both modes on the stream ports (``check-flat-timing`` with ``CHECK_TOP=iqc_top_983``), before and after, and the grade top's whole sign-off. Run record "Grade 983, closure".
+     - Flat setup at SS and hold at FF in both modes on the stream ports (``check-flat-timing`` with ``CHECK_TOP=iqc_top_983``), before and after, and the grade top's whole sign-off. Run records "Grade 983, closure" and "Release 1.4".
 
 Rows L1 to L5 are the causes of repair and power at the top that release 1.1 fixes. Rows T1 to T4
 make the top of release 1.2 a base for changes in metal only. Rows E1 to E3 are the findings of
