@@ -259,19 +259,20 @@ CI_STEPS := kit ru_id-source mutants-iqc_top mutants-iqc_top_ru_id mutants-iqc_t
 
 # Needs of the CI steps
 # The kit and the RU_ID copy are shared, so each is made once, ahead of the steps that read it.
-# The mutant runs take MUTANT_JOBS cores.
+# The mutant runs take CI_MUTANT_JOBS cores each, so that the three tops' runs fit side by side.
+CI_MUTANT_JOBS ?= 5
 $(foreach step,model-test-ru_id function-iqc_top_ru_id mutants-iqc_top_ru_id coverage-iqc_top_ru_id \
 	xcheck-iqc_top_ru_id ru-id-983,$(eval ci.$(step).after := ru_id-source))
 $(foreach step,place-iqc_branch place-iqc_branch_983 synth-iqc_top synth-iqc_top_983,$(eval ci.$(step).after := kit))
 ci.synth-iqc_top_ru_id.after := kit ru_id-source
 $(foreach level,iqc_branch iqc_branch_983,$(foreach step,check-floorplan equiv-place early,$(eval ci.$(step)-$(level).after := place-$(level))))
 $(foreach level,iqc_top iqc_top_ru_id iqc_top_983,$(foreach step,equiv early,$(eval ci.$(step)-$(level).after := synth-$(level))))
-$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(eval ci.mutants-$(level).cores := $(MUTANT_JOBS)))
+$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(eval ci.mutants-$(level).cores := $(CI_MUTANT_JOBS)))
 ci.proofs-broken.after := proofs
 ci.reset-step-skip.after := reset-step-iqc_branch_983-rtl
 
 ci:
-	+@$(call run_steps,ci,$(CI_STEPS))
+	+@$(call run_steps,ci,$(CI_STEPS),MUTANT_JOBS=$(CI_MUTANT_JOBS))
 
 # Sign-off of release 1.4
 # All five levels to GDS, release 1.3's RU_ID change included; each level's whole sign-off; then

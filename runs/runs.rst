@@ -537,3 +537,13 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 
      - all 24 figures within 0.27 ps of sign-off; the top's setup in func at SS 67.801 against 67.756 ps (58.758 before); release 1.3's hand-off read the same 24 figures as before
      - Hand-off constraints and their read-back
+   * - build of release 1.4, clean clone of d166b79, make THREADS=4 SIGNOFF_THREADS=8 STEP_CORES=13 signoff, the five release runs, make handoff
+     - all five
+     - SIGNOFF PASS at all five, all five release runs pass, 63 of 63 steps in 2 h 39 min
+     - +48.6 / +218.6 / +205.8 / +80.0 / +67.8, flat +48.5 and +20.7
+     - 0
+     - +9.4 / +8.9 / +7.6 / +8.7 / +9.7 ps at FF, flat +9.4 and +8.7
+     - 0
+     - 0 judged
+     - release 1.3's layouts and the grade's of 779e274 byte-equal; both hand-offs read back within 0.35 ps
+     - Release 1.4

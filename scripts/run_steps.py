@@ -97,8 +97,10 @@ def main():
             pool = step["pool"]
             if pool and sum(1 for entry in running.values() if entry["step"]["pool"] == pool) >= pools.get(pool, 1):
                 continue
+            # A ready step that does not fit waits for cores, and so do the steps after it, so
+            # that short steps never keep a long one from starting.
             if running and used + cores_of(step) > options.cores:
-                continue
+                break
             command = [options.make, "--no-print-directory"] + options.make_arg
             if step["threads"]:
                 command.append(f"THREADS={step['threads']}")
