@@ -774,9 +774,9 @@ specification*, section Speed grade 983). Both levels are laid out again as the 
 ``iqc_top``. A chip therefore takes one grade or the other, because the views of both grades
 name the same cells and libraries.
 
-The figures of this section come from the grade's closed layouts (run record "Grade 983,
-closure"), whose sign-off runs end OPEN at both levels, only on the rows that the reset timing of
-the earlier lock's benches caused at 1.016 ns. The grade is not signed off.
+The figures of this section come from the grade's closed layouts of ``779e274``, which release
+1.4 ships. Both levels signed off there, in the whole and the release runs of the clean build of
+``d166b79`` (run record "Release 1.4").
 
 Outline
 ~~~~~~~
@@ -946,7 +946,8 @@ change adds. They are bounded to one core cycle, 1,016 ps, without clock latency
 hold check, and sign-off at SS met the bound with 504.6 ps to spare. With the earlier lock's
 benches, release 1.3's ``RU_ID`` tests passed on the grade's top at 1.25 ns, and at 1.016 ns all
 but the two ``resets`` runs passed, which stopped before their ``RU_ID`` steps at the bench's own
-reset timing. ``make ru-id-983`` now runs them at 1.016 ns only, on the locked revision.
+reset timing. ``make ru-id-983`` now runs them at 1.016 ns only, on the locked revision, and all
+passed in the release 1.4 build (run record "Release 1.4").
 
 Scan
 ~~~~
@@ -965,7 +966,9 @@ Views
 and its notes give the core clock and the SRAMs' 2.5 mW. Read back from that folder alone, all 24
 worst setup and hold figures of both levels came within 0.3 ps of sign-off's, and OpenSTA read
 those in ``func`` within 0.07 ps (run record "Hand-off constraints and their read-back", section
-Virtual clocks for the port budgets). The manifest notes both sign-off reports as not signed off.
+Virtual clocks for the port budgets). In the release 1.4 build every figure of both levels came
+within 0.27 ps, and the manifest notes both sign-off reports with verdict PASS (run record "Release
+1.4").
 
 What is an estimate
 -------------------
