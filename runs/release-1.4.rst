@@ -5,7 +5,7 @@ Release 1.4 ships five levels from one commit: release 1.3's partition, release 
 RU_ID change on it (``iqc_branch``, ``iqc_top``, ``iqc_top_ru_id``), and speed grade 983's
 partition and top (``iqc_branch_983``, ``iqc_top_983``). The sign-off benches in ``tb/`` are the
 revision that the lock now holds, which fixes the benches' own reset timing at 1.016 ns (run
-record "Sign-off bench revision"). Neither release 1.3's layouts nor the grade's change.
+record "Sign-off bench revision"). Release 1.3's layouts and the grade's are unchanged.
 
 The build
 ---------
@@ -39,8 +39,8 @@ STEP_CORES=20 release`` ran the five release runs side by side on the same build
     SIGNOFF PASS iqc_branch_983: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS iqc_top_983: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-``make THREADS=4 STEP_CORES=8 handoff`` then wrote both hand-offs and read each back
-(``4 passed, 0 failed`` in 154 s). The excerpts are ``runs/signoff-1.4-LEVEL.txt`` for the five
+``make THREADS=4 STEP_CORES=8 handoff`` on ``d166b79``, once the tops' whole runs had passed,
+wrote both hand-offs and read each back (``4 passed, 0 failed`` in 154 s). The excerpts are ``runs/signoff-1.4-LEVEL.txt`` for the five
 levels.
 
 The longest steps were the whole runs and the power checks:
