@@ -30,7 +30,7 @@ The five release runs were first started by hand as ``make THREADS=4 release-LEV
 build, each once its level's whole run had passed, beside the rest of ``make signoff``, and all
 five passed. The clone was then brought to ``0806d4b``, whose later commits change only how steps
 are started and documents, and ``make -q`` found every final GDS up to date. ``make THREADS=4
-STEP_CORES=20 release`` ran the five release runs side by side on the same build and ended
+STEP_CORES=20 release`` ran the five release runs side by side on the same build, 20 threads on 15 cores, and ended
 ``5 passed, 0 failed`` after 3,532 s (59 min)::
 
     SIGNOFF PASS iqc_branch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
