@@ -199,6 +199,15 @@ if {[llength $trunk_pins]} {
     puts "cts: trunk of [llength $trunk_cells] buffers to [llength $trunk_pins] partition clock pins"
 }
 
+# Chains along the tree
+# Placement stitched the chains by location, before there were leaves. Where the level asks for it,
+# they are stitched again in the order of the tree, so that a link joins two flops of one leaf
+# buffer and carries almost none of the skew between leaves.
+if {[setting scan_order_tree 0]} {
+    set stitch_order clock_tree
+    source [file join $flow_dir scan_stitch.tcl]
+}
+
 # Constraints behind the tree
 # Port budgets count from the registers' mean clock arrival once the tree stands. The flow's
 # constraints are written again, because their extra output hold can take its reference only now.
