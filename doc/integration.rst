@@ -220,6 +220,10 @@ After a core reset the ring node sends its registers to the core again by itself
 ring reset the ring registers are back at their defaults, with all carriers disabled, and software
 must configure the block again. The rules are in *Kushiro-IQC specification*, section Resets.
 
+A core reset cuts a message in progress. ``st_tvalid`` is low from the third edge after
+``core_rst_n`` falls, and the next beat starts a new message, so the stream's receiver must be reset
+with ``core_rst_n``.
+
 Port budgets and loads
 ----------------------
 

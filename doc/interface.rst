@@ -295,7 +295,7 @@ In the table, b is the branch number 0 to 7, so ``bi3_data`` feeds ``u_branch3``
      - 14
      -
      - east
-     - the same chains
+     - the same chains, tied low in the RTL, because the chains are stitched after placement
 
 The stream follows AXI4-Stream. A beat moves at a rising edge where ``st_tvalid`` and
 ``st_tready`` are both high, and a beat once offered is held until it moves. The three beats of a
@@ -481,7 +481,8 @@ idle.
 The ring node starts a transfer when a configuration register has been written since the last
 transfer began, after a ring reset, and whenever the core reports that its copy is not loaded
 (its flag is cleared by core reset and set when a transfer completes). ``CONFIG_BUSY`` stays high
-until the core has acknowledged a transfer that holds every write so far.
+until the core has acknowledged a transfer that holds every write so far. It reads 0 within 16
+ring cycles of the last configuration write, or of the end of a reset.
 
 At the core end a transfer wakes the branch gate, applies the new table, pulses
 ``cfg_enabled_pulse`` for the carriers that became enabled while the gate is open, and only then
@@ -492,7 +493,9 @@ Status crossing
 ~~~~~~~~~~~~~~~
 
 The core end sends ``STATUS_MALFORMED`` and ``STATUS_DROPPED`` to the ring node continuously, one
-four-phase transfer after another, so a ring read returns a count at most a few ring cycles old.
+four-phase transfer after another, so a ring read returns a count at most 11 ring cycles old.
+For four ring cycles after ``core_rst_n`` rises, a performed read can still return the count from
+before the reset, and for three ring cycles after ``ring_rst_n`` rises a read can return 0.
 
 Where requests meet
 -------------------
