@@ -117,8 +117,8 @@ On the routed hierarchy with sign-off's extraction, the top's registers of relea
 3 ps of the partitions' mean at SS and 15 to 18 ps before it at FF. The gap at FF comes from the
 trunk, where about 57 ps of its 180 ps at SS is wire delay. Wire delay is the same at FF, while the
 chain and the top's tree are cells that speed up by about 40%. The top's flow therefore still
-repairs hold at the stream outputs beyond their budget, by 60 ps in release 1.3 and 45 ps in the
-grade (section Speed grade 983).
+repairs hold at the stream outputs beyond their budget, by 60 ps in release 1.3 and by a smaller
+margin in the grade (section Speed grade 983).
 
 Each level's own sign-off counts only the registers of that level. The partition is built to
 330 ps and 60 ps from its own pin, and the top's tree to place its own registers at 470 to 530 ps.

@@ -642,7 +642,9 @@ both clocks must run while a reset is low.
 
 Take edge 1 as the first rising edge of a clock at which its reset input is sampled high. The
 logic of that domain leaves reset after edge 2, and a port of that domain accepts a transfer
-sampled at edge 3 or later. A transfer sampled earlier, or while the reset is low, is ignored.
+sampled at edge 3 or later. A domain enters reset at the third edge after its reset pin falls, so
+a transfer sampled at the first two edges may still be performed. A transfer sampled from that
+third edge up to edge 2 after the release is ignored.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -859,7 +861,8 @@ The reset rules of the Resets section hold unchanged. The 40 ns minimum is 39.4 
 1.016 ns, still far more than the core side needs. After a core reset alone, the ring node has
 usually raised its request while the core was still in reset, so the configuration is in force
 again from edge 4. A burst sampled at edge 3 is dropped, and one sampled at edge 4 or later is
-taken, exactly as in release 1.3 at either clock.
+taken once the core holds the configuration again (by the time ``CONFIG_BUSY`` reads low), usually
+from edge 4, exactly as in release 1.3 at either clock.
 
 RTL freeze of grade 983
 ~~~~~~~~~~~~~~~~~~~~~~~
