@@ -29,8 +29,8 @@ iqc_top_PLACE_INPUTS := flow/long_wires.tcl flow/spare_cells.tcl
 LAYOUT_SETTINGS = PNR LAYOUT_RC $(1)_LAYOUT_ENV
 # A grade's settings file reads release 1.3's of the same module first (LEVEL_BASE_SETTINGS).
 layout_inputs = flow/$(2).tcl $(3) flow/$(1).tcl $($(1)_BASE_SETTINGS) constraints/$(1).func.sdc $(KIT_FILES)
-# The fitted table is found by module name (flow/rc.tcl), so a grade takes its module's.
-rc_inputs = $(LAYOUT_RC) $(wildcard flow/rc/$(call level_top,$(1)).tcl)
+# The fitted table is the level's own, or else its module's (flow/rc.tcl).
+rc_inputs = $(LAYOUT_RC) $(firstword $(wildcard flow/rc/$(1).tcl flow/rc/$(call level_top,$(1)).tcl))
 
 $(foreach level,$(LEVELS) $(GRADE_LEVELS),\
 	$(call stamp,$(BUILD_DIR)/$(level)/stamps/floorplan.txt,$(call layout_inputs,$(level),floorplan,flow/scan_insert.tcl),\
