@@ -237,6 +237,16 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 
      - median 1.7% at the top (5.1% before), 1.1% at the partition
      - Wire RC fitted to the estimate
+   * - RC-fit check on the tables that the layout sources, path delays, build of 0d618f1
+     - all four built levels
+     - own RC-fit check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - partition 0.9% / 2.7%, top 3.8% / 8.6%, grade partition 0.5% / 2.9%, grade top 3.0% / 10.8% with release 1.3's table and 1.0% / 4.1% with its own
+     - Wire RC tables judged as the layout uses them
    * - idle power on the routed hierarchy, first-outline layouts
      - both
      - own idle-power check
