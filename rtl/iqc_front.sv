@@ -42,6 +42,7 @@ module iqc_front #(
   logic        read;
   logic        read_swap;
   logic        read_zero;
+  logic        restore;
   logic [3:0]  read_carrier;
   logic        history_busy;
   logic        filter_busy;
@@ -108,6 +109,7 @@ module iqc_front #(
     .line_even     (line_even),
     .shadow_odd    (shadow_odd),
     .shadow_even   (shadow_even),
+    .restore       (restore),
     .busy          (history_busy)
   );
 
@@ -121,6 +123,7 @@ module iqc_front #(
     .in_index      (head_index),
     .in_carrier    (read_carrier),
     .in_swap       (read_swap),
+    .in_restore    (restore),
     .in_zero       (read_zero),
     .in_abort      (abort_token),
     .abort_carrier (abort_carrier),

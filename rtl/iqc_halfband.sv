@@ -3,7 +3,8 @@
 // Each pair (x[2m], x[2m+1]) shifts into the live line and gives output y[m]. The odd
 // samples of the line feed the symmetric pre-adds, and only the even samples that will
 // still reach the centre tap are kept. On the first pair of a swapped-in burst the line
-// is taken from the shadow (or as zero) instead of the live line.
+// is taken from the shadow (or as zero) instead of the live line. A restore shifts the shadow
+// back in like a pair whose data is the shadow's slot 0, and gives no output.
 module iqc_halfband #(
   parameter int TAPS = 31,
   localparam int WORDS = (TAPS - 1) / 2,
@@ -17,6 +18,7 @@ module iqc_halfband #(
   input  logic [3:0]             in_index,
   input  logic [3:0]             in_carrier,
   input  logic                   in_swap,
+  input  logic                   in_restore,
   input  logic                   in_zero,
   input  logic                   in_abort,
   input  logic [3:0]             abort_carrier,
@@ -39,6 +41,7 @@ module iqc_halfband #(
   logic [63:0] pair_data;
   logic [3:0]  pair_index;
   logic [3:0]  pair_carrier;
+  logic        line_shift;
   logic        pair_swap;
   logic        pair_zero;
 
@@ -47,9 +50,11 @@ module iqc_halfband #(
       pair_valid   <= 1'b0;
       pair_abort   <= 1'b0;
       pair_carrier <= '0;
+      line_shift   <= 1'b0;
     end else begin
-      pair_valid <= in_valid;
-      pair_abort <= in_abort;
+      pair_valid   <= in_valid;
+      pair_abort   <= in_abort;
+      line_shift   <= in_valid | in_restore;
       if (in_abort) begin
         pair_carrier <= abort_carrier;
       end else if (in_valid & (in_index == 4'd0)) begin
@@ -61,6 +66,10 @@ module iqc_halfband #(
       pair_index <= in_index;
       pair_swap  <= in_swap;
       pair_zero  <= in_zero;
+    end else if (in_restore) begin
+      pair_data <= {shadow_even[0], shadow_odd[0]};
+      pair_swap <= 1'b1;
+      pair_zero <= 1'b0;
     end
   end
 
@@ -90,7 +99,7 @@ module iqc_halfband #(
   end
 
   always_ff @(posedge clk) begin
-    if (pair_valid) begin
+    if (line_shift) begin
       for (int w = 0; w < WORDS - 1; w++) begin
         line_odd[w] <= source_odd[w + 1];
       end
@@ -258,7 +267,7 @@ module iqc_halfband #(
     end
   end
 
-  assign busy = pair_valid | pair_abort | sum_valid | sum_abort | product_valid | product_abort |
+  assign busy = pair_valid | pair_abort | line_shift | sum_valid | sum_abort | product_valid | product_abort |
                 partial_valid | partial_abort | dec_valid | dec_abort;
 
 endmodule

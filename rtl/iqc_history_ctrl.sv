@@ -5,7 +5,9 @@
 // (or taken as zero when its valid bit is clear), and its first pair may then enter the
 // filter, which swaps the shadow line with the live line. The outgoing carrier's words are
 // written back from the shadow in the cycles after the swap, the first one straight from
-// the live line, and that write-back always runs to its end.
+// the live line. When the incoming burst turns out malformed while that write-back still runs,
+// the outgoing carrier's line is restored from the shadow into the filter and the write-back
+// stops, so that the next burst's load never waits behind it.
 module iqc_history_ctrl #(
   parameter int TAPS = 31,
   localparam int WORDS = (TAPS - 1) / 2,
@@ -29,6 +31,7 @@ module iqc_history_ctrl #(
   input  logic [EVENS-1:0][31:0]      line_even,
   output logic [WORDS-1:0][31:0]      shadow_odd,
   output logic [EVENS-1:0][31:0]      shadow_even,
+  output logic                        restore,
   output logic                        busy
 );
 
@@ -60,6 +63,7 @@ module iqc_history_ctrl #(
   logic [3:0]  writeback_carrier;
   logic [3:0]  writeback_word;
   logic        writeback_clean;
+  logic        restore_next;
 
   // SRAM port
   logic        sram_read;
@@ -90,14 +94,16 @@ module iqc_history_ctrl #(
     end
   end
 
-  // Words below EVEN_FIRST carry no even sample, so their upper half is written as zero
+  // Words below EVEN_FIRST carry no even sample, so their upper half is written as zero.
+  // After a swap the shadow holds the outgoing line turned by one word, with its newest word in
+  // slot 0, so that a restore can shift it back into the filter the way a pair enters.
   always_comb begin
     shadow_word = '0;
     for (int w = 1; w < WORDS; w++) begin
       if (writeback_word == 4'(w)) begin
-        shadow_word[31:0] = shadow_odd[w];
+        shadow_word[31:0] = shadow_odd[(w + 1) % WORDS];
         if (w >= EVEN_FIRST) begin
-          shadow_word[63:32] = shadow_even[w - EVEN_FIRST];
+          shadow_word[63:32] = shadow_even[(w - EVEN_FIRST + 1) % EVENS];
         end
       end
     end
@@ -133,13 +139,16 @@ module iqc_history_ctrl #(
   logic [15:0] set_valid;
   logic        writeback_last;
 
-  assign live_carrier_new = swap_now ? swap_carrier : live_carrier;
-  assign live_keep_new    = (swap_now ? ~swap_stale : live_keep) &
+  assign live_carrier_new = restore ? writeback_carrier : swap_now ? swap_carrier : live_carrier;
+  assign live_keep_new    = (restore ? writeback_clean : swap_now ? ~swap_stale : live_keep) &
                             ~enabled_pulse[live_carrier_new] &
                             ~(abort & (abort_carrier == live_carrier_new));
   assign start_load       = start & ~(live_keep_new & (start_carrier == live_carrier_new));
   assign cancel           = abort & (abort_carrier == next_carrier);
   assign writeback_last   = writeback_active & (writeback_word == 4'(WORDS - 1));
+
+  // Abort of the carrier that the filter took in while the one before is still written back
+  assign restore_next     = abort & (abort_carrier == live_carrier_new) & (write_first | writeback_active);
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
@@ -169,12 +178,14 @@ module iqc_history_ctrl #(
       writeback_carrier <= '0;
       writeback_word    <= '0;
       writeback_clean   <= 1'b0;
+      restore           <= 1'b0;
     end else begin
       history_valid <= (history_valid | set_valid) & ~clear_valid;
       live_carrier  <= live_carrier_new;
       live_keep     <= live_keep_new;
       capture       <= sram_read;
       capture_word  <= read_word;
+      restore       <= restore_next;
 
       // Load of the next burst's history
       if (sram_read) begin
@@ -202,7 +213,7 @@ module iqc_history_ctrl #(
         swap_carrier <= next_carrier;
         swap_stale   <= next_stale | enabled_pulse[next_carrier];
         next_pending <= 1'b0;
-      end else if (cancel) begin
+      end else if (cancel | (restore & (next_carrier == writeback_carrier))) begin
         next_pending <= 1'b0;
       end
 
@@ -225,6 +236,9 @@ module iqc_history_ctrl #(
           writeback_clean <= 1'b0;
         end
       end
+      if (restore) begin
+        writeback_active <= 1'b0;
+      end
       if (write_first) begin
         writeback_active  <= 1'b1;
         writeback_carrier <= live_carrier;
@@ -237,10 +251,12 @@ module iqc_history_ctrl #(
   // Shadow line
   always_ff @(posedge clk) begin
     if (swap_now) begin
-      for (int w = 1; w < WORDS; w++) begin
-        shadow_odd[w] <= line_odd[w];
+      for (int w = 0; w < WORDS; w++) begin
+        shadow_odd[(w + 1) % WORDS] <= line_odd[w];
       end
-      shadow_even <= line_even;
+      for (int e = 0; e < EVENS; e++) begin
+        shadow_even[(e + 1) % EVENS] <= line_even[e];
+      end
     end else if (capture) begin
       for (int w = 0; w < WORDS; w++) begin
         if (capture_word == 4'(w)) begin
@@ -253,6 +269,6 @@ module iqc_history_ctrl #(
     end
   end
 
-  assign busy = next_pending | swap_now | capture | writeback_active;
+  assign busy = next_pending | swap_now | capture | writeback_active | restore;
 
 endmodule

@@ -4,7 +4,8 @@
 // samples of the line feed the symmetric pre-adds, and only the even samples that will
 // still reach the centre tap are kept. On the first pair of a swapped-in burst the line
 // is taken from the shadow (or as zero) instead of the live line, by selects that are decoded
-// when the pair is registered and kept once per word.
+// when the pair is registered and kept once per word. A restore shifts the shadow back in like a
+// pair whose data is the shadow's slot 0, and gives no output.
 module iqc_halfband #(
   parameter int TAPS = 31,
   localparam int WORDS = (TAPS - 1) / 2,
@@ -18,6 +19,7 @@ module iqc_halfband #(
   input  logic [3:0]             in_index,
   input  logic [3:0]             in_carrier,
   input  logic                   in_swap,
+  input  logic                   in_restore,
   input  logic                   in_zero,
   input  logic                   in_abort,
   input  logic [3:0]             abort_carrier,
@@ -40,6 +42,8 @@ module iqc_halfband #(
   logic [63:0] pair_data;
   logic [3:0]  pair_index;
   logic [3:0]  pair_carrier;
+  logic        line_shift;
+  logic        line_restore;
 
   // Line source of each word: the live line, the shadow, or zero when neither is selected
   logic [WORDS-1:0] odd_from_line;
@@ -52,9 +56,13 @@ module iqc_halfband #(
       pair_valid   <= 1'b0;
       pair_abort   <= 1'b0;
       pair_carrier <= '0;
+      line_shift   <= 1'b0;
+      line_restore <= 1'b0;
     end else begin
-      pair_valid <= in_valid;
-      pair_abort <= in_abort;
+      pair_valid   <= in_valid;
+      pair_abort   <= in_abort;
+      line_shift   <= in_valid | in_restore;
+      line_restore <= in_restore;
       if (in_abort) begin
         pair_carrier <= abort_carrier;
       end else if (in_valid & (in_index == 4'd0)) begin
@@ -68,6 +76,11 @@ module iqc_halfband #(
       odd_from_shadow  <= {WORDS{in_swap && !in_zero}};
       even_from_line   <= {EVENS{!in_swap}};
       even_from_shadow <= {EVENS{in_swap && !in_zero}};
+    end else if (in_restore) begin
+      odd_from_line    <= '0;
+      odd_from_shadow  <= '1;
+      even_from_line   <= '0;
+      even_from_shadow <= '1;
     end
   end
 
@@ -85,15 +98,15 @@ module iqc_halfband #(
   end
 
   always_ff @(posedge clk) begin
-    if (pair_valid) begin
+    if (line_shift) begin
       for (int w = 0; w < WORDS - 1; w++) begin
         line_odd[w] <= source_odd[w + 1];
       end
-      line_odd[WORDS-1] <= pair_data[31:0];
+      line_odd[WORDS-1] <= line_restore ? shadow_odd[0] : pair_data[31:0];
       for (int e = 0; e < EVENS - 1; e++) begin
         line_even[e] <= source_even[e + 1];
       end
-      line_even[EVENS-1] <= pair_data[63:32];
+      line_even[EVENS-1] <= line_restore ? shadow_even[0] : pair_data[63:32];
     end
   end
 
@@ -253,7 +266,7 @@ module iqc_halfband #(
     end
   end
 
-  assign busy = pair_valid | pair_abort | sum_valid | sum_abort | product_valid | product_abort |
+  assign busy = pair_valid | pair_abort | line_restore | sum_valid | sum_abort | product_valid | product_abort |
                 partial_valid | partial_abort | dec_valid | dec_abort;
 
 endmodule

@@ -9,6 +9,7 @@ module filter_stream (
   input logic [3:0]             in_index,
   input logic [3:0]             in_carrier,
   input logic                   in_swap,
+  input logic                   in_restore,
   input logic                   in_zero,
   input logic                   in_abort,
   input logic [3:0]             abort_carrier
@@ -33,6 +34,7 @@ module filter_stream (
     .in_index      (in_index),
     .in_carrier    (in_carrier),
     .in_swap       (in_swap),
+    .in_restore    (in_restore),
     .in_zero       (in_zero),
     .in_abort      (in_abort),
     .abort_carrier (abort_carrier),

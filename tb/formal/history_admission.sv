@@ -19,6 +19,7 @@ module history_admission (
   logic [3:0]        read_carrier;
   logic [14:0][31:0] shadow_odd;
   logic [6:0][31:0]  shadow_even;
+  logic              restore;
   logic              busy;
 
   iqc_history_ctrl #(
@@ -41,6 +42,7 @@ module history_admission (
     .line_even     (line_even),
     .shadow_odd    (shadow_odd),
     .shadow_even   (shadow_even),
+    .restore       (restore),
     .busy          (busy)
   );
 
