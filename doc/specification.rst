@@ -176,6 +176,12 @@ completes, but leaves the valid bit clear. Only a write-back that started and co
 such event in between sets the bit. Enabling a carrier also clears the filter's live state and
 any pending write-back when that carrier is the one held in the filter.
 
+When a burst that has already entered the filter turns out malformed while the carrier before it
+is still being written back, that carrier's line goes back into the filter from the shadow and
+the write-back stops. The carrier is then held in the filter as if the malformed burst had never
+come, so a burst of it that follows continues the live line, and a burst of any other carrier
+loads its history at once instead of waiting for the write-back.
+
 Exponent
 --------
 
@@ -457,7 +463,8 @@ burst.
      - 2
 
 Because the reads and the write-back of one carrier change fit in one burst at every allowed
-length, a late start does not carry over into the next burst. The block buffer uses 16 of 32
+length, a late start does not carry over into the next burst. A malformed burst adds no change of
+its own, because its carrier's swap is undone as soon as it ends while the write-back runs. The block buffer uses 16 of 32
 cycles at every length. Its writes always win the port, and since they come at most every other
 cycle, the reads of a finished block keep ahead of the quantizer.
 
@@ -465,36 +472,36 @@ Burst FIFO depth
 ~~~~~~~~~~~~~~~~
 
 The burst FIFO holds the samples that arrive before the burst's first pair can enter the filter.
-Normally that is the time of the history load, about (TAPS-1)/2 + 1 samples. The worst case is a
-load that has to wait behind a full write-back, which happens when a short malformed burst lets
-the next burst start while the port is still writing back the carrier before it. That load
-starts up to (TAPS-1)/2 cycles late, so the FIFO peaks at about TAPS samples.
+That is the time of the history load, (TAPS-1)/2 reads and one more cycle, so the FIFO peaks at
+(TAPS-1)/2 + 1 samples. A burst that starts in the same cycle as a malformed burst ends
+(``bi_first`` cutting it) waits one cycle more, while the carrier before the malformed burst is
+restored to the filter. No load waits behind a write-back, so these are the peaks in every case.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - TAPS
-     - Normal peak (samples)
-     - Peak behind a write-back (samples)
+     - Peak (samples)
+     - Peak after a burst cut by ``bi_first`` (samples)
    * - 19
      - 10
-     - 19
+     - 11
    * - 23
      - 12
-     - 23
+     - 13
    * - 27
      - 14
-     - 27
+     - 15
    * - 31
      - 16
-     - 31
+     - 17
 
-A depth of 32 covers every case, with the least room at TAPS 31. After the first pair enters,
-the filter takes a pair a cycle while one sample arrives, so the FIFO empties within the burst. A
-16-entry FIFO would overflow on the late load at TAPS 23 and be full on ordinary bursts at
-TAPS 31. The counts above follow the plan's schedule to within a cycle or two, and the malformed
-run of the testbench checks them.
+A depth of 32 covers every case with room to spare. After the first pair enters, the filter takes
+a pair a cycle while one sample arrives, so the FIFO empties within the burst. Without contention
+the burst's block then leaves 32 cycles after its last sample, whatever came before it. The peaks
+above are those that the partition's latency bench reads from the FIFO's pointers around short
+malformed bursts (``make latency-malformed``).
 
 Output queue and drop count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
