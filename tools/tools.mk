@@ -9,9 +9,11 @@ SIM := poppy
 # Gate-level runs of our own checks: no timing checks of the cell models, and a VCD for power
 SIM_GATES = $(SIM) sim -nospecify --threads $(THREADS)
 SIM_DUMP = -vcd
-# RTL runs of a bench at the benches' 1 ps precision, and top modules beside the bench
+# RTL runs of a bench at the benches' 1 ps precision, top modules beside the bench, and
+# NAME=VALUE parameters of the tops
 SIM_RTL = $(SIM) sim --threads $(THREADS) --timescale 1ns/1ps
 sim_tops = $(addprefix --top ,$(1))
+sim_parameters = $(addprefix -G ,$(1))
 EQUIV := eqcheck
 
 # Levels
