@@ -43,6 +43,7 @@ all: final-iqc_branch final-iqc_top final-iqc_top_ru_id
 model-test:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/make_cases.py --check
+	$(PYTHON) model/make_latency_case.py --check
 
 cases:
 	$(PYTHON) model/make_cases.py
@@ -50,8 +51,15 @@ cases:
 # Unit benches
 UNIT_BENCHES := $(wildcard tb/unit/run_*.sh)
 
+# Block latency and burst FIFO peaks around short malformed bursts, at every TAPS in LATENCY_TAPS
+LATENCY_TAPS ?= 31 27 23 19
+LATENCY_SIM_RUN = $(SIM_RTL) $(call sim_tops,iqc_latency_tb) $(call sim_parameters,TAPS=$$TAPS)
+
 unit:
-	for script in $(UNIT_BENCHES); do bash $$script || exit 1; done
+	for script in $(UNIT_BENCHES); do SIM_RUN='$(LATENCY_SIM_RUN)' bash $$script || exit 1; done
+
+latency-malformed:
+	SIM_RUN='$(LATENCY_SIM_RUN)' LATENCY_BUILD=$(abspath $(BUILD_DIR)/latency) bash tb/unit/run_latency_malformed.sh $(LATENCY_TAPS)
 
 # Sign-off of the function: lock, design.json and the testbench on the RTL
 function-%:
@@ -355,5 +363,5 @@ adopt-build: $(STAMPS)
 clean:
 	rm -rf $(BUILD_DIR)/*
 
-.PHONY: all model-test cases unit ci signoff release-1.4 ru-id-983 release signoff-excerpts adopt-build clean early-iqc_branch \
+.PHONY: all model-test cases unit latency-malformed ci signoff release-1.4 ru-id-983 release signoff-excerpts adopt-build clean early-iqc_branch \
 	early-iqc_top early-iqc_top_ru_id

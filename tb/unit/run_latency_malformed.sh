@@ -1,0 +1,59 @@
+#!/bin/sh
+# Runs the latency bench of iqc_branch around short malformed bursts for each TAPS given (default 31 27 23 19)
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=${LATENCY_BUILD:-$root/build/latency}
+taps_list=${*:-31 27 23 19}
+status=0
+
+# The simulator command comes from make latency-malformed, with the bench's top and TAPS=$TAPS
+if [ -z "${SIM_RUN:-}" ]; then
+  echo "FAIL latency: SIM_RUN, the simulator command, is not set (run make latency-malformed)"
+  exit 1
+fi
+
+cd "$root"
+mkdir -p "$work"
+files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/iqc_branch.json"))["files"]))') || {
+  echo "FAIL latency: no RTL list from designs/iqc_branch.json"
+  exit 1
+}
+
+# The committed vectors are the default TAPS, and must match their generator
+python3 model/make_latency_case.py --check || status=1
+default_taps=$(python3 -c 'import sys; sys.path.insert(0, "model"); import iqc_model; print(iqc_model.TAPS)')
+
+for TAPS in $taps_list; do
+  export TAPS
+  log=$work/taps$TAPS.log
+  cases=tests/cases
+  if [ "$TAPS" != "$default_taps" ]; then
+    cases=$work/cases_taps$TAPS
+    python3 model/make_latency_case.py --taps "$TAPS" --out "$cases" > /dev/null || {
+      echo "FAIL TAPS $TAPS: the generator stopped"
+      status=1
+      continue
+    }
+  fi
+
+  start=$(date +%s)
+  # shellcheck disable=SC2086
+  eval "$SIM_RUN" sim/models/*.sv $files tb/unit/iqc_latency_tb.sv +cases="$cases" > "$log" 2>&1
+  code=$?
+  seconds=$(( $(date +%s) - start ))
+
+  grep -E '^(LATENCY|m latency|FIFO)' "$log"
+  lines=$(grep -cE '^(LATENCY|FIFO) TAPS '"$TAPS"' ' "$log")
+  if [ "$code" -ne 0 ]; then
+    echo "FAIL TAPS $TAPS: the simulator exited $code, see $log"
+    status=1
+  elif [ "$lines" -ne 18 ] || grep -q '^FAIL' "$log" || ! grep -q "^PASS latency TAPS $TAPS\$" "$log"; then
+    grep -m 1 -E '^FAIL' "$log" || echo "FAIL TAPS $TAPS: no PASS line or $lines of 18 report lines, see $log"
+    status=1
+  else
+    echo "PASS latency TAPS $TAPS in $seconds s"
+  fi
+done
+
+exit $status
