@@ -51,15 +51,18 @@ cases:
 # Unit benches
 UNIT_BENCHES := $(wildcard tb/unit/run_*.sh)
 
-# Block latency and burst FIFO peaks around short malformed bursts, at every TAPS in LATENCY_TAPS
+# Block latency and burst FIFO peaks around short malformed bursts, at every TAPS in LATENCY_TAPS,
+# on the RTL that LATENCY_DESIGN lists (designs/iqc_branch_983.json for speed grade 983)
 LATENCY_TAPS ?= 31 27 23 19
+LATENCY_DESIGN ?= designs/iqc_branch.json
 LATENCY_SIM_RUN = $(SIM_RTL) $(call sim_tops,iqc_latency_tb) $(call sim_parameters,TAPS=$$TAPS)
 
 unit:
 	for script in $(UNIT_BENCHES); do SIM_RUN='$(LATENCY_SIM_RUN)' bash $$script || exit 1; done
 
 latency-malformed:
-	SIM_RUN='$(LATENCY_SIM_RUN)' LATENCY_BUILD=$(abspath $(BUILD_DIR)/latency) bash tb/unit/run_latency_malformed.sh $(LATENCY_TAPS)
+	SIM_RUN='$(LATENCY_SIM_RUN)' LATENCY_DESIGN=$(LATENCY_DESIGN) LATENCY_BUILD=$(abspath $(BUILD_DIR)/latency/$(basename $(notdir $(LATENCY_DESIGN)))) \
+	bash tb/unit/run_latency_malformed.sh $(LATENCY_TAPS)
 
 # Sign-off of the function: lock, design.json and the testbench on the RTL
 function-%:

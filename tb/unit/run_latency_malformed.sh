@@ -1,9 +1,11 @@
 #!/bin/sh
-# Runs the latency bench of iqc_branch around short malformed bursts for each TAPS given (default 31 27 23 19)
+# Runs the latency bench of iqc_branch around short malformed bursts for each TAPS given (default 31 27 23 19),
+# on the RTL of LATENCY_DESIGN (default designs/iqc_branch.json)
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=${LATENCY_BUILD:-$root/build/latency}
+design=${LATENCY_DESIGN:-designs/iqc_branch.json}
+work=${LATENCY_BUILD:-$root/build/latency/$(basename "$design" .json)}
 taps_list=${*:-31 27 23 19}
 status=0
 
@@ -15,8 +17,8 @@ fi
 
 cd "$root"
 mkdir -p "$work"
-files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/iqc_branch.json"))["files"]))') || {
-  echo "FAIL latency: no RTL list from designs/iqc_branch.json"
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || {
+  echo "FAIL latency: no RTL list from $design"
   exit 1
 }
 
@@ -49,10 +51,10 @@ for TAPS in $taps_list; do
     echo "FAIL TAPS $TAPS: the simulator exited $code, see $log"
     status=1
   elif [ "$lines" -ne 18 ] || grep -q '^FAIL' "$log" || ! grep -q "^PASS latency TAPS $TAPS\$" "$log"; then
-    grep -m 1 -E '^FAIL' "$log" || echo "FAIL TAPS $TAPS: no PASS line or $lines of 18 report lines, see $log"
+    grep -m 1 -E '^FAIL' "$log" | sed "s#\$# ($design)#" || echo "FAIL TAPS $TAPS: no PASS line or $lines of 18 report lines, see $log"
     status=1
   else
-    echo "PASS latency TAPS $TAPS in $seconds s"
+    echo "PASS latency TAPS $TAPS in $seconds s ($design)"
   fi
 done
 
