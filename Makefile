@@ -57,8 +57,9 @@ LATENCY_TAPS ?= 31 27 23 19
 LATENCY_DESIGN ?= designs/iqc_branch.json
 LATENCY_SIM_RUN = $(SIM_RTL) $(call sim_tops,iqc_latency_tb) $(call sim_parameters,TAPS=$$TAPS)
 
+# Every script runs, so that one failing bench hides none of the others
 unit:
-	for script in $(UNIT_BENCHES); do SIM_RUN='$(LATENCY_SIM_RUN)' bash $$script || exit 1; done
+	status=0; for script in $(UNIT_BENCHES); do SIM_RUN='$(LATENCY_SIM_RUN)' bash $$script || status=1; done; exit $$status
 
 latency-malformed:
 	SIM_RUN='$(LATENCY_SIM_RUN)' LATENCY_DESIGN=$(LATENCY_DESIGN) LATENCY_BUILD=$(abspath $(BUILD_DIR)/latency/$(basename $(notdir $(LATENCY_DESIGN)))) \
