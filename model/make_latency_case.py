@@ -18,11 +18,14 @@ PROFILES = [0x3C, 0x00, 0x2A, 0x1B, 0x3C, 0xF5, 0x9A, 0x08, 0xB4, 0x43, 0x3C, 0x
 # Idle cycles that leave the partition empty, with the queue drained and the gate closed
 QUIET = 56
 
-# Variant bits
+# Variant bits. Without HISTORY_VALID a malformed burst of k clears its history, or with
+# CLEARED_BY_ENABLE an enable of k after a disable.
 HISTORY_VALID = 1
 CUT_BY_GAP = 2
 NEXT_IS_FIRST = 4
-VARIANTS = 8
+CLEARED_BY_ENABLE = 8
+VARIANTS = list(range(8)) + [CLEARED_BY_ENABLE | cut | next_is_first for next_is_first in (0, NEXT_IS_FIRST)
+                             for cut in (0, CUT_BY_GAP)]
 LENGTHS = range(1, model.BURST_SAMPLES)
 
 # Block roles
@@ -33,12 +36,13 @@ NEXT = 2
 # Role of the cut burst, for the burst FIFO's peaks
 CUT = 3
 
-# Input line flag: the 32nd sample of a burst that gives a block
+# Input line flags: the 32nd sample of a burst that gives a block, and a CARRIER_ENABLE write
 BURST_END = 1 << 38
+ENABLE_WRITE = 1 << 39
 
 
 def variant_name(variant):
-    history = "B" if variant & HISTORY_VALID else "A"
+    history = "B" if variant & HISTORY_VALID else "A after an enable" if variant & CLEARED_BY_ENABLE else "A"
     cut = "gap" if variant & CUT_BY_GAP else "first"
     after = "m=j" if variant & NEXT_IS_FIRST else "m new"
     return f"case {history}, cut by {cut}, {after}"
@@ -76,6 +80,9 @@ class Stimulus:
     def idle(self, count):
         self.cycles += [(0, 0, 0, 0, 0)] * count
 
+    def enable(self, value):
+        self.cycles.append(("enable", value))
+
 
 def scenario(stimulus, index, variant, length):
     """Carrier j in full, k cut after length samples, then m in full.
@@ -88,7 +95,7 @@ def scenario(stimulus, index, variant, length):
     preamble = (variant, length, PREAMBLE)
 
     # History of k valid (B) or cleared by a malformed burst (A)
-    if variant & HISTORY_VALID:
+    if variant & (HISTORY_VALID | CLEARED_BY_ENABLE):
         stimulus.burst(k, preamble)
     else:
         stimulus.burst(k, preamble, 3)
@@ -97,6 +104,10 @@ def scenario(stimulus, index, variant, length):
     if m != j:
         stimulus.burst(m, preamble)
     stimulus.idle(QUIET)
+    if variant & CLEARED_BY_ENABLE:
+        stimulus.enable(ENABLE & ~(1 << k))
+        stimulus.enable(ENABLE)
+        stimulus.idle(8)
 
     stimulus.burst(j, (variant, length, FIRST))
     stimulus.burst(k, (variant, length, CUT), length)
@@ -110,7 +121,7 @@ def build():
     stimulus = Stimulus()
     stimulus.idle(4)
     index = 0
-    for variant in range(VARIANTS):
+    for variant in VARIANTS:
         for length in LENGTHS:
             scenario(stimulus, index, variant, length)
             index += 1
@@ -120,14 +131,18 @@ def build():
 def run(stimulus, taps):
     branch = model.Branch(0, taps)
     branch.configure(ENABLE, PROFILES)
-    for valid, first, carrier, data, _ in stimulus.cycles:
-        branch.step(valid, first, carrier, data)
+    for entry in stimulus.cycles:
+        if entry[0] == "enable":
+            branch.configure(enable=entry[1])
+        else:
+            branch.step(*entry[:4])
     branch.finish()
     blocks = branch.queued()
     if len(blocks) != len(stimulus.tags) or branch.stray_count or branch.disabled_count:
         raise SystemExit(f"{len(blocks)} blocks for {len(stimulus.tags)} full bursts, "
                          f"{branch.stray_count} strays, {branch.disabled_count} disabled bursts")
-    if branch.malformed_count != VARIANTS * len(LENGTHS) * 2 - (VARIANTS // 2) * len(LENGTHS):
+    cleared = [v for v in VARIANTS if not v & (HISTORY_VALID | CLEARED_BY_ENABLE)]
+    if branch.malformed_count != (len(VARIANTS) + len(cleared)) * len(LENGTHS):
         raise SystemExit(f"{branch.malformed_count} malformed bursts, not one per scenario and per case A preamble")
     return branch, blocks
 
@@ -143,13 +158,17 @@ def render(taps):
     # A run of idle cycles is one line with valid low and its length in the data field
     lines = []
     idle = 0
-    for valid, first, carrier, data, flags in stimulus.cycles:
-        if not valid:
+    for entry in stimulus.cycles:
+        if entry[0] != "enable" and not entry[0]:
             idle += 1
             continue
         if idle:
             lines.append(f"{idle:012x}")
             idle = 0
+        if entry[0] == "enable":
+            lines.append(f"{ENABLE_WRITE | entry[1]:012x}")
+            continue
+        valid, first, carrier, data, flags = entry
         lines.append(f"{flags | (valid << 37) | (first << 36) | (carrier << 32) | data:012x}")
     if idle:
         lines.append(f"{idle:012x}")

@@ -4,7 +4,7 @@ module iqc_latency_tb #(
 );
 
   localparam int LATENCY_LIMIT = 40;
-  localparam int VARIANTS = 8;
+  localparam int VARIANTS = 16;
   localparam int ROLES = 4;
   localparam int LENGTHS = 32;
   localparam int FIFO_SAMPLES = 32;
@@ -198,7 +198,9 @@ module iqc_latency_tb #(
     end
   endtask
 
-  // Stimulus
+  // Stimulus. A CARRIER_ENABLE write holds the input idle until the core has the new table.
+  logic enable_due = 1'b0;
+  logic [15:0] enable_value;
   int input_index = 0;
   int idle_left = 0;
   int current_variant = 0;
@@ -212,6 +214,8 @@ module iqc_latency_tb #(
   int worst_length [VARIANTS][ROLES];
   int over [VARIANTS][ROLES];
   int fifo_peak [VARIANTS][ROLES];
+  logic variant_seen [VARIANTS];
+  int enable_writes = 0;
   longint latency_of [VARIANTS][ROLES][LENGTHS];
 
   function automatic int fifo_samples();
@@ -224,6 +228,9 @@ module iqc_latency_tb #(
     bi_first = 1'b0;
     bi_carrier = '0;
     bi_data = '0;
+    if (enable_due) begin
+      return;
+    end
     if (idle_left > 0) begin
       idle_left--;
       return;
@@ -234,6 +241,12 @@ module iqc_latency_tb #(
     end
     line = input_lines[input_index];
     input_index++;
+    if (line[39]) begin
+      enable_value = line[15:0];
+      enable_due = 1'b1;
+      enable_writes++;
+      return;
+    end
     if (!line[37]) begin
       idle_left = int'(line[31:0]) - 1;
       return;
@@ -263,6 +276,7 @@ module iqc_latency_tb #(
     variant = int'(line[87:84]);
     length = int'(line[83:76]);
     role = int'(line[75:72]);
+    variant_seen[variant] = 1'b1;
     if (line[71:68] != bo_carrier || line[64] != bo_last || line[63:0] != bo_data) begin
       fail($sformatf("%s, k %0d samples, role %0d, block %0d word %0d: carrier %0d last %b data %h, model %0d %b %h",
                      variant_name(variant), length, role, block_count, word_index, bo_carrier, bo_last, bo_data,
@@ -293,7 +307,8 @@ module iqc_latency_tb #(
   endfunction
 
   function automatic string variant_name(input int variant);
-    return $sformatf("case %s, cut by %s, %s", variant[0] ? "B" : "A", variant[1] ? "gap" : "first",
+    return $sformatf("case %s, cut by %s, %s", variant[0] ? "B" : variant[3] ? "A after an enable" : "A",
+                     variant[1] ? "gap" : "first",
                      variant[2] ? "m=j" : "m new");
   endfunction
 
@@ -329,6 +344,7 @@ module iqc_latency_tb #(
     logic [15:0] dropped;
     int preamble_peak;
     longint preamble_worst;
+    int preamble_over;
 
     ring_access(1'b0, REG_STATUS_MALFORMED, 16'd0, malformed);
     ring_access(1'b0, REG_STATUS_DROPPED, 16'd0, dropped);
@@ -341,15 +357,19 @@ module iqc_latency_tb #(
                      block_lines.size() / 5));
     end
 
-    $display("TAPS %0d: %0d blocks in %0d cycles", TAPS, block_count, edge_count);
+    $display("TAPS %0d: %0d blocks in %0d cycles, %0d CARRIER_ENABLE writes", TAPS, block_count, edge_count,
+             enable_writes);
     preamble_peak = 0;
     preamble_worst = 0;
+    preamble_over = 0;
     for (int v = 0; v < VARIANTS; v++) begin
       if (fifo_peak[v][PREAMBLE] > preamble_peak) preamble_peak = fifo_peak[v][PREAMBLE];
       if (worst[v][PREAMBLE] > preamble_worst) preamble_worst = worst[v][PREAMBLE];
+      preamble_over += over[v][PREAMBLE];
     end
     for (int v = 0; v < VARIANTS; v++) begin
       string list;
+      if (!variant_seen[v]) continue;
       list = "";
       for (int length = 1; length < LENGTHS; length++) begin
         list = {list, $sformatf(" %0d", latency_of[v][NEXT][length])};
@@ -359,10 +379,10 @@ module iqc_latency_tb #(
                worst[v][FIRST], over[v][FIRST]);
       $display("m latency by k length 1 to 31:%s", list);
     end
-    $display("LATENCY TAPS %0d preamble bursts: worst %0d, %0d over %0d", TAPS, preamble_worst,
-             over[0][PREAMBLE] + over[1][PREAMBLE] + over[2][PREAMBLE] + over[3][PREAMBLE] + over[4][PREAMBLE] +
-             over[5][PREAMBLE] + over[6][PREAMBLE] + over[7][PREAMBLE], LATENCY_LIMIT);
+    $display("LATENCY TAPS %0d preamble bursts: worst %0d, %0d over %0d", TAPS, preamble_worst, preamble_over,
+             LATENCY_LIMIT);
     for (int v = 0; v < VARIANTS; v++) begin
+      if (!variant_seen[v]) continue;
       $display("FIFO TAPS %0d %s: peak samples in j %0d, k %0d, m %0d", TAPS, variant_name(v), fifo_peak[v][FIRST],
                fifo_peak[v][CUT], fifo_peak[v][NEXT]);
     end
@@ -378,6 +398,7 @@ module iqc_latency_tb #(
         worst_length[v][r] = 0;
         over[v][r] = 0;
         fifo_peak[v][r] = 0;
+        variant_seen[v] = 1'b0;
         for (int length = 0; length < LENGTHS; length++) begin
           latency_of[v][r][length] = -1;
         end
@@ -411,9 +432,30 @@ module iqc_latency_tb #(
     $finish;
   end
 
+  // CARRIER_ENABLE writes in the input
+  initial begin
+    logic [15:0] reply;
+    int attempts;
+    forever begin
+      wait (enable_due);
+      ring_access(1'b1, REG_CARRIER_ENABLE, enable_value, reply);
+      attempts = 0;
+      reply = 16'd1;
+      while (reply[0] !== 1'b0 && attempts < 40) begin
+        ring_access(1'b0, REG_CONFIG_BUSY, 16'd0, reply);
+        attempts++;
+      end
+      if (reply[0] !== 1'b0) begin
+        fail("CONFIG_BUSY stayed high after a CARRIER_ENABLE write");
+      end
+      @(posedge core_clk);
+      enable_due = 1'b0;
+    end
+  end
+
   // Watchdog
   initial begin
-    #(400us);
+    #(1ms);
     $display("FAIL latency TAPS %0d: watchdog", TAPS);
     $finish;
   end

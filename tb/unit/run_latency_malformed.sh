@@ -50,8 +50,8 @@ for TAPS in $taps_list; do
   if [ "$code" -ne 0 ]; then
     echo "FAIL TAPS $TAPS: the simulator exited $code, see $log"
     status=1
-  elif [ "$lines" -ne 18 ] || grep -q '^FAIL' "$log" || ! grep -q "^PASS latency TAPS $TAPS\$" "$log"; then
-    grep -m 1 -E '^FAIL' "$log" | sed "s#\$# ($design)#" || echo "FAIL TAPS $TAPS: no PASS line or $lines of 18 report lines, see $log"
+  elif [ "$lines" -ne 26 ] || grep -q '^FAIL' "$log" || ! grep -q "^PASS latency TAPS $TAPS\$" "$log"; then
+    grep -m 1 -E '^FAIL' "$log" | sed "s#\$# ($design)#" || echo "FAIL TAPS $TAPS: no PASS line or $lines of 26 report lines, see $log"
     status=1
   else
     echo "PASS latency TAPS $TAPS in $seconds s ($design)"
