@@ -52,9 +52,9 @@ cases:
 UNIT_BENCHES := $(wildcard tb/unit/run_*.sh)
 
 # Block latency and burst FIFO peaks around short malformed bursts, at every TAPS in LATENCY_TAPS,
-# on the RTL that LATENCY_DESIGN lists (designs/iqc_branch_983.json for speed grade 983)
+# on the RTL that each of LATENCY_DESIGNS lists (both releases' partitions)
 LATENCY_TAPS ?= 31 27 23 19
-LATENCY_DESIGN ?= designs/iqc_branch.json
+LATENCY_DESIGNS ?= designs/iqc_branch.json designs/iqc_branch_983.json
 LATENCY_SIM_RUN = $(SIM_RTL) $(call sim_tops,iqc_latency_tb) $(call sim_parameters,TAPS=$$TAPS)
 
 # Every script runs, so that one failing bench hides none of the others
@@ -62,8 +62,10 @@ unit:
 	status=0; for script in $(UNIT_BENCHES); do SIM_RUN='$(LATENCY_SIM_RUN)' bash $$script || status=1; done; exit $$status
 
 latency-malformed:
-	SIM_RUN='$(LATENCY_SIM_RUN)' LATENCY_DESIGN=$(LATENCY_DESIGN) LATENCY_BUILD=$(abspath $(BUILD_DIR)/latency/$(basename $(notdir $(LATENCY_DESIGN)))) \
-	bash tb/unit/run_latency_malformed.sh $(LATENCY_TAPS)
+	status=0; for design in $(LATENCY_DESIGNS); do \
+		SIM_RUN='$(LATENCY_SIM_RUN)' LATENCY_DESIGN=$$design LATENCY_BUILD=$(abspath $(BUILD_DIR))/latency/$$(basename $$design .json) \
+		bash tb/unit/run_latency_malformed.sh $(LATENCY_TAPS) || status=1; \
+	done; exit $$status
 
 # Sign-off of the function: lock, design.json and the testbench on the RTL
 function-%:
@@ -256,10 +258,11 @@ run_steps = $(PYTHON) scripts/run_steps.py --make '$(MAKE)' --cores $(STEP_CORES
 # equivalence of its netlist; the tops' synthesis and equivalence; the early sign-off of every
 # level; the RU_ID change's model vectors on its patched copy; release 1.3's RU_ID tests on the
 # grade's top; the lockstep runs against release 1.3; the reset sweeps on the grade's RTL with
-# the sweep that must fail; and the proofs with the proof that must fail. The longest steps come
-# first, since the list's order decides which ready step starts.
+# the sweep that must fail; the proofs with the proof that must fail; and the block latency after
+# short malformed bursts on both partitions. The longest steps come first, since the list's order
+# decides which ready step starts.
 CI_STEPS := kit ru_id-source mutants-iqc_top mutants-iqc_top_ru_id mutants-iqc_top_983 mutants-iqc_branch \
-	mutants-iqc_branch_983 model-test model-test-ru_id proofs proofs-broken lockstep \
+	mutants-iqc_branch_983 model-test model-test-ru_id proofs proofs-broken lockstep latency-malformed \
 	function-iqc_branch function-iqc_top function-iqc_top_ru_id function-iqc_branch_983 function-iqc_top_983 \
 	coverage-iqc_branch coverage-iqc_top coverage-iqc_top_ru_id coverage-iqc_branch_983 coverage-iqc_top_983 \
 	xcheck xcheck-iqc_top_ru_id xcheck-iqc_top_983 \
@@ -281,6 +284,7 @@ $(foreach level,iqc_branch iqc_branch_983,$(foreach step,check-floorplan equiv-p
 $(foreach level,iqc_top iqc_top_ru_id iqc_top_983,$(foreach step,equiv early,$(eval ci.$(step)-$(level).after := synth-$(level))))
 $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(eval ci.mutants-$(level).cores := $(CI_MUTANT_JOBS)))
 ci.proofs-broken.after := proofs
+ci.latency-malformed.after := kit
 ci.reset-step-skip.after := reset-step-iqc_branch_983-rtl
 
 ci:
