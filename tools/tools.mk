@@ -14,6 +14,7 @@ SIM_DUMP = -vcd
 SIM_RTL = $(SIM) sim --threads $(THREADS) --timescale 1ns/1ps
 sim_tops = $(addprefix --top ,$(1))
 sim_parameters = $(addprefix -G ,$(1))
+sim_defines = $(addprefix -D ,$(1))
 EQUIV := eqcheck
 
 # Levels
