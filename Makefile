@@ -55,15 +55,17 @@ UNIT_BENCHES := $(wildcard tb/unit/run_*.sh)
 # on the RTL that each of LATENCY_DESIGNS lists (both releases' partitions)
 LATENCY_TAPS ?= 31 27 23 19
 LATENCY_DESIGNS ?= designs/iqc_branch.json designs/iqc_branch_983.json
-LATENCY_SIM_RUN = $(SIM_RTL) $(call sim_tops,iqc_latency_tb) $(call sim_parameters,TAPS=$$TAPS)
+LATENCY_SIM_RUN = $(SIM_RTL) $(call sim_tops,iqc_latency_tb iqc_latency_fifo_probe)
+LATENCY_SIM_RUN_TAPS = $(LATENCY_SIM_RUN) $(call sim_defines,IQC_LATENCY_TAPS=$$TAPS)
 
 # Every script runs, so that one failing bench hides none of the others
 unit:
-	status=0; for script in $(UNIT_BENCHES); do SIM_RUN='$(LATENCY_SIM_RUN)' bash $$script || status=1; done; exit $$status
+	status=0; for script in $(UNIT_BENCHES); do SIM_RUN='$(LATENCY_SIM_RUN)' SIM_RUN_TAPS='$(LATENCY_SIM_RUN_TAPS)' \
+		bash $$script || status=1; done; exit $$status
 
 latency-malformed:
 	status=0; for design in $(LATENCY_DESIGNS); do \
-		SIM_RUN='$(LATENCY_SIM_RUN)' LATENCY_DESIGN=$$design LATENCY_BUILD=$(abspath $(BUILD_DIR))/latency/$$(basename $$design .json) \
+		SIM_RUN='$(LATENCY_SIM_RUN)' SIM_RUN_TAPS='$(LATENCY_SIM_RUN_TAPS)' LATENCY_DESIGN=$$design LATENCY_BUILD=$(abspath $(BUILD_DIR))/latency/$$(basename $$design .json) \
 		bash tb/unit/run_latency_malformed.sh $(LATENCY_TAPS) || status=1; \
 	done; exit $$status
 

@@ -29,6 +29,14 @@ model = ["sim/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/models/fakeregfile_128x64.sv"]
 
+# The partition's latency bench around short malformed bursts (verification plan), which takes
+# the history control's restore of a carrier through every cut length. Its burst FIFO probe stays
+# out, so it reaches no signal inside the partition.
+[[extra_bench]]
+top = "iqc_latency_tb"
+files = ["tb/unit/iqc_latency_tb.sv"]
+plusargs = ["+cases=tests/cases"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,9 +1,8 @@
 // Block latency and burst FIFO peaks of iqc_branch around short malformed bursts
-module iqc_latency_tb #(
-  parameter int TAPS = 31
-);
+module iqc_latency_tb;
 
   localparam int LATENCY_LIMIT = 40;
+  localparam int LATENCY_FREE = 32;
   localparam int VARIANTS = 16;
   localparam int ROLES = 4;
   localparam int LENGTHS = 32;
@@ -43,30 +42,17 @@ module iqc_latency_tb #(
   logic [31:0] ring_out_data;
   logic [8:0] scan_out;
 
-  iqc_branch #(
-    .TAPS (TAPS)
-  ) dut (
-    .core_clk       (core_clk),
-    .ring_clk       (ring_clk),
-    .core_rst_n     (core_rst_n),
-    .ring_rst_n     (ring_rst_n),
-    .bi_valid       (bi_valid),
-    .bi_first       (bi_first),
-    .bi_carrier     (bi_carrier),
-    .bi_data        (bi_data),
-    .bo_valid       (bo_valid),
-    .bo_ready       (bo_ready),
-    .bo_last        (bo_last),
-    .bo_carrier     (bo_carrier),
-    .bo_data        (bo_data),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_data  (ring_out_data),
-    .scan_en        (1'b0),
-    .scan_in        (9'd0),
-    .scan_out       (scan_out)
-  );
+  // Sign-off's runs take the partition as it stands, so the runner sets another filter length by
+  // a define alone
+`ifdef IQC_LATENCY_TAPS
+  localparam int TAPS = `IQC_LATENCY_TAPS;
+
+  iqc_branch #(.TAPS (TAPS)) dut (.*, .scan_en (1'b0), .scan_in (9'd0));
+`else
+  localparam int TAPS = 31;
+
+  iqc_branch dut (.*, .scan_en (1'b0), .scan_in (9'd0));
+`endif
 
   // Clocks: 1.25 ns core, 10 ns ring, never rising together
   always #(0.625ns) core_clk = ~core_clk;
@@ -218,9 +204,11 @@ module iqc_latency_tb #(
   int enable_writes = 0;
   longint latency_of [VARIANTS][ROLES][LENGTHS];
 
-  function automatic int fifo_samples();
-    return int'((dut.u_front.u_fifo.write_pointer - {dut.u_front.u_fifo.read_pointer, 1'b0}) & 6'h3F);
-  endfunction
+  // Burst FIFO occupancy in samples, driven by iqc_latency_fifo_probe where the run includes it.
+  // Sign-off's mutant and coverage runs of this bench leave it out, since they must not reach
+  // inside the partition, and then print no FIFO lines.
+  int   fifo_occupancy = 0;
+  logic fifo_probed = 1'b0;
 
   function automatic void drive_next();
     logic [47:0] line;
@@ -303,6 +291,10 @@ module iqc_latency_tb #(
       over[variant][role]++;
       fail($sformatf("%s, k %0d samples: block of carrier %0d (%s) moved its last word %0d cycles after its last sample",
                      variant_name(variant), length, bo_carrier, role_name(role), latency));
+    end else if (latency != LATENCY_FREE) begin
+      // bo_ready stays high and every block finds the queue empty, so none waits
+      fail($sformatf("%s, k %0d samples: block of carrier %0d (%s) took %0d cycles, not %0d, with no contention",
+                     variant_name(variant), length, bo_carrier, role_name(role), latency, LATENCY_FREE));
     end
   endfunction
 
@@ -329,7 +321,7 @@ module iqc_latency_tb #(
         take_word(edge_count + 1);
       end
 
-      occupancy = fifo_samples();
+      occupancy = fifo_occupancy;
       if (occupancy > fifo_peak[current_variant][current_role]) begin
         fifo_peak[current_variant][current_role] = occupancy;
       end
@@ -381,6 +373,9 @@ module iqc_latency_tb #(
     end
     $display("LATENCY TAPS %0d preamble bursts: worst %0d, %0d over %0d", TAPS, preamble_worst, preamble_over,
              LATENCY_LIMIT);
+    if (!fifo_probed) begin
+      return;
+    end
     for (int v = 0; v < VARIANTS; v++) begin
       if (!variant_seen[v]) continue;
       $display("FIFO TAPS %0d %s: peak samples in j %0d, k %0d, m %0d", TAPS, variant_name(v), fifo_peak[v][FIRST],
@@ -426,8 +421,10 @@ module iqc_latency_tb #(
 
     if (error_count == 0) begin
       $display("PASS latency TAPS %0d", TAPS);
+      $display("BENCH PASS");
     end else begin
       $display("FAIL latency TAPS %0d: %0d errors", TAPS, error_count);
+      $display("BENCH FAIL");
     end
     $finish;
   end
@@ -457,6 +454,7 @@ module iqc_latency_tb #(
   initial begin
     #(1ms);
     $display("FAIL latency TAPS %0d: watchdog", TAPS);
+    $display("BENCH FAIL");
     $finish;
   end
 

@@ -9,9 +9,10 @@ work=${LATENCY_BUILD:-$root/build/latency/$(basename "$design" .json)}
 taps_list=${*:-31 27 23 19}
 status=0
 
-# The simulator command comes from make latency-malformed, with the bench's top and TAPS=$TAPS
-if [ -z "${SIM_RUN:-}" ]; then
-  echo "FAIL latency: SIM_RUN, the simulator command, is not set (run make latency-malformed)"
+# The simulator commands come from make latency-malformed: SIM_RUN at the partition's own length,
+# SIM_RUN_TAPS at the length in TAPS
+if [ -z "${SIM_RUN:-}" ] || [ -z "${SIM_RUN_TAPS:-}" ]; then
+  echo "FAIL latency: SIM_RUN or SIM_RUN_TAPS, the simulator commands, not set (run make latency-malformed)"
   exit 1
 fi
 
@@ -39,9 +40,13 @@ for TAPS in $taps_list; do
     }
   fi
 
+  run=$SIM_RUN
+  if [ "$TAPS" != "$default_taps" ]; then
+    run=$SIM_RUN_TAPS
+  fi
   start=$(date +%s)
   # shellcheck disable=SC2086
-  eval "$SIM_RUN" sim/models/*.sv $files tb/unit/iqc_latency_tb.sv +cases="$cases" > "$log" 2>&1
+  eval "$run" sim/models/*.sv $files tb/unit/iqc_latency_tb.sv tb/unit/iqc_latency_fifo_probe.sv +cases="$cases" > "$log" 2>&1
   code=$?
   seconds=$(( $(date +%s) - start ))
 
