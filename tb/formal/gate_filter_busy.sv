@@ -55,7 +55,8 @@ module gate_filter_busy (
     end
   end
 
-  // Start from a reset, and let a pair or an abort enter only with in_busy high
+  // Start from a reset. A pair or an abort enters only with in_busy high, and a restore of the
+  // line in the cycle after the history control's restore, which its busy holds high.
   logic started = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -66,7 +67,7 @@ module gate_filter_busy (
     if (!started) begin
       assume (rst);
     end
-    assume (!enter || in_busy);
+    assume (!enter || in_busy || history_busy);
     if (started) begin
       assert (enable_with == enable_without);
       assert (stages_with == stages_without);
