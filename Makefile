@@ -44,6 +44,7 @@ model-test:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/make_cases.py --check
 	$(PYTHON) model/make_latency_case.py --check
+	$(PYTHON) model/make_contention_case.py --check
 
 cases:
 	$(PYTHON) model/make_cases.py
@@ -58,10 +59,18 @@ LATENCY_DESIGNS ?= designs/iqc_branch.json designs/iqc_branch_983.json
 LATENCY_SIM_RUN = $(SIM_RTL) $(call sim_tops,iqc_latency_tb iqc_latency_fifo_probe)
 LATENCY_SIM_RUN_TAPS = $(LATENCY_SIM_RUN) $(call sim_defines,IQC_LATENCY_TAPS=$$TAPS)
 
+# Block buffer and output queue under crowded traffic, and enable writes timed against the gate,
+# on both partitions at their own core periods
+CONTENTION_SIM_RUN = $(SIM_RTL) $(call sim_tops,iqc_contention_tb)
+
 # Every script runs, so that one failing bench hides none of the others
 unit:
 	status=0; for script in $(UNIT_BENCHES); do SIM_RUN='$(LATENCY_SIM_RUN)' SIM_RUN_TAPS='$(LATENCY_SIM_RUN_TAPS)' \
-		bash $$script || status=1; done; exit $$status
+		CONTENTION_SIM_RUN='$(CONTENTION_SIM_RUN)' bash $$script || status=1; done; exit $$status
+
+contention:
+	CONTENTION_SIM_RUN='$(CONTENTION_SIM_RUN)' CONTENTION_BUILD=$(abspath $(BUILD_DIR))/contention \
+		bash tb/unit/run_contention.sh
 
 latency-malformed:
 	status=0; for design in $(LATENCY_DESIGNS); do \
@@ -261,10 +270,10 @@ run_steps = $(PYTHON) scripts/run_steps.py --make '$(MAKE)' --cores $(STEP_CORES
 # level; the RU_ID change's model vectors on its patched copy; release 1.3's RU_ID tests on the
 # grade's top; the lockstep runs against release 1.3; the reset sweeps on the grade's RTL with
 # the sweep that must fail; the proofs with the proof that must fail; and the block latency after
-# short malformed bursts on both partitions. The longest steps come first, since the list's order
-# decides which ready step starts.
+# short malformed bursts and the contention bench on both partitions. The longest steps come
+# first, since the list's order decides which ready step starts.
 CI_STEPS := kit ru_id-source mutants-iqc_top mutants-iqc_top_ru_id mutants-iqc_top_983 mutants-iqc_branch \
-	mutants-iqc_branch_983 model-test model-test-ru_id proofs proofs-broken lockstep latency-malformed \
+	mutants-iqc_branch_983 model-test model-test-ru_id proofs proofs-broken lockstep latency-malformed contention \
 	function-iqc_branch function-iqc_top function-iqc_top_ru_id function-iqc_branch_983 function-iqc_top_983 \
 	coverage-iqc_branch coverage-iqc_top coverage-iqc_top_ru_id coverage-iqc_branch_983 coverage-iqc_top_983 \
 	xcheck xcheck-iqc_top_ru_id xcheck-iqc_top_983 \
@@ -287,6 +296,7 @@ $(foreach level,iqc_top iqc_top_ru_id iqc_top_983,$(foreach step,equiv early,$(e
 $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(eval ci.mutants-$(level).cores := $(CI_MUTANT_JOBS)))
 ci.proofs-broken.after := proofs
 ci.latency-malformed.after := kit
+ci.contention.after := kit
 ci.reset-step-skip.after := reset-step-iqc_branch_983-rtl
 
 ci:
@@ -373,5 +383,5 @@ adopt-build: $(STAMPS)
 clean:
 	rm -rf $(BUILD_DIR)/*
 
-.PHONY: all model-test cases unit latency-malformed ci signoff release-1.4 ru-id-983 release signoff-excerpts adopt-build clean early-iqc_branch \
+.PHONY: all model-test cases unit latency-malformed contention ci signoff release-1.4 ru-id-983 release signoff-excerpts adopt-build clean early-iqc_branch \
 	early-iqc_top early-iqc_top_ru_id
