@@ -37,6 +37,15 @@ top = "iqc_latency_tb"
 files = ["tb/unit/iqc_latency_tb.sv"]
 plusargs = ["+cases=tests/cases"]
 
+# The contention bench (verification plan): blocks of full and cut bursts that meet the word reads
+# of the block before in the block buffer, bo_ready stalls and a full queue, and CARRIER_ENABLE
+# writes timed against a burst with the branch gate still open or closed. Seed 0 holds bo_ready
+# high outside the full-queue section.
+[[extra_bench]]
+top = "iqc_contention_tb"
+files = ["tb/unit/iqc_contention_tb.sv"]
+plusargs = ["+cases=tests/cases +seed=0", "+cases=tests/cases +seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
