@@ -56,7 +56,7 @@ module gate_filter_busy (
   end
 
   // Start from a reset. A pair or an abort enters only with in_busy high, and a restore of the
-  // line in the cycle after the history control's restore, which its busy holds high.
+  // line only while the history control's busy holds its restore.
   logic started = 1'b0;
 
   always_ff @(posedge clk) begin
