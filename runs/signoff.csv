@@ -39,19 +39,19 @@ iqc_top,bench_idle_to_ns,5772.5
 iqc_top,bench_load_from_ns,6532.5
 iqc_top,bench_load_to_ns,10372.5
 iqc_top,bench_stream_gbps,59.2
-iqc_top,cell_area_um2,4465.87
-iqc_top,core_area_um2,117329
-iqc_top,die_area_um2,118229
+iqc_top,cell_area_um2,4486.43
+iqc_top,core_area_um2,117515
+iqc_top,die_area_um2,118416
 iqc_top,excepted_endpoints,164
 iqc_top,exceptions,12
-iqc_top,hold_slack_ns,0.008931
+iqc_top,hold_slack_ns,0.005081
 iqc_top,max_delays_ns,1.25
 iqc_top,period_ns,1.25
-iqc_top,power_mw,158.416
-iqc_top,setup_slack_ns,0.218635
+iqc_top,power_mw,158.817
+iqc_top,setup_slack_ns,0.179514
 iqc_top,synth_cells,24319
 iqc_top,timed_endpoints,26739
-iqc_top,wire_length_um,269208
+iqc_top,wire_length_um,273169
 iqc_top_983,bench_branch_msps,492.126
 iqc_top_983,bench_idle_from_ns,2166.1
 iqc_top_983,bench_idle_to_ns,5010.9
