@@ -12,10 +12,10 @@ diff -ruN a/model/README.rst b/model/README.rst
  at block level, so it gives every word and beat and their order within a branch, but not the
  cycle on which they appear.
  
-@@ -29,9 +31,12 @@
-      - regenerates into a temporary folder and exits 1 if any file in ``tests/cases`` differs
-    * - ``python3 model/make_cases.py --taps 31 --out DIR``
+@@ -31,9 +33,12 @@
       - the same cases for another filter length, outside ``tests/cases``
+    * - ``python3 model/make_latency_case.py``
+      - writes the latency case into ``tests/cases``, and takes ``--check``, ``--taps`` and ``--out`` as above
 +   * - ``python3 model/make_cases.py --unit-ids-only --out eco/ru_id/cases``
 +     - writes only the cases with a nonzero unit ID, which release 1.3 keeps with its change (``make ru_id-cases``)
  
@@ -26,10 +26,10 @@ diff -ruN a/model/README.rst b/model/README.rst
  
  Test cases
  ----------
-@@ -45,6 +50,13 @@
-      - 2,048 cycles with every branch valid on every cycle, 64 bursts per branch. Three carriers per branch rotate, with two other carriers now and then and one carrier repeated back to back, so all 16 carriers appear. Each carrier carries two tones and noise, at levels that give every exponent 0 to 7 on every branch, with clipped full-scale input. Profiles include 0x3C and 0x00. No block is dropped.
-    * - ``directed``
+@@ -49,6 +54,13 @@
       - Branch 0 alone: an impulse (showing every coefficient), a step of 12000, a full-scale square wave that saturates the filter at both rails, then each kind of malformed burst followed at once by good bursts of other carriers, a malformed burst restarted by ``bi_first`` on its own carrier, strays, and whole and malformed bursts of a disabled carrier. Every carrier that went malformed then sends a burst that must use a zero history.
+    * - ``latency``
+      - One branch with every carrier enabled, in 372 scenarios apart by idle cycles. Each is a full burst of carrier j, a burst of carrier k cut after 1 to 31 samples by ``bi_first`` or by one idle cycle, and at once a full burst of carrier m, either a third carrier or j again. Before each, k's history is made valid by a full burst, or invalid by a malformed burst or by a ``CARRIER_ENABLE`` write that disables k and one that enables it again. j and m get a full burst each, so that m's load must read its history.
 +   * - ``workload_id31``
 +     - The messages of ``workload`` with unit ID 31, which sets every ID bit on every branch.
 +   * - ``directed_id21``
@@ -40,13 +40,18 @@ diff -ruN a/model/README.rst b/model/README.rst
  
  File formats
  ------------
-@@ -73,10 +85,13 @@
+@@ -77,6 +89,9 @@
     * - ``NAME_status.hex``
       - branch
       - 8 digits: {``STATUS_MALFORMED``, ``STATUS_DROPPED``} after the last block
 +   * - ``NAME_idN_messages.hex``
 +     - stream beat
 +     - as ``NAME_messages.hex``, for the messages sent with unit ID N
+ 
+ The latency case has its own files for one branch. ``latency_config.hex`` holds the 17 lines of
+ branch 0 alone, and ``latency_status.hex`` one line. A line of ``latency_input.hex`` is 12 digits,
+@@ -91,8 +106,8 @@
+ before a scenario, 1 for j, 2 for m and 3 for k.
  
  Blocks and messages are listed branch by branch, each branch in its own order, because the
 -order between branches is free. The branch field of a message is the PC_ID high byte, so a
