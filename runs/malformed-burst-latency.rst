@@ -82,8 +82,25 @@ Mutants
 
 The restore added two lines to the mutant draw of ``iqc_branch``, and both survive: the hold term
 of ``pair_swap`` stuck at 0 (the filter then selects its line, not the shadow, in cycles whose
-outputs are never valid) and the first terms of the filter's ``busy`` stuck at 0 (covered by the
-branch gate's 8-cycle hold). The sign-off prover leaves both undecided. With the four survivors
-that release 1.4 already had, the draw of all modules caught 24 of 30 against the bar of 26. The
-latency bench runs in sign-off as an extra bench of both partitions; it catches none of these, and
-the grade's partition, whose draw does not hold the first of them, reaches 26 of 30.
+sums are never taken) and the first terms of the filter's ``busy`` stuck at 0 (covered by the
+branch gate's 8-cycle hold, as the proof ``gate_filter_busy`` shows). Sign-off's prover leaves
+both undecided. With the four survivors that release 1.4 already had, the draw of all modules
+caught 24 of 30 against the bar of 26::
+
+    FAIL  mutants      1 of 2 items passed, 142 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 2 set aside)
+
+Three attempts followed, each a better test, since neither the design nor the draw may change for
+a mutant. The latency bench became an extra bench of both partitions' sign-off, and then checked
+that every block leaves exactly 32 cycles after its last sample. Neither caught a survivor of the
+partition's draw, though in the grade's draw the latency bench catches the cancelled load of the
+restored carrier (``restore`` stuck at 0 in the cancel), which the locked bench misses. A contention
+bench (``tb/unit/iqc_contention_tb.sv``) then put cut bursts 1 to 3 cycles after full ones, where
+the block writer's idle-cycle writes delay the word reads of the block before, and caught that
+survivor (``in_valid`` stuck at 1 in ``block_member``). The partition ends at 25 of 30 and the
+grade's at 27 of 30. A proof that ``pair_swap``'s hold reaches no output of the filter, on a copy
+of the filter with the hold removed, did not converge in 20 minutes and was not kept.
+
+The partition's miss stands in ``signoff/pending``, so its whole run and those of the tops above
+it end SIGNOFF OPEN. At a release the extra benches do not count: by the locked benches alone the
+partition catches 80.0% and the grade's 83.3%, against 85%.
