@@ -225,11 +225,21 @@ early-iqc_top_ru_id: $(BUILD_DIR)/iqc_top_ru_id/synth/synth.v
 
 # Whole sign-off of each level
 # The run's figures go to runs/signoff.csv. The command exits 0 on OPEN and PARTIAL as well, so the
-# verdict line decides.
+# verdict line decides. A level left OPEN by its pending rows still passes this step, so that the
+# checks that read its reports run; signoff-verdicts then fails unless every level is PASS.
 signoff-%:
 	mkdir -p $(BUILD_DIR)/signoff
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --record 2>&1 | tee $(BUILD_DIR)/signoff/$*.log
-	grep '^SIGNOFF ' $(BUILD_DIR)/signoff/$*.log | tail -1 | grep -q '^SIGNOFF PASS'
+	grep '^SIGNOFF ' $(BUILD_DIR)/signoff/$*.log | tail -1 | grep -q '^SIGNOFF \(PASS\|OPEN\)'
+
+signoff-verdicts:
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+		verdict=$$(grep '^SIGNOFF ' $(BUILD_DIR)/signoff/$$level.log 2>/dev/null | tail -1); \
+		echo "$$level: $${verdict:-no verdict}"; \
+		case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; exit $$status
+
+.PHONY: signoff-verdicts
 
 # Release run of each level, on the build that the whole sign-off judged
 # A run empties its folder, so the release run has one of its own and leaves the whole run's
@@ -327,7 +337,8 @@ grade-check-%:
 SIGNOFF_STEPS := kit final-iqc_top final-iqc_top_ru_id final-iqc_top_983 \
 	signoff-iqc_branch signoff-iqc_top signoff-iqc_top_ru_id signoff-iqc_branch_983 signoff-iqc_top_983 \
 	$(CHECKS) $(patsubst check-%,eco-check-%,$(ECO_CHECKS)) $(patsubst check-%,grade-check-%,$(GRADE_CHECKS)) \
-	xcheck xcheck-iqc_top_ru_id xcheck-iqc_top_983 gate-ru_id proofs-ru_id ru-id-983 lockstep reset-step reset-step-skip
+	xcheck xcheck-iqc_top_ru_id xcheck-iqc_top_983 gate-ru_id proofs-ru_id ru-id-983 lockstep reset-step reset-step-skip \
+	signoff-verdicts
 
 # Needs of the sign-off steps
 # A top's run reads its partition's report, and the own checks read the extraction and the reports
@@ -359,6 +370,8 @@ $(foreach step,gate-ru_id proofs-ru_id ru-id-983,$(eval signoff.$(step).after :=
 signoff.xcheck-iqc_top_983.after := final-iqc_top_983
 signoff.reset-step.after := final-iqc_top_983
 signoff.reset-step-skip.after := reset-step
+SIGNOFF_LEVELS := $(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS)
+signoff.signoff-verdicts.after := $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
 signoff:
 	+@$(call run_steps,signoff,$(SIGNOFF_STEPS),CHECK_STAGE=final)
