@@ -145,8 +145,10 @@ set layout(trunk_delay_cell) BUFx4_ASAP7_75t_L
 # pessimism at FF that flat timing, whose mean is set by the partitions' registers, does not.
 # With 35 ps of extra hold, st_tdata[45] missed flat hold at FF in shift by 7.4 ps, on a path
 # that the flow saw 16 ps above its need. The flow therefore repairs hold at these outputs to
-# 60 ps beyond their budget. Sign-off keeps the budget as specified.
-set layout(flow_output_hold) {60 {st_tvalid st_tdata* st_tkeep* st_tlast}}
+# 60 ps beyond their budget. Sign-off keeps the budget as specified. The scan outputs take the same
+# margin, since scan_out[12] missed flat hold at FF by 0.2 ps in both modes once the top was laid
+# out around the larger partition of release 1.5.
+set layout(flow_output_hold) {60 {st_tvalid st_tdata* st_tkeep* st_tlast scan_out*}}
 
 # Stage margins after placement, setup and hold at SS and FF (ps)
 # The tree stage repairs to 20 ps of setup: the trunk and the delay chain cost the worst path 26 ps

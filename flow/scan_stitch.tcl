@@ -257,10 +257,15 @@ proc chain_head {scan_in} {
     return $net
 }
 
+# The walk back from scan_out stops at a net that loads anything besides the way to the port. In
+# the grade's partition a chain ended on the core reset synchronizer, and repair had put the port's
+# path behind a buffer of the reset tree, so taking that buffer moved part of the reset.
 proc chain_tail {scan_out} {
     set sink $scan_out
     set net [$scan_out getNet]
     while {$net ne "NULL"} {
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        if {[llength $loads] + [llength [$net getBTerms]] != 1} break
         set driver [driver_of $net]
         if {$driver eq ""} break
         set inst [$driver getInst]
