@@ -352,19 +352,67 @@ proc enable_nets {} {
     return $found
 }
 
+# The nearest net is the one with a pin nearest to the flop, since that sets the wire that the change
+# adds. Every net of the top's scan_en tree is driven from the east end, so a cluster further west
+# takes its enable through free spare buffers, one hop of at most enable_hop um to each, toward the
+# flop. On release 1.5's top the west cluster's flops otherwise hung 630 um from their driver, with
+# 1.47 ns of slew at SS.
+proc nearest_pin {net x y} {
+    set best {}
+    foreach iterm [$net getITerms] {
+        lassign [centre [$iterm getInst]] pin_x pin_y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $pin_x $pin_y] }
+    }
+    return $best
+}
+
+set enable_repeaters 0
 proc nearest_enable {flop} {
     lassign [centre $flop] x y
     set best {}
     foreach entry [enable_nets] {
         lassign $entry candidate fanout location
         if {$fanout >= $::layout(max_fanout)} continue
-        lassign $location driver_x driver_y
-        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        set distance [lindex [nearest_pin $candidate $x $y] 0]
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $candidate] }
     }
     if {$best eq ""} { error "eco: no net of the scan_en tree has room for [$flop getName]" }
-    return [lindex $best 1]
+    set net [lindex $best 1]
+
+    set hop [expr {round([setting enable_hop 120] * $::dbu)}]
+    while {1} {
+        lassign [nearest_pin $net $x $y] distance from_x from_y
+        if {$distance <= $hop} break
+        set step {}
+        foreach candidate [$::block getInsts] {
+            if {![regexp {^spare_[^_]+_buf_[0-9]+$} [$candidate getName]]} continue
+            set input [[$candidate findITerm A] getNet]
+            if {$input eq "NULL" || ![string match spare_*_tie_*_low [$input getName]]} continue
+            lassign [centre $candidate] buffer_x buffer_y
+            set reach [expr {abs($from_x - $buffer_x) + abs($from_y - $buffer_y)}]
+            set left [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+            if {$reach > $hop || $left >= $distance} continue
+            if {$step eq "" || $left < [lindex $step 0]} { set step [list $left $candidate] }
+        }
+        if {$step eq ""} { error "eco: no free spare buffer within [setting enable_hop 120] um on the way to [$flop getName]" }
+        set buffer [lindex $step 1]
+        $buffer setDoNotTouch 0
+        set input [$buffer findITerm A]
+        release $input
+        $input connect $net
+        touch [$net getName]
+        set net [signal_net enable_$::enable_repeaters]
+        [$buffer findITerm Y] connect $net
+        lappend ::used $buffer
+        regexp {^spare_([^_]+)_} [$buffer getName] -> cluster
+        lappend ::report [list $cluster [$buffer getName] [[$buffer getMaster] getName] "scan enable toward [$flop getName]" enable_$::enable_repeaters]
+        puts "eco: [$buffer getName] repeats the scan enable toward [$flop getName]"
+        incr ::enable_repeaters
+    }
+    return $net
 }
+
 proc nearest_scan_register {flops clock} {
     lassign [centre [lindex $flops 0]] x y
     set best {}
