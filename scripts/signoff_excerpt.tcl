@@ -30,7 +30,7 @@ proc cut {path level} {
         } elseif {[string match "figures: *" $line]} {
             lappend kept $line
             incr figures
-        } elseif {[string match "SIGNOFF * $level:*" $line]} {
+        } elseif {[string match "SIGNOFF * $level:*" $line] || [string match "SIGNOFF * $level (not signed off):*" $line]} {
             lappend kept $line
             incr verdicts
         }
@@ -44,10 +44,20 @@ proc cut {path level} {
     return $kept
 }
 
+# A build without release runs gives "-" for the release log.
 set run_lines [cut $run_log $level]
+set channel [open $output w]
+if {$release_log eq "-"} {
+    puts $channel "Excerpt of the whole sign-off of $level ([file tail $run_log]), cut by\
+scripts/signoff_excerpt.tcl. Notes are left out."
+    puts $channel ""
+    puts $channel [join $run_lines "\n"]
+    close $channel
+    puts "signoff_excerpt: $level, [llength $run_lines] lines to $output"
+    exit 0
+}
 set release_lines [cut $release_log $level]
 
-set channel [open $output w]
 puts $channel "Excerpt of the whole sign-off of $level ([file tail $run_log]) and of its release run\
 ([file tail $release_log]), cut by scripts/signoff_excerpt.tcl. Notes are left out."
 puts $channel ""
