@@ -44,7 +44,7 @@ level's sign-off. Results are kept with the runs, not here.
    * - R5
      - At TAPS 23 a short burst of carrier k lets carrier m arrive while the port still writes back carrier j. The history load of m starts late and 5 of its samples overflow a 16-entry FIFO. If the reads of m cut into the write-back, the delay line of j stays stale with its valid bit set. At TAPS 31 a 16-entry FIFO is full even on ordinary bursts.
      - serious
-     - A 32-entry burst FIFO. A write-back of valid history runs to its end; when the burst that swapped its carrier out ends malformed, the carrier goes back into the filter from the shadow instead and its SRAM copy stays invalid, so the next load never waits behind the write-back (Release 1.5). A malformed burst is dropped whole, its carrier's history is marked invalid and the event is counted.
+     - A 32-entry burst FIFO. A write-back runs to its end, except when the burst that swapped its carrier out ends malformed. The carrier then goes back into the filter from the shadow, its SRAM copy stays invalid, and the next load never waits behind the write-back (Release 1.5). A malformed burst is dropped whole, its carrier's history is marked invalid and the event is counted.
      - ``+test=malformed`` (each kind of malformed burst cut after 1, 7, 16 and 31 samples, followed at once by back-to-back bursts of other carriers). ``iqc_front_unit_tb`` phase 3 (each kind at every position), built at TAPS 19 to 31 by ``run_front_unit.sh``. The design uses TAPS 31, so the top-level and partition runs are at TAPS 31 too. ``make latency-malformed`` (a burst cut after 1 to 31 samples between two full bursts, every block 32 cycles and against the model, at TAPS 19 to 31 on both partitions).
    * - R6
      - With ``st_tready`` low, a branch fills its staging FIFO and 25-block queue in about 832 cycles and then drops blocks. The top counted SEQ_ID per message, so the receiver saw consecutive numbers across the lost blocks.
