@@ -115,9 +115,59 @@ failed, exiting 2::
     FAIL  p95 path-delay error: 54.3% over 2000 paths, limit 10%
     rc_compare: FAILED
 
+The top's table
+---------------
+
+The top's committed table passed, but it was fitted to the layouts of ``5bafdc2``, read the top's
+paths 3.8% slow and left 1.4 points at the 95th percentile. Since release 1.5 lays out every level
+again, the top's table was fitted again to the same build of ``0d618f1`` (``make CHECK_STAGE=final
+rc-table-iqc_top``, commit ``87bd568``), which read 0.8% and 2.9% there. The RU_ID level keeps
+using the top's table.
+
+Release 1.5
+-----------
+
+The layouts of release 1.5 were placed, their trees built and their routes repaired with these
+tables: the partition's and the grade partition's from ``5bafdc2``, the top's of ``87bd568`` and
+the grade top's of ``2c68694``. The own check judged each table on the extraction of the layout
+it helped to make (run record "Release 1.5"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - table the layout sources
+     - with that table
+     - fresh fit of this layout
+     - check
+   * - iqc_branch
+     - ``iqc_branch.tcl``
+     - 0.8%, 2.8%
+     - 0.9%, 2.7%
+     - PASS
+   * - iqc_top
+     - ``iqc_top.tcl``
+     - 0.7%, 5.2%
+     - 0.8%, 5.2%
+     - PASS
+   * - iqc_top_ru_id
+     - ``iqc_top.tcl``
+     - 0.9%, 5.6%
+     - 0.9%, 5.6%
+     - PASS
+   * - iqc_branch_983
+     - ``iqc_branch.tcl``
+     - 0.7%, 3.3%
+     - 0.7%, 2.9%
+     - PASS
+   * - iqc_top_983
+     - ``iqc_top_983.tcl``
+     - 1.1%, 4.1%
+     - 1.1%, 4.3%
+     - PASS
+
 Not run
 -------
 
-The RU_ID level (``iqc_top_ru_id``) had no layout in this build, so its check was not run. No
-layout was rebuilt with the grade top's new table, so the tables' effect on placement and repair is
-not measured here.
+In the build of ``0d618f1`` the RU_ID level had no layout, so its check was not run there. It ran
+on release 1.5's build.

@@ -557,3 +557,33 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 0 judged
      - release 1.3's layouts and the grade's of 779e274 byte-equal; both hand-offs read back within 0.35 ps
      - Release 1.4
+   * - partition latency bench around short malformed bursts, before and after the history control's restore
+     - partition
+     - RTL simulation, 372 scenarios at TAPS 19 to 31 on both partitions
+     - 
+     - 
+     - 
+     - 
+     - 
+     - worst block latency 45 cycles before, 32 after; burst FIFO peak 30 samples before, 17 after
+     - Block latency after a short malformed burst
+   * - clean clone of ab00249, make THREADS=4 SIGNOFF_THREADS=8 STEP_CORES=11 signoff, stopped after 1 h 40 min
+     - all five
+     - whole runs of four levels; own checks of release 1.3's levels
+     - 
+     - 
+     - flat hold of release 1.3's hierarchy -0.24 ps at scan_out[12]
+     - 
+     - 
+     - the grade's partition unequal to its netlist after the second stitch; the RU_ID change's scan enable at 1.468 ns of slew
+     - Release 1.5
+   * - build of cd0fd73, the five whole runs with --record and every own check
+     - all five
+     - SIGNOFF OPEN at release 1.3's three levels (the partition's mutant bar), SIGNOFF PASS at the grade's two
+     - +50.3 / +219.9 / +219.9 / +45.3 / +69.3, flat +50.4 and +45.2
+     - 0
+     - +9.8 / +5.4 / +5.7 / +10.4 / +7.8 ps at FF, flat +9.8 and -1.45
+     - 0
+     - 0 judged
+     - 10,930 / 118,416 / 118,416 / 11,171 / 120,728 um2 dies; partition hold cells 319 and 328
+     - Release 1.5
