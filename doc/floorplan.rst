@@ -542,7 +542,7 @@ because a link between two gates of one leaf buffer needed a hold cell only one 
 The walk is cut into chains of equal length, so the chains start and end inside the partition
 and the scan ports reach them over up to 160 um of wire, well within the shift mode's 4 ns port
 budgets. The table counts the links of release 1.1's final layouts. With both stitches the final
-partition of release 1.5 holds 319 hold cells in all and the grade's 334, against 946 and 802 in
+partition of release 1.5 holds 319 hold cells in all and the grade's 328, against 946 and 802 in
 release 1.4, whose clock tree stage did not stitch again (run record "Release 1.5").
 
 .. list-table:: Links of the partition's chains and the hold cells on them
