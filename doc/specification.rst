@@ -720,10 +720,12 @@ RTL freeze
 
 The RTL is frozen at commit ``a72a791``, the last change that a run called for (the staging clock
 gates, from the idle-power check). From then on every RTL change needs a reason from a report, a
-review or a failing test, and the run records name it. The partition's RTL has not changed since.
-For release 1.1 the top reads its staging FIFOs over two chained buses (commit ``0a2ad33``, run
-record "Staging FIFOs over their partitions"). The equivalence check proves the new top equal to
-the frozen one, so every port and register behaves as before, cycle for cycle.
+review or a failing test, and the run records name it. For release 1.1 the top reads its staging
+FIFOs over two chained buses (commit ``0a2ad33``, run record "Staging FIFOs over their
+partitions"). The equivalence check proves the new top equal to the frozen one, so every port and
+register behaves as before, cycle for cycle. For release 1.5 the partition's history control
+restores the carrier before a short malformed burst (commit ``614967e``, run record "Block latency
+after a short malformed burst"). That changes when blocks leave, not what they hold.
 
 The die areas are goals of the limits: at most 10,950 um2 for ``iqc_branch``, which is 53%
 utilization of the frozen design's cells, taps and macros, and at most 118,800 um2 for
@@ -737,10 +739,10 @@ utilization of the frozen design's cells, taps and macros, and at most 118,800 u
      - Die
      - From
    * - ``iqc_branch``
-     - 73.818 x 147.690 um, 10,902 um2
-     - 53% utilization (53.02% on the routed layout), twice as tall as wide
+     - 73.872 x 147.960 um, 10,930 um2
+     - 53% utilization (52.76% on the routed layout of release 1.5), twice as tall as wide
    * - ``iqc_top``
-     - 653.562 x 180.900 um, 118,229 um2
+     - 653.616 x 181.170 um, 118,416 um2
      - one row of eight partitions with 8.26 um channels, a 4 um south strip and a 28 um north strip
 
 Speed grade 983
@@ -877,7 +879,9 @@ RTL freeze of grade 983
 The grade's RTL is frozen at commit ``f3aadbd``, the top's changes, which followed the
 partition's at ``21c4a67``. The first full pass of both levels called for no further RTL change
 (run record "Grade 983, first full pass"). From then on every change of a grade file needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. For release 1.5 the grade's filter takes the
+history control's restore (commit ``614967e``), and the figures below are those of release 1.5's
+layouts (run record "Release 1.5").
 
 .. list-table::
    :header-rows: 1
@@ -890,17 +894,17 @@ reason from a report, a review or a failing test.
      - Die
      - Utilization
    * - ``iqc_branch_983``
-     - 4,023.9
+     - 4,026.3
      - 48
      - 1,685.4
-     - 74.574 x 149.310 um, 11,135 um2
-     - 52.85% of the core
+     - 74.682 x 149.580 um, 11,171 um2
+     - 52.70% of the core
    * - ``iqc_top_983``
-     - 4,589.5 of its own
+     - 4,510.1 of its own
      - 53
-     - 89,077 (eight partitions)
-     - 660.366 x 182.520 um, 120,530 um2
-     - 78.35% of the core
+     - 89,367 (eight partitions)
+     - 660.474 x 182.790 um, 120,728 um2
+     - 78.39% of the core
 
 Release 1.3's outlines do not hold as a drop-in. On release 1.3's partition core the grade's
 final layout reached 53.86%, above the band, so both outlines are derived again by the rules of
