@@ -61,7 +61,9 @@ threads each and then the three tops side by side with 5 threads each. They ende
 The own checks ran as the steps of ``make signoff`` with ``CHECK_STAGE=final``, through
 ``scripts/run_steps.py`` with the same needs but without the whole runs, which had ended. Every one
 passed except the grade's flat timing, and the three IR splits, which first ran before the tops'
-reports existed and passed when run again after them. The excerpts are
+reports existed and passed when run again after them. The grade top's RC fit, stage margins and
+spares checks ran by their make targets (``make CHECK_STAGE=final grade-check-NAME``) while the
+power checks held the cores. The excerpts are
 ``runs/signoff-1.5-LEVEL.txt``.
 
 Results
@@ -154,7 +156,23 @@ That endpoint stands in ``signoff/pending``. It was not repaired in this build. 
 partition's setup fell from +80.0 to +45.3 ps with the restore's logic in its filter, and is still
 met.
 
-@@POWER@@
+Power at TT on the routed and extracted hierarchy, from the own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3's hierarchy
+     - with the RU_ID change
+     - grade 983
+   * - idle power, share of full load (limit 15%)
+     - 4.5% (2.810 of 62.877 mW)
+     - 4.5% (2.818 of 62.877 mW)
+     - 4.4% (3.587 of 80.825 mW)
+   * - the top's own standard cells at full load
+     - 8.345 mW (at most 8.418)
+     - 8.355 mW (at most 8.418)
+     - 11.049 mW (at most 11.36)
 
 Not run
 -------
