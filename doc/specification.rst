@@ -362,9 +362,11 @@ catch up after ``st_tready`` has been low. Inside a partition a block is five wo
 cycles, so ``bo_*`` is busy on 16% of the cycles, and the staging FIFO gives the framer two words
 a cycle.
 
-A branch with a waiting block is granted before any other branch is granted twice, and up to two
-messages that the framer granted earlier go out first. Its message is thus among the next nine
-(27 beats), which is less than the 32 cycles in which a branch makes its next block.
+The arbiter grants in round-robin order from the branch after the last one granted. Messages
+granted before a branch's block was waiting go out first: up to two from the framer and, after
+``st_tready`` has been low, one more from the stream slice. At most nine messages of other
+branches (27 beats) therefore go out while a branch has a block waiting, which is less than the
+32 cycles in which a branch makes its next block.
 With ``st_tready`` high the output queue of a partition therefore holds only one or two blocks.
 
 Latency budget
