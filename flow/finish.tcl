@@ -13,6 +13,11 @@ set_thread_count $::env(THREADS)
 read_db $::env(DB_IN)
 read_corner_libraries
 set ::clock_tree_built 1
+# A top's port budgets count from the hierarchy's mean, picked on extracted wires (corners.tcl).
+set ::flow_reference_parasitics {
+    source $::env(RC_TCL)
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+}
 read_flow_sdc $::env(SDC) [file join $out_dir flow.sdc]
 
 # Fill

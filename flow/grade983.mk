@@ -11,7 +11,8 @@ GRADE_VIEWS := $(BUILD_DIR)/$(GRADE_PARTITION)/final/views
 iqc_top_983_LAYOUT_INPUTS = $(GRADE_VIEWS)/iqc_branch.lef $(GRADE_VIEWS)/iqc_branch_ss.lib $(GRADE_VIEWS)/iqc_branch_ff.lib
 iqc_top_983_LAYOUT_ENV = PARTITION_LEF=$(GRADE_VIEWS)/iqc_branch.lef PARTITION_LIB=$(GRADE_VIEWS)/iqc_branch_ss.lib \
 	PARTITION_LIB_SS=$(GRADE_VIEWS)/iqc_branch_ss.lib PARTITION_LIB_FF=$(GRADE_VIEWS)/iqc_branch_ff.lib \
-	PARTITION_LATENCY=$(GRADE_VIEWS)/clock_latency.txt
+	PARTITION_LATENCY=$(GRADE_VIEWS)/clock_latency.txt \
+	PARTITION_REGISTERS_SS=$(GRADE_VIEWS)/register_latency_ss.txt PARTITION_REGISTERS_FF=$(GRADE_VIEWS)/register_latency_ff.txt
 iqc_top_983_PLACE_INPUTS := $(iqc_top_PLACE_INPUTS)
 iqc_top_983_GDS_LEFS = $(GRADE_VIEWS)/iqc_branch.lef
 iqc_top_983_GDS_CELLS = $(BUILD_DIR)/$(GRADE_PARTITION)/final/final.gds

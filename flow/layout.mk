@@ -14,11 +14,14 @@ FINAL_VIEWS := $(BUILD_DIR)/iqc_branch/final/views
 
 # The top reads the routed partition as a macro, with its slow and fast models. Every stage of the
 # top follows from its floorplan, so a new view of the partition rebuilds the whole top.
-# The slow view's session also writes the partition's register latency, which the top's tree aims at.
+# The slow view's session also writes the partition's register latency, which the top's tree aims at,
+# and each corner's session the mean register latency of each clock, from which the top's ECO round
+# counts its port budgets (flow/corners.tcl).
 iqc_top_LAYOUT_INPUTS = $(FINAL_VIEWS)/iqc_branch.lef $(FINAL_VIEWS)/iqc_branch_ss.lib $(FINAL_VIEWS)/iqc_branch_ff.lib
 iqc_top_LAYOUT_ENV = PARTITION_LEF=$(FINAL_VIEWS)/iqc_branch.lef PARTITION_LIB=$(FINAL_VIEWS)/iqc_branch_ss.lib \
 	PARTITION_LIB_SS=$(FINAL_VIEWS)/iqc_branch_ss.lib PARTITION_LIB_FF=$(FINAL_VIEWS)/iqc_branch_ff.lib \
-	PARTITION_LATENCY=$(FINAL_VIEWS)/clock_latency.txt
+	PARTITION_LATENCY=$(FINAL_VIEWS)/clock_latency.txt \
+	PARTITION_REGISTERS_SS=$(FINAL_VIEWS)/register_latency_ss.txt PARTITION_REGISTERS_FF=$(FINAL_VIEWS)/register_latency_ff.txt
 
 # Scripts that only the top's placement reads
 iqc_top_PLACE_INPUTS := flow/long_wires.tcl flow/spare_cells.tcl

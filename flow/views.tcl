@@ -68,3 +68,40 @@ if {$corner eq "SS"} {
 }
 
 write_timing_model -library_name ${name}_$::env(VIEW) -cell_name $name $output
+
+# Register latency of each clock at this corner
+# The top's stages count its port budgets from the mean clock arrival over every register of the
+# hierarchy, as flat timing does, and take the partition's share of that mean from here: the
+# number of rising-edge registers of each clock and their mean latency behind the clock pin,
+# midway between early and late as sign-off's mean is. Memories and clock gates are no registers
+# of the tree. The model is written first, so that nothing here changes it. Only the final
+# layout's views have a tree to measure.
+if {![info exists ::env(SPEF)] || $::env(SPEF) eq ""} {
+    exit
+}
+set_propagated_clock [all_clocks]
+set channel [open [file join [file dirname $output] register_latency_$::env(VIEW).txt] w]
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set count 0
+    set total 0.0
+    foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
+        set cell [get_property $pin instance]
+        if {[get_property $cell is_macro]} continue
+        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+            error "views: no clock arrival at [get_full_name $pin]"
+        }
+        set total [expr {$total + ($early + $late) / 2.0}]
+        incr count
+    }
+    if {$count == 0} {
+        error "views: $clock_name reaches no register"
+    }
+    puts $channel [format "%s %d %.2f" $clock_name $count [expr {$total / $count}]]
+    puts [format "views: %s register latency %.2f ps over %d registers at %s" $clock_name \
+        [expr {$total / $count}] $count $::env(VIEW)]
+}
+close $channel
