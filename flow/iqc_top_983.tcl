@@ -34,3 +34,12 @@ set layout(trunk_aim_offset) 24
 # subtree would give about 15 ps more credit.
 set layout(flow_output_hold) {25 {st_tvalid st_tdata* st_tkeep* st_tlast}}
 set layout(flow_output_hold_reference) {u_stage0.u_seq_table.read_step[0]$_DFFE_PP_/CLK}
+
+# Input hold in the flow
+# The ECO round counts the top's port budgets from the hierarchy's mean (corners.tcl), but its own
+# extraction reads the top's tree faster than sign-off's does: at FF the stream slice's registers
+# sat 12 ps later in sign-off's extraction than in the flow's, and st_tready's path to
+# u_stream_slice.lane_valid[4] read +7.6 ps in the flow and -1.45 ps in flat timing of the same
+# layout (run record "Grade 983, flat hold at FF"). The flow therefore repairs hold on the stream's
+# input 10 ps beyond its budget. Sign-off keeps the budget as specified.
+set layout(flow_input_hold) {10 {st_tready}}
