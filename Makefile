@@ -312,7 +312,7 @@ ci.reset-step-skip.after := reset-step-iqc_branch_983-rtl
 ci:
 	+@$(call run_steps,ci,$(CI_STEPS),MUTANT_JOBS=$(CI_MUTANT_JOBS))
 
-# Sign-off of release 1.4
+# Sign-off of release 1.5
 # All five levels to GDS, release 1.3's RU_ID change included; each level's whole sign-off; then
 # every own check of both partitions and the three tops on their final layouts; the four-state
 # reset runs, the reset sweeps on the grade's RTL and netlists, the RU_ID change's gate runs and
@@ -382,11 +382,16 @@ RELEASE_LEVELS := $(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS)
 release:
 	+@$(call run_steps,release,$(addprefix release-,$(RELEASE_LEVELS)))
 
-# Release 1.4: make signoff, then make release and make handoff on the same build
-release-1.4:
-	+$(MAKE) --no-print-directory signoff
-	+$(MAKE) --no-print-directory release
-	+$(MAKE) --no-print-directory handoff
+# Release 1.5: make signoff, then make release and make handoff on the same build
+# Each part runs whatever the one before it gave, because a level that is open on a listed miss
+# fails the verdicts and the release bars but is still handed off with its report. The target
+# fails if any part failed.
+release-1.5:
+	+@status=0; \
+	$(MAKE) --no-print-directory signoff || status=1; \
+	$(MAKE) --no-print-directory release || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
 
 # Take a build folder made before the stamps existed as built from this checkout: every stamp is
 # written and dated 1970, so only a later change of an input rebuilds.
@@ -396,5 +401,5 @@ adopt-build: $(STAMPS)
 clean:
 	rm -rf $(BUILD_DIR)/*
 
-.PHONY: all model-test cases unit latency-malformed contention ci signoff release-1.4 ru-id-983 release signoff-excerpts adopt-build clean early-iqc_branch \
+.PHONY: all model-test cases unit latency-malformed contention ci signoff release-1.5 ru-id-983 release signoff-excerpts adopt-build clean early-iqc_branch \
 	early-iqc_top early-iqc_top_ru_id
