@@ -255,7 +255,7 @@ signoff-excerpts:
 	$(if $(RELEASE),,$(error RELEASE, the version whose build this is, is not set))
 	for level in $(if $(filter 1.4 1.5,$(RELEASE)),$(RELEASE_LEVELS),$(LEVELS) $(ECO_LEVELS)); do \
 		tclsh scripts/signoff_excerpt.tcl $$level $(BUILD_DIR)/signoff/$$level.log \
-		$(if $(filter 1.5,$(RELEASE)),-,$(BUILD_DIR)/signoff/$$level.release.log) runs/signoff-$(RELEASE)-$$level.txt || exit 1; \
+		$(BUILD_DIR)/signoff/$$level.release.log runs/signoff-$(RELEASE)-$$level.txt || exit 1; \
 	done
 
 # Steps of ci, signoff, release and handoff
