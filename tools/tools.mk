@@ -16,6 +16,8 @@ sim_tops = $(addprefix --top ,$(1))
 sim_parameters = $(addprefix -G ,$(1))
 sim_defines = $(addprefix -D ,$(1))
 EQUIV := eqcheck
+# Settings of the read-back's timing sessions, where the layout tool's timer differs from sign-off's
+READBACK_TIMER := tools/readback_timer.tcl
 
 # Levels
 # The partition takes every RTL file but those that only the top uses. The top reads all of them
