@@ -325,12 +325,14 @@ endif
 # with the partition's functional model, so the read-back does too, and times the top's shift
 # mode once more with the partition's shift model for the record. A run is named by its sign-off
 # level and reads the files of that level's module, which the hand-off names them after.
+# Each session reads the layout tool's timer settings that tools/ gives, so that it times as
+# sign-off's timer does.
 READBACK_DIR := $(BUILD_DIR)/handoff_readback/$(HANDOFF_TOP)
 READBACK_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner)))) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP).shift.$(corner).shift_partition)
 
 handoff_module = $(or $($(1)_TOP),$(1))
-readback_env = KIT_TCL=$(KIT_DIR)/kit.tcl HANDOFF_DIR=$(HANDOFF_DIR) CELL=$(call handoff_module,$(word 1,$(1))) CORNER=$(word 3,$(1)) \
+readback_env = KIT_TCL=$(KIT_DIR)/kit.tcl HANDOFF_DIR=$(HANDOFF_DIR) TIMER_SETTINGS=$(READBACK_TIMER) CELL=$(call handoff_module,$(word 1,$(1))) CORNER=$(word 3,$(1)) \
 	SDC_NAME=$(call handoff_module,$(word 1,$(1))).$(word 2,$(1)).$(word 3,$(1)).sdc RESULT=$(READBACK_DIR)/$(2).txt \
 	$(if $(filter-out $(HANDOFF_PARTITION),$(word 1,$(1))),PARTITION_LIB_NAME=$(call handoff_module,$(HANDOFF_PARTITION))_$(if $(word 4,$(1)),shift_)$(word 3,$(1)).lib)
 readback_run = rm -f $(READBACK_DIR)/$(1).txt; \

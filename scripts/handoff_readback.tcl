@@ -30,6 +30,15 @@ foreach lib $kit(macro_libs) {
     read_liberty $lib
 }
 
+# Settings that make the layout tool's timer read as sign-off's, where the build gives a file of them
+if {[info exists ::env(TIMER_SETTINGS)] && $::env(TIMER_SETTINGS) ne ""} {
+    if {![file isfile $::env(TIMER_SETTINGS)]} {
+        puts "handoff_readback: FAILED, the timer settings $::env(TIMER_SETTINGS) are missing"
+        exit 1
+    }
+    source $::env(TIMER_SETTINGS)
+}
+
 # Design from the hand-off
 # A load set after the SPEF is timed wrongly until the SPEF is read again, so the SPEF comes last.
 if {$partition_lib ne ""} {
