@@ -587,3 +587,23 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 0 judged
      - 10,930 / 118,416 / 118,416 / 11,171 / 120,728 um2 dies; partition hold cells 319 and 328
      - Release 1.5
+   * - flat hold of the grade's hierarchy on the build of cd0fd73, by port group, the top alone and flat; the tops laid out again with the flow's hierarchy reference and 10 ps of input hold at st_tready
+     - grade 983 top
+     - layout-tool sessions on the final netlists and sign-off's extraction; eco stage log
+     - flat +40.8
+     - 0
+     - flat -1.45 before, +8.9 after, in both modes
+     - 0
+     - 
+     - st_tready's path +7.77 ps alone and -1.45 ps flat; the flow's extraction reads the slice's clock 12 ps early at FF
+     - Grade 983, flat hold at FF
+   * - build of release 1.5, clean clone of 5a3ec7f, make THREADS=4 SIGNOFF_THREADS=8 STEP_CORES=13 release-1.5
+     - all five
+     - SIGNOFF OPEN at release 1.3's three levels (the partition's mutant bar), SIGNOFF PASS at the grade's two; 63 of 64 steps of make signoff in 2 h 38 min (signoff-verdicts fails while a level is open); release runs fail at all five (both partitions on the locked bench's mutant bar, 80% and 83.3% against 85%, the tops on their level check); make handoff failed one read-back figure (grade top, shift SS setup, 9.685 ps below sign-off) and passed with the read-back's timer settings, every figure within 0.42 ps
+     - +50.3 / +219.9 / +219.9 / +45.3 / +37.3, flat +50.4 and +40.8
+     - 0
+     - +9.8 / +5.4 / +5.7 / +10.4 / +10.8 ps at FF, flat +9.8 and +8.9
+     - 0
+     - 0 judged
+     - 10,930 / 118,416 / 118,416 / 11,171 / 120,728 um2 dies, unchanged from cd0fd73
+     - Release 1.5

@@ -58,19 +58,19 @@ iqc_top_983,bench_idle_to_ns,5010.9
 iqc_top_983,bench_load_from_ns,5992.4
 iqc_top_983,bench_load_to_ns,9113.5
 iqc_top_983,bench_stream_gbps,72.835
-iqc_top_983,cell_area_um2,4510.1
+iqc_top_983,cell_area_um2,4525.53
 iqc_top_983,core_area_um2,119818
 iqc_top_983,die_area_um2,120728
 iqc_top_983,excepted_endpoints,184
 iqc_top_983,exceptions,16
-iqc_top_983,hold_slack_ns,0.007768
+iqc_top_983,hold_slack_ns,0.010821
 iqc_top_983,max_delays_ns,1.016
 iqc_top_983,period_ns,1.016
-iqc_top_983,power_mw,194.35
-iqc_top_983,setup_slack_ns,0.069255
+iqc_top_983,power_mw,194.38
+iqc_top_983,setup_slack_ns,0.03732
 iqc_top_983,synth_cells,24456
 iqc_top_983,timed_endpoints,27327
-iqc_top_983,wire_length_um,270987
+iqc_top_983,wire_length_um,269737
 iqc_top_ru_id,bench_branch_msps,400
 iqc_top_ru_id,bench_idle_from_ns,2272.5
 iqc_top_ru_id,bench_idle_to_ns,5772.5
