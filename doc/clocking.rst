@@ -312,10 +312,10 @@ hierarchy, because the chain's cells speed up at FF and the trunk's wire does no
 top's delay is therefore a wire of about 100 um out along the north edge and back, between two
 ``BUFx24_ASAP7_75t_L`` buffers, which the router lays on M6 like the trunk. The chain of
 ``BUFx4_ASAP7_75t_L`` cells goes in as before, and the far buffer's distance then trims the aim,
-which is raised by 24 ps for the placement estimate's error on the top's tree. The grade's top
-has three delay cells and 2 x 108 um of wire. On the layout of the clock change alone its registers
-sat 1.6 ps after the partitions' at SS and 2.1 ps before them at FF (run record "Grade 983, the
-top's clock"), and on the final layout, with the staging FIFOs' held nets, 7.8 ps after them at SS
+which is raised by 24 ps for the placement estimate's error on the top's tree. On release 1.5's
+layout the grade's top has two delay cells and 2 x 113 um of wire (run record "Release 1.5"). On
+the layout of the clock change alone its registers sat 1.6 ps after the partitions' at SS and
+2.1 ps before them at FF (run record "Grade 983, the top's clock"), and on the final layout, with the staging FIFOs' held nets, 7.8 ps after them at SS
 and 1.1 ps after them at FF (run record "Grade 983, closure").
 
 The flow repairs hold at the grade's stream outputs 25 ps beyond their budget, where release 1.3
@@ -333,3 +333,16 @@ holds only for the register that it was derived with. The grade's settings there
 register (``flow_output_hold_reference``) for the stages after the clock tree, and release 1.3
 keeps the one that ``at_mean_arrival`` picks near the mean arrival. Our flat timing check
 (``make grade-check-flat-timing``) still guards the stream outputs' hold.
+
+Flat timing counts every port budget of the top from the mean over all registers of the
+hierarchy, which the partitions' registers set; the top's own timing counts it from the mean of
+the top's registers. The finish and ECO stages of both tops therefore take as reference the top
+register nearest, at SS and at FF, to the hierarchy's mean, which they compute on the flow's
+extraction from the top's registers, the arrival at each partition's clock pin and the register
+latency that the partition's final views write for each corner (``flow/corners.tcl``). The clock
+tree and routing stages keep ``at_mean_arrival``'s pick, because placement's estimates read the
+top's tree and the trunk about 24 ps apart from the extracted hierarchy at SS. The flow's
+extraction also reads the top's tree faster than sign-off's, by 12 ps at the stream slice's
+registers at FF on the grade's layout of ``cd0fd73``, so the grade's flow repairs hold at
+``st_tready`` 10 ps beyond its budget (``flow_input_hold``). Sign-off keeps every budget as
+specified (run record "Grade 983, flat hold at FF").

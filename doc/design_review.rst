@@ -139,7 +139,7 @@ level's sign-off. Results are kept with the runs, not here.
    * - L3
      - The top's registers sat 23.3 ps (SS) to 30.5 ps (FF) before the partitions' mean, because the partition's latency was taken behind an ideal edge at its clock pin, where the trunk delivers 56 ps of slew. The flow padded hold at the stream outputs by 30 ps beyond their budget.
      - minor
-     - The delay chain's aim adds the slew term that the partition's model gives (*Kushiro-IQC clocking*). At FF the top still sits early, because the trunk's wire speeds up less than cells, and the stream slice's registers share the top's tree with the flow's mean-arrival reference, which gives back 21 ps of reconvergence pessimism that flat timing does not. The flow's extra hold at the stream outputs is 60 ps.
+     - The delay chain's aim adds the slew term that the partition's model gives (*Kushiro-IQC clocking*). At FF the top still sits early, because the trunk's wire speeds up less than cells, and the stream slice's registers share the top's tree with the flow's mean-arrival reference, which gives back 21 ps of reconvergence pessimism that flat timing does not. The flow's extra hold at the stream outputs is 60 ps on release 1.3's top and 25 ps on grade 983's, whose flow also keeps 10 ps at ``st_tready``; the top's routed stages count port budgets from the hierarchy's mean.
      - Run records "The top's clock aim" and "Release 1.1". ``check-clock-arrival-flat``, ``check-flat-timing``.
    * - L4
      - The router's edge cures against switching neighbours put 5,069 buffers into the top at routing, against 7 real slew misses.

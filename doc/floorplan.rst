@@ -17,6 +17,8 @@ core area, on the final layout), a core twice as tall as it is wide and a die of
 flip-flops, timing repair, hold buffers, taps and the clock tree add between synthesis and
 routing. On the frozen RTL that growth was measured on a final layout: 3,260.6 um2 of
 synthesized cells became 3,956 um2 of cells and taps, 21.35%, which the layout settings take.
+Release 1.5's RTL, with the history control's restore, synthesizes to 3,270.4 um2 of cells, and
+the outline that is built now is derived from that area (run record "Release 1.5").
 
 The three macros take a fixed area, from their LEF views.
 
@@ -48,10 +50,10 @@ The three macros take a fixed area, from their LEF views.
 With A_synth the standard-cell area of synthesis and the growth g, the width W and height H of
 the core follow from::
 
-    W * H * 0.53 = 1,685.4 + (1 + g) * A_synth = 5,642 um2
+    W * H * 0.53 = 1,685.4 + (1 + g) * A_synth = 5,654 um2
     H + 2 * 0.54 = 2 * (W + 2 * 0.54)
 
-which gives a core of 10,645 um2, 72.68 by 146.46 um before rounding. The core margin is 0.54 um
+which gives a core of 10,668 um2, 72.76 by 146.61 um before rounding. The core margin is 0.54 um
 on each side.
 
 Rounding
@@ -61,12 +63,12 @@ The width is rounded up to whole sites (0.054 um) and the height, twice the die'
 margins, up to whole rows (0.270 um). The height therefore grows by up to two sites from the
 width and one row of its own, and the core grows by less than::
 
-    0.054 * 146.6 + 72.7 * (2 * 0.054 + 0.270) = 35 um2
+    0.054 * 146.9 + 72.8 * (2 * 0.054 + 0.270) = 35 um2
 
-which is 0.33% of the core. The outline took 19 um2 of it, a core of 10,664 um2 against the
-10,645 um2 of the sizing, so the measured growth puts the final layout at::
+which is 0.33% of the core. The outline took 24 um2 of it, a core of 10,692 um2 against the
+10,668 um2 of the sizing, so the measured growth puts the final layout at::
 
-    5,642 / 10,664 = 52.91%
+    5,654 / 10,692 = 52.88%
 
 One more row would move that by 0.10 points and one more site column by 0.04 points, so no
 outline on this grid lands nearer to 53.0% than about 0.05 points.
@@ -77,11 +79,14 @@ outline on this grid lands nearer to 53.0% than about 0.05 points.
    * - figure
      - value
    * - die
-     - 73.818 x 147.690 um, 10,902 um2
+     - 73.872 x 147.960 um, 10,930 um2
    * - core
-     - 72.738 x 146.610 um, 10,664 um2
-   * - utilization on the final layout of release 1.1
-     - 53.02% (3,922 um2 of cells, 47 um2 of taps, 1,685 um2 of macros)
+     - 72.792 x 146.880 um, 10,692 um2
+   * - utilization on the final layout of release 1.5
+     - 52.76% (3,908 um2 of cells, 47 um2 of taps, 1,685 um2 of macros)
+
+The final layout of release 1.5 grew by 20.9% from synthesis, against the 21.35% of the sizing,
+and so lands 0.12 points below the sizing point (run record "Release 1.5").
 
 Utilization band
 ~~~~~~~~~~~~~~~~
@@ -89,8 +94,10 @@ Utilization band
 The specification gives 53% as a sizing target to the whole percent, so a final layout between
 52.5% and 53.5% meets it. Inside that range, the band that the floorplan check and the utilization
 check accept on the final layout is set by how much the growth after synthesis varies from one
-build to the next. Four final layouts have been built on this outline from the same synthesized
-netlist, and their cell area differs only by what scan, the clock tree and the repairs added.
+build to the next. The band was set on the outline of releases 1.0 to 1.4, a core of 72.738
+x 146.610 um (10,664 um2) and a die of 10,902 um2. Four final layouts were built on it from the
+same synthesized netlist, and their cell area differs only by what scan, the clock tree and the
+repairs added.
 
 .. list-table:: Final layouts on the outline of 10,664 um2
    :header-rows: 1
@@ -116,14 +123,18 @@ netlist, and their cell area differs only by what scan, the clock tree and the r
      - 53.02%
      - Release 1.1
 
-The four lie 0.33 points apart (35 um2 of cells), from 0.14 points below the sizing point of
-52.91% to 0.19 points above it. Hold repair alone moved the area by more than 21 um2 between two
-placements. The band is therefore the sizing point plus or minus that spread, 52.58% to 53.24%,
-which holds every build so far with room for one more of the same spread on either side and stays
-within the specification's 52.5% to 53.5%. A final layout outside it has grown differently from
-any build on this outline, and the outline must then be derived again from its growth. The band
-stands in the partition's layout settings (``layout(utilization_band)``), where both checks read
-it.
+The four lie 0.33 points apart (35 um2 of cells), from 0.14 points below that outline's sizing
+point of 52.91% to 0.19 points above it. Hold repair alone moved the area by more than 21 um2
+between two placements. The band is therefore the sizing point plus or minus that spread, 52.58%
+to 53.24%, which holds every build so far with room for one more of the same spread on either side
+and stays within the specification's 52.5% to 53.5%. A final layout outside it has grown
+differently from any build so far, and the outline must then be derived again from its growth.
+The band stands in the partition's layout settings (``layout(utilization_band)``), where both
+checks read it.
+
+Release 1.5's outlines are derived by the same rule, and their sizing points (52.88% for the
+partition, 52.91% for grade 983) lie within 0.03 points of the one above, so the band is kept.
+Their final layouts land at 52.76% and 52.70% (run record "Release 1.5").
 
 Macro placement
 ---------------
@@ -287,13 +298,15 @@ estimated cells take about 2,200 um2 with growth, against about 13,000 um2 of st
 
    * - Dimension
      - Derivation
+   * - pitch
+     - 73.872 um of partition and 8 um of channel, rounded up to a multiple of 0.432 um, give 82.080 um and a channel of 8.208 um
    * - width
-     - 8 x 73.82 um of partitions, 7 channels of 8.26 um and two 2 um side strips with the core margin give 653.56 um
+     - 8 x 73.872 um of partitions, 7 channels of 8.208 um and two 2 um side strips with the core margin, rounded to the grid, give 653.616 um
    * - height
-     - 147.69 um of partition, 4 um of south strip and 28 um of north strip with the core margin give 180.90 um
+     - 147.960 um of partition, 4 um of south strip and 28 um of north strip, each rounded up to whole rows, with the core margin give 181.170 um
 
-The die is 118,229 um2, inside the limits' goal of 118,800 um2. The outline moves with the
-partition outline.
+The die is 118,416 um2 in release 1.5 (run record "Release 1.5"), within the limit of
+118,800 um2. The outline moves with the partition outline.
 
 Top pins
 --------
@@ -818,14 +831,18 @@ channels and strips at the top. Only the outline follows the grade's own cells.
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The grade was first laid out on release 1.3's core of 72.738 x 146.610 um, which would have made
-it a drop-in for release 1.3's top. Its final layout reached 53.86% there, above the band of 52.58
-to 53.24%, because synthesis at 1.016 ns gives more cells (3,345 um2 against 3,261 um2 on the same
-RTL). The outline is therefore derived again by the rule of the Partition outline section, from
-the grade's synthesized cells and the same growth of 21.35%, which the grade's layouts confirm
-(21.3% from synthesis to the final cells and taps on release 1.3's RTL).
+The grade was first laid out on the partition core of that time, 72.738 x 146.610 um, which would
+have made it a drop-in for release 1.3's top. Its final layout reached 53.86% there, above the band
+of 52.58 to 53.24%, because synthesis at 1.016 ns gives more cells (3,345 um2 against 3,261 um2 on
+the same RTL, run record "Grade 983, trial netlist"). The outline is therefore derived again by the
+rule of the Partition outline section, from the grade's synthesized cells and the same growth of
+21.35%, which the grade's layouts confirm (21.3% from synthesis to the final cells and taps on
+release 1.3's RTL).
 
-.. list-table::
+Both partitions of release 1.5 are built on outlines derived by that rule from release 1.5's RTL
+(run record "Release 1.5").
+
+.. list-table:: Partition outlines of release 1.5
    :header-rows: 1
    :widths: 40 30 30
 
@@ -833,20 +850,23 @@ the grade's synthesized cells and the same growth of 21.35%, which the grade's l
      - Release 1.3
      - Grade 983
    * - Cells at the floorplan
-     - 3,260.6 um2
-     - 3,361.4 um2
+     - 3,270.4 um2
+     - 3,376.8 um2
    * - Core
-     - 72.738 x 146.610 um
-     - 73.494 x 148.230 um
+     - 72.792 x 146.880 um, 10,692 um2
+     - 73.602 x 148.500 um, 10,930 um2
    * - Die
-     - 73.818 x 147.690 um, 10,902 um2
-     - 74.574 x 149.310 um, 11,135 um2
+     - 73.872 x 147.960 um, 10,930 um2
+     - 74.682 x 149.580 um, 11,171 um2
    * - Final cells, taps and macros
-     - 3,921.6 + 47 + 1,685 um2
-     - 4,023.9 + 48 + 1,685 um2
+     - 3,907.7 + 47 + 1,685 um2
+     - 4,026.3 + 48 + 1,685 um2
+   * - Growth from synthesis to final cells and taps
+     - 20.9%
+     - 20.7%
    * - Final utilization
-     - 53.02%
-     - 52.85%
+     - 52.76%
+     - 52.70%
 
 The partition is routed under the kit's line-end rules (``layout(strict_line_ends)``), as the top
 is, so its own wiring leaves none of the markers M4.S.3, M4.S.4 and M4.S.5 that release 1.3's
@@ -856,10 +876,11 @@ Top outline
 ~~~~~~~~~~~
 
 The top's outline follows from the partition's by the rule of the Top outline section. With the
-grade's partition the pitch is 82.944 um and the channel 8.370 um, and the die is 660.366 x
-182.520 um, 120,530 um2. The staging FIFOs, their fences, the long-wire repeaters, the port
-buffers, the ring return and the spare plan (544 spares in eight clusters, same reach) are
-release 1.3's settings, placed by the same scripts on the wider row.
+grade's partition the pitch is 82.944 um and the channel 8.262 um, and the die is 660.474 x
+182.790 um, 120,728 um2 in release 1.5 (run record "Release 1.5"). The staging FIFOs, their
+fences, the long-wire repeaters, the port buffers, the ring return and the spare plan (544 spares
+in eight clusters, same reach) are release 1.3's settings, placed by the same scripts on the wider
+row.
 
 One placement setting differs. The read buses between the FIFOs and the nets of the read selects
 are held from the repair inside the timed placement, and get their buffers after placement. At
@@ -871,6 +892,40 @@ instead of 804, and the read bus into the framer gains about 50 ps at placement 
 Die area for the limits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-At the grade's RTL freeze the die areas are 11,135 um2 for ``iqc_branch_983`` and 120,530 um2
-for ``iqc_top_983``. With the same room for rounding that release 1.3's bounds left (0.44% and
-0.48%), the limits would take at most 11,185 um2 and 121,110 um2.
+The grade's die limits were set at its RTL freeze from the dies it had then, 11,135 um2 for
+``iqc_branch_983`` and 120,530 um2 for ``iqc_top_983``, with the same room for rounding that
+release 1.3's limits left over its dies of 10,902 and 118,229 um2 at the time (0.44% and 0.48%).
+That gives 11,185 um2 and 121,110 um2. The limits are locked, and release 1.5's outlines, derived
+again from the RTL with the history control's restore, stand against them as follows (run record
+"Release 1.5").
+
+.. list-table:: Die area against the limits in release 1.5
+   :header-rows: 1
+
+   * - level
+     - die (um2)
+     - limit (um2)
+     - room
+   * - ``iqc_branch``
+     - 10,930
+     - 10,950
+     - 20 um2, 0.18%
+   * - ``iqc_top``, ``iqc_top_ru_id``
+     - 118,416
+     - 118,800
+     - 384 um2, 0.32%
+   * - ``iqc_branch_983``
+     - 11,171
+     - 11,185
+     - 14 um2, 0.13%
+   * - ``iqc_top_983``
+     - 120,728
+     - 121,110
+     - 382 um2, 0.32%
+
+Note that the partitions have less room than one row. One more row adds 19.9 um2 to the die of
+``iqc_branch`` and 20.2 um2 to that of ``iqc_branch_983``, and a column of sites adds about 8 um2.
+By the rule of the Partition outline section, the die of ``iqc_branch`` stays within its limit
+until synthesis gives about 17 um2 more cells than release 1.5 (0.5%), and that of
+``iqc_branch_983`` until about 8 um2 more (0.24%). Any partition outline within its limit gives a
+top within the top's limit, so the partitions' limits are reached first.

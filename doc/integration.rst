@@ -5,11 +5,11 @@ Kushiro-IQC is delivered as one hard block, ``iqc_top``, which holds eight place
 hardened branch partition ``iqc_branch``. Chip integration places ``iqc_top`` as a macro,
 connects its pins to the front end, the transport block and the ring master, feeds its power from
 the bump array, and programs it through the register ring. Every figure below comes from the
-build of release 1.2 (run record "Release 1.2") unless it names another run. Release 1.3 changes
-the top in metal only and leaves the partition as it is. Its outline and pins are those of
-release 1.2, and section Release 1.3 describes the change with figures from the build of release
-1.3 (run record "Release 1.3"). Section Speed grade 983 describes the same block at 983.04 MHz,
-laid out again at both levels for release 1.4.
+build of release 1.5 (run record "Release 1.5") unless it names another run. That build lays out
+all five sign-off levels from one commit: the partition ``iqc_branch``, the top ``iqc_top``, the
+``RU_ID`` change in metal only on that top (``iqc_top_ru_id``, section Release 1.3), and both
+levels of speed grade 983 (``iqc_branch_983`` and ``iqc_top_983``, section Speed grade 983). The
+``RU_ID`` change keeps the outline and pins of ``iqc_top``.
 
 Levels and outline
 ------------------
@@ -23,15 +23,15 @@ Levels and outline
      - Die
    * - ``iqc_branch``
      - one antenna branch with its three SRAM macros
-     - 73.818 x 147.690 um, 10,902 um2
+     - 73.872 x 147.960 um, 10,930 um2
    * - ``iqc_top``
      - eight partitions, staging FIFOs, arbiter, framer, stream port and the top ring node
-     - 653.562 x 180.900 um, 118,229 um2
+     - 653.616 x 181.170 um, 118,416 um2
 
 The top is one row of the eight partitions, ``u_branch0`` at the west, on a pitch of 82.08 um with
-channels of 8.26 um between them. Its own cells sit in a 4 um strip along the south edge and a
-28 um strip along the north edge, with 2 um at each end. The core margin is 0.54 um at both
-levels.
+channels of 8.21 um between them. Its own cells sit in a 4.05 um strip along the south edge and a
+28.08 um strip along the north edge, with about 2 um at each end. The core margin is 0.54 um at
+both levels.
 
 The top routes signals on M1 to M7 in its strips and puts only its power grid (M8 and M9) over
 the partitions, which route on M1 to M5 and carry their own grid up to M7. Every layer from M1 to
@@ -58,37 +58,37 @@ meaning of every port.
      - 8 x 38
      - south
      - M5
-     - under partition b, in branch order (``bi0_*`` at x = 27.4 to 51.6 um, each later group 82.08 um further east)
+     - under partition b, in branch order (``bi0_*`` at x = 35.1 to 43.2 um, each later group 82.08 um further east)
    * - ``st_*``
      - 147
      - north
      - M5
-     - x = 265.7 to 390.5 um, over the framer
+     - x = 320.3 to 344.9 um, over the framer
    * - ``core_clk``
      - 1
      - north
      - M5
-     - x = 323.9 um, the middle of the edge
+     - x = 328.0 um, near the middle of the edge
    * - ``core_rst_n``
      - 1
      - north
      - M5
-     - x = 205.9 um, west of the stream pins
+     - x = 222.2 um, west of the stream pins
    * - ``ring_in_*``, ``ring_out_*``
      - 66
      - west
      - M4
-     - y = 148.2 to 157.5 um
+     - y = 148.3 to 157.7 um
    * - ``ring_clk``, ``ring_rst_n``
      - 2
      - west
      - M4
-     - y = 166.5 um, above the ring data
+     - y = 166.8 and 166.9 um, above the ring data
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 29
      - east
      - M4
-     - y = 72.4 to 177.3 um
+     - y = 72.6 to 177.4 um
 
 The front end abuts the south edge, so each ``bi<b>_*`` group lands straight under the
 ``bi_*`` pins of its partition. The stream pins face the transport block across the die.
@@ -124,21 +124,22 @@ drop of the partition's own grid.
      - Where
    * - ``iqc_branch``
      - 0.8%
-     - 0.606% (VSS), 0.525% (VDD)
+     - 0.611% (VSS), 0.531% (VDD)
      - at the output queue, fed from the partition's M7 pins
    * - ``iqc_top``
      - 1.7%
-     - 0.861% (VDD), 0.746% (VSS)
-     - counted with the power of all eight partitions
+     - 0.870% (VDD), 0.815% (VSS)
+     - VDD at ``u_branch0`` and VSS at the trunk buffer ``core_clk_trunk_buffer_2_0``, counted with the power of all eight partitions
    * - both levels
      - 2.5%
-     - 1.467%
+     - 1.480%
      - sum of the two worst figures
 
-Each partition draws 19.1 mW at TT in its own workload run. Of that, 13.7 mW is in the three
+Each partition draws 19.18 mW at TT in its own workload run. Of that, 13.67 mW is in the three
 SRAM macros, which count 2 mW each on top of what their typical-only Liberty gives. The whole
-block draws 158.4 mW in the top's workload run. The power and IR figures
-of both levels are therefore estimates.
+block draws 158.79 mW in the top's workload run, and 158.55 mW with the ``RU_ID`` change. The
+power and IR figures of both levels are therefore estimates. The ``RU_ID`` change moves the top's
+drop by less than 0.001%.
 
 Clocks
 ------
@@ -162,9 +163,9 @@ Clocks
 
 Each clock reaches every register of the hierarchy through the block's own trees. The core clock
 runs on a trunk of seven buffers along the north strip to the eight partition clock pins, and a
-chain of five delay buffers ahead of the top's own tree brings the top's registers to the
+chain of six delay buffers ahead of the top's own tree brings the top's registers to the
 partitions' register latency. The flat clock-arrival check measured from the top's clock pins
-over every register of the hierarchy, the SRAM clock pins included:
+over every register of the hierarchy of ``iqc_top``, the SRAM clock pins included:
 
 .. list-table::
    :header-rows: 1
@@ -177,29 +178,31 @@ over every register of the hierarchy, the SRAM clock pins included:
      - ``ring_clk`` skew (ps)
      - Registers
    * - SS
-     - 445.2
-     - 44.4
-     - 363.6
-     - 19.8
-     - 55,834 and 3,123
+     - 461.9
+     - 70.9
+     - 394.2
+     - 13.7
+     - 55,850 and 3,123
    * - TT
-     - 339.8
-     - 45.2
-     - 289.4
-     - 20.2
+     - 350.4
+     - 54.2
+     - 312.8
+     - 13.4
      -
    * - FF
-     - 281.3
-     - 48.5
-     - 246.9
-     - 24.4
+     - 288.2
+     - 54.6
+     - 266.2
+     - 13.5
      -
 
-The limits are 595 ps of insertion delay and 100 ps of skew at every corner.
+The limits are 595 ps of insertion delay and 100 ps of skew at every corner. The ``RU_ID``
+change adds five registers on each clock and moves no figure of the table by more than 0.5 ps.
 
 The port budgets count from the mean clock arrival at the registers, not from the clock pin. In
-the top's own sign-off and in its timing views, that mean is taken over the top's registers, and
-its late arrival reads 407.8, 302.2 and 242.4 ps at SS, TT and FF behind the ``core_clk`` pin. The
+the top's own sign-off and in its timing views, that mean is taken over the top's registers. In
+the delivered constraints of ``iqc_top_ru_id`` its late arrival reads 419.9, 310.8 and 248.8 ps
+at SS, TT and FF behind the ``core_clk`` pin. The
 top's tree is aimed at the partitions' mean register latency at SS (run record "The top's clock
 aim"). At FF the top's registers sit before the partitions', because the trunk's wires speed up
 less than the cells of the top's tree. A neighbour whose registers sit at another latency must
@@ -282,12 +285,14 @@ every port has 4 ns of the 10 ns period and every output a load of 4 fF.
 
 The outputs ``st_tvalid``, ``st_tdata``, ``st_tkeep`` and ``st_tlast`` come straight from
 registers, and so does ``ring_out_*``. The top's layout flow repairs hold at the stream outputs
-to 60 ps beyond their zero minimum. Flat timing counts the budgets from the mean over every
-register of the hierarchy, which at FF sits after the top's own registers, and in the top's own
-timing the stream registers share the tree with the register that stands for the mean, which
-gives back 21 ps of reconvergence pessimism. Sign-off and the delivered constraints keep the
-budget as specified, so what the 60 ps leave over the flat need is margin for the transport
-block's side.
+beyond their zero minimum, by 60 ps on ``iqc_top`` and by 25 ps on grade 983's top. The flow of
+``iqc_top`` repairs the scan outputs by the same 60 ps, and the grade's flow also repairs hold at
+``st_tready`` 10 ps beyond its budget. Flat timing counts the budgets from the mean over every
+register of the hierarchy, which at FF sits after the top's own registers on ``iqc_top``, and in
+the top's own timing the stream registers share the tree with the register that stands for the
+mean, which gives back up to 21 ps of reconvergence pessimism (*Kushiro-IQC clocking*, section
+Speed grade 983). Sign-off and the delivered constraints keep the budget as specified, so what the
+extra hold leaves over the flat need is margin for the transport block's side.
 
 Output drive
 ------------
@@ -295,8 +300,9 @@ Output drive
 The views give every output a clock-to-output arc whose delay and transition grow with the load.
 The table gives, for each output group, the cell that drives the port in the final layout and the
 slope of the worst arc between the two largest loads of the view's tables (11.5 and 23.0 fF), at
-the fastest clock edge. It was read from the final layouts and views of release 1.2 with
-``scripts/output_drive.tcl``.
+the fastest clock edge. It was read from the final layouts and views of ``iqc_branch`` and
+``iqc_top_ru_id`` with ``scripts/output_drive.tcl``. The output buffers of ``iqc_top`` are the
+same cells in the same places, but the build writes no views of that level.
 
 .. list-table::
    :header-rows: 1
@@ -324,14 +330,14 @@ the fastest clock edge. It was read from the final layouts and views of release 
      - ``scan_out``
      - 9
      - ``BUFx6f_ASAP7_75t_L``
-     - 1.1 / 3.1
-     - 0.8 / 2.4
+     - 1.2 / 3.9
+     - 1.0 / 3.2
    * - ``iqc_top``
      - ``st_tvalid``, ``st_tdata``, ``st_tkeep``, ``st_tlast``
      - 146
      - ``BUFx2_ASAP7_75t_R``
      - 3.4 / 8.0
-     - 1.4 / 3.7
+     - 1.5 / 3.8
    * - ``iqc_top``
      - ``ring_out_valid``, ``ring_out_data``
      - 33
@@ -342,8 +348,8 @@ the fastest clock edge. It was read from the final layouts and views of release 
      - ``scan_out``
      - 14
      - ``BUFx2_ASAP7_75t_R``
-     - 3.3 / 7.8
-     - 1.4 / 3.5
+     - 3.3 / 7.9
+     - 1.4 / 3.6
 
 Every output of the partition is driven by ``BUFx6f_ASAP7_75t_L``, which *Kushiro-IQC floorplan*
 sizes for the wire over the north strip to the staging FIFO. Every output of the top is driven by
@@ -416,30 +422,15 @@ are on the east edge, and each joined chain runs from there through ``u_branch0`
      - Content
      - Length
      - At ``scan_out``
-   * - 0
+   * - 0 to 6
      - ``core_clk``
-     - core chain 0 of each partition, 774 flip-flops each
-     - 6,192
-     - true
-   * - 1, 2
-     - ``core_clk``
-     - core chains 1 and 2 of each partition, 775 each
+     - core chains 0 to 6 of each partition, 775 flip-flops each
      - 6,200
      - true
-   * - 3
+   * - 7
      - ``core_clk``
-     - core chain 3 of each partition, 776 each
+     - core chain 7 of each partition, 776 each
      - 6,208
-     - true
-   * - 4
-     - ``core_clk``
-     - core chain 4 of each partition, 774 each
-     - 6,192
-     - true
-   * - 5 to 7
-     - ``core_clk``
-     - core chains 5 to 7 of each partition, 775 each
-     - 6,200
      - true
    * - 8
      - ``ring_clk``
@@ -465,8 +456,8 @@ are on the east edge, and each joined chain runs from there through ``u_branch0`
 The lengths are those of the stitched final layouts, and the shift simulation of both levels
 passed a pattern through every chain in exactly that many cycles. The kit's scan flip-flops have
 only an inverting output, so a chain of odd length delivers the complement of what was shifted
-in. Inside a partition chains 1, 2 and 5 to 7 are odd, and the joined chains through eight
-partitions are even.
+in. Inside a partition chains 0 to 6 are odd, and the joined chains through eight partitions
+are even.
 
 Spare cells
 -----------
@@ -499,8 +490,9 @@ macro, the Liberty cell, the netlist module and the GDS top cell are ``iqc_top``
 are the Liberty libraries' names (``iqc_top_ss`` and so on). The manifest gives each file's level
 (the module), kind, corner, mode, the sign-off level whose report judged the layout that the file
 comes from (``signoff``: ``iqc_branch``, ``iqc_top`` or ``iqc_top_ru_id``), source in the build,
-SHA-256 sum and a note. The sign-off report in the folder and the header of every SDC file name
-the sign-off level too. The tools that build each view are listed in ``tools/``.
+SHA-256 sum and a note, which for a sign-off report gives its verdict. The sign-off report in the
+folder and the header of every SDC file name the sign-off level too. The tools that build each
+view are listed in ``tools/``.
 
 .. list-table::
    :header-rows: 1
@@ -551,11 +543,22 @@ counts a -max budget from that register's late clock arrival and a -min budget f
 one. The files give the same budgets against virtual clocks whose source latency is that arrival:
 ``core_clk_late`` and ``ring_clk_late`` carry the late arrival and every -max budget, and
 ``core_clk_early`` and ``ring_clk_early`` the early arrival and every -min budget. A timer that
-reads them needs no ``-reference_pin``, which timers count from different arrivals. Read
-back on their own, with nothing but the hand-off's netlist, Liberty and SPEF and the kit's cell
-models, they give every worst setup and hold of both levels in both modes within 0.22 ps of
-sign-off's on release 1.2 (run record "Release 1.2", and "Hand-off constraints and their
-read-back" for the method), and within 0.36 ps on release 1.3 (run record "Release 1.3").
+reads them needs no ``-reference_pin``, which timers count from different arrivals.
+
+In release 1.5 the hand-offs of ``iqc_top_ru_id`` and ``iqc_top_983`` were written with ``make
+handoff`` and read back. Each level, mode and corner was timed in a session of its own, with
+nothing but the hand-off's netlist, Liberty, SPEF and SDC and the kit's cell models. Every one of
+the 24 worst setup and hold figures of each hand-off came within 0.412 ps of sign-off's on the
+``RU_ID`` hierarchy and within 0.152 ps on the grade's (run record "Release 1.5", and "Hand-off
+constraints and their read-back" for the method). The manifest of the ``RU_ID`` hand-off notes
+both sign-off reports with verdict OPEN, and that of the grade both with verdict PASS.
+
+The read-back times the inputs of a gate that carry one signal (for example an AO32 cell with A2
+and A3 on one net) one by one, as sign-off's timer does. A timer that times such inputs as
+switching together read the grade top's worst ``shift`` setup at SS 9.7 ps lower, 526.983 ps
+against sign-off's 536.668 ps, at such a cell. A chip's timer should take them one by one before
+its figures are compared with sign-off's.
+
 ``make handoff-readback`` reads the folder of the same ``HANDOFF_TOP``. In OpenSTA the shift
 mode needs the kit's SEQ Liberty with the ``when`` condition taken off the ICG cells' CLK to GCLK
 arc, as sign-off reads it, because otherwise the registers behind the clock gates go untimed
@@ -570,10 +573,10 @@ Release 1.3
 -----------
 
 Release 1.3 puts a five-bit radio-unit ID in the PC_ID of every message, so that the transport
-block can merge the fronthaul of several radio units on one link. It is release 1.2's final top
-with 78 of its 544 spare cells rewired and new metal routed. No cell is added, removed, resized
-or moved, and the partition is release 1.2's. The changed top keeps the module name ``iqc_top``
-and has a sign-off level of its own, ``iqc_top_ru_id``.
+block can merge the fronthaul of several radio units on one link. It is the final layout of
+``iqc_top`` with 85 of its 544 spare cells rewired and new metal routed. No cell is added,
+removed, resized or moved, and the partition is the same. The changed top keeps the module name
+``iqc_top`` and has a sign-off level of its own, ``iqc_top_ru_id``.
 
 The ID is held in a new register of the top node:
 
@@ -606,15 +609,17 @@ the old ID. *Kushiro-IQC interface*, section Top node registers, gives the full 
 
 The five wires from the ring register to the copy are the only new clock-domain crossing. The
 constraints bound them to 1,250 ps without clock latency and drop their hold check, and
-sign-off at SS met the bound with 646.8 ps to spare.
+sign-off at SS met the bound with 585.8 ps to spare.
 
 The five copy flops are clocked from three leaves of the top's ``core_clk`` tree that also clock
-the framer and the stream slice (``clknet_leaf_31``, ``32`` and ``30``), with at most two on a
-leaf, and the five ``RU_ID`` flops from ``clknet_leaf_5`` and ``6`` of ``ring_clk``. Every one of
-these leaves clocks registers only. Each new flop takes its scan enable from the nearest net of
-the ``scan_en`` tree that has room under the fanout limit of 24. The ring flops joined the top's
-ring chain and the copy flops one of its core chains, so two chains of the scan table above
-change:
+the framer and the stream slice (``clknet_leaf_22``, ``23`` and ``24``), with at most two on a
+leaf, and the five ``RU_ID`` flops from ``clknet_leaf_6`` of ``ring_clk``, which also clocks the
+ring node and the ring reset synchronizer. Every one of these leaves clocks registers only. Each
+new flop takes its scan enable from the net of the ``scan_en`` tree with the nearest pin that
+still has room under the fanout limit of 24. Every net of that tree is driven from the east end,
+so the enable of the ring flops at the west end is carried through seven free spare buffers no
+more than 120 um apart. The ring flops joined the top's ring chain and the copy flops one of its
+core chains, so two chains of the scan table above change:
 
 .. list-table::
    :header-rows: 1
@@ -639,8 +644,10 @@ change:
 Views against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We compared each view of the top, built from the final layouts of both releases in one checkout.
-The partition's files are the same in both.
+In the build of release 1.3 we compared each view of the changed top with release 1.2's, both
+built from their final layouts in one checkout (run record "Release 1.3"). The partition's files
+were the same in both. Release 1.5 made no such comparison, so the figures of this subsection are
+of those earlier layouts.
 
 .. list-table::
    :header-rows: 1
@@ -717,55 +724,56 @@ and ``st_tdata[38]``, which now carry bits 0 and 3 of the ID. Five stream tables
 grid of loads (one at SS, one at TT and three at FF, in both modes) and were left out of the
 comparison.
 
-Sign-off's worst slacks on the final layouts (run records "Release 1.2" and "Release 1.3"), which
-the read-back of each hand-off held within 0.36 ps:
+Sign-off's worst slacks on the final layouts of both tops are these. The read-back of the
+``iqc_top_ru_id`` hand-off held each of its figures within 0.412 ps, and ``iqc_top`` has no
+hand-off of its own.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 20 20 20 20
 
    * - Mode and corner
-     - Setup, 1.2 (ps)
-     - Setup, 1.3 (ps)
-     - Hold, 1.2 (ps)
-     - Hold, 1.3 (ps)
+     - Setup, ``iqc_top`` (ps)
+     - Setup, ``iqc_top_ru_id`` (ps)
+     - Hold, ``iqc_top`` (ps)
+     - Hold, ``iqc_top_ru_id`` (ps)
    * - ``func`` SS
-     - 218.6
-     - 205.8
-     - 29.5
-     - 29.4
+     - 219.9
+     - 219.9
+     - 20.9
+     - 17.9
    * - ``func`` TT
-     - 331.6
-     - 332.5
-     - 16.2
-     - 15.1
+     - 337.2
+     - 336.9
+     - 17.0
+     - 16.3
    * - ``func`` FF
-     - 387.6
-     - 387.4
-     - 8.9
-     - 7.6
+     - 385.1
+     - 384.9
+     - 5.4
+     - 5.7
    * - ``shift`` SS
-     - 809.5
-     - 646.8
-     - 29.5
-     - 29.4
+     - 789.1
+     - 585.8
+     - 20.9
+     - 17.9
    * - ``shift`` TT
-     - 946.0
-     - 853.1
-     - 16.2
-     - 15.1
+     - 887.9
+     - 817.9
+     - 17.0
+     - 16.3
    * - ``shift`` FF
-     - 993.8
-     - 965.9
-     - 8.9
-     - 7.6
+     - 947.2
+     - 945.7
+     - 5.4
+     - 5.7
 
-In ``func`` at SS the worst setup path is now the new term from ``u_stage4.selected`` into
-``u_stream_slice.held_data[35]``, and in ``shift`` it is the ``RU_ID`` crossing from
-``spare_ring_flop_4`` to ``spare_framer_flop_4``, which keeps its 1,250 ps bound in both modes.
-The worst hold at FF is the ``RU_ID`` write from ``ring_in_data[0]`` into ``spare_ring_flop_0``
-(+7.6 ps), just ahead of ``st_tready`` into ``u_stream_slice.in_ready`` (+8.0 ps), which was the
-worst at FF in release 1.2. At TT that ``st_tready`` path is still the worst hold.
+In ``func`` the worst setup path of both tops is the output ``st_tkeep[0]`` at SS and
+``st_tready`` into the stream slice's data registers at TT and FF. In ``shift`` the worst setup of
+the changed top at every corner is the ``RU_ID`` crossing from ``spare_ring_flop_4`` to
+``spare_framer_flop_4``, which keeps its 1,250 ps bound in both modes, and that of ``iqc_top`` is
+``ring_rst_n`` into ``u_branch7``. The worst hold at FF is ``bi3_valid`` into ``u_branch3`` on
+both tops, and at SS and TT it is ``st_tready`` into the stream slice.
 
 Speed grade 983
 ---------------
@@ -778,9 +786,9 @@ specification*, section Speed grade 983). Both levels are laid out again as the 
 ``iqc_top``. A chip therefore takes one grade or the other, because the views of both grades
 name the same cells and libraries.
 
-The figures of this section come from the grade's closed layouts of ``779e274``, which release
-1.4 ships. Both levels signed off there, in the whole and the release runs of the clean build of
-``d166b79`` (run record "Release 1.4").
+The figures of this section come from the grade's layouts in the build of release 1.5, whose
+whole sign-off runs gave SIGNOFF PASS at both levels (run record "Release 1.5"). Section Known
+misses gives what the release runs found.
 
 Outline
 ~~~~~~~
@@ -800,16 +808,16 @@ Levels and outline describes.
      - Release 1.3
      - Grade 983
    * - partition die
-     - 73.818 x 147.690 um, 10,902 um2
-     - 74.574 x 149.310 um, 11,135 um2
+     - 73.872 x 147.960 um, 10,930 um2
+     - 74.682 x 149.580 um, 11,171 um2
    * - top die
-     - 653.562 x 180.900 um, 118,229 um2
-     - 660.366 x 182.520 um, 120,530 um2
+     - 653.616 x 181.170 um, 118,416 um2
+     - 660.474 x 182.790 um, 120,728 um2
    * - partition pitch, channel
-     - 82.08 um, 8.26 um
-     - 82.944 um, 8.370 um
+     - 82.08 um, 8.208 um
+     - 82.944 um, 8.262 um
    * - south strip, north strip
-     - 4 um, 28 um
+     - 4.05 um, 28.08 um
      - 4.05 um, 28.08 um
 
 Pins
@@ -832,17 +840,17 @@ south-west corner.
      - 8 x 38
      - south
      - M5
-     - under partition b (``bi0_*`` at x = 30.5 to 46.2 um, each later group 82.944 um further east)
+     - under partition b (``bi0_*`` at x = 28.7 to 47.2 um, each later group 82.944 um further east)
    * - ``st_*``
      - 147
      - north
      - M5
-     - x = 322.6 to 348.3 um
+     - x = 321.6 to 347.8 um
    * - ``core_clk``
      - 1
      - north
      - M5
-     - x = 328.9 um
+     - x = 328.2 um
    * - ``core_rst_n``
      - 1
      - north
@@ -852,29 +860,29 @@ south-west corner.
      - 66
      - west
      - M4
-     - y = 149.9 to 159.3 um
+     - y = 150.1 to 159.4 um
    * - ``ring_clk``, ``ring_rst_n``
      - 2
      - west
      - M4
-     - y = 168.1 um
+     - y = 168.2 and 168.3 um
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 29
      - east
      - M4
-     - y = 73.0 to 168.9 um
+     - y = 73.2 to 169.1 um
 
 Clocks
 ~~~~~~
 
 ``core_clk`` runs at 983.04 MHz in ``func`` and is timed at 1.016 ns, a little tighter than its
 period. ``ring_clk`` and both clocks in ``shift`` stay at 100 MHz. The core clock's trunk along
-the north strip has seven buffers, as in release 1.3. Ahead of the top's own tree, three delay
-buffers and a wire of about 2 x 108 um along the north edge bring the top's registers to the
+the north strip has seven buffers, as in release 1.3. Ahead of the top's own tree, two delay
+buffers and a wire of about 2 x 113 um along the north edge bring the top's registers to the
 partitions' register latency at both corners. The flat clock-arrival check measured the core
-clock from the top's pin over every core register of the hierarchy, and the last column gives the
-mean arrival at the top's own registers with sign-off's extraction, from which the port budgets
-count.
+clock from the top's pin over every core register of the hierarchy. The last column gives the
+mean late arrival at the top's own registers as the delivered constraints give it, with
+sign-off's extraction, and sign-off and those constraints count the port budgets from it.
 
 .. list-table::
    :header-rows: 1
@@ -885,17 +893,17 @@ count.
      - ``core_clk`` skew (ps)
      - mean arrival at the top's registers (ps)
    * - SS
-     - 453.4
-     - 78.2
-     - 436.7
+     - 441.8
+     - 31.4
+     - 425.3
    * - TT
-     - 346.4
-     - 59.8
-     - 331.2
+     - 336.8
+     - 27.0
+     - 323.9
    * - FF
-     - 287.4
-     - 51.1
-     - 271.3
+     - 277.9
+     - 24.8
+     - 266.1
 
 The limits stay at 595 ps of insertion and 100 ps of skew. The port budgets are release 1.3's
 (section Port budgets and loads), because the wires outside the block do not shrink with the
@@ -905,15 +913,15 @@ tightest budget (*Kushiro-IQC clocking*, section Speed grade 983).
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The grid and the bump model are release 1.3's on the new outlines. Each partition draws 23.43 mW
-at TT in its own workload run at 1.016 ns, 16.6 mW of it in the three SRAMs, which count 2.5 mW
+The grid and the bump model are release 1.3's on the new outlines. Each partition draws 23.47 mW
+at TT in its own workload run at 1.016 ns, 16.60 mW of it in the three SRAMs, which count 2.5 mW
 each on top of their Liberty (the 2 mW estimate scaled by the clock). The whole block draws
-194.01 mW in the top's workload run, of which the top's own cells take 10.989 mW. With all
-branches idle the standard cells draw 4.2% of their full-load power.
+194.38 mW in the top's workload run, of which the top's own standard cells take 11.097 mW. With
+all branches idle the standard cells draw 4.4% of their full-load power.
 
-At these figures both levels draw about 1.35 times release 1.3's current, which would have taken
-the partition over its old share of 0.8%. The 2.5% limit is therefore split 1.0% to the partition
-and 1.5% to the top:
+At these figures both levels draw about 1.22 times the power of release 1.3's levels (23.47
+against 19.18 mW a partition), and the partition's drop of 0.949% is over release 1.3's share of
+0.8%. The 2.5% limit is therefore split 1.0% to the partition and 1.5% to the top:
 
 .. list-table::
    :header-rows: 1
@@ -925,15 +933,15 @@ and 1.5% to the top:
      - Where
    * - ``iqc_branch_983``
      - 1.0%
-     - 0.915% (VSS), 0.796% (VDD)
+     - 0.949% (VSS), 0.796% (VDD)
      - at the output queue, fed from the partition's M7 pins
    * - ``iqc_top_983``
      - 1.5%
-     - 0.970% (VSS), 0.869% (VDD)
+     - 0.980% (VSS), 0.874% (VDD)
      - at ``u_branch0``, counted with the power of all eight partitions
    * - both levels
      - 2.5%
-     - 1.885%
+     - 1.929%
      - sum of the two worst figures
 
 RU_ID
@@ -947,19 +955,20 @@ come back on ``ring_out_*``. What differs is the implementation. The ring regist
 top node and the framer, placed and clocked with the rest and scanned in the top's own chains, and
 all 544 spare cells stay unused. The five wires between them are the only crossing that the
 change adds. They are bounded to one core cycle, 1,016 ps, without clock latency and without a
-hold check, and sign-off at SS met the bound with 504.6 ps to spare. With the earlier lock's
+hold check, and sign-off at SS met the bound with 536.7 ps to spare. With the earlier lock's
 benches, release 1.3's ``RU_ID`` tests passed on the grade's top at 1.25 ns, and at 1.016 ns all
 but the two ``resets`` runs passed, which stopped before their ``RU_ID`` steps at the bench's own
 reset timing. ``make ru-id-983`` now runs them at 1.016 ns only, on the locked revision, and all
-passed in the release 1.4 build (run record "Release 1.4").
+passed in the release 1.5 build (run record "Release 1.5").
 
 Scan
 ~~~~
 
-Scan has release 1.3's 14 chains, with the grade's lengths: eight joined chains of 6,264 to 6,280
-flip-flops through the partitions, the partitions' ring chain of 3,072, four chains of 1,590
-through the top's own core registers and the top's ring chain of 56. The shift simulation of both
-levels passed a pattern through every chain in exactly that many cycles.
+Scan has release 1.3's 14 chains, with the grade's lengths: eight joined chains of 6,272 flip-flops
+through the partitions (784 from each), the partitions' ring chain of 3,072, four chains of 1,590
+through the top's own core registers and the top's ring chain of 56. Every chain of the grade comes
+out true at ``scan_out``. The shift simulation of both levels passed a pattern through every chain
+in exactly that many cycles.
 
 Views
 ~~~~~
@@ -967,12 +976,12 @@ Views
 ``make handoff HANDOFF_TOP=iqc_top_983`` writes the grade's hand-off to
 ``build/handoff/iqc_top_983/``. It has release 1.3's folders and file names (``iqc_branch/`` and
 ``iqc_top/``), its manifest names ``iqc_branch_983`` and ``iqc_top_983`` as the sign-off levels,
-and its notes give the core clock and the SRAMs' 2.5 mW. Read back from that folder alone, all 24
-worst setup and hold figures of both levels came within 0.3 ps of sign-off's, and OpenSTA read
-those in ``func`` within 0.07 ps (run record "Hand-off constraints and their read-back", section
-Virtual clocks for the port budgets). In the release 1.4 build every figure of both levels came
-within 0.27 ps, and the manifest notes both sign-off reports with verdict PASS (run record "Release
-1.4").
+and its notes give the core clock and the SRAMs' 2.5 mW. In release 1.5 the grade's hand-off was
+written with ``make handoff`` and read back from that folder alone. Every one of the 24 worst
+setup and hold figures of both levels came within 0.152 ps of sign-off's, and the manifest notes
+both sign-off reports with verdict PASS (run record "Release 1.5"). On an earlier layout of the
+grade, OpenSTA read the ``func`` figures within 0.07 ps (run record "Hand-off constraints and their
+read-back", section Virtual clocks for the port budgets).
 
 What is an estimate
 -------------------
@@ -985,28 +994,38 @@ These figures rest on models rather than on the final layout alone:
 * the power and IR-drop figures of both levels, and the power grid in the GDS that they judged,
   because each SRAM counts 2 mW (2.5 mW at grade 983) on top of what that same Liberty gives.
 
-The idle-power ratio, 4.9% of full load at TT, was measured on the final routed netlists of both
-levels with the sign-off TT extraction.
+The idle-power ratio, 4.5% of full load at TT on ``iqc_top`` and on ``iqc_top_ru_id`` and 4.4%
+at grade 983, was measured on the final routed netlists of both levels with the sign-off TT
+extraction.
 
 Known misses
 ------------
 
-Both levels of release 1.2 are SIGNOFF PASS, and so is the changed top of release 1.3, whose
-hand-off was made from that run (run record "Release 1.3"). The levels of speed grade 983 are not
-signed off yet. The manifest of each hand-off notes the verdict with the report.
+In release 1.5, grade 983's partition and top are SIGNOFF PASS. Release 1.3's partition
+(``iqc_branch``) is SIGNOFF OPEN on its mutant bar, and ``iqc_top`` and the ``RU_ID`` change above
+it (``iqc_top_ru_id``) are SIGNOFF OPEN on their level check for that reason alone (run record
+"Release 1.5"). The manifest of each hand-off notes the verdict with the report.
 
 These items are known and stay as they are:
 
-* Four of the partition's 30 mutants survive the sign-off benches, against a bar of 26. None
-  changes a port: three are proved so, and one shortens the gate's hold after a core reset,
-  which only our own gate runs see (*Kushiro-IQC design review*, V1 to V5).
-* At FF the top's registers sit before the partitions' registers. The flat skew is 48.5 ps at FF
-  against 100 ps, and the flow keeps 60 ps of extra hold at the stream outputs for it.
+* Release 1.3's partition catches 25 of its 30 mutants with its extra benches, against a bar of
+  26. At a release, where the extra benches do not count, the locked bench catches 80.0% of the
+  partition's mutants (24 of 30) and 83.3% of the grade partition's (25 of 30), against 85%, so
+  ``signoff run --release`` fails at both partitions and, through their reports, at the three
+  tops above them. None of the partition's five survivors in the whole run has been seen to
+  change a port in a specified cycle. Four change no port, three of them proved so, and one
+  shortens the gate's hold after a core reset, at an edge that the specification leaves
+  undefined (*Kushiro-IQC design review*, V1 to V5, and *Kushiro-IQC verification plan*, section
+  Partition testbench).
+* At FF the registers of ``iqc_top`` sit before the partitions' registers. The flat skew of its
+  hierarchy is 54.6 ps at FF against 100 ps, and its flow keeps 60 ps of extra hold at the stream
+  and scan outputs. The grade's flow keeps 25 ps at the stream outputs and 10 ps at
+  ``st_tready``.
 * The SRAMs' timing and power rest on their typical-only model and a 2 mW estimate each.
 
 Sign-off ran the kit's DRC deck on a sample of 10 um windows and does not judge markers in the
-rules that stock blocks also break. The top's own wiring is routed under the deck's line-end rules
-on M4 and M5 and shows none of M4.S.3, M4.S.4, M4.S.5 or M5.S.5. The partition keeps the layout of
-release 1.1, whose router left markers of the three M4 classes (run record "Release 1.2").
-Sign-off's LVS traced the metal to the cells' pins without
+rules that stock blocks also break. The tops' own wiring and the grade's partition are routed
+under the deck's line-end rules on M4 and M5 and show none of M4.S.3, M4.S.4, M4.S.5 or M5.S.5.
+The partition ``iqc_branch`` is routed without them, and its own sampled windows show 22, 10 and
+330 markers of the three M4 classes. Sign-off's LVS traced the metal to the cells' pins without
 extracting devices, because the kit has no LVS deck.

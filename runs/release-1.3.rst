@@ -78,11 +78,8 @@ Its synthesis (``build/iqc_top_ru_id/synth/synth.v``, sign-off's ``files.synth``
 against release 1.2's 24,319. The ECO stage, ``flow/ru_id_eco.tcl``, draws the same logic from
 the spares as a table of cells and nets, cuts their tie wires, joins the flops to clock leaves and
 scan chains, and routes the changed nets only (*Kushiro-IQC floorplan*, Change in metal only).
-Equivalence of the ECO netlist with the patched RTL (``make equiv-eco-iqc_top_ru_id``) took 9 s::
-
-    eqcheck exit 0 after 9 s
-
-and sign-off's equiv and rtl checks hold the layout to ``files.synth`` and to the RTL. Sign-off's
+Equivalence of the ECO netlist with the patched RTL (``make equiv-eco-iqc_top_ru_id``) passed,
+with exit code 0 after 9 s, and sign-off's equiv and rtl checks hold the layout to ``files.synth`` and to the RTL. Sign-off's
 frozen check compares the final DEF with release 1.2's::
 
     PASS  frozen       6 of 6 items passed
