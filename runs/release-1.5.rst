@@ -250,3 +250,21 @@ there. ``make handoff`` ran again on the same build with that change, and both h
 The layout stages and our own checks, flat timing included, keep the layout tool's default. On
 this path it costs the flow's timing 9.7 ps of setup that sign-off does not see. How it moves hold
 figures elsewhere was not measured.
+
+The build of 1dc74fb
+--------------------
+
+With the read-back's timer settings in, ``make THREADS=4 SIGNOFF_THREADS=8 STEP_CORES=13
+release-1.5`` ran again in a clean clone of ``1dc74fb``, with the lock beside it and an empty build
+folder, in 3 h 50 min. ``1dc74fb`` differs from ``5a3ec7f`` only in the read-back:
+
+* ``make signoff``: 64 steps in 8,869 s, 63 passed and ``signoff-verdicts`` failed, with the same
+  five whole-run verdicts as above;
+* ``make release``: 5 steps in 4,781 s, all five failed on the same checks and figures as above;
+* ``make handoff``: 4 steps in 107 s, all passed, both read-backs with the figures above.
+
+The five final DEFs have the same SHA-256 as in the build of ``5a3ec7f``, ``runs/signoff.csv``
+came out the same, and so did every own check's log but for run times and the build folder's path in
+them. The hand-offs' netlists, LEF and Liberty views have the same SHA-256 too. Their GDS, SPEF,
+SDC and sign-off reports differ only in the dates and checksums in their headers. The figures and
+excerpts of this record come from the build of ``5a3ec7f``, and hold for this one.

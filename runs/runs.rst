@@ -607,3 +607,13 @@ uncertainty unless the line says otherwise; the record of each run gives the det
      - 0 judged
      - 10,930 / 118,416 / 118,416 / 11,171 / 120,728 um2 dies, unchanged from cd0fd73
      - Release 1.5
+   * - build of release 1.5 again, clean clone of 1dc74fb (the read-back's timer settings), make THREADS=4 SIGNOFF_THREADS=8 STEP_CORES=13 release-1.5
+     - all five
+     - the same verdicts; make signoff 63 of 64 steps in 2 h 28 min, release runs fail as before, make handoff passes both read-backs, every figure within 0.42 ps
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0 judged
+     - final DEFs with the same SHA-256 as the build of 5a3ec7f
+     - Release 1.5
