@@ -265,6 +265,8 @@ folder, in 3 h 50 min. ``1dc74fb`` differs from ``5a3ec7f`` only in the read-bac
 
 The five final DEFs have the same SHA-256 as in the build of ``5a3ec7f``, ``runs/signoff.csv``
 came out the same, and so did every own check's log but for run times and the build folder's path in
-them. The hand-offs' netlists, LEF and Liberty views have the same SHA-256 too. Their GDS, SPEF,
-SDC and sign-off reports differ only in the dates and checksums in their headers. The figures and
+them. The hand-offs' netlists, LEF and Liberty views have the same SHA-256 too. Their GDS differ
+only in the dates of the library and structure records, the SPEF in its date line, the SDC files
+in the SPEF checksum that their headers name, and the sign-off reports in run times (the grade
+GDS files compared record by record, the SPEF and SDC files by diff). The figures and
 excerpts of this record come from the build of ``5a3ec7f``, and hold for this one.
