@@ -267,6 +267,7 @@ The five final DEFs have the same SHA-256 as in the build of ``5a3ec7f``, ``runs
 came out the same, and so did every own check's log but for run times and the build folder's path in
 them. The hand-offs' netlists, LEF and Liberty views have the same SHA-256 too. Their GDS differ
 only in the dates of the library and structure records, the SPEF in its date line, the SDC files
-in the SPEF checksum that their headers name, and the sign-off reports in run times (the grade
-GDS files compared record by record, the SPEF and SDC files by diff). The figures and
+in the SPEF checksum that their headers name, and the sign-off reports in run times and in the
+checksums of those GDS and SPEF files (the four GDS files compared record by record, the rest by
+diff). The figures and
 excerpts of this record come from the build of ``5a3ec7f``, and hold for this one.
